@@ -77,13 +77,16 @@ PNR_HASH  := $(call hash,$(LPF) $(FLOORPLAN) <(echo '$(PNR_FLAGS)'))
 PNR_DIR   := $(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$(SEED)
 
 pnr: $(PNR_DIR)/tgen.config
-	@grep -E "Max frequency for clock|Max delay" $(PNR_DIR)/pnr.log
+	@cat $(PNR_DIR)/status
 
+# nextpnr exits with 1 when a clock misses; scripts/pnr_status.py keeps such a
+# run, which is recorded like any other, and fails on every other error.
 $(PNR_DIR)/tgen.config: $(SYNTH_JSON) | pincheck
 	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $(SEED) \
+	code=0; nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $(SEED) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
-	  --textcfg $@.part -l $(PNR_DIR)/pnr.log
+	  --sdf $(PNR_DIR)/tgen.sdf --textcfg $@.part -l $(PNR_DIR)/pnr.log > /dev/null 2>&1 || code=$$?; \
+	python3 scripts/pnr_status.py $$code $(PNR_DIR)/pnr.log $(PNR_DIR)/status
 	mv $@.part $@
 
 # The other three seeds of the release run side by side, each on its own core.
@@ -93,11 +96,11 @@ seeds: $(SYNTH_JSON) | pincheck
 	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; mkdir -p $$dir; \
 	  ( nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $$seed \
 	      --report $$dir/report.json --textcfg $$dir/tgen.config -l $$dir/pnr.log > /dev/null 2>&1; \
-	    echo "exit $$?" > $$dir/status ) & \
+	    echo $$? > $$dir/exit ) & \
 	done; wait
 	for seed in $(filter-out $(SEED),$(SEEDS)); do \
-	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; echo "seed $$seed: $$(cat $$dir/status)"; \
-	  grep -E "Max frequency for clock" $$dir/pnr.log || echo "seed $$seed: no timing report"; \
+	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; echo "seed $$seed:"; \
+	  python3 scripts/pnr_status.py $$(cat $$dir/exit) $$dir/pnr.log $$dir/status || exit 1; \
 	done
 
 picture: $(PNR_DIR)/tgen.config
