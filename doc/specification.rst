@@ -88,7 +88,7 @@ Cycle ``c`` is the transmit cycle in which the time base's counter register hold
 Release and lead
 ~~~~~~~~~~~~~~~~
 
-The scheduler releases the stream at the head of its heap once ``due <= C_core + LEAD`` with ``LEAD = 4,096`` cycles (32.8 us). ``C_core`` is the core domain's copy of ``C`` as a slice sees it after its input register, which lags ``C`` by up to eight cycles. The release moment changes nothing on the wire. It only has to be early enough, and the margin is derived under Budgets.
+The scheduler releases the stream at the head of its heap once ``due <= C_core + LEAD`` with ``LEAD = 4,096`` cycles (32.8 us). ``C_core`` is the core domain's copy of ``C`` as a slice sees it after its input register, which lags ``C`` by nine cycles (the Gray register, two synchronizer flops, the decode register and the slice register). The release moment changes nothing on the wire. It only has to be early enough, and the margin is derived under Budgets.
 
 A frame that is not committed to the ring by its launch cycle is sent as soon as it is committed, the wire is free and the minimum gap has passed, and ``LATE_FRAMES`` counts it. No legal configuration produces a late frame.
 
@@ -100,7 +100,7 @@ The engine starts a new frame at most every 40 core cycles for any stream whose 
 Frame ring
 ~~~~~~~~~~
 
-The frame stage writes each frame, without its FCS, into a ring of 1,024 words (two EBRs). The MAC reads the ring on clk_tx and appends the FCS. A frame is committed to the MAC only when all its words, checksums included, are written. The frame on the wire releases its words as they are read.
+The frame stage writes each frame, without its FCS, into a ring of 1,024 words (two EBRs). The MAC reads the ring on clk_tx and appends the FCS. A frame is committed to the MAC only when all its words, checksums included, are written. The MAC reads up to four words ahead into a prefetch queue and releases each word when it takes it from the queue.
 
 Bytes 0 to L-17 fill the first words of a frame, and the rest of the last of these words is zero. The signature follows as three whole words, and the MAC skips the zero bytes. A frame of ``L`` bytes therefore takes ``(L - 1) / 4`` words, 380 at 1,522 bytes. The frame stage admits a frame only while at most 644 words (1,024 - 380) of the ring are in use, so the longest frame always fits.
 

@@ -12,8 +12,8 @@ module rgmii_tx_mac (
   output logic         queue_clear,
 
   output logic [10:0]  ring_pointer,     // next word to load, with wrap bit
-  output logic [9:0]   ring_address,     // next value of the pointer, read one cycle ahead
-  input  logic [31:0]  ring_data,        // word at the ring address of the cycle before
+  output logic [9:0]   ring_address,
+  input  logic [31:0]  ring_data,        // word at the ring address of two cycles before
 
   output logic [7:0]   tx_byte,          // [3:0] rising edge, [7:4] falling edge
   output logic         tx_enable,
@@ -117,7 +117,67 @@ module rgmii_tx_mac (
     else if (load)   pointer_next = increment(ring_pointer);
   end
 
-  assign ring_address = pointer_next[9:0];
+  // RING READ-OUT
+  // Reads run up to four words ahead of the sequencer into a prefetch queue,
+  // so the ring address leaves a register and the ring's data arrives in one,
+  // and the ring may sit far from the MAC. Every start restarts the reads at
+  // the frame's first word, which drops any word read past the end of the
+  // frame before the next frame was written.
+  logic [9:0]  fetch_pointer;
+  logic        fetch_issue;              // a read address is on the ring this cycle
+  logic [1:0]  fetch_stage;              // its data in the ring's two read registers
+  logic [2:0]  fetch_outstanding;        // issued and not yet loaded
+  logic [31:0] prefetch [4];
+  logic [1:0]  prefetch_head, prefetch_tail;
+  logic        fetch_next;
+
+  assign fetch_next = fetch_outstanding < 3'd4;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      fetch_pointer     <= '0;
+      fetch_issue       <= 1'b0;
+      fetch_stage       <= '0;
+      fetch_outstanding <= '0;
+      prefetch_head     <= '0;
+      prefetch_tail     <= '0;
+      ring_address      <= '0;
+    end else if (start) begin
+      ring_address      <= ring_pointer[9:0];
+      fetch_pointer     <= ring_pointer[9:0] + 10'd1;
+      fetch_issue       <= 1'b1;
+      fetch_stage       <= '0;
+      fetch_outstanding <= 3'd1;
+      prefetch_head     <= '0;
+      prefetch_tail     <= '0;
+    end else begin
+      fetch_issue <= fetch_next;
+      fetch_stage <= {fetch_stage[0], fetch_issue};
+      if (fetch_next) begin
+        ring_address  <= fetch_pointer;
+        fetch_pointer <= fetch_pointer + 10'd1;
+      end
+      fetch_outstanding <= fetch_outstanding + 3'(fetch_next) - 3'(load);
+      if (fetch_stage[1]) prefetch_tail <= prefetch_tail + 2'd1;
+      if (load)           prefetch_head <= prefetch_head + 2'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (fetch_stage[1]) prefetch[prefetch_tail] <= ring_data;
+
+`ifndef SYNTHESIS
+  // The sequencer loads at most twice in a row and then every fourth cycle,
+  // and its first load ends the preamble, so the queue never runs dry.
+  logic [2:0] prefetch_count;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)     prefetch_count <= '0;
+    else if (start) prefetch_count <= '0;
+    else begin
+      prefetch_count <= prefetch_count + 3'(fetch_stage[1]) - 3'(load);
+      if (load && prefetch_count == '0) $error("rgmii_tx_mac: load from an empty prefetch queue");
+    end
+`endif
 
   always_comb begin
     next_enable = preamble || remaining >= 11'd12;
@@ -157,7 +217,7 @@ module rgmii_tx_mac (
     if (load || main_end) lane <= '0;
     else if (data)        lane <= lane + 2'd1;
 
-    if (load)      shift <= ring_data;
+    if (load)      shift <= prefetch[prefetch_head];
     else if (data) shift <= {shift[23:0], shift[31:24]};
 
     if (!busy)     crc <= '1;

@@ -650,9 +650,10 @@ module time_base #(
   // ======================================================================
 
   // CYCLE COUNTER COPY
-  // Every bit of the Gray bus has its own two flops. The decode is a suffix XOR of
-  // five levels, which fits one core cycle without a register.
+  // Every bit of the Gray bus has its own two flops. The decode, a suffix XOR
+  // of five levels, is registered before it fans out to the eight slices.
   (* async_reg = "true" *) logic [63:0] gray_meta, gray_core;
+  logic [63:0] cycle_decoded;
 
   always_ff @(posedge clk_core or negedge por_core_n)
     if (!por_core_n) begin
@@ -688,11 +689,15 @@ module time_base #(
     end
 
     for (int i = 0; i < 64; i++) begin
-      cycle_core[i] = block_suffix[i / 4 + 1];
+      cycle_decoded[i] = block_suffix[i / 4 + 1];
       for (int r = 0; r < 4; r++)
-        if (r >= i % 4) cycle_core[i] = cycle_core[i] ^ gray_core[4 * (i / 4) + r];
+        if (r >= i % 4) cycle_decoded[i] = cycle_decoded[i] ^ gray_core[4 * (i / 4) + r];
     end
   end
+
+  always_ff @(posedge clk_core or negedge por_core_n)
+    if (!por_core_n) cycle_core <= CYCLE_PRESET;
+    else             cycle_core <= cycle_decoded;
 
   // PORTS RUNNING
   always_ff @(posedge clk_core or negedge por_core_n)

@@ -107,8 +107,12 @@ module tb_time_base;
 
   // COUNTER AND GRAY CROSSING
   // C must count by one from the preset, and the core copy must never lead C nor lag
-  // it by more than six cycles, which also catches a torn Gray word.
+  // it by more than eight cycles, which also catches a torn Gray word. Seen at a
+  // core edge, the copy is C before the edge three core cycles back, less one for
+  // the Gray register, and three core cycles hold six or seven transmit edges.
+  // The check starts once the three core registers hold values taken after reset.
   longint unsigned tx_cycles = 0;
+  int              core_cycles = 0;
   int              lag_worst = 0;
   logic [63:0]     core_last = '0;
 
@@ -121,10 +125,13 @@ module tb_time_base;
     end
 
   always @(posedge clk_core)
-    if (por_core_n && por_tx_n && tx_cycles > 8) begin
+    if (por_core_n) core_cycles <= core_cycles + 1;
+
+  always @(posedge clk_core)
+    if (por_core_n && por_tx_n && tx_cycles > 8 && core_cycles > 3) begin
       longint lag;
       lag = longint'(cycle_tx - cycle_core);
-      if (lag < 0 || lag > 6) fail($sformatf("cycle_core %0h against C %0h", cycle_core, cycle_tx));
+      if (lag < 0 || lag > 8) fail($sformatf("cycle_core %0h against C %0h", cycle_core, cycle_tx));
       if (cycle_core < core_last) fail("cycle_core went back");
       if (int'(lag) > lag_worst) lag_worst = int'(lag);
       core_last <= cycle_core;
