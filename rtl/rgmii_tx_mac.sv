@@ -32,7 +32,8 @@ module rgmii_tx_mac (
   endfunction
 
   // The ring pointer counts in gates, because the placer adds four cells to
-  // every carry chain.
+  // every carry chain. Its next value is held in a register of its own, so a
+  // load only selects it.
   function automatic logic [10:0] increment(logic [10:0] value);
     logic carry;
     carry = 1'b1;
@@ -104,18 +105,12 @@ module rgmii_tx_mac (
   logic        data, fcs, load;
   logic [7:0]  next_byte;
   logic        next_enable;
-  logic [10:0] pointer_next;
+  logic [10:0] pointer_ahead;               // ring_pointer + 1
 
   assign data  = !preamble && remaining[10:4] != '0;
   assign fcs   = remaining[10:2] == 9'd3;
   assign busy  = preamble || remaining != '0;
   assign load  = (preamble && preamble_count == '0) || (data && ((lane == 2'd3 && !final_byte) || main_end));
-
-  always_comb begin
-    pointer_next = ring_pointer;
-    if (queue_clear) pointer_next = '0;
-    else if (load)   pointer_next = increment(ring_pointer);
-  end
 
   // RING READ-OUT
   // Reads run up to four words ahead of the sequencer into a prefetch queue,
@@ -144,7 +139,7 @@ module rgmii_tx_mac (
       ring_address      <= '0;
     end else if (start) begin
       ring_address      <= ring_pointer[9:0];
-      fetch_pointer     <= ring_pointer[9:0] + 10'd1;
+      fetch_pointer     <= pointer_ahead[9:0];
       fetch_issue       <= 1'b1;
       fetch_stage       <= '0;
       fetch_outstanding <= 3'd1;
@@ -193,11 +188,18 @@ module rgmii_tx_mac (
       preamble_count <= '0;
       remaining      <= '0;
       ring_pointer   <= '0;
+      pointer_ahead  <= 11'd1;
       flushed        <= 1'b0;
     end else begin
       if (!flush_request)   flushed <= 1'b0;
       else if (queue_clear) flushed <= 1'b1;
-      ring_pointer <= pointer_next;
+      if (queue_clear) begin
+        ring_pointer  <= '0;
+        pointer_ahead <= 11'd1;
+      end else if (load) begin
+        ring_pointer  <= pointer_ahead;
+        pointer_ahead <= increment(pointer_ahead);
+      end
 
       if (start) begin
         preamble       <= 1'b1;
