@@ -19,7 +19,7 @@ READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(C
 # because of a timestamp.
 hash = $(shell cat $(1) | sha256sum | cut -c1-12)
 
-.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases faults test simulation implementation seeds picture release clean
+.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases faults test simulation implementation seeds picture hold hold-test release clean
 all: pack
 
 $(BUILD):
@@ -95,13 +95,25 @@ seeds: $(SYNTH_JSON) | pincheck
 	for seed in $(filter-out $(SEED),$(SEEDS)); do \
 	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; mkdir -p $$dir; \
 	  ( nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $$seed \
-	      --report $$dir/report.json --textcfg $$dir/tgen.config -l $$dir/pnr.log > /dev/null 2>&1; \
+	      --report $$dir/report.json --sdf $$dir/tgen.sdf --textcfg $$dir/tgen.config -l $$dir/pnr.log > /dev/null 2>&1; \
 	    echo $$? > $$dir/exit ) & \
 	done; wait
 	for seed in $(filter-out $(SEED),$(SEEDS)); do \
 	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; echo "seed $$seed:"; \
 	  python3 scripts/pnr_status.py $$(cat $$dir/exit) $$dir/pnr.log $$dir/status || exit 1; \
+	  python3 scripts/hold_check.py $$dir/tgen.sdf --report $$dir/hold.txt $(HOLD_FLAGS) || exit 1; \
 	done
+
+# HOLD
+# nextpnr times setup only, so hold is checked on the SDF of the routed image.
+# clk_tx and clk_core come from one PLL with aligned rising edges.
+HOLD_FLAGS := --related clk_tx,clk_core --require clk_tx --require clk_core --require usb_clk
+
+hold: $(PNR_DIR)/tgen.config
+	python3 scripts/hold_check.py $(PNR_DIR)/tgen.sdf --report $(PNR_DIR)/hold.txt $(HOLD_FLAGS)
+
+hold-test:
+	scripts/hold_check_test.sh
 
 picture: $(PNR_DIR)/tgen.config
 	python3 scripts/placement_picture.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
@@ -154,7 +166,7 @@ faults:
 test: simulation implementation faults
 
 simulation:
-	$(MAKE) lint pincheck model-test unit cases
+	$(MAKE) lint pincheck hold-test model-test unit cases
 
 implementation:
 	$(MAKE) pack
@@ -167,7 +179,7 @@ clean:
 release:
 	$(MAKE) test
 	$(MAKE) unit-release
-	$(MAKE) pnr picture bit
+	$(MAKE) pnr hold picture bit
 	$(MAKE) seeds
 	$(MAKE) ooc
 	python3 scripts/cdc_check.py --netlist $(SYNTH_JSON)
