@@ -5,14 +5,15 @@ BUILD ?= build
 DEVICE := --85k --package CABGA554 --speed 7
 
 RTL    := rtl/tgen_pkg.sv $(filter-out rtl/tgen_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-PRIMS  := sim/ecp5_prims.sv
+PRIMS  := sim/ecp5_prims.sv sim/dp16kd.sv
 LPF    := constraints/tgen.lpf
 SEED   := $(shell cat scripts/pnr.seed)
 
 # Vendor blackboxes go through read_slang too, because read_verilog -lib
-# drops their parameters and the PLL settings would be lost.
+# drops their parameters and the PLL settings would be lost. The block RAM
+# has no blackbox there, so its simulation model is read as one.
 CELLS  := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
-READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(CELLS) $(RTL)
+READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top --blackboxed-module DP16KD $(CELLS) sim/dp16kd.sv $(RTL)
 
 # Every stage writes into a folder named by a hash of its inputs and
 # commands, so a stage reruns when a file's contents change and never

@@ -2,6 +2,7 @@
 
 // Behavioral models of the vendor primitives, not part of the image.
 lint_off -file "*sim/ecp5_prims.sv"
+lint_off -file "*sim/dp16kd.sv"
 
 // Helper modules share the file of the unit that uses them.
 lint_off -rule DECLFILENAME -file "*rtl/cdc_sync.sv"

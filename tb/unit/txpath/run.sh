@@ -13,7 +13,7 @@ sources=(
   "$rtl/tgen_pkg.sv" "$rtl/cdc_sync.sv"
   "$rtl/tx_ring.sv" "$rtl/tx_prbs31.sv" "$rtl/tx_commit_queue.sv"
   "$rtl/tx_stamp_converter.sv" "$rtl/frame_stage.sv" "$rtl/rgmii_tx_mac.sv"
-  "$rtl/tx_path.sv" "$root/sim/ecp5_prims.sv"
+  "$rtl/tx_path.sv" "$root/sim/ecp5_prims.sv" "$root/sim/dp16kd.sv"
 )
 verilator --cc --exe --build -O2 -j 4 -Wno-fatal --top-module tx_path -Mdir "$build/obj" \
   -CFLAGS "-std=c++17 -O2 -I$root/model" -LDFLAGS "$build/model/libtgen_model.a" \
