@@ -39,7 +39,7 @@ pincheck:
 SYNTH_SCRIPT := $(READ); \
   synth_ecp5 -nowidelut -top tgen_top -json $(BUILD)/synth/$$hash/tgen_top.json.part; \
   tee -o $(BUILD)/synth/$$hash/stat.txt stat
-SYNTH_HASH := $(call hash,$(RTL) <(echo '$(SYNTH_SCRIPT)'))
+SYNTH_HASH := $(call hash,$(RTL) sim/dp16kd.sv <(echo '$(SYNTH_SCRIPT)'))
 SYNTH_DIR  := $(BUILD)/synth/$(SYNTH_HASH)
 SYNTH_JSON := $(SYNTH_DIR)/tgen_top.json
 

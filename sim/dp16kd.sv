@@ -27,11 +27,21 @@ module DP16KD #(
   logic [17:0] array_a, array_b, out_a, out_b;
   logic [17:0] in_a, in_b;
   logic [13:0] address_a, address_b;
+  logic        output_register_a, output_register_b;
 
-  initial
+  // Icarus cannot fold a compare of strings of unequal length, so the
+  // register modes are copied to variables and decoded at time zero.
+  string mode_a, mode_b;
+
+  initial begin
+    mode_a = REGMODE_A;
+    mode_b = REGMODE_B;
+    output_register_a = mode_a == "OUTREG";
+    output_register_b = mode_b == "OUTREG";
     if (DATA_WIDTH_A != 18 || DATA_WIDTH_B != 18 || WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL" ||
         RESETMODE != "SYNC" || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
       $fatal(1, "DP16KD: arrangement not modelled");
+  end
 
   assign in_a      = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   assign in_b      = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
@@ -70,6 +80,6 @@ module DP16KD #(
     if (RSTB)      out_b <= '0;
     else if (OCEB) out_b <= array_b;
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? out_a : array_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? out_b : array_b;
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = output_register_a ? out_a : array_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = output_register_b ? out_b : array_b;
 endmodule
