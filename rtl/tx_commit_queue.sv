@@ -53,13 +53,14 @@ module tx_commit_queue #(
 
   // READ SIDE
   // The write pointer takes one stage more than the flush request from the
-  // core. A core reset zeroes the pointer in the same instant as it raises
-  // the request, so the request is always seen first and the jump is ignored.
-  (* async_reg = "true" *) logic [2:0][4:0] write_gray_stage;
+  // core, counting the valid flag. A core reset zeroes the pointer in the same
+  // instant as it raises the request, so the request is always seen first and
+  // the jump is ignored.
+  (* async_reg = "true" *) logic [1:0][4:0] write_gray_stage;
 
   always_ff @(posedge clk_read or negedge rst_read_n)
     if (!rst_read_n) write_gray_stage <= '0;
-    else             write_gray_stage <= {write_gray_stage[1:0], write_gray};
+    else             write_gray_stage <= {write_gray_stage[0], write_gray};
 
   always_ff @(posedge clk_read or negedge rst_read_n)
     if (!rst_read_n) begin
@@ -73,6 +74,23 @@ module tx_commit_queue #(
       read_gray    <= increment(read_pointer) ^ (increment(read_pointer) >> 1);
     end
 
-  assign valid = write_gray_stage[2] != read_gray;
-  assign head  = entries[read_pointer[3:0]];
+  // The valid flag lags a pop or a clear by one cycle. The MAC pops at most
+  // once in four cycles and never in the cycle after a clear, so it never
+  // acts on the stale cycle.
+  always_ff @(posedge clk_read or negedge rst_read_n)
+    if (!rst_read_n) valid <= 1'b0;
+    else             valid <= write_gray_stage[1] != read_gray;
+
+  assign head = entries[read_pointer[3:0]];
+
+`ifndef SYNTHESIS
+  logic moved;
+
+  always_ff @(posedge clk_read or negedge rst_read_n)
+    if (!rst_read_n) moved <= 1'b0;
+    else begin
+      moved <= pop || clear;
+      if (pop && moved) $error("tx_commit_queue: pop in the cycle after a pop or a clear");
+    end
+`endif
 endmodule
