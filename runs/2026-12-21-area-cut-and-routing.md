@@ -75,7 +75,7 @@ Router2's congestion maps (`--router2-heatmap`) show the overuse spread over the
 
 Commit e4567a0 carries `C` to the MACs through three registers per slice and registers each slice's bus answer. It packs to 76,205 cells and 55,355 flops. The static placer (seed 1, `--no-route`, 1,070 s of annealing) estimated clk_tx at 85.17 MHz and clk_core at 53.85 MHz, up from 62.46 and 48.61 MHz for the same seed at 3f3aa98, so the single register between the time base and the far MACs had been the limit of clk_tx.
 
-The picture `2026-12-21-placement.png` shows the routed placement of the next section, drawn by `scripts/placement_picture.py` from its routed netlist with one pixel block per tile in the colour of the unit that owns most of its named cells. Ports 0 to 7 are red, green, blue, orange, purple, cyan, magenta and olive, each with the engine in the full colour, the scheduler lighter and the transmit path lightest. The shared units are black and the white rows are the RAM and multiplier rows. Unlike the first placement, each slice lies in one piece. Ports 0, 2 and 3 sit by their banks on the left and ports 5 and 7 on the right, while port 1 lies in the upper middle, away from its pins in bank 7, port 4 in the middle of the right half and port 6 in the lower middle.
+The routed placement of the next section was drawn by `scripts/placement_picture.py` with one pixel block per tile in the colour of the unit that owns most of its named cells. Each slice lay in one piece. Ports 0, 2 and 3 sat by their banks on the left and ports 5 and 7 on the right, while port 1 lay in the upper middle, away from its pins in bank 7, port 4 in the middle of the right half and port 6 in the lower middle. The picture kept in `2026-12-21-placement.png` is now that of a later route, described with it.
 
 ## First complete route
 

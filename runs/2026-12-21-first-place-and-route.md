@@ -30,7 +30,7 @@ From the packer, seed 1. Synthesis took 367 s.
 
 ## Placement
 
-The static placer took 1,132 s of annealing after its analytic phase, about 26 minutes in all. A run with `--no-route` on the same seed gave the same placement, and `scripts/placement_picture.py` drew it with one pixel block per tile in the colour of the unit that owns most of its named cells. The picture in this folder now shows the later placement of `2026-12-21-area-cut-and-routing.md`, drawn the same way.
+The static placer took 1,132 s of annealing after its analytic phase, about 26 minutes in all. A run with `--no-route` on the same seed gave the same placement, and `scripts/placement_picture.py` drew it with one pixel block per tile in the colour of the unit that owns most of its named cells. The picture in this folder now shows the later placement of `2026-12-21-timing-driven-routes.md`, drawn the same way.
 
 Nothing is constrained to a region, and the slices do not sit by their banks. Port 4, whose pins are in bank 2 on the right, lies in the middle of the left half, and port 2, whose pins are in bank 6 on the lower left, lies in the upper left. The time base and the bridge share the upper right with port 5.
 
