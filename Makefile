@@ -95,9 +95,9 @@ SEEDS := $(SEED) 2 3 4
 seeds: $(SYNTH_JSON) | pincheck
 	for seed in $(filter-out $(SEED),$(SEEDS)); do \
 	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; mkdir -p $$dir; \
-	  ( nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $$seed \
-	      --report $$dir/report.json --sdf $$dir/tgen.sdf --textcfg $$dir/tgen.config -l $$dir/pnr.log > /dev/null 2>&1; \
-	    echo $$? > $$dir/exit ) & \
+	  ( code=0; nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $$seed \
+	      --report $$dir/report.json --sdf $$dir/tgen.sdf --textcfg $$dir/tgen.config -l $$dir/pnr.log > /dev/null 2>&1 || code=$$?; \
+	    echo $$code > $$dir/exit ) & \
 	done; wait
 	for seed in $(filter-out $(SEED),$(SEEDS)); do \
 	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; echo "seed $$seed:"; \

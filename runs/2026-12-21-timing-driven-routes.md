@@ -69,6 +69,27 @@ clk_core 67.04 MHz: g_port[3] bus_addr register -> scheduler enable RAM read and
 - The commit queue's valid flag was the combinational compare of the read pointer with the synchronized write pointer, and it ran into the pop and the 59 enables of the MAC's head registers. The pop logic sat 26 rows from the MAC. The fix in 63e0abb registers the flag from the stage before the last, so commits reach the MAC as soon as before. The flag is stale for the cycle after a pop or a clear, and the MAC never pops then (it pops at most once in four cycles, and not while a flush is requested). An assertion in the queue fails a pop in that cycle, and it fired on a MAC changed to pop every cycle.
 - clk_core has 7% of margin. Its limit is now the host access to the scheduler's enable bits.
 
+## Seeds of 37c08b7
+
+`make seeds` placed and routed 37c08b7 with seeds 2, 3 and 4 side by side, each in its own nextpnr process. Its summary step stopped, because the recipe ran under `-e` and the subshell of each seed exited on nextpnr's exit code before writing it down. The recipe now keeps the code, and `scripts/pnr_status.py` (with code 1, which matches the ERROR lines of each log) and `scripts/hold_check.py` were run on each seed by hand:
+
+| Seed | clk_tx | clk_core | usb_clk | Hold | Router1 |
+|---|---|---|---|---|---|
+| 1 (`make pnr`) | 106.58 MHz | 67.04 MHz | 94.14 MHz | met, 363 ps | 2,634 s |
+| 2 | 92.76 MHz | 65.45 MHz | 92.34 MHz | met, 295 ps | 5,265 s |
+| 3 | 109.10 MHz | 62.36 MHz, fail | 97.48 MHz | met, 363 ps | 3,336 s |
+| 4 | 119.57 MHz | 66.88 MHz | 94.62 MHz | met, 295 ps | 3,632 s |
+
+```
+seed 2, clk_tx 92.76 MHz: g_port[1] MAC sequencer flags (18,6) -> final_byte and load -> LUT at (55,8)
+        -> lane register reset at (6,2), 10.78 ns, 2.27 ns logic, 8.51 ns routing
+seed 4, clk_tx 119.57 MHz: g_port[4] MAC sequencer flags -> final_byte and load -> ring address enable, 8.36 ns
+seed 3, clk_core 62.36 MHz: g_port[4] bus_addr register -> transmit path bus decode -> scheduler enable RAM address
+```
+
+- The MAC's load decision is the clk_tx limit on three of the four seeds. Synthesis shares its LUTs between the sequencer and the prefetch queue, whose distributed RAM is written from the ring and sits towards the ring RAM, so on seed 2 a shared LUT was placed 48 columns from the MAC. A register between the ring and the prefetch queue would keep the queue by the MAC, and a load flag registered a cycle ahead would take the decision off these paths. Neither is built.
+- clk_core spans 62.36 to 67.04 MHz over the seeds, limited each time by a host register path in a slice.
+
 ## Hold
 
 nextpnr 0.11 reports setup only. `scripts/hold_check.py` reads the SDF that `make pnr` now writes and takes, for every hold check, the smallest arrival from a clock pin of its domain (smallest clock-to-output, interconnect and cell delays over rise and fall) against the largest value of the hold triple. The SDF gives every global clock net zero delay, so clock skew is zero in this model, and clk_tx and clk_core are timed as related clocks with aligned edges at the PLL. Paths between unrelated clocks go through synchronizers and are listed but not judged. On the route of c8b7130 the check reads 133,541 cells in 25 s:
@@ -97,6 +118,7 @@ On the route of 37c08b7 the worst slack is 363 ps in both clk_tx (address of a r
 
 ## Not checked
 
-- Only seed 1 was routed. Seeds 2 to 4 (`make seeds`) were not run.
+- Seeds 2 to 4 were routed for 37c08b7 only, and their summary was run by hand, not by `make seeds`.
+- The route of 63e0abb, with the registered valid flag of the commit queue, had not finished when this record was written.
 - The hold check trusts the delays that nextpnr writes. It sees no arc through a distributed RAM from its write clock to its read output, takes launch and capture edges as coincident, and applies conditional checks as if their condition always held.
 - The I/O timing budgets still use the probe's figures, not the routed image's.
