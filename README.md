@@ -48,7 +48,7 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 | LUTs | estimate 50,300, and the image must fit 83,640 | 77,099 COMB cells (92%) | 63e0abb, `make pack` in `.ci/run` |
 | EBRs | 192 planned with the receive path, estimate 146 | 168 (transmit only) | 63e0abb, `make pack` in `.ci/run` |
 | Multipliers | estimate 80 | 80 (transmit only) | 63e0abb, `make pack` in `.ci/run` |
-| Full-device place and route, every clock, hold included | met on the committed seed and one of three others | seed 1 routed at 92%: clk_tx 106.58 MHz against 125 MHz, not met; clk_core 67.04 MHz and usb_clk 94.14 MHz, met; hold met on every clock, worst slack 363 ps. Seeds 2, 3 and 4: clk_tx 92.76, 109.10 and 119.57 MHz, clk_core 65.45, 62.36 (fail) and 66.88 MHz, hold met | 37c08b7, `make pnr hold picture bit` (63 min) and `make seeds`, `runs/2026-12-21-timing-driven-routes.md` |
+| Full-device place and route, every clock, hold included | met on the committed seed and one of three others | seed 1 routed at 92%: clk_tx 110.85 MHz against 125 MHz, not met; clk_core 63.24 MHz and usb_clk 97.80 MHz, met; hold met on every clock, worst slack 394 ps (63e0abb). For 37c08b7, seeds 1 to 4: clk_tx 106.58, 92.76, 109.10 and 119.57 MHz, clk_core 67.04, 65.45, 62.36 (fail) and 66.88 MHz, hold met on each | 63e0abb and 37c08b7, `make pnr hold picture bit` (88 and 63 min) and `make seeds`, `runs/2026-12-21-timing-driven-routes.md` |
 | Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean | 63e0abb, `.ci/run` |
 | Clock crossings | every crossing listed and synchronized, bus skew below one source period | 2,180 crossing sinks, all listed and synchronized; routed skew of the synchronized buses at most 0.893 ns | the crossing table of 52246ab on the synthesized netlists of 37c08b7 and 63e0abb, `scripts/cdc_check.py --netlist`, and `--routed` on the report of `make pnr` of 37c08b7 |
 | Four-state run (Icarus) | no unknown control output after reset | `tb_short` passes, no unknown pin | 8e0984f, `TB_SIM=icarus tb/run_cases.sh tb_short` |
@@ -62,7 +62,7 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 
 ## Known issues
 
-- The full-device image does not meet clk_tx. The route of 37c08b7 (`make pnr`, seed 1) reaches 106.58 MHz against 125 MHz. Its limit is the commit queue's valid flag of port 5, a Gray compare that ran into the MAC's pop and the enables of its 59 head registers across 26 rows. The fix, a registered flag (63e0abb), has not been routed yet. On seeds 2 to 4 the limit is the MAC's load decision, whose LUTs synthesis shares with the prefetch queue that sits towards the ring RAM (92.76 to 119.57 MHz). A register between the ring and the prefetch queue and a load flag registered a cycle ahead are not built. clk_core met on three of the four timing-driven routes, at 37c08b7 with 7% of margin, and missed at fa8393c (60.48 MHz). Its limits are all host register paths: the slice's bus decode, which runs in the same cycle as each unit's own and crossed the whole of port 3 at fa8393c, and the host access to the scheduler's table and enable bits. Registering the unit selects in each slice is not built. Each timing-driven route so far has moved the limit to a new path (`runs/2026-12-21-timing-driven-routes.md`).
+- The full-device image does not meet clk_tx. The route of 37c08b7 (`make pnr`, seed 1) reaches 106.58 MHz against 125 MHz. Its limit is the commit queue's valid flag of port 5, a Gray compare that ran into the MAC's pop and the enables of its 59 head registers across 26 rows. With that flag registered (63e0abb) seed 1 reaches 110.85 MHz, limited by the power-on reset of clk_tx, which reaches the time base's registers through one net and a LUT on the far side of the die, and clk_core meets at 63.24 MHz. On seeds 2 to 4 the limit is the MAC's load decision, whose LUTs synthesis shares with the prefetch queue that sits towards the ring RAM (92.76 to 119.57 MHz). A register between the ring and the prefetch queue and a load flag registered a cycle ahead are not built. clk_core met on three of the four timing-driven routes, at 37c08b7 with 7% of margin, and missed at fa8393c (60.48 MHz). Its limits are all host register paths: the slice's bus decode, which runs in the same cycle as each unit's own and crossed the whole of port 3 at fa8393c, and the host access to the scheduler's table and enable bits. Registering the unit selects in each slice is not built. Each timing-driven route so far has moved the limit to a new path (`runs/2026-12-21-timing-driven-routes.md`).
 - Hold is checked by `scripts/hold_check.py` on the SDF that nextpnr writes, not by nextpnr. The SDF gives the global clock nets zero delay, so clock skew is zero in the check. It has no arc through a distributed RAM from its write clock to its read output, takes launch and capture edges as coincident (clk_tx and clk_core as aligned PLL outputs) and applies conditional checks as if their condition held. The Trellis timing database gives slice register DI, M and CE a setup of 0 and a hold of 0.13 to 0.27 ns, and LSR the reverse. The check uses the values as written and takes the largest value of each hold triple.
 - Router2 does not converge on this image. On six runs at 88% and 91% it lowered the overuse for about ten iterations and then let it rise, so `make pnr` uses router1, which took 44 to 102 minutes on the timing-driven routes.
 - Trellis does not apply `DRIVE=8` to the RGMII outputs on the 2.5 V banks, so they leave with the default drive strength.

@@ -12,6 +12,7 @@ COMB counts a CCU2C as two cells. Fmax is nextpnr's figure after routing, agains
 | bbbd93b | ring prefetch, registered decode of `C` | 77,047 (92%) | 55,915 | 110.79 MHz | 63.60 MHz | 101.43 MHz | met, 295 ps | 0.787 ns | 6,134 s | 133 min |
 | fa8393c | also the next ring pointer in a register (c8f12fa) | 77,063 (92%) | 56,003 | 112.51 MHz | 60.48 MHz, fail | 92.95 MHz | met, 394 ps | 1.137 ns | 4,901 s | 103 min |
 | 37c08b7 | as fa8393c, and the ring RAMs' output registers | 77,046 (92%) | 55,747 | 106.58 MHz | 67.04 MHz | 94.14 MHz | met, 363 ps | 0.893 ns | 2,634 s | 63 min |
+| 63e0abb | also the commit queue's registered valid flag | 77,099 (92%) | 55,715 | 110.85 MHz | 63.24 MHz | 97.80 MHz | met, 394 ps | not run | 4,082 s | 88 min |
 
 Every run routed completely, and `ecppack --compress` packed each into a bitstream (1,900,004 bytes for c8b7130, 1,897,690 bytes for 37c08b7), which is not committed. The picture `2026-12-21-placement.png` is the placement of 37c08b7, one pixel block per tile in the colour of the unit that owns most of its cells: ports 0 to 7 in red, green, blue, orange, purple, cyan, magenta and olive, the engine in the full colour, the scheduler lighter and the transmit path lightest, the shared units in black. Ports 0, 2 and 3 lie down the left side, ports 4 and 5 on the right, port 1 in the upper middle, port 6 along the bottom and port 7 in the centre, below the shared units. The receive clocks carry only reset and status synchronizers until the receive MAC is built, and met 125 MHz with room in every run (215 to 316 MHz).
 
@@ -69,6 +70,16 @@ clk_core 67.04 MHz: g_port[3] bus_addr register -> scheduler enable RAM read and
 - The commit queue's valid flag was the combinational compare of the read pointer with the synchronized write pointer, and it ran into the pop and the 59 enables of the MAC's head registers. The pop logic sat 26 rows from the MAC. The fix in 63e0abb registers the flag from the stage before the last, so commits reach the MAC as soon as before. The flag is stale for the cycle after a pop or a clear, and the MAC never pops then (it pops at most once in four cycles, and not while a flush is requested). An assertion in the queue fails a pop in that cycle, and it fired on a MAC changed to pop every cycle.
 - clk_core has 7% of margin. Its limit is now the host access to the scheduler's enable bits.
 
+## 63e0abb
+
+```
+clk_tx   110.85 MHz: u_clock_reset.u_por_tx stage register (61,7) -> 4.11 ns -> LUT at (113,30)
+         -> 3.89 ns -> reset of u_time_base.cycle_tx_ahead at (48,35), 9.02 ns, 8.00 ns routing
+```
+
+- The commit queue is off the critical paths. The limit is now the power-on reset of clk_tx, which leaves its synchronizer as one net and reaches the time base through a LUT placed on the far side of the die. The time base's clk_tx registers need a retimed copy of the reset, as each slice already has.
+- clk_core met at 63.24 MHz.
+
 ## Seeds of 37c08b7
 
 `make seeds` placed and routed 37c08b7 with seeds 2, 3 and 4 side by side, each in its own nextpnr process. Its summary step stopped, because the recipe ran under `-e` and the subshell of each seed exited on nextpnr's exit code before writing it down. The recipe now keeps the code, and `scripts/pnr_status.py` (with code 1, which matches the ERROR lines of each log) and `scripts/hold_check.py` were run on each seed by hand:
@@ -119,6 +130,6 @@ On the route of 37c08b7 the worst slack is 363 ps in both clk_tx (address of a r
 ## Not checked
 
 - Seeds 2 to 4 were routed for 37c08b7 only, and their summary was run by hand, not by `make seeds`.
-- The route of 63e0abb, with the registered valid flag of the commit queue, had not finished when this record was written.
+- The crossing check with `--routed` was not run on the route of 63e0abb.
 - The hold check trusts the delays that nextpnr writes. It sees no arc through a distributed RAM from its write clock to its read output, takes launch and capture edges as coincident, and applies conditional checks as if their condition always held.
 - The I/O timing budgets still use the probe's figures, not the routed image's.
