@@ -46,11 +46,11 @@ module bus_fabric
   input  logic [7:0][1:0]  slice_status,
   input  logic [7:0][31:0] slice_rdata
 );
-  // A slice takes its request through an input register and answers through
-  // an output register and one more stage here, so its time-out counts three
-  // more cycles.
+  // A slice takes its request through an input register and a select
+  // register and answers through an output register and one more stage here,
+  // so its time-out counts four more cycles.
   localparam int TIMEOUT       = 32;
-  localparam int SLICE_TIMEOUT = TIMEOUT + 3;
+  localparam int SLICE_TIMEOUT = TIMEOUT + 4;
 
   typedef enum logic [1:0] {IDLE, WAIT, ANSWER} state_t;
   typedef enum logic [1:0] {TARGET_GLOBAL, TARGET_TIMEBASE, TARGET_PHY, TARGET_SLICE} target_t;

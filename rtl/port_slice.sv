@@ -155,9 +155,19 @@ module port_slice
   logic [1:0]  scheduler_status, engine_status, tx_status;
   logic [31:0] scheduler_rdata, engine_rdata, tx_rdata;
 
-  assign scheduler_req = bus_req && owner == OWNER_SCHEDULER;
-  assign engine_req    = bus_req && owner == OWNER_ENGINE;
-  assign tx_req        = bus_req && owner == OWNER_TX;
+  // UNIT SELECTS
+  // The window decode is registered once more, so each unit's own decode
+  // starts from a register. The address and data stay held until the answer.
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      scheduler_req <= 1'b0;
+      engine_req    <= 1'b0;
+      tx_req        <= 1'b0;
+    end else begin
+      scheduler_req <= bus_req && owner == OWNER_SCHEDULER;
+      engine_req    <= bus_req && owner == OWNER_ENGINE;
+      tx_req        <= bus_req && owner == OWNER_TX;
+    end
 
   logic         table_ready, port_drained;
   logic [127:0] stream_drained;

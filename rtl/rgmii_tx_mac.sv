@@ -103,14 +103,36 @@ module rgmii_tx_mac (
   logic        main_end, final_byte;         // bytes L-17 and L-5
   logic [31:0] shift, crc;
   logic        data, fcs, load;
+  logic        data_next, load_next;
+  logic [1:0]  lane_next;
   logic [7:0]  next_byte;
   logic        next_enable;
   logic [10:0] pointer_ahead;               // ring_pointer + 1
 
-  assign data  = !preamble && remaining[10:4] != '0;
   assign fcs   = remaining[10:2] == 9'd3;
   assign busy  = preamble || remaining != '0;
-  assign load  = (preamble && preamble_count == '0) || (data && ((lane == 2'd3 && !final_byte) || main_end));
+
+  // LOAD DECISION
+  // data and load are registers worked out from the sequencer's next state,
+  // because load selects the shift register, the prefetch read and the ring
+  // pointer, and a decision from the counters would share its gates with the
+  // prefetch queue near the ring. data is !preamble && remaining >= 16 and
+  // load is (preamble && preamble_count == 0) || (data && ((lane == 3 &&
+  // !final_byte) || main_end)), one cycle early. remaining holds L + 11 when
+  // the preamble ends, so data always follows it.
+  assign data_next = (preamble && preamble_count == '0) || (data && remaining != 11'd16);
+  assign lane_next = (load || main_end) ? 2'd0 : data ? lane + 2'd1 : lane;
+  assign load_next = (preamble && preamble_count == 3'd1)
+                  || (data_next && ((lane_next == 2'd3 && !(data && remaining == 11'd17)) || (data && remaining == 11'd29)));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      data <= 1'b0;
+      load <= 1'b0;
+    end else begin
+      data <= data_next;
+      load <= load_next;
+    end
 
   // RING READ-OUT
   // Reads run up to four words ahead of the sequencer into a prefetch queue,
@@ -120,7 +142,8 @@ module rgmii_tx_mac (
   // frame before the next frame was written.
   logic [9:0]  fetch_pointer;
   logic        fetch_issue;              // a read address is on the ring this cycle
-  logic [1:0]  fetch_stage;              // its data in the ring's two read registers
+  logic [2:0]  fetch_stage;              // its data in the ring's two read registers and ring_word
+  logic [31:0] ring_word;
   logic [2:0]  fetch_outstanding;        // issued and not yet loaded
   logic [31:0] prefetch [4];
   logic [1:0]  prefetch_head, prefetch_tail;
@@ -147,18 +170,22 @@ module rgmii_tx_mac (
       prefetch_tail     <= '0;
     end else begin
       fetch_issue <= fetch_next;
-      fetch_stage <= {fetch_stage[0], fetch_issue};
+      fetch_stage <= {fetch_stage[1:0], fetch_issue};
       if (fetch_next) begin
         ring_address  <= fetch_pointer;
         fetch_pointer <= fetch_pointer + 10'd1;
       end
       fetch_outstanding <= fetch_outstanding + 3'(fetch_next) - 3'(load);
-      if (fetch_stage[1]) prefetch_tail <= prefetch_tail + 2'd1;
+      if (fetch_stage[2]) prefetch_tail <= prefetch_tail + 2'd1;
       if (load)           prefetch_head <= prefetch_head + 2'd1;
     end
 
-  always_ff @(posedge clk)
-    if (fetch_stage[1]) prefetch[prefetch_tail] <= ring_data;
+  // ring_word takes the ring's output next to the RAM, so the queue may sit
+  // by the sequencer.
+  always_ff @(posedge clk) begin
+    ring_word <= ring_data;
+    if (fetch_stage[2]) prefetch[prefetch_tail] <= ring_word;
+  end
 
 `ifndef SYNTHESIS
   // The sequencer loads at most twice in a row and then every fourth cycle,
@@ -169,7 +196,7 @@ module rgmii_tx_mac (
     if (!rst_n)     prefetch_count <= '0;
     else if (start) prefetch_count <= '0;
     else begin
-      prefetch_count <= prefetch_count + 3'(fetch_stage[1]) - 3'(load);
+      prefetch_count <= prefetch_count + 3'(fetch_stage[2]) - 3'(load);
       if (load && prefetch_count == '0) $error("rgmii_tx_mac: load from an empty prefetch queue");
     end
 `endif
@@ -216,8 +243,7 @@ module rgmii_tx_mac (
   always_ff @(posedge clk) begin
     main_end   <= data && remaining == 11'd29;
     final_byte <= data && remaining == 11'd17;
-    if (load || main_end) lane <= '0;
-    else if (data)        lane <= lane + 2'd1;
+    lane       <= lane_next;
 
     if (load)      shift <= prefetch[prefetch_head];
     else if (data) shift <= {shift[23:0], shift[31:24]};
