@@ -30,6 +30,10 @@ module frame_stage #(
   input  logic [35:0]  epoch_rate,
   input  logic [63:0]  cycle_core,
   output logic         table_ready,
+  input  logic         time_req,         // receive latency, shares the converter
+  input  logic [18:0]  time_cycle,
+  output logic         time_ack,
+  output logic [31:0]  time_ns,
 
   output logic [1:0]   ring_write,       // [1] bits [31:16], [0] bits [15:0]
   output logic [9:0]   ring_address,
@@ -184,7 +188,8 @@ module frame_stage #(
     .convert     (accept),
     .launch      (fd_launch),
     .stamp_valid,
-    .stamp
+    .stamp,
+    .time_req, .time_cycle, .time_ack, .time_ns
   );
 
   assign table_ready = converter_ready && enable;

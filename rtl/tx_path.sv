@@ -17,6 +17,10 @@ module tx_path #(
   input  logic [35:0]  epoch_rate,
   input  logic [63:0]  cycle_core,
   output logic         table_ready,
+  input  logic         time_req,
+  input  logic [18:0]  time_cycle,
+  output logic         time_ack,
+  output logic [31:0]  time_ns,
   input  logic [63:0]  cycle_tx,
   input  logic         fd_valid,
   output logic         fd_ready,
@@ -95,6 +99,7 @@ module tx_path #(
     .fd_vlan, .fd_ipv6, .fd_l4, .fd_l4_offset, .fd_payload, .fd_pattern, .fd_run_first,
     .hw_valid, .hw_ready, .hw_data, .hw_last,
     .epoch_wr, .epoch_index, .epoch_base, .epoch_rate, .cycle_core, .table_ready,
+    .time_req, .time_cycle, .time_ack, .time_ns,
     .ring_write, .ring_address, .ring_data, .ring_read_pointer,
     .commit_valid, .commit_length, .commit_launch, .commit_full
   );

@@ -1,4 +1,4 @@
-// Epoch table and conversion of a launch cycle to the signature stamp.
+// Epoch table and conversion of cycles to time, for the transmit stamp and the receive latency.
 module tx_stamp_converter (
   input  logic         clk, rst_n,
   input  logic         epoch_wr,
@@ -9,8 +9,12 @@ module tx_stamp_converter (
   output logic         table_ready,
   input  logic         convert,          // strobe
   input  logic [63:0]  launch,
-  output logic         stamp_valid,      // strobe, five cycles after convert
-  output logic [31:0]  stamp
+  output logic         stamp_valid,      // strobe, five to seven cycles after convert
+  output logic [31:0]  stamp,
+  input  logic         time_req,         // held until time_ack
+  input  logic [18:0]  time_cycle,
+  output logic         time_ack,
+  output logic [31:0]  time_ns
 );
   import tgen_pkg::*;
 
@@ -69,12 +73,48 @@ module tx_stamp_converter (
       table_ready     <= holds_current && holds_following;
     end
 
+  // REQUESTS
+  // A conversion holds its offset for two cycles and its entry for four, so
+  // a new one starts at most every third cycle. The stamp goes first and
+  // waits at most two cycles behind a receive conversion.
+  logic [4:0]  stage_valid;
+  logic [4:0]  stage_stamp;              // the conversion is a stamp
+  logic        free, start_stamp, start_time;
+  logic        stamp_pending, time_busy;
+  logic [18:0] stamp_cycle, stamp_held;
+
+  assign stamp_cycle = launch[18:0] + 19'(STAMP_OFFSET);
+  assign free        = !stage_valid[0] && !stage_valid[1];
+  assign start_stamp = free && (convert || stamp_pending);
+  assign start_time  = free && !start_stamp && time_req && !time_busy;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stage_valid   <= '0;
+      stage_stamp   <= '0;
+      stamp_pending <= 1'b0;
+      time_busy     <= 1'b0;
+    end else begin
+      stage_valid   <= {stage_valid[3:0], start_stamp || start_time};
+      stage_stamp   <= {stage_stamp[3:0], start_stamp};
+      stamp_pending <= (convert || stamp_pending) && !start_stamp;
+      if (start_time)    time_busy <= 1'b1;
+      else if (time_ack) time_busy <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (convert) stamp_held <= stamp_cycle;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && convert && stamp_pending) $error("tx_stamp_converter: stamp requested while one waits");
+`endif
+
   // CONVERSION PIPELINE
   // The entry is taken once per conversion and held, so the later stages
   // read T_k from it and a table write during the conversion cannot mix two
-  // entries. The stamp holds until the next conversion.
-  logic [4:0]  stage_valid;
-  logic [18:0] stamp_cycle;
+  // entries. Each result holds until the next conversion of its side.
+  logic [18:0] cycle_in;
   logic [16:0] offset;
   logic [1:0]  index;
   logic [99:0] entry;
@@ -82,18 +122,13 @@ module tx_stamp_converter (
   logic [52:0] product;
   logic [63:0] time_now;
 
-  assign stamp_cycle = launch[18:0] + 19'(STAMP_OFFSET);
-
+  assign cycle_in = !start_stamp ? time_cycle : convert ? stamp_cycle : stamp_held;
   assign time_now = entry[99:36] + 64'(product);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) stage_valid <= '0;
-    else        stage_valid <= {stage_valid[3:0], convert};
-
   always_ff @(posedge clk) begin
-    if (convert) begin
-      offset <= stamp_cycle[16:0];
-      index  <= stamp_cycle[18:17];
+    if (start_stamp || start_time) begin
+      offset <= cycle_in[16:0];
+      index  <= cycle_in[18:17];
     end
 
     if (stage_valid[0])
@@ -103,11 +138,12 @@ module tx_stamp_converter (
     product_high <= offset * entry[35:18];
     product      <= 53'(product_low) + (53'(product_high) << 18);
 
-    if (stage_valid[3])
-      stamp <= time_now[63:32];
+    if (stage_valid[3] && stage_stamp[3])  stamp   <= time_now[63:32];
+    if (stage_valid[3] && !stage_stamp[3]) time_ns <= time_now[63:32];
   end
 
-  assign stamp_valid = stage_valid[4];
+  assign stamp_valid = stage_valid[4] && stage_stamp[4];
+  assign time_ack    = stage_valid[4] && !stage_stamp[4];
 
   // The stamp needs only T_k[63:0], a few bits of the epoch and launch[18:0],
   // and the low half of the time only for its carry.

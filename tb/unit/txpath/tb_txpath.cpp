@@ -91,6 +91,12 @@ Epoch epoch_entry(uint64_t k, bool steered) {
   return entry;
 }
 
+uint32_t time_of(uint64_t cycle, bool steered) {
+  Epoch entry = epoch_entry(cycle >> EPOCH_BITS, steered);
+  uint64_t time = entry.base_low + (cycle & ((uint64_t(1) << EPOCH_BITS) - 1)) * entry.rate;
+  return uint32_t(time >> 32);
+}
+
 uint32_t stamp_of(uint64_t launch, bool steered) {
   uint64_t cycle = launch + 8 + PIPE_DEPTH;
   Epoch entry = epoch_entry(cycle >> EPOCH_BITS, steered);
@@ -256,6 +262,7 @@ class Bench {
 
   Options options_;
   std::mt19937 random_;
+  std::mt19937 time_random_{7};
   std::unique_ptr<Vtx_path> top_;
   std::string text_;
   tgen::Config config_;
@@ -284,6 +291,13 @@ class Bench {
   size_t last_length_ = 0;
   bool waiting_since_accept_ = false;
   std::map<size_t, uint64_t> longest_interval_;
+
+  // receive time requests on the shared converter
+  bool time_pending_ = false;
+  uint64_t time_cycle_ = 0;
+  uint64_t time_asked_ = 0;
+  uint64_t next_time_request_ = 0;
+  uint64_t times_checked_ = 0;
 
   // epoch table publisher
   std::deque<uint64_t> epochs_to_send_;
@@ -328,6 +342,17 @@ void Bench::publish_table() {
 
 void Bench::core_edge_before() {
   ++core_cycles_;
+  if (top_->time_ack) {
+    if (!time_pending_) fail("time_ack without a request, core cycle %llu", (unsigned long long)core_cycles_);
+    uint32_t expected = time_of(time_cycle_, options_.steered);
+    if (top_->time_ns != expected)
+      fail("time of cycle %llu is 0x%08x, 0x%08x expected", (unsigned long long)time_cycle_, top_->time_ns, expected);
+    time_pending_ = false;
+    ++times_checked_;
+  } else if (time_pending_ && core_cycles_ - time_asked_ > 16) {
+    fail("time of cycle %llu not answered within 16 core cycles", (unsigned long long)time_cycle_);
+    time_pending_ = false;
+  }
   if (!top_->rst_core_n) return;
   if (top_->fd_valid && top_->fd_ready) {
     if (waiting_since_accept_) {
@@ -352,6 +377,20 @@ void Bench::core_edge_after() {
   cycle_core_ = cycle_ >= 4 ? cycle_ - 4 : 0;
   top_->cycle_core = cycle_core_;
   publish_table();
+
+  // A receive conversion is asked every 5 to 60 core cycles for a cycle up
+  // to 60,000 cycles behind C_core, inside the epochs that the table holds.
+  if (!top_->rst_core_n) time_pending_ = false;
+  if (!time_pending_ && top_->rst_core_n && top_->table_ready && core_cycles_ >= next_time_request_) {
+    uint64_t floor = ((cycle_core_ >> EPOCH_BITS) > 0 ? (cycle_core_ >> EPOCH_BITS) - 1 : 0) << EPOCH_BITS;
+    uint64_t back = time_random_() % 60000;
+    time_cycle_ = cycle_core_ >= floor + back ? cycle_core_ - back : floor;
+    time_pending_ = true;
+    time_asked_ = core_cycles_;
+    next_time_request_ = core_cycles_ + 5 + time_random_() % 56;
+  }
+  top_->time_req = time_pending_;
+  top_->time_cycle = uint32_t(time_cycle_ & 0x7FFFF);
 
   top_->fd_valid = 0;
   top_->hw_valid = 0;
@@ -637,16 +676,18 @@ int Bench::run() {
   bus_access(false, 0x00033, BUS_UNMAPPED);
 
   // The frame stage must take a frame no longer than the wire does, and a
-  // 58-byte frame within the engine's 37 cycles.
+  // 64-byte frame within the engine's 40 cycles.
   if (options_.eager) {
     if (longest_interval_.empty()) fail("no frame was taken with the next one waiting");
     for (const auto& [length, interval] : longest_interval_) {
-      uint64_t limit = length <= 58 ? 37 : (length + 20) / 2;
+      uint64_t limit = length <= 64 ? 40 : (length + 20) / 2;
       std::printf("frame stage: a %zu-byte frame took up to %llu core cycles with the next one waiting, limit %llu\n",
                   length, (unsigned long long)interval, (unsigned long long)limit);
       if (interval > limit) fail("a %zu-byte frame took %llu core cycles", length, (unsigned long long)interval);
     }
   }
+  if (times_checked_ == 0) fail("no receive time was converted");
+  std::printf("receive times: %llu checked\n", (unsigned long long)times_checked_);
   std::printf("launches %llu to %llu\n", (unsigned long long)run_.front().frame.launch,
               (unsigned long long)run_.back().frame.launch);
   std::printf("%s: %zu frames, %llu bytes checked, TX_FRAMES %llu, LATE_FRAMES %u, %d failures\n",
