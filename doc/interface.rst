@@ -439,6 +439,8 @@ Receive registers
 
 These registers belong to the receive path, which is specified but not built. Until it is built they return ``UNMAPPED``. Offsets are inside a port window, and the counters are those of the port's own receiver.
 
+Every frame is counted in exactly one of ``RX_ER_FRAMES``, ``RX_OVERSIZE``, ``RX_RUNTS``, ``RX_FCS_ERRORS``, ``RX_DROPPED`` and ``RX_FRAMES``, tested in this order as the specification's section Frame classes gives. A frame in ``RX_FRAMES`` is then counted in at most one of ``RX_UNSIGNED``, ``RX_UNMAPPED`` and ``RX_OUTSIDE_WINDOW``, or accepted into the counter set that the tag map names.
+
 .. list-table::
    :header-rows: 1
 
@@ -516,32 +518,32 @@ These registers belong to the receive path, which is specified but not built. Un
      - ``RX_FRAMES``
      - R
      - 0
-     - frames with a good FCS
+     - good frames, of 64 to 1,522 bytes without RX_ER and with a good FCS, written whole into the receive FIFO and not taken during a clear
    * - 0x00061
      - ``RX_FCS_ERRORS``
      - R
      - 0
-     - frames with a bad FCS
+     - frames with a bad FCS, and frames without an SFD
    * - 0x00062
      - ``RX_RUNTS``
      - R
      - 0
-     - frames shorter than 58 bytes
+     - frames of 1 to 63 bytes
    * - 0x00063
      - ``RX_OVERSIZE``
      - R
      - 0
-     - frames longer than 1,526 bytes
+     - frames longer than 1,522 bytes
    * - 0x00064
      - ``RX_ER_FRAMES``
      - R
      - 0
-     - frames with RX_ER asserted
+     - frames with RX_ER asserted while RX_DV was high
    * - 0x00065
      - ``RX_DROPPED``
      - R
      - 0
-     - frames dropped because the receive FIFO was full or a clear was running
+     - frames that the receive FIFO could not take whole, and good frames taken while a clear was running
    * - 0x00066
      - ``RX_UNSIGNED``
      - R
@@ -609,6 +611,8 @@ Requests that meet
    * - a counter set read while the checker updates it (receive path, specified but not built)
      - ``RX_SNAPSHOT`` copies the set between two of the checker's updates of that set, so every frame is in the copy wholly or not at all. A snapshot that zeroes the counts loses no frame: each frame is counted either before the copy or after the zeroing. The ``SET_*`` words return the last copy and never change while they are read
    * - the tag map written while traffic for that tag arrives (receive path, specified but not built)
-     - a frame uses the entry that the checker reads for it, once per frame, so its counts go wholly to one set. Frames whose lookup follows the write's response use the new entry, and frames looked up before it use the old one
-   * - a signed frame that arrives while ``RX_CLEAR`` runs (receive path, specified but not built)
-     - the frame is not counted in any set and is counted in ``RX_DROPPED``
+     - each frame uses the old or the new entry as a whole, so its counts go wholly to one set. A frame whose event reaches the counter unit after the write's answer uses the new entry, and an earlier frame may use either
+   * - ``LATENCY_WINDOW`` written while traffic arrives (receive path, specified but not built)
+     - each frame is tested against the old or the new value. A frame whose event reaches the counter unit after the write's answer is tested against the new value
+   * - a good frame whose event reaches the counter unit while ``RX_CLEAR`` runs (receive path, specified but not built)
+     - the frame is counted in ``RX_DROPPED`` alone, and no counter set takes it

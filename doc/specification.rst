@@ -64,7 +64,7 @@ Units
 Frame timing
 ------------
 
-The wire carries one byte per transmit cycle (8 ns). A frame of ``L`` bytes, FCS included, occupies ``L + 20`` cycles with its 7-byte preamble, SFD and the 12-byte minimum gap. At ``L = 64`` this is 84 cycles, or 1,488,095 frames/s, and 42 core cycles. Frame lengths run from 58 to 1,522 bytes. The shortest frame, 58 bytes, lasts 78 cycles, or 39 core cycles.
+The wire carries one byte per transmit cycle (8 ns). A frame of ``L`` bytes, FCS included, occupies ``L + 20`` cycles with its 7-byte preamble, SFD and the 12-byte minimum gap. At ``L = 64`` this is 84 cycles, or 1,488,095 frames/s, and 42 core cycles. Frame lengths run from 64 to 1,522 bytes, the IEEE 802.3 minimum and the maximum of a frame with one VLAN tag, so the shortest frame lasts 42 core cycles.
 
 Every slice counts in transmit cycles of the time base's 64-bit cycle counter ``C``, which starts at power-up and never wraps in service (2^64 cycles are 4,677 years). Due times and the wire-free time are held at 64 bits, so no comparison in the scheduler can change sign. The MAC matches only the low 48 bits of ``C``.
 
@@ -95,7 +95,7 @@ A frame that is not committed to the ring by its launch cycle is sent as soon as
 Engine budget
 ~~~~~~~~~~~~~
 
-The engine starts a new frame at most every 40 core cycles for any stream whose header is 48 bytes or shorter (every stream that can send 64-byte frames), and at most every 37 core cycles for headers of 42 bytes or shorter (every stream that can send 58-byte frames). The same stream may be released back to back. ``ENGINE_MAX_CYCLES`` reports the largest interval between two frame starts during which the engine had the next release waiting, counting only cycles in which the frame stage was ready for the engine's output. Cycles in which the frame stage holds the engine back are left out, because at line rate the ring fills LEAD ahead and then paces the engine at the frame time.
+Each stream has an engine budget, the most core cycles that the engine may take from the start of one of its frames to the start of the next frame. The budget is 40 core cycles for a stream whose header is 48 bytes or shorter, which covers every stream that can send 64-byte frames. A longer header needs a longer frame, and a stream whose minimum length ``L_min`` is therefore above 64 bytes gets ``ceil(19 x (L_min + 20) / 40)`` core cycles, 5% under the time of its shortest frame (78 cycles for a 128-byte header at ``L_min = 144``). The same stream may be released back to back. ``ENGINE_MAX_CYCLES`` reports the largest interval between two frame starts during which the engine had the next release waiting, counting only cycles in which the frame stage was ready for the engine's output. Cycles in which the frame stage holds the engine back are left out, because at line rate the ring fills LEAD ahead and then paces the engine at the frame time.
 
 Frame ring
 ~~~~~~~~~~
@@ -163,7 +163,7 @@ Each stream has sixteen words in the port's stream region. Words 0 to 3 belong t
      - ``DUE_LO``, ``DUE_HI``
      - next due cycle (read-only), 0 while the stream is not in the heap
 
-The L3 header starts at byte ``14 + 4 * vlan``. The fixed length uses the minimum field. The configuration tools refuse a stream whose minimum length is below 58, whose maximum is above 1,522 or below its minimum, whose minimum length is below ``H + 16`` (headers, signature and FCS), or whose interval is zero.
+The L3 header starts at byte ``14 + 4 * vlan``. The fixed length uses the minimum field. The configuration tools refuse a stream whose minimum length is below 64, whose maximum is above 1,522 or below its minimum, whose minimum length is below ``H + 16`` (headers, signature and FCS), or whose interval is zero.
 
 Scheduling
 ~~~~~~~~~~
@@ -172,7 +172,7 @@ The interval is a 24.16 fixed-point number of cycles. At a start with start cycl
 
 The heap is a binary min-heap of (due, stream) keys, and its root is the head. One pop and reinsert takes at most 22 core cycles, a release follows the previous one by at most 28 core cycles while the next head is due, and the heap of 128 streams is built within 2,048 core cycles of a start's arrival (1,160 measured in the unit testbench) when the host does not access the port's scheduler during the build. Keys are compared on the low 36 bits of the due time by the sign of their wrapped difference, which is exact because the dues in the heap never lie more than 2^32 cycles apart. At a start they differ by less than the 32-bit start offset, and a release replaces the smallest due by at most 2^24 more, so the spread stays at most the larger of the two.
 
-A heap of 128 nodes has eight levels, so a key sinks through at most seven levels of children. A level takes three cycles (read of the right child, wait, compare and write). The first level saves a cycle, because the left child of the root is read while the release writes the stream's state, and a key that stops at a leaf takes one more write, so a pop and reinsert takes 1 + 2 + 6 x 3 + 1 = 22 cycles. Fetching the next head takes three cycles (interval, length and state rows), one more dispatches the fetch and one arms the release, so releases follow each other by at most 28 cycles. The shortest frame lasts 39 core cycles and the engine takes a release at most every 37, so the scheduler stays 9 cycles ahead of the engine. A register access can add four cycles to one release, which still leaves 5. Each access during a build delays the walk by the access and the settling of the last heap mark, so a host that reads the stream table without pause during a build slows it, and no bound is derived for that case.
+A heap of 128 nodes has eight levels, so a key sinks through at most seven levels of children. A level takes three cycles (read of the right child, wait, compare and write). The first level saves a cycle, because the left child of the root is read while the release writes the stream's state, and a key that stops at a leaf takes one more write, so a pop and reinsert takes 1 + 2 + 6 x 3 + 1 = 22 cycles. Fetching the next head takes three cycles (interval, length and state rows), one more dispatches the fetch and one arms the release, so releases follow each other by at most 28 cycles. The shortest frame lasts 42 core cycles and the engine takes a release at most every 40, so the scheduler stays 12 cycles ahead of the engine. A register access can add four cycles to one release, which still leaves 8. Each access during a build delays the walk by the access and the settling of the last heap mark, so a host that reads the stream table without pause during a build slows it, and no bound is derived for that case.
 
 ``STREAM_ENABLE`` is sampled at a start. Clearing a stream's bit while the port runs removes the stream at its next pop. Setting it while the port runs takes effect at the next start. ``STOP`` empties the heap at once, and frames already released are still sent. The port stops running when its heap is empty, whether through ``STOP``, through removal of its last stream or because no stream was enabled at the start.
 
@@ -276,7 +276,7 @@ Each slice has one generator, a combined Tausworthe generator of four components
 
 All arithmetic is on 32-bit unsigned words. The state is loaded from ``SEED0`` to ``SEED3`` (z1 to z4) at every start, so a restart repeats the sequence. The seeds must be at least 2, 8, 16 and 128, and the period is about 2^113.
 
-A draw of ``b`` bits takes ``k = ceil(b / 32)`` steps and is ``(out_0 | out_1 << 32 | ...) mod 2^b``. The generator steps only for draws. Draws are made in frame order and, inside a frame, the random length first and then the random modifiers in descriptor order. A 58-byte frame has at most 42 header bytes, so its draws need at most 13 steps for the fields and 1 for the length.
+A draw of ``b`` bits takes ``k = ceil(b / 32)`` steps and is ``(out_0 | out_1 << 32 | ...) mod 2^b``. The generator steps only for draws. Draws are made in frame order and, inside a frame, the random length first and then the random modifiers in descriptor order. A 64-byte frame has at most 48 header bytes, of which the IPv4 version and IHL byte, total length and header checksum leave 43 for fields. Eight fields placed in these bytes need at most 21 steps (five ranged fields of 49 bits take three steps each and three of 17 bits take two), and the random length takes 1.
 
 Frame contents
 --------------
@@ -345,7 +345,7 @@ The signature is the last 12 bytes of the IP payload, which is also the last 12 
    * - 8 to 11
      - transmit stamp, ns
 
-The shortest frames that hold headers, signature and FCS are 58 bytes for IPv4/UDP, 62 bytes with one VLAN tag and 78 bytes for IPv6/UDP.
+Headers, signature and FCS need 58 bytes for IPv4/UDP and 62 bytes with one VLAN tag, so these streams can send 64-byte frames. A double-tagged IPv4/UDP stream needs at least 66 bytes and an IPv6/UDP stream 78 bytes.
 
 FCS
 ~~~
@@ -396,25 +396,184 @@ Receive path
 
 The receive path is specified here and is not built yet. Until it is, its registers decode as unmapped.
 
+Each port has a receive MAC on its own rx_clk, a receive FIFO into clk_core, a signature checker and a counter unit. The MAC delimits the frames, checks their FCS and stamps them with the receive cycle. The checker parses each frame, finds its signature and converts the receive cycle to a latency, and it hands one event per frame to the counter unit, which keeps the tag map, the per-port counters and the counter sets.
+
 Receive MAC
 ~~~~~~~~~~~
 
-The MAC of port ``p`` runs on rx_clk[p]. It samples RXD and RX_CTL with IDDRX1F, taking bits [3:0] and RX_DV on the rising edge and bits [7:4] and RX_DV xor RX_ER on the falling edge. Each of these inputs passes a DELAYG in SCLK_CENTERED mode before its IDDRX1F, because the clock-network delay would otherwise move the sampling point past the end of the hold window. It strips the preamble and SFD, packs bytes into big-endian words and writes them with an end-of-frame status word into the receive FIFO. The status holds the length, the FCS result, RX_ER and the receive cycle.
+The MAC of port ``p`` runs on rx_clk[p]. It samples RXD and RX_CTL with IDDRX1F, taking bits [3:0] and RX_DV on the rising edge and bits [7:4] and RX_DV xor RX_ER on the falling edge. Each of these inputs passes a DELAYG in SCLK_CENTERED mode before its IDDRX1F, because the clock-network delay would otherwise move the sampling point past the end of the hold window.
 
-- The FCS is checked over the whole frame. A frame with a bad FCS, with RX_ER, shorter than 58 bytes or longer than 1,526 bytes is counted in its port counter and not checked further. The upper limit is the longest generated frame plus one VLAN tag that the network may add.
-- The receive FIFO holds 64 words in distributed RAM, and its pointers cross to clk_core in Gray code. A frame that does not fit is dropped whole and counted in ``RX_DROPPED``.
-- The low 16 bits of ``C`` cross from clk_tx into rx_clk in Gray code through two flops. The MAC records this copy in the cycle in which the first octet after the SFD leaves its IDDRX1F and subtracts a fixed ``RX_STAMP_OFFSET`` for the input register and the synchronizer. The receive cycle then refers to the first octet after the SFD at the RXD pins, within one cycle. The offset is fixed when the MAC is built and checked in the testbench.
+- After RX_DV rises the MAC skips bytes of 0x55, any number of them, because a shortened preamble is normal. The first other byte must be the SFD, 0xD5.
+- A frame whose first byte other than 0x55 is not 0xD5, or in which RX_DV falls before such a byte, has no SFD. The MAC ignores the rest of it and writes a status word alone, with ``L = 0`` and bit 27 set.
+- The frame is every byte from the one after the SFD up to the fall of RX_DV, FCS included, and ``L`` is their number.
+- RX_ER while RX_DV is high marks the frame. RX_ER while RX_DV is low (false carrier, carrier extension) is ignored.
+- The FCS is bad when the CRC-32 of bytes 0 to L-5 differs from bytes L-4 to L-1 taken least significant byte first, and in every frame shorter than 4 bytes.
+
+Frame classes
+~~~~~~~~~~~~~
+
+Every frame is counted in exactly one of six per-port counters, apart from the frames that the FIFO's reset and saturation rules below leave uncounted. The tests are made in this order, and the first that holds decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Test
+     - Counter
+   * - 1
+     - RX_ER was seen
+     - ``RX_ER_FRAMES``
+   * - 2
+     - ``L > 1,522``
+     - ``RX_OVERSIZE``
+   * - 3
+     - ``0 < L < 64``
+     - ``RX_RUNTS``
+   * - 4
+     - FCS bad, or ``L = 0`` (no SFD)
+     - ``RX_FCS_ERRORS``
+   * - 5
+     - the MAC could not write the frame whole into the FIFO, or its event reached the counter unit while ``RX_CLEAR`` ran
+     - ``RX_DROPPED``
+   * - 6
+     - none of the above
+     - ``RX_FRAMES``
+
+The limits are the IEEE 802.3 minimum frame of 64 bytes and the maximum of 1,522 bytes with one VLAN tag. A generated frame to which the network adds a tag must therefore be at most 1,518 bytes long to be counted as good.
+
+A frame counted in ``RX_FRAMES`` is then counted in at most one of ``RX_UNSIGNED``, ``RX_UNMAPPED`` and ``RX_OUTSIDE_WINDOW``, or it is accepted into its counter set. A frame lost whole in the FIFO is counted in ``RX_DROPPED`` alone, with the status word of the next frame.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The FIFO holds 64 entries of 33 bits in distributed RAM, and its Gray pointers cross through two flops in each direction. Bit 32 of an entry marks the status word. Data words are big-endian, with the first byte after the SFD in bits [31:24], and hold every byte of the frame, FCS included. The last data word is padded with zero bytes. After the last data word the MAC writes one status word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - receive cycle, low 16 bits
+   * - [26:16]
+     - ``L``, saturating at 2,047
+   * - [27]
+     - FCS bad or no SFD
+   * - [28]
+     - RX_ER seen
+   * - [30:29]
+     - frames lost whole since the previous status word, saturating at 3
+   * - [31]
+     - frame dropped, data words missing
+
+- The MAC writes a data word only while at least two entries are free. When a data word finds fewer, no further data of that frame is written, and its status word has bit 31 set.
+- The status word needs one free entry. A frame whose status word finds none is lost whole, and it is counted in bits [30:29] of the next status word. Frames lost beyond three between two status words are not counted.
+- Data after the first 1,526 bytes of a frame are not written, because an oversize frame is classified by its ``L`` alone.
+
+The FIFO is reset while rst_rx[p] or rst_core is asserted, on both sides. The reset asserts asynchronously and is released through two flops of each side's clock. While either side is in reset the write side reports full, so the MAC drops a frame in progress by the rules above. The read side presents nothing while it is in reset, and the checker drops a frame that it has partly read, which is then not counted. Frames that arrive while rst_rx[p] is asserted are not counted either.
+
+The checker reads the FIFO in clk_core through ``rxf_valid``, ``rxf_ready``, ``rxf_data[31:0]`` and ``rxf_status`` (bit 32).
+
+*Placeholder, to be completed with the FIFO's design: its write and read latencies and the cycles in which the full and empty conditions change.*
+
+Receive cycle
+~~~~~~~~~~~~~
+
+The slice registers the Gray code of the low 16 bits of ``C`` in clk_tx as ``cycle_gray``, which holds ``gray(c - 1)`` in transmit cycle ``c``. The MAC takes it through two rx_clk flops. The receive cycle is the synchronized value, decoded, at the rx_clk edge in which the MAC takes the first octet after the SFD from its IDDRX1F outputs, less ``RX_STAMP_OFFSET``. The offset is a constant of the MAC, chosen so that the receive cycle is the transmit cycle in which that octet's first nibble was at the RXD pins, within one cycle.
+
+*Placeholder, to be completed with the MAC's design: the edge-by-edge definition of the receive cycle, from which a testbench that sees the pins, the rx_clk edges and* ``C`` *predicts it exactly, and the value of* ``RX_STAMP_OFFSET``.
+
+The checker extends the 16-bit receive cycle ``rx16`` against ``C_core``::
+
+    ext = C_core - ((C_core[15:0] - rx16) mod 2^16)
+
+This is exact while frames reach the checker within 2^16 cycles (524 us) of the pins.
+
+Time conversion
+~~~~~~~~~~~~~~~
+
+The checker asks the slice's stamp converter, which holds the epoch table, for the time of the extended receive cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Meaning
+   * - ``time_req``
+     - 1
+     - checker to converter
+     - held until ``time_ack``
+   * - ``time_cycle``
+     - 19
+     - checker to converter
+     - bits [18:0] of ``ext``, held with ``time_req``
+   * - ``time_ack``
+     - 1
+     - converter to checker
+     - one-cycle strobe
+   * - ``time_ns``
+     - 32
+     - converter to checker
+     - ``floor(time(ext)) mod 2^32`` ns, valid with ``time_ack``
+
+The receive cycle lies in the epoch of ``C_core`` or in the one before, and the table holds both, so the epoch number's low two bits in ``time_cycle`` select the entry. The latency of a frame is ``(time_ns - stamp) mod 2^32`` ns.
 
 Signature checker
 ~~~~~~~~~~~~~~~~~
 
-The checker runs in clk_core and takes one frame from the FIFO at a time. It must handle one 58-byte frame every 38 core cycles on average, which is the shortest frame's time with rx_clk 100 ppm fast.
+The checker runs in clk_core and takes one frame from the FIFO at a time. It must take one 64-byte frame every 41 core cycles on average, which is the shortest frame's time with rx_clk 100 ppm fast. Shorter frames at a higher rate can fill the FIFO, and those that do not fit are counted by the drop rules.
 
-- It parses up to two VLAN tags (EtherType 0x8100 or 0x88A8) and then an IPv4 (0x0800) or IPv6 (0x86DD) header. The IP payload ends at ``l3 + total length`` for IPv4 and at ``l3 + 40 + payload length`` for IPv6.
-- The signature is the last 12 bytes of the IP payload, so padding added in the network does not hide it. A frame whose IP payload does not end at or before ``L - 4``, or whose headers cannot be parsed, is unsigned.
-- A frame is signed when the magic is 0x5447 and tag bits [15:10] are zero. Otherwise it is counted in ``RX_UNSIGNED``. A signed frame whose tag is not mapped is counted in ``RX_UNMAPPED``.
-- The 16-bit receive cycle is extended against ``C_core`` to 64 bits, which holds while frames reach the checker within 2^16 cycles (524 us) of the pins. The slice's epoch table converts it to the receive time, and the latency is ``(floor(time) - stamp) mod 2^32`` ns.
-- A mapped frame is accepted only when its latency is at most ``LATENCY_WINDOW`` (1 s at reset). A stamp from the future gives a latency near 2^32 and fails the same test. Frames outside the window are counted in ``RX_OUTSIDE_WINDOW``.
+A good frame is signed when its headers parse and its signature passes, and unsigned otherwise:
+
+- The EtherType at byte 12 and, after one tag, the one at byte 16 is a VLAN tag when it is 0x8100 or 0x88A8, so up to two tags are skipped. The L3 header starts at ``l3 = 14 + 4 * tags``.
+- EtherType 0x0800 is IPv4. The version must be 4 and IHL at least 5. The IP payload ends at ``end = l3 + total length``, and the IP header at ``l3 + 4 * IHL``.
+- EtherType 0x86DD is IPv6. The version must be 6. The IP payload ends at ``end = l3 + 40 + payload length``, and the IP header at ``l3 + 40``.
+- Any other EtherType, including a third VLAN tag, leaves the frame unsigned.
+- The signature is bytes ``end - 12`` to ``end - 1``, so padding added in the network does not hide it. It must end at or before ``L - 4`` and begin at or after the end of the IP header.
+- The signature passes when the magic is 0x5447 and tag bits [15:10] are zero. Its fields are big-endian, as the transmit side writes them.
+
+The checker tests neither the IP and L4 checksums nor the protocol. The FCS covers the frame.
+
+Checker to counters
+~~~~~~~~~~~~~~~~~~~
+
+The checker sends one event per status word to the counter unit. The event is held while ``event_valid`` is high and ``event_ready`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``event_valid``, ``event_ready``
+     - 1, 1
+     - handshake
+   * - ``event_class``
+     - 3
+     - 0 good and signed, 1 good and unsigned, 2 RX_ER, 3 oversize, 4 runt, 5 FCS error, 6 dropped, 7 lost frames alone (no frame of its own)
+   * - ``event_lost``
+     - 2
+     - frames lost whole before this one (status bits [30:29]), added to ``RX_DROPPED``
+   * - ``event_tag``
+     - 10
+     - tag bits [9:0], class 0 only
+   * - ``event_seq``
+     - 32
+     - sequence number, class 0 only
+   * - ``event_latency``
+     - 32
+     - latency in ns, class 0 only
+   * - ``event_length``
+     - 11
+     - ``L``, classes 0 and 1
+
+Classes 2 to 6 add one to their counter of the table above, and every class adds ``event_lost`` to ``RX_DROPPED``. While ``RX_CLEAR`` runs, classes 0 and 1 add one to ``RX_DROPPED`` and nothing else. Otherwise class 1 adds one to ``RX_FRAMES`` and ``RX_UNSIGNED``, and class 0 adds one to ``RX_FRAMES`` and looks up the tag:
+
+- An unmapped tag adds one to ``RX_UNMAPPED``.
+- A latency above ``LATENCY_WINDOW`` (1 s at reset) adds one to ``RX_OUTSIDE_WINDOW``. A stamp from the future gives a latency near 2^32 and fails the same test.
+- Otherwise the frame is accepted and updates its counter set.
 
 False accepts
 ~~~~~~~~~~~~~
@@ -428,7 +587,7 @@ With every tag mapped (``m = 1,024``) this is 0.083 per second, one every 12 s. 
 Tag map and counter sets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tag map has 1,024 entries, one for each (transmit port, stream), indexed by tag bits [9:0]. An entry holds a mapped bit and one of 128 counter sets, so streams from several transmit ports can be counted on one receiver. Every accepted frame updates its set as a whole:
+The tag map has 1,024 entries, one for each (transmit port, stream), indexed by tag bits [9:0]. An entry holds a mapped bit and one of 128 counter sets, so streams from several transmit ports can be counted on one receiver. Every accepted frame updates its set as a whole, duplicates included:
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +600,7 @@ The tag map has 1,024 entries, one for each (transmit port, stream), indexed by 
      - plus 1
    * - bytes
      - 48
-     - plus the received length, FCS included
+     - plus ``L``, FCS included
    * - lost
      - 32, signed
      - sequence gaps, less the gaps filled later
@@ -462,32 +621,41 @@ The tag map has 1,024 entries, one for each (transmit port, stream), indexed by 
      - one above the highest sequence seen, 0 when the set is cleared
    * - sequence window ``W``
      - 32
-     - bit ``i`` is set when sequence ``E - 1 - i`` has been seen
+     - bit ``i`` is set when sequence ``E - 1 - i`` has been seen, 0 when the set is cleared
 
-The counters wrap, and the host must read a set more often than its shortest wrap time. At 64-byte line rate the frames count wraps after 8.5 days, and at 1,522 bytes the bytes count after 26 days. The latency sum wraps after ``2^56 / (frame rate x mean latency)``, which is 13 hours at line rate with a mean latency of 1 ms.
+The counters wrap at their widths, and the host must read a set more often than its shortest wrap time. At 64-byte line rate the frames count wraps after 8.5 days, and at 1,522 bytes the bytes count after 26 days. The latency sum wraps after ``2^56 / (frame rate x mean latency)``, which is 13 hours at line rate with a mean latency of 1 ms.
 
 Sequence accounting
 ~~~~~~~~~~~~~~~~~~~
 
 Sequence numbers start at 0 with every start, so a set is cleared before a start. A frame with sequence ``s`` updates the set as follows, all differences modulo 2^32:
 
-- ``d = s - E`` below 2^31 (ahead or next): ``lost`` grows by ``d``, the window shifts up by ``d + 1`` with bit 0 set for ``s``, and ``E = s + 1``.
+- ``d = s - E`` below 2^31 (ahead or next): ``lost`` grows by ``d``, the window shifts up by ``d + 1`` with bit 0 set for ``s`` (a shift of 32 or more leaves bit 0 alone), and ``E = s + 1``.
 - ``k = E - 1 - s`` below 32 (behind, inside the window): if bit ``k`` is set the frame is a duplicate. Otherwise bit ``k`` is set, ``late`` grows by 1 and ``lost`` falls by 1.
 - otherwise (behind the window): ``late`` grows by 1 and ``lost`` is unchanged, because the checker cannot tell a late frame from a duplicate there.
 
-In the cases of the review, a receiver that sees 1, 2, 4, 5, 3 ends with no loss and one late frame, and one that sees 1, 3, 4, 5, 3 ends with one loss and one duplicate.
+In the cases of the review, a receiver that sees 0, 1, 2, 4, 5, 3 ends with no loss and one late frame, and one that sees 0, 1, 3, 4, 5, 3 ends with one loss and one duplicate.
 
-Per-port counters and snapshots
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Per-port counters
+~~~~~~~~~~~~~~~~~
 
-Each receiver has nine 32-bit counters, listed with their addresses in the interface document. They count good frames, FCS errors, runts, oversize frames, frames with RX_ER, dropped frames, unsigned frames, unmapped tags and frames outside the window. The counters and the counter sets are kept across rst_rx and rst_core, and are cleared by ``RX_CLEAR`` and by por.
+Each receiver has nine 32-bit counters, which wrap. Their addresses are in the interface document. Six of them take the frame classes above, and ``RX_UNSIGNED``, ``RX_UNMAPPED`` and ``RX_OUTSIDE_WINDOW`` divide the good frames. The counters and the counter sets are kept across rst_rx and rst_core, and are cleared by ``RX_CLEAR`` and by por.
 
-A counter set is read through a snapshot to avoid tearing. Writing ``RX_SNAPSHOT`` with a set number copies the whole set into the port's snapshot registers between two of the checker's updates of that set, so every frame is either wholly in the copy or not at all. The write is answered when the copy is complete, within 32 core cycles. It can also zero the set's counts in the same step, which keeps ``E`` and the window, so that no frame is lost between two reads.
+Host access
+~~~~~~~~~~~
+
+Every receive register answers within 32 core cycles, as every bus target does.
+
+- A counter set is read through a snapshot to avoid tearing. Writing ``RX_SNAPSHOT`` with a set number copies the whole set into the port's snapshot registers between two updates of that set, so every frame is either wholly in the copy or not at all. The write is answered when the copy is complete. It can also zero the set's counts in the same step, which keeps ``E`` and the window, so that no frame is lost between two reads.
+- A write to the tag map while traffic arrives gives each frame the old or the new entry as a whole. A frame whose event reaches the counter unit after the write's answer uses the new entry. ``LATENCY_WINDOW`` is taken in the same way.
+- While ``RX_CLEAR`` runs, good frames are counted in ``RX_DROPPED`` and in nothing else, so that no set takes a frame while it is being cleared.
 
 Storage
 ~~~~~~~
 
-The tag map and the 128 counter sets share three EBRs as 1,536 words of 36 bits. The tag map packs four 8-bit entries into each of 256 words. Each set takes ten words (360 bits), exactly the fields above. The checker's read-modify-write uses one port, and host access, snapshots and clearing use the other.
+The tag map and the 128 counter sets are held in the three EBRs of the receiver's budget. The checker's updates use one port, and host access, snapshots and clearing use the other.
+
+*Placeholder, to be completed with the counter unit's design: the layout of the tag map and the counter sets in the EBRs.*
 
 Clocks
 ------
@@ -539,7 +707,7 @@ Resets
    * - rst_core
      - clk_core
      - ``RESET_REQUEST`` bit 0, por
-     - every port stops, pipelines and the ring flush, RAM contents are kept, the frame on the wire is completed and the rest discarded
+     - every port stops, pipelines and the ring flush, RAM contents are kept, the frame on the wire is completed and the rest discarded, the receive FIFOs flush and the checkers drop a partly read frame
    * - rst_tx
      - clk_tx
      - ``RESET_REQUEST`` bit 1, por
@@ -547,7 +715,7 @@ Resets
    * - rst_rx[p]
      - rx_clk[p]
      - ``RESET_REQUEST`` bit 8+p, ``PHY_RESET`` bit p while it is set, por
-     - the receive MAC drops its frame, the receive FIFO flushes, counters are kept
+     - the receive MAC drops its frame, the port's receive FIFO flushes on both sides, counters are kept
    * - rst_host
      - clk_host
      - bridge reset command, por
@@ -612,7 +780,7 @@ Clock crossings
    * - rx_clk[p]
      - clk_core
      - received words and status (receive path)
-     - dual-clock FIFO in distributed RAM, Gray pointers
+     - dual-clock FIFO in distributed RAM, Gray pointers through two flops each way
 
 Every Gray bus has its bit-to-bit skew bounded below one source period in the routed delays.
 
@@ -867,17 +1035,17 @@ Margins
      - Value
      - Derivation
    * - Engine interval
-     - 40 and 37 core cycles
-     - A 64-byte frame lasts 42 core cycles and a 58-byte frame 39. We take 5% less, rounded, so that a stall of a few cycles is recovered. The header limits are the frame lengths less the signature and FCS (64 - 16 = 48 and 58 - 16 = 42 bytes).
+     - 40 core cycles, ``ceil(19 x (L_min + 20) / 40)`` above 48 header bytes
+     - A 64-byte frame lasts 42 core cycles. We take 5% less, 39.9 rounded up to 40, so that a stall of a few cycles is recovered. The header limit is the frame length less the signature and FCS (64 - 16 = 48 bytes). A stream with a longer header keeps the same 5% under the frame time of its minimum length, ``(L_min + 20) / 2`` core cycles.
    * - ``LEAD``
      - 4,096 cycles
-     - A release can wait behind a 1,522-byte frame in the frame stage (381 core cycles), then take the engine's 40 and write its own 381 words. With patching, the commit crossing and the lag of ``C_core`` this stays below 1,700 transmit cycles, a margin of 2.4. ``LEAD`` plus 12 is far below an epoch, so every launch lies in an epoch that the table holds.
+     - A release can wait behind a 1,522-byte frame in the frame stage (381 core cycles), then take the engine's budget, at most 78 core cycles for a 128-byte header, and write its own 381 words. With patching, the commit crossing and the lag of ``C_core`` this stays below 1,800 transmit cycles, a margin of 2.2. ``LEAD`` plus 12 is far below an epoch, so every launch lies in an epoch that the table holds.
    * - ``K``
      - 8,192 cycles
-     - The start reaches the slices within 64 cycles of the trigger, the heap is built within 2,048 core cycles (4,096 transmit cycles), and the first frame then commits within 1,700 cycles. This is 5,860 cycles, a margin of 2,332. Because ``K`` exceeds ``LEAD`` plus the delivery time, a start that arrives in time is never ignored.
+     - The start reaches the slices within 64 cycles of the trigger, the heap is built within 2,048 core cycles (4,096 transmit cycles), and the first frame then commits within 1,800 cycles. This is 5,960 cycles, a margin of 2,232. Because ``K`` exceeds ``LEAD`` plus the delivery time, a start that arrives in time is never ignored.
    * - ``P``
      - 4 cycles
      - The MAC compares ``C`` with ``launch - 1`` in the cycle before the launch and registers the result, so the frame starts from a flag. The four registers from the launch cycle to the pins are then the sequencer, two byte registers and the ODDRX1F. The first octet after the SFD follows 8 cycles later.
    * - Frame ring
      - 1,024 words
-     - A 1,522-byte frame followed by a 58-byte and another 1,522-byte frame needs 380 + 14 + 380 = 774 words without the FCS. With two halves the third frame could only be written once the first had been read out, less than 100 cycles before its launch, while writing it takes 760 cycles. The ring holds all three at once.
+     - A 1,522-byte frame followed by a 64-byte and another 1,522-byte frame needs 380 + 15 + 380 = 775 words without the FCS. With two halves the third frame could only be written once the first had been read out, less than 100 cycles before its launch, while writing it takes 760 cycles. The ring holds all three at once.

@@ -5,7 +5,7 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 AR ?= ar
 
-SOURCES := arith.cpp config.cpp image.cpp frames.cpp
+SOURCES := arith.cpp config.cpp image.cpp frames.cpp receive.cpp
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 HEADERS := $(MODEL_DIR)/tgen_model.hpp $(MODEL_DIR)/model_internal.hpp
 LIBRARY := $(BUILD)/libtgen_model.a

@@ -74,7 +74,7 @@ unsigned port_modifier_words(const Config& config, int port)
 
 namespace {
 
-constexpr unsigned LEN_MIN = 58;
+constexpr unsigned LEN_MIN = 64;
 constexpr unsigned LEN_MAX = 1522;
 constexpr unsigned TEMPLATE_BYTES = 128;
 constexpr unsigned MODIFIERS = 8;
@@ -295,6 +295,8 @@ private:
       pending_.stream.port = port;
       pending_.stream.index = index;
       open_ = true;
+    } else if (keyword == "rx") {
+      receiver(words);
     } else if (keyword == "end") {
       fail("end without an open stream");
     } else if (stream_keyword(keyword)) {
@@ -302,6 +304,37 @@ private:
     } else {
       fail("unknown statement '" + keyword + "'");
     }
+  }
+
+  // rx P map TX_PORT STREAM SET, rx P window NS
+  void receiver(const std::vector<std::string>& words)
+  {
+    bool map = words.size() == 6 && words[2] == "map";
+    bool window = words.size() == 4 && words[2] == "window";
+    if (!map && !window)
+      fail("rx takes P map TX_PORT STREAM SET or P window NS");
+    int port = static_cast<int>(bounded(words[1], 0, 7, "receiver"));
+    ReceiverConfig& settings = config_.receivers[port];
+
+    if (window) {
+      int& first = window_line_[port];
+      if (first)
+        fail("rx " + words[1] + " window repeated, first given on line " + std::to_string(first));
+      first = line_;
+      settings.latency_window = static_cast<uint32_t>(number64(words[3], 32, "latency window"));
+      return;
+    }
+
+    unsigned transmit_port = static_cast<unsigned>(bounded(words[3], 0, 7, "transmit port"));
+    unsigned stream = static_cast<unsigned>(bounded(words[4], 0, 127, "stream"));
+    unsigned set = static_cast<unsigned>(bounded(words[5], 0, 127, "counter set"));
+    unsigned tag = 128 * transmit_port + stream;
+    int& first = mapped_line_[port][tag];
+    if (first)
+      fail("tag " + std::to_string(tag) + " (port " + words[3] + " stream " + words[4] + ") mapped twice on receiver " +
+           words[1] + ", first on line " + std::to_string(first));
+    first = line_;
+    settings.tag_map[tag] = static_cast<uint8_t>(TAG_MAPPED | set);
   }
 
   static bool stream_keyword(const std::string& keyword)
@@ -378,7 +411,7 @@ private:
       fail("stream opened inside stream " + std::to_string(stream.port) + " " + std::to_string(stream.index) +
            " of line " + std::to_string(stream.line));
     } else if (keyword == "start" || keyword == "run" || keyword == "cycle_preset" || keyword == "port" ||
-               keyword == "seed" || keyword == "ifg_extra") {
+               keyword == "seed" || keyword == "ifg_extra" || keyword == "rx") {
       fail("'" + keyword + "' inside a stream");
     } else {
       fail("unknown statement '" + keyword + "'");
@@ -405,9 +438,9 @@ private:
     }
 
     if (stream.length_min < LEN_MIN)
-      fail("length " + std::to_string(stream.length_min) + " is out of 58 to 1,522");
+      fail("length " + std::to_string(stream.length_min) + " is out of 64 to 1,522");
     if (stream.length_max > LEN_MAX)
-      fail("length " + std::to_string(stream.length_max) + " is out of 58 to 1,522");
+      fail("length " + std::to_string(stream.length_max) + " is out of 64 to 1,522");
     if (stream.length_max < stream.length_min)
       fail("maximum length " + std::to_string(stream.length_max) + " is below its minimum " +
            std::to_string(stream.length_min));
@@ -782,6 +815,8 @@ private:
   PendingStream pending_;
   std::string previous_;
   std::map<std::pair<int, int>, int> opened_;
+  std::array<int, 8> window_line_{};
+  std::array<std::array<int, 1024>, 8> mapped_line_{};
 };
 
 }  // namespace

@@ -182,6 +182,11 @@ uint32_t stamp_at(uint64_t launch)
   return static_cast<uint32_t>(time_at(launch + STAMP_OFFSET) >> 32);
 }
 
+uint32_t time_ns(uint64_t cycle)
+{
+  return static_cast<uint32_t>(time_at(cycle) >> 32);
+}
+
 void generate_frames(const Config& config, int port, const std::function<void(const Frame&)>& sink)
 {
   if (!((config.start_mask >> port) & 1))

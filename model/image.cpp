@@ -16,6 +16,8 @@ constexpr uint32_t IFG_EXTRA = 0x00024;
 constexpr uint32_t STREAM_TABLE = 0x10000;
 constexpr uint32_t TEMPLATE_RAM = 0x20000;
 constexpr uint32_t MODIFIER_RAM = 0x30000;
+constexpr uint32_t LATENCY_WINDOW = 0x00040;
+constexpr uint32_t TAG_MAP = 0x40000;
 
 constexpr unsigned MOD_WORDS = 4096;
 constexpr uint32_t SEED_RESET[4] = {2, 8, 16, 128};
@@ -177,6 +179,14 @@ std::vector<RegWrite> register_image(const Config& config)
     for (uint32_t a = 0; a < ram.size(); ++a)
       if (ram[a])
         writes.push_back({base + MODIFIER_RAM + a, ram[a]});
+
+    // receiver
+    const ReceiverConfig& receiver = config.receivers[port];
+    if (receiver.latency_window != LATENCY_WINDOW_RESET)
+      writes.push_back({base + LATENCY_WINDOW, receiver.latency_window});
+    for (uint32_t tag = 0; tag < receiver.tag_map.size(); ++tag)
+      if (receiver.tag_map[tag])
+        writes.push_back({base + TAG_MAP + tag, receiver.tag_map[tag]});
   }
 
   // start, always written and always last

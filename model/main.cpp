@@ -1,11 +1,12 @@
 #include "tgen_model.hpp"
 
 #include <cstdio>
+#include <fstream>
 #include <string>
 
 namespace {
 
-const char* const USAGE = "usage: tgen_model image|frames|check CONFIG\n";
+const char* const USAGE = "usage: tgen_model image|frames|check CONFIG\n       tgen_model receive CONFIG LOG\n";
 
 // OUTPUT
 class Output {
@@ -69,12 +70,9 @@ void write_frames(const tgen::Config& config, Output& out)
 
 int main(int argc, char** argv)
 {
-  if (argc != 3) {
-    std::fputs(USAGE, stderr);
-    return 2;
-  }
-  std::string command = argv[1];
-  if (command != "image" && command != "frames" && command != "check") {
+  std::string command = argc > 1 ? argv[1] : "";
+  bool known = command == "image" || command == "frames" || command == "check";
+  if (!(known && argc == 3) && !(command == "receive" && argc == 4)) {
     std::fputs(USAGE, stderr);
     return 2;
   }
@@ -87,8 +85,24 @@ int main(int argc, char** argv)
     return 2;
   }
 
+  std::vector<tgen::ReceivedFrame> received;
+  if (command == "receive") {
+    std::ifstream log(argv[3]);
+    try {
+      if (!log)
+        throw tgen::ConfigError(argv[3], 0, "cannot open the file");
+      received = tgen::parse_receive_log(log, argv[3]);
+    } catch (const tgen::ConfigError& error) {
+      std::fprintf(stderr, "%s\n", error.what());
+      return 2;
+    }
+  }
+
   Output out;
-  if (command == "image")
+  if (command == "receive") {
+    std::string report = tgen::receive_report(tgen::receive_log(config, received));
+    out.text(report.data(), report.size());
+  } else if (command == "image")
     write_image(config, out);
   else if (command == "frames")
     write_frames(config, out);

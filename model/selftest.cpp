@@ -182,12 +182,70 @@ void refusals()
       {config_with(body, "cycle_preset 370000\n"), "case:1: start cycle 375000 is less than K + 64 cycles after cycle_preset"},
       {"start 3000000\nstream 0 0\n" + std::string(HEADER) + body + "end\n", "case:9: no run statement"},
       {config_with(body + "seed 3 9 17 129\n"), "case:10: 'seed' inside a stream"},
+      {config_with("interval 100\nlength fixed 63\n"), "case:9: length 63 is out of 64 to 1,522"},
+      {config_with("interval 100\nlength stepped 63 200 10\n"), "case:9: length 63 is out of 64 to 1,522"},
+      {config_with("interval 100\nlength random 63 200\n"), "case:9: length 63 is out of 64 to 1,522"},
+      {config_with("interval 100\nlength random 64 1523\n"), "case:9: length 1523 is out of 64 to 1,522"},
       {config_with("length fixed 64\n"), "case:9: stream has no interval"},
   };
   for (const Case& c : cases) {
     std::string got = refusal(c.text);
     expect(got == c.message, "refusal '" + got + "', expected '" + c.message + "'");
   }
+
+  // the shortest and longest lengths of every mode
+  for (const char* length : {"fixed 64", "fixed 1522", "stepped 64 1522 1458", "random 64 1522"}) {
+    std::string got = refusal(config_with(std::string("interval 2000\nlength ") + length + "\n"));
+    expect(got.empty(), std::string("length ") + length + " refused: " + got);
+  }
+}
+
+// RECEIVER STATEMENTS
+void receivers()
+{
+  const std::string body = "interval 100\nlength fixed 64\n";
+  struct Case { std::string global; const char* message; };
+  const Case cases[] = {
+      {"rx 8 map 0 0 1\n", "case:3: receiver 8 is out of range (0 to 7)"},
+      {"rx 0 map 8 0 1\n", "case:3: transmit port 8 is out of range (0 to 7)"},
+      {"rx 0 map 0 128 1\n", "case:3: stream 128 is out of range (0 to 127)"},
+      {"rx 0 map 0 0 128\n", "case:3: counter set 128 is out of range (0 to 127)"},
+      {"rx 3 map 1 2 3\nrx 4 map 1 2 3\nrx 3 map 1 2 4\n",
+       "case:5: tag 130 (port 1 stream 2) mapped twice on receiver 3, first on line 3"},
+      {"rx 0 window 0x100000000\n", "case:3: latency window 0x100000000 does not fit in 32 bits"},
+      {"rx 0 window 5\nrx 0 window 6\n", "case:4: rx 0 window repeated, first given on line 3"},
+      {"rx 0 map 1 2\n", "case:3: rx takes P map TX_PORT STREAM SET or P window NS"},
+  };
+  for (const Case& c : cases) {
+    std::string got = refusal(config_with(body, c.global));
+    expect(got == c.message, "refusal '" + got + "', expected '" + c.message + "'");
+  }
+  std::string inside = refusal(config_with(body + "rx 0 window 5\n"));
+  expect(inside == "case:10: 'rx' inside a stream", "refusal '" + inside + "' of rx inside a stream");
+
+  // tag map at 0x40000 + t and LATENCY_WINDOW at 0x40 of the receiver's window, before the start
+  tgen::Config config = tgen::parse_config_text(
+      config_with(body, "rx 2 map 1 3 5\nrx 7 map 7 127 127\nrx 2 window 100000\nrx 5 window 0x3B9ACA00\n"), "case");
+  std::vector<tgen::RegWrite> image = tgen::register_image(config);
+  auto written = [&](uint32_t addr, uint32_t data) {
+    for (size_t i = 0; i + 3 < image.size(); ++i)
+      if (image[i].addr == addr)
+        return image[i].data == data;
+    return false;
+  };
+  expect(written(0x300040, 100000), "LATENCY_WINDOW of receiver 2");
+  expect(written(0x340083, 0x85), "tag map entry 131 of receiver 2");
+  expect(written(0x8403FF, 0xFF), "tag map entry 1023 of receiver 7");
+  bool reset_value_left_out = true;
+  size_t receive_writes = 0;
+  for (const tgen::RegWrite& write : image) {
+    if (write.addr == 0x600040)
+      reset_value_left_out = false;
+    if ((write.addr & 0xFFFFF) == 0x40 || (write.addr & 0xFFC00) == 0x40000)
+      ++receive_writes;
+  }
+  expect(reset_value_left_out, "LATENCY_WINDOW at its reset value left out");
+  expect(receive_writes == 3, "receive writes in the image: " + std::to_string(receive_writes));
 }
 
 // FRAMES AND IMAGE
@@ -228,6 +286,7 @@ int main()
   prbs();
   intervals();
   refusals();
+  receivers();
   counter_sequence();
   std::printf("model selftest: %d failures\n", failures);
   return failures ? 1 : 0;

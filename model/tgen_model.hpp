@@ -4,6 +4,7 @@
 #include <cstddef>
 #include <cstdint>
 #include <functional>
+#include <istream>
 #include <stdexcept>
 #include <string>
 #include <vector>
@@ -99,6 +100,14 @@ struct PortConfig {
   uint32_t ifg_extra = 0;
 };
 
+constexpr uint32_t LATENCY_WINDOW_RESET = 0x3B9ACA00;   // 1 s
+constexpr uint8_t TAG_MAPPED = 0x80;
+
+struct ReceiverConfig {
+  uint32_t latency_window = LATENCY_WINDOW_RESET;
+  std::array<uint8_t, 1024> tag_map{};   // as the register, [6:0] set and [7] mapped
+};
+
 struct Config {
   std::string file;
   uint64_t start_ns = 0;
@@ -106,6 +115,7 @@ struct Config {
   uint64_t run = 0;
   uint64_t cycle_preset = 0;
   std::array<PortConfig, 8> ports{};
+  std::array<ReceiverConfig, 8> receivers{};
   std::vector<Stream> streams;     // ordered by port, then stream
 };
 
@@ -127,7 +137,64 @@ struct Frame {
 
 uint64_t start_cycle(const Config&);                    // ceil(S / 8) at the nominal rate
 uint32_t stamp_at(uint64_t launch);                     // floor(time(launch + 12)) mod 2^32, nominal rate
+uint32_t time_ns(uint64_t cycle);                       // floor(time(cycle)) mod 2^32, nominal rate
 std::vector<Frame> expected_frames(const Config&);      // every port, each port in launch order
 void generate_frames(const Config&, int port, const std::function<void(const Frame&)>& sink);
+
+// RECEIVE ACCOUNTING
+enum RxCounter {
+  RX_FRAMES = 0, RX_FCS_ERRORS, RX_RUNTS, RX_OVERSIZE, RX_ER_FRAMES,
+  RX_DROPPED, RX_UNSIGNED, RX_UNMAPPED, RX_OUTSIDE_WINDOW, RX_COUNTERS
+};
+extern const char* const RX_COUNTER_NAMES[RX_COUNTERS];
+
+enum RxClass {
+  RX_SIGNED = 0, RX_GOOD_UNSIGNED, RX_CLASS_ER, RX_CLASS_OVERSIZE, RX_CLASS_RUNT,
+  RX_CLASS_FCS, RX_CLASS_DROPPED, RX_CLASS_LOST
+};
+
+struct ReceivedFrame {
+  int line = 0;
+  int port = 0;
+  uint64_t cycle = 0;              // extended receive cycle
+  bool er = false, drop = false, lost = false, clear = false;
+  std::vector<uint8_t> bytes;      // after the SFD, FCS included
+};
+
+struct Signature {
+  bool valid = false;              // headers parse and the signature passes
+  uint16_t tag = 0;
+  uint32_t seq = 0, stamp = 0;
+};
+
+struct CounterSet {
+  bool used = false;               // has taken a frame since it was cleared
+  uint64_t frames = 0;             // 40 bits
+  uint64_t bytes = 0;              // 48 bits
+  uint32_t lost = 0;               // two's complement
+  uint32_t late = 0;
+  uint32_t duplicates = 0;         // 24 bits
+  uint32_t latency_min = 0xFFFFFFFFu;
+  uint32_t latency_max = 0;
+  uint64_t latency_sum = 0;        // 56 bits
+  uint32_t next_seq = 0;           // E
+  uint32_t seq_window = 0;         // W
+};
+
+struct Receiver {
+  std::array<uint32_t, RX_COUNTERS> counters{};
+  std::array<CounterSet, 128> sets{};
+  unsigned pending_lost = 0;       // frames lost whole since the last status word, at most 3
+};
+
+bool fcs_good(const std::vector<uint8_t>& frame);
+Signature find_signature(const std::vector<uint8_t>& frame);   // frame of 64 to 1,522 bytes
+RxClass classify(const ReceivedFrame& frame, Signature& signature);
+void account_sequence(CounterSet& set, uint32_t seq);
+void receive_frame(const ReceiverConfig& config, Receiver& receiver, const ReceivedFrame& frame);
+
+std::vector<ReceivedFrame> parse_receive_log(std::istream& in, const std::string& file);   // throws ConfigError
+std::array<Receiver, 8> receive_log(const Config& config, const std::vector<ReceivedFrame>& frames);
+std::string receive_report(const std::array<Receiver, 8>& receivers);
 
 }  // namespace tgen

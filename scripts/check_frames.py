@@ -105,6 +105,8 @@ def parse_config(path):
                     config.ifg_extra[port] = number(args[0])
                 elif word == "stream" and len(args) == 2:
                     current = Stream(number(args[0]), number(args[1]))
+                elif word == "rx":
+                    pass   # receive statements leave the frames unchanged
                 else:
                     raise ParseError("unknown statement")
                 continue

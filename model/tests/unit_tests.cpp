@@ -379,6 +379,17 @@ void test_lengths() {
   got.resize(std::min<size_t>(got.size(), 5));
   check(got == std::vector<uint64_t>{64, 114, 164, 64, 114}, "stepped length passing its maximum");
 
+  // 64 bytes is the shortest length of every mode, also where H + 16 is less
+  check(refused(one_stream("interval 2000\nlength fixed 63\n")), "fixed length 63 refused");
+  check(refused(one_stream("interval 2000\nlength stepped 63 164 50\n")), "stepped minimum 63 refused");
+  check(refused(one_stream("interval 2000\nlength random 63 164\n")), "random minimum 63 refused");
+  check(!refused(one_stream("interval 2000\nlength stepped 64 64 1\n")), "stepped length of one value 64 accepted");
+  frames = frames_of(one_stream("interval 2000\nlength random 64 65\n"));
+  got = lengths(frames);
+  check(!got.empty() && std::all_of(got.begin(), got.end(), [](uint64_t l) { return l == 64 || l == 65; }) &&
+            std::count(got.begin(), got.end(), 64) > 0,
+        "random length from 64");
+
   frames = frames_of(one_stream("interval 2000\nlength random 77 77\n"));
   got = lengths(frames);
   check(!got.empty() && std::all_of(got.begin(), got.end(), [](uint64_t l) { return l == 77; }),

@@ -20,7 +20,7 @@ mutants=(
   "tx_prbs31.sv@bits[k - 31] ^ bits[k - 28]@bits[k - 31] ^ bits[k - 27]@--config $b2b --frames 3"
   "frame_stage.sv@.restart (accept && fd_run_first)@.restart (1'b0)@--config $b2b --frames 6 --restart 4"
   "tx_path.sv@.SCLK (clk_tx), .RST (!rst_tx_n), .Q (rgmii_tx_ctl)@.SCLK (clk_tx), .RST (1'b0), .Q (rgmii_tx_ctl)@--config $b2b --frames 6 --reset tx --reset-frame 2"
-  "frame_stage.sv@at_most(ring_used, 11'(RING_LIMIT))@at_most(ring_used, 11'(16))@--config $cases/line_rate_58.cfg --frames 12 --stall 0 --eager"
+  "frame_stage.sv@at_most(ring_used, 11'(RING_LIMIT))@at_most(ring_used, 11'(16))@--config $cases/line_rate_64_short_header.cfg --frames 12 --stall 0 --eager"
   "tx_stamp_converter.sv@entry[99:36] + 64'(product)@{entry[99:68], 32'd0} + 64'(product)@--config $cases/mixed_sizes.cfg --frames 30 --steered"
 )
 

@@ -34,9 +34,9 @@ run() {
 
 run --config "$cases/txpath/back_to_back.cfg" --frames 12
 run --config "$cases/txpath/back_to_back.cfg" --frames 3 --stall 0 --eager
-run --config "$cases/line_rate_58.cfg" --frames 12 --stall 0 --eager
+run --config "$cases/line_rate_64_short_header.cfg" --frames 12 --stall 0 --eager
 run --config "$cases/txpath/udp_zero.cfg" --frames 2
-run --config "$cases/line_rate_58.cfg" --frames 40 --stall 10
+run --config "$cases/line_rate_64_short_header.cfg" --frames 40 --stall 10
 run --config "$cases/shortest.cfg" --frames 24 --late 23
 run --config "$cases/mixed_sizes.cfg" --frames 30
 run --config "$cases/headers_ipv6.cfg" --frames 30
