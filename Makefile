@@ -5,15 +5,17 @@ BUILD ?= build
 DEVICE := --85k --package CABGA554 --speed 7
 
 RTL    := rtl/tgen_pkg.sv $(filter-out rtl/tgen_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-PRIMS  := sim/ecp5_prims.sv sim/dp16kd.sv
+PRIMS  := sim/ecp5_prims.sv sim/dp16kd.sv sim/iologic.sv
 LPF    := constraints/tgen.lpf
 SEED   := $(shell cat scripts/pnr.seed)
 
 # Vendor blackboxes go through read_slang too, because read_verilog -lib
 # drops their parameters and the PLL settings would be lost. The block RAM
-# has no blackbox there, so its simulation model is read as one.
+# and the I/O cell registers have no blackbox there, so their simulation
+# models are read as ones.
 CELLS  := $(shell yosys-config --datdir)/lattice/cells_bb_ecp5.v
-READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top --blackboxed-module DP16KD $(CELLS) sim/dp16kd.sv $(RTL)
+BLACKBOXES := $(foreach cell,DP16KD IFS1P3BX IFS1P3DX OFS1P3BX OFS1P3DX,--blackboxed-module $(cell))
+READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(BLACKBOXES) $(CELLS) sim/dp16kd.sv sim/iologic.sv $(RTL)
 
 # Every stage writes into a folder named by a hash of its inputs and
 # commands, so a stage reruns when a file's contents change and never
@@ -39,7 +41,7 @@ pincheck:
 SYNTH_SCRIPT := $(READ); \
   synth_ecp5 -nowidelut -top tgen_top -json $(BUILD)/synth/$$hash/tgen_top.json.part; \
   tee -o $(BUILD)/synth/$$hash/stat.txt stat
-SYNTH_HASH := $(call hash,$(RTL) sim/dp16kd.sv <(echo '$(SYNTH_SCRIPT)'))
+SYNTH_HASH := $(call hash,$(RTL) sim/dp16kd.sv sim/iologic.sv <(echo '$(SYNTH_SCRIPT)'))
 SYNTH_DIR  := $(BUILD)/synth/$(SYNTH_HASH)
 SYNTH_JSON := $(SYNTH_DIR)/tgen_top.json
 

@@ -199,8 +199,8 @@ Findings while building the units
    * - UB-2
      - With the bridge's pins in fabric registers, the assumed bridge output delay and setup together with the routed fabric-register path leave a negative input hold and a negative output setup margin (I/O timing, section USB FIFO bridge).
      - high
-     - Input and output registers in the I/O cells, the inputs behind a DELAYG in SCLK_ZEROHOLD mode, and one more ``usb_clk`` cycle of response to RXF# and TXE#. Not built yet.
-     - No test. The margins must be read again from the routed image.
+     - Input and output registers in the I/O cells, the inputs behind a DELAYG in SCLK_ZEROHOLD mode, and one more ``usb_clk`` cycle of response to RXF# and TXE#: RD# and WR# are driven low every other cycle, so each byte is confirmed by the sampled flag before the next. The packer places all 13 registers in the I/O cells, and the bridge unit testbench and the top-level bridge cases pass.
+     - ``tb/unit/bridge`` (134 checks) and the top-level cases ``tb_bridge`` and ``tb_abandon``; the pack log places the 13 registers in SIOLOGIC. The margins rest on the assumed figures of the I/O budget.
    * - UB-3
      - A register read of a stream's scheduler words during a heap build waits for the whole walk of about 1,000 core cycles, because each walk step sets a new heap mark before the bus sees the last one settle. The fabric gives up after its time-out and answers ``UNMAPPED``.
      - medium

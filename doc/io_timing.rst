@@ -194,7 +194,7 @@ USB FIFO bridge
 
 The bridge drives CLKOUT at 60 MHz (16.67 ns) into PCLKT0_0. Its data, RXF# and TXE# change after each rising edge of CLKOUT, and it samples RD#, WR#, OE# and data from the FPGA at the next rising edge. Both directions are therefore timed from one rising edge of CLKOUT at the bridge to the next. The bridge figures (A9, A10) are typical of 245-style bridges and must be replaced by those of the chosen part.
 
-In ``host_bridge`` as it stands, the pins are registered in fabric flops, and RXF# and the data also feed logic before their first register, so the routed figure for T2 will exceed the probe's plain register path.
+``host_bridge`` registers every bridge pin in its I/O cell. RXF#, TXE# and the data pass a DELAYG in SCLK_ZEROHOLD mode into IFS1P3BX and IFS1P3DX registers, and RD#, WR#, OE# and the data leave from OFS1P3BX and OFS1P3DX registers, so the IOLOGIC columns below apply. The packer places all 13 of them in the SIOLOGIC of their pins. Because the sampled RXF# and TXE# reach the parser one cycle after the edge at which the bridge acted on RD# and WR#, the bridge drives RD# and WR# low only every other cycle, and each transfer is confirmed or refused by the sampled flag before the next one is offered. This halves the bridge's rate to one byte per two CLKOUT cycles (30 MB/s), far above what the register traffic needs. The data pins' output enable stays a fabric register, which is timed with a whole cycle of turnaround in each direction.
 
 Input path (bridge to FPGA)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +330,7 @@ Output path (FPGA to bridge)
      - **5.10**
      -
 
-With fabric registers, the input hold and the output setup both fail on the assumed figures. The input hold stays positive only while the clock insertion (A6) is below 2.64 ns, and the output setup only while it is below 2.65 ns. We therefore plan both directions in IOLOGIC registers, with the inputs behind a DELAYG in SCLK_ZEROHOLD mode. The output setup margin of 0.47 ns is then the smallest of the bridge, so A6, A8, A9 and A10 are the first bridge figures to confirm. If they do not hold, the outputs can be launched from a PLL copy of CLKOUT shifted earlier, because the design uses only one of the four PLLs.
+With fabric registers, the input hold and the output setup both fail on the assumed figures. The input hold stays positive only while the clock insertion (A6) is below 2.64 ns, and the output setup only while it is below 2.65 ns. Both directions are therefore registered in IOLOGIC, with the inputs behind a DELAYG in SCLK_ZEROHOLD mode. The output setup margin of 0.47 ns is then the smallest of the bridge, so A6, A8, A9 and A10 are the first bridge figures to confirm. If they do not hold, the outputs can be launched from a PLL copy of CLKOUT shifted earlier, because the design uses only one of the four PLLs.
 
 MDIO
 ----
@@ -395,4 +395,4 @@ What was not run
 
 - The whole image has not been routed, so no T figure is from the final placement.
 - The receive path, with its IDDRX1F and DELAYG inputs, is not built, so its budget is a plan.
-- The bridge budget assumes IOLOGIC registers that ``host_bridge`` does not use yet.
+- nextpnr gives the IOLOGIC registers and the DELAYG no delay of their own, so the bridge's IOLOGIC columns rest on the assumed figures A14 and A15 alone.

@@ -117,6 +117,55 @@ module host_bridge
 
   assign buffer_read_data = buffer[buffer_read_index];
 
+  // PIN REGISTERS
+  // Every bridge pin is registered in its I/O cell, and the inputs pass a
+  // DELAYG in SCLK_ZEROHOLD mode first, so the bridge's output hold and setup
+  // are met at the pins. The parser then sees RXF# and TXE# one cycle late,
+  // so RD# and WR# are driven low only every other cycle: each transfer is
+  // confirmed or refused by the sampled flag before the next is offered, and
+  // no byte is read past a command or written twice. The input and output
+  // registers of a data pin share the I/O cell's reset and clock enable, so
+  // the output byte is held through a fabric copy.
+  logic [7:0] data_delayed, data_pin;      // data at the last edge
+  logic       rxf_delayed, txe_delayed;
+  logic       rxf_pin, txe_pin;
+  logic       rd_next, wr_next, oe_next;
+  logic       rd_state, wr_state, oe_state; // fabric copies of RD#, WR#, OE#
+  logic       rd_previous, wr_previous;    // the pins at the last edge
+  logic       out_load;
+  logic [7:0] out_byte, out_state;
+
+  for (genvar i = 0; i < 8; i++) begin : g_data
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (.A(data_in[i]), .Z(data_delayed[i]));
+    IFS1P3DX u_in (.D(data_delayed[i]), .SP(1'b1), .SCLK(usb_clk), .CD(!rst_host_n), .Q(data_pin[i]));
+    OFS1P3DX u_out (.D(out_byte[i]), .SP(1'b1), .SCLK(usb_clk), .CD(!rst_host_n), .Q(data_out[i]));
+  end
+
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_rxf_delay (.A(rxf_n), .Z(rxf_delayed));
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_txe_delay (.A(txe_n), .Z(txe_delayed));
+  IFS1P3BX u_rxf (.D(rxf_delayed), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(rxf_pin));
+  IFS1P3BX u_txe (.D(txe_delayed), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(txe_pin));
+  OFS1P3BX u_rd (.D(rd_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(rd_n));
+  OFS1P3BX u_wr (.D(wr_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(wr_n));
+  OFS1P3BX u_oe (.D(oe_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(oe_n));
+
+  always_ff @(posedge usb_clk or negedge rst_host_n)
+    if (!rst_host_n) begin
+      rd_state    <= 1'b1;
+      wr_state    <= 1'b1;
+      oe_state    <= 1'b1;
+      rd_previous <= 1'b1;
+      wr_previous <= 1'b1;
+      out_state   <= '0;
+    end else begin
+      out_state   <= out_byte;
+      rd_state    <= rd_next;
+      wr_state    <= wr_next;
+      oe_state    <= oe_next;
+      rd_previous <= rd_state;
+      wr_previous <= wr_state;
+    end
+
   // PARSER STATE
   state_t      state;
   logic [7:0]  tag, operation, count, status, crc;
@@ -130,12 +179,14 @@ module host_bridge
   logic        last_byte;
   logic        out_valid;
   logic        read_state;
+  logic        send_step;
   logic        crc_error, timeout, sync_error;
 
-  assign take       = !rd_n && !rxf_n;
-  assign give       = !wr_n && !txe_n;
+  assign take       = !rd_previous && !rxf_pin;
+  assign give       = !wr_previous && !txe_pin;
   assign read_state = state == HUNT || state == RECEIVE;
   assign last_byte  = state == RECEIVE && index >= 10'd7 && index == last_index;
+
 
   assign issue_write = operation == OP_WRITE;
   assign issue_addr  = address + 24'(word);
@@ -162,6 +213,18 @@ module host_bridge
     else if (index >= 10'd4) send_byte = buffer_read_data[{~index[1:0], 3'b000} +: 8];
   end
 
+  // A step of the response is taken in a cycle with WR# high, after the
+  // last byte was either taken or refused.
+  assign send_step = state == SEND && data_drive && wr_state && (!out_valid || give);
+  assign out_load  = send_step && index <= send_last;
+  assign out_byte  = out_load ? send_byte : out_state;
+
+  // The FIFO drives the data pins while OE# is low, so each direction waits
+  // one cycle after the other has let go.
+  assign oe_next = !(read_state && !data_drive);
+  assign rd_next = !(read_state && !oe_state && rd_state && !rxf_pin && !(take && last_byte));
+  assign wr_next = !(wr_state && state == SEND && data_drive && (send_step ? index <= send_last : out_valid));
+
   always_ff @(posedge usb_clk or negedge rst_host_n)
     if (!rst_host_n) begin
       state        <= CLEAR;
@@ -177,10 +240,7 @@ module host_bridge
       timer        <= '0;
       word         <= '0;
       out_valid    <= 1'b0;
-      data_out     <= '0;
       data_drive   <= 1'b0;
-      rd_n         <= 1'b1;
-      oe_n         <= 1'b1;
       siwu_n       <= 1'b1;
       host_request <= 1'b0;
       crc_error    <= 1'b0;
@@ -193,11 +253,7 @@ module host_bridge
       siwu_n       <= 1'b1;
       host_request <= 1'b0;
 
-      // The FIFO drives the data pins while OE_N is low, so each direction
-      // waits one cycle after the other has let go.
-      data_drive <= state == SEND && oe_n;
-      oe_n       <= !(read_state && !data_drive);
-      rd_n       <= !(read_state && !oe_n && !rxf_n && !(take && last_byte));
+      data_drive <= state == SEND && oe_state;
 
       unique case (state)
         CLEAR:
@@ -205,7 +261,7 @@ module host_bridge
 
         HUNT:
           if (take) begin
-            if (data_in == SYNC_COMMAND) begin
+            if (data_pin == SYNC_COMMAND) begin
               state      <= RECEIVE;
               index      <= 10'd1;
               last_index <= 10'd7;
@@ -223,24 +279,24 @@ module host_bridge
             state   <= HUNT;
           end else if (take) begin
             index <= index + 10'd1;
-            crc   <= crc8(crc, data_in);
+            crc   <= crc8(crc, data_pin);
             unique case (index)
-              10'd1: tag       <= data_in;
-              10'd2: operation <= data_in;
+              10'd1: tag       <= data_pin;
+              10'd2: operation <= data_pin;
               10'd3: begin
-                count      <= data_in;
-                last_index <= operation == OP_WRITE ? 10'd7 + {3'd0, 5'(data_in[3:0]) + 5'd1, 2'b00} : 10'd7;
+                count      <= data_pin;
+                last_index <= operation == OP_WRITE ? 10'd7 + {3'd0, 5'(data_pin[3:0]) + 5'd1, 2'b00} : 10'd7;
               end
-              10'd4: address[23:16] <= data_in;
-              10'd5: address[15:8]  <= data_in;
-              10'd6: address[7:0]   <= data_in;
-              default: assembly <= {assembly[15:0], data_in};
+              10'd4: address[23:16] <= data_pin;
+              10'd5: address[15:8]  <= data_pin;
+              10'd6: address[7:0]   <= data_pin;
+              default: assembly <= {assembly[15:0], data_pin};
             endcase
             if (last_byte) begin
               index  <= '0;
               word   <= '0;
               status <= '0;
-              if (crc != data_in) begin
+              if (crc != data_pin) begin
                 status    <= STATUS_CRC;
                 crc_error <= 1'b1;
                 state     <= SEND;
@@ -271,9 +327,8 @@ module host_bridge
           end
 
         SEND: begin
-          if (data_drive && (!out_valid || give)) begin
+          if (send_step) begin
             if (index <= send_last) begin
-              data_out  <= send_byte;
               out_valid <= 1'b1;
               index     <= index + 10'd1;
               if (index != 10'd0 && index != send_last) crc <= crc8(crc, send_byte);
@@ -299,7 +354,6 @@ module host_bridge
       if (state == RECEIVE && take && last_byte) crc <= '0;
     end
 
-  assign wr_n  = !out_valid;
   assign issue = state == ISSUE && !pending;
 
   // Buffer writes
@@ -310,7 +364,7 @@ module host_bridge
     if (state == RECEIVE && take && index >= 10'd7 && !last_byte && index[1:0] == 2'd2) begin
       buffer_write       = 1'b1;
       buffer_write_index = 4'((index - 10'd7) >> 2);
-      buffer_write_data  = {assembly, data_in};
+      buffer_write_data  = {assembly, data_pin};
     end else if (state == RESPONSE && !pending && operation == OP_READ) begin
       buffer_write = 1'b1;
     end

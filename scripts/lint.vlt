@@ -3,6 +3,7 @@
 // Behavioral models of the vendor primitives, not part of the image.
 lint_off -file "*sim/ecp5_prims.sv"
 lint_off -file "*sim/dp16kd.sv"
+lint_off -file "*sim/iologic.sv"
 
 // Helper modules share the file of the unit that uses them.
 lint_off -rule DECLFILENAME -file "*rtl/cdc_sync.sv"
@@ -16,10 +17,6 @@ lint_off -rule PINCONNECTEMPTY
 
 // MDIO_COMMAND bits [31:28] are reserved.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/phy_management.sv" -match "*bus_wdata*"
-
-// The receive pins and receive resets wait for the receive MAC.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tgen_top.sv" -match "*rgmii_rxd*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/tgen_top.sv" -match "*rst_rx_n*"
 
 // The fabric and RESET_STATUS read the reset levels as data on purpose.
 lint_off -rule SYNCASYNCNET -file "*rtl/tgen_top.sv"

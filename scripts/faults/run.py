@@ -15,7 +15,9 @@ MINIMUM_ROWS = 3
 
 # A faulted design that yosys cannot elaborate does not build, and its row has to leave the table.
 ELABORATE = ('yosys -q -p "read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top '
-             '--blackboxed-module DP16KD $(yosys-config --datdir)/lattice/cells_bb_ecp5.v sim/dp16kd.sv rtl/tgen_pkg.sv '
+             '--blackboxed-module DP16KD --blackboxed-module IFS1P3BX --blackboxed-module IFS1P3DX '
+             '--blackboxed-module OFS1P3BX --blackboxed-module OFS1P3DX '
+             '$(yosys-config --datdir)/lattice/cells_bb_ecp5.v sim/dp16kd.sv sim/iologic.sv rtl/tgen_pkg.sv '
              '$(ls rtl/*.sv | grep -v /tgen_pkg.sv | tr \'\\n\' \' \'); hierarchy -check -top tgen_top"')
 BUILD_STEP = {".sv": ELABORATE}
 

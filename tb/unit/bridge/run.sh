@@ -6,7 +6,7 @@ build=${UNIT_BUILD:-$root/build/unit/bridge}
 mkdir -p "$build"
 
 rtl="$root/rtl/tgen_pkg.sv $root/rtl/cdc_sync.sv $root/rtl/clock_reset.sv $root/rtl/host_bridge.sv
-  $root/rtl/bridge_target.sv $root/rtl/bus_fabric.sv $root/rtl/global_regs.sv $root/sim/ecp5_prims.sv"
+  $root/rtl/bridge_target.sv $root/rtl/bus_fabric.sv $root/rtl/global_regs.sv $root/sim/ecp5_prims.sv $root/sim/iologic.sv"
 
 passed=0
 failed=0
