@@ -5,7 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${TB_BUILD:-$root/build/tb}
 jobs=${TB_JOBS:-2}
-rtl=${TB_RTL:-"$root/rtl/tgen_pkg.sv $(ls "$root"/rtl/*.sv | grep -v '/tgen_pkg.sv$' | tr '\n' ' ') $root/sim/ecp5_prims.sv $root/sim/dp16kd.sv"}
+rtl=${TB_RTL:-"$root/rtl/tgen_pkg.sv $(ls "$root"/rtl/*.sv | grep -v '/tgen_pkg.sv$' | tr '\n' ' ') $root/sim/ecp5_prims.sv $root/sim/dp16kd.sv $root/sim/iologic.sv"}
 mkdir -p "$build"
 
 # CASES
