@@ -94,13 +94,13 @@ module rgmii_tx_mac (
   // 16 or more, FCS from 15 to 12 and the gap down to 1. The frame stage
   // stores the signature in three whole words after the pad that follows
   // byte L-17, so the shift register takes the first signature word right
-  // after that byte. The flags for bytes L-17 and L-5 are registered a
-  // cycle ahead to keep the compares off the ring address path.
+  // after that byte. The flag for byte L-17 is registered a cycle ahead to
+  // keep the compare off the ring address path.
   logic        preamble;
   logic [2:0]  preamble_count;
   logic [10:0] remaining;
   logic [1:0]  lane;
-  logic        main_end, final_byte;         // bytes L-17 and L-5
+  logic        main_end;                     // byte L-17
   logic [31:0] shift, crc;
   logic        data, fcs, load;
   logic        data_next, load_next;
@@ -118,8 +118,8 @@ module rgmii_tx_mac (
   // pointer, and a decision from the counters would share its gates with the
   // prefetch queue near the ring. data is !preamble && remaining >= 16 and
   // load is (preamble && preamble_count == 0) || (data && ((lane == 3 &&
-  // !final_byte) || main_end)), one cycle early. remaining holds L + 11 when
-  // the preamble ends, so data always follows it.
+  // remaining != 16) || main_end)), both one cycle early. remaining holds
+  // L + 11 when the preamble ends, so data always follows it.
   assign data_next = (preamble && preamble_count == '0) || (data && remaining != 11'd16);
   assign lane_next = (load || main_end) ? 2'd0 : data ? lane + 2'd1 : lane;
   assign load_next = (preamble && preamble_count == 3'd1)
@@ -241,9 +241,8 @@ module rgmii_tx_mac (
     end
 
   always_ff @(posedge clk) begin
-    main_end   <= data && remaining == 11'd29;
-    final_byte <= data && remaining == 11'd17;
-    lane       <= lane_next;
+    main_end <= data && remaining == 11'd29;
+    lane     <= lane_next;
 
     if (load)      shift <= prefetch[prefetch_head];
     else if (data) shift <= {shift[23:0], shift[31:24]};

@@ -107,7 +107,7 @@ module tx_stamp_converter (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (rst_n && convert && stamp_pending) $error("tx_stamp_converter: stamp requested while one waits");
+    if (convert && stamp_pending) $error("tx_stamp_converter: stamp requested while one waits");
 `endif
 
   // CONVERSION PIPELINE
