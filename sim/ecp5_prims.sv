@@ -169,3 +169,16 @@ module BB (
   assign B = T ? 1'bz : I;
   assign O = B;
 endmodule
+
+// Input delay
+// A pass-through. The delay that DEL_MODE selects centres the sampling point
+// in hardware and has no effect on the order of events in simulation.
+module DELAYG #(
+  parameter string DEL_MODE  = "USER_DEFINED",
+  parameter        DEL_VALUE = 0
+) (
+  input  logic A,
+  output logic Z
+);
+  assign Z = A;
+endmodule
