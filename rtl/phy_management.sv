@@ -20,7 +20,7 @@ module phy_management
   output logic [7:0]  phy_reset,            // high holds the PHY in reset
 
   input  logic [7:0]  tx_active,            // clk_tx
-  input  logic [7:0]  rx_ctl,               // pins
+  input  logic [7:0]  rx_active,            // rx_clk of each port
   input  logic [31:0] led_control,
   output logic [15:0] led
 );
@@ -100,7 +100,7 @@ module phy_management
 
   for (genvar p = 0; p < 8; p++) begin : g_activity
     sync_bit u_tx (.clk(clk), .rst_n(rst_n), .d(tx_active[p]), .q(activity[2*p]));
-    sync_bit u_rx (.clk(clk), .rst_n(rst_n), .d(rx_ctl[p]),    .q(activity[2*p+1]));
+    sync_bit u_rx (.clk(clk), .rst_n(rst_n), .d(rx_active[p]), .q(activity[2*p+1]));
   end
 
   always_ff @(posedge clk or negedge rst_n)

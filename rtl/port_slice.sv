@@ -9,6 +9,10 @@ module port_slice
   input  logic         clk_tx,
   input  logic         rst_tx_in_n,
   input  logic         clk_txc,
+  input  logic         rst_receive_in_n,  // clk_core, low while rst_core
+  input  logic         por_core_in_n,     // clk_core, low at power-up only
+  input  logic         rx_clk,
+  input  logic         rst_rx_n,          // rx_clk, release synchronous
 
   input  logic         bus_req_in,
   input  logic         bus_write_in,
@@ -32,17 +36,20 @@ module port_slice
   output logic         tx_active,         // clk_tx
   output logic         rgmii_txc,
   output logic         rgmii_tx_ctl,
-  output logic [3:0]   rgmii_txd
+  output logic [3:0]   rgmii_txd,
+  input  logic         rgmii_rx_ctl,
+  input  logic [3:0]   rgmii_rxd,
+  output logic         rx_active          // rx_clk
 );
-  typedef enum logic [2:0] {OWNER_NONE, OWNER_SLICE, OWNER_SCHEDULER, OWNER_ENGINE, OWNER_TX} owner_t;
+  typedef enum logic [2:0] {OWNER_NONE, OWNER_SLICE, OWNER_SCHEDULER, OWNER_ENGINE, OWNER_TX, OWNER_RX} owner_t;
 
   // LOCAL RESETS
   // Each reset reaches the slice on one net from the centre. Its release is
   // retimed here through two flops, so the nets that fan out to the slice's
   // flops stay inside the slice. Assertion stays asynchronous. The fabric's
   // slice_ready passes through the same two stages in the core clock.
-  logic [1:0] core_release, tx_release;
-  logic       rst_core_n, rst_tx_n;
+  logic [1:0] core_release, tx_release, receive_release, por_release;
+  logic       rst_core_n, rst_tx_n, rst_receive_n, por_n;
 
   // keep stops synthesis from merging the copies of all eight slices.
   (* keep *)
@@ -55,8 +62,24 @@ module port_slice
     if (!rst_tx_in_n) tx_release <= '0;
     else              tx_release <= {tx_release[0], 1'b1};
 
-  assign rst_core_n = core_release[1];
-  assign rst_tx_n   = tx_release[1];
+  // The receive path is reset by rst_core alone, because rst_tx stops the
+  // transmit side only.
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_receive_in_n)
+    if (!rst_receive_in_n) receive_release <= '0;
+    else                   receive_release <= {receive_release[0], 1'b1};
+
+  // The receive counters and the tag map are kept across rst_core and are
+  // reset at power-up only.
+  (* keep *)
+  always_ff @(posedge clk_core or negedge por_core_in_n)
+    if (!por_core_in_n) por_release <= '0;
+    else                por_release <= {por_release[0], 1'b1};
+
+  assign por_n         = por_release[1];
+  assign rst_core_n    = core_release[1];
+  assign rst_tx_n      = tx_release[1];
+  assign rst_receive_n = receive_release[1];
 
   // TRANSMIT CYCLE
   // The time base sends C + CYCLE_HOPS, so the last of these registers holds C
@@ -139,21 +162,24 @@ module port_slice
         else if (bus_addr[15:0] >= 16'h0010 && bus_addr[15:0] <= 16'h0018) owner = OWNER_SCHEDULER;
         else if (bus_addr[15:0] >= 16'h0020 && bus_addr[15:0] <= 16'h0025) owner = OWNER_ENGINE;
         else if (bus_addr[15:0] >= 16'h0030 && bus_addr[15:0] <= 16'h0032) owner = OWNER_TX;
+        else if (bus_addr[15:0] >= 16'h0040 && bus_addr[15:0] <= 16'h0068) owner = OWNER_RX;
       REG_STREAM:
         if (bus_addr[15:11] != 5'd0) owner = OWNER_NONE;
         else if (word < 4'd4)        owner = OWNER_ENGINE;
         else                         owner = OWNER_SCHEDULER;
       REG_TEMPLATE, REG_MODIFIER:
         if (bus_addr[15:12] == 4'd0) owner = OWNER_ENGINE;
+      REG_TAG_MAP:
+        if (bus_addr[15:10] == 6'd0) owner = OWNER_RX;
       default: ;
     endcase
   end
 
   // UNITS
-  logic        scheduler_req, engine_req, tx_req;
-  logic        scheduler_ack, engine_ack, tx_ack;
-  logic [1:0]  scheduler_status, engine_status, tx_status;
-  logic [31:0] scheduler_rdata, engine_rdata, tx_rdata;
+  logic        scheduler_req, engine_req, tx_req, rx_req;
+  logic        scheduler_ack, engine_ack, tx_ack, rx_ack;
+  logic [1:0]  scheduler_status, engine_status, tx_status, rx_status;
+  logic [31:0] scheduler_rdata, engine_rdata, tx_rdata, rx_rdata;
 
   // UNIT SELECTS
   // The window decode is registered once more, so each unit's own decode
@@ -163,10 +189,12 @@ module port_slice
       scheduler_req <= 1'b0;
       engine_req    <= 1'b0;
       tx_req        <= 1'b0;
+      rx_req        <= 1'b0;
     end else begin
       scheduler_req <= bus_req && owner == OWNER_SCHEDULER;
       engine_req    <= bus_req && owner == OWNER_ENGINE;
       tx_req        <= bus_req && owner == OWNER_TX;
+      rx_req        <= bus_req && owner == OWNER_RX;
     end
 
   logic         table_ready, port_drained;
@@ -181,6 +209,9 @@ module port_slice
   logic         wb_done;
   logic [6:0]   wb_stream;
 
+  logic         time_req, time_ack;   // receive latency on the shared converter
+  logic [18:0]  time_cycle;
+  logic [31:0]  time_ns;
   logic         fd_valid, fd_ready, fd_ipv6, fd_run_first;
   logic [6:0]   fd_stream, fd_l4_offset;
   logic [31:0]  fd_seq, fd_pattern;
@@ -286,6 +317,10 @@ module port_slice
     .epoch_rate(epoch_rate),
     .cycle_core(cycle_core),
     .table_ready(table_ready),
+    .time_req(time_req),
+    .time_cycle(time_cycle),
+    .time_ack(time_ack),
+    .time_ns(time_ns),
     .cycle_tx({16'd0, cycle_tx_local}),
     .fd_valid(fd_valid),
     .fd_ready(fd_ready),
@@ -309,6 +344,82 @@ module port_slice
     .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_txd(rgmii_txd),
     .tx_active(tx_active)
+  );
+
+  // RECEIVE PATH
+  // The low 16 bits of C cross into rx_clk in Gray code from a register of
+  // their own, which holds gray(c - 1) in transmit cycle c.
+  logic [15:0] cycle_gray;
+  logic        rxf_flush, rxf_valid, rxf_ready, rxf_status;
+  logic [31:0] rxf_data;
+  logic        event_valid, event_ready;
+  logic [2:0]  event_class;
+  logic [1:0]  event_lost;
+  logic [9:0]  event_tag;
+  logic [31:0] event_seq, event_latency;
+  logic [10:0] event_length;
+
+  always_ff @(posedge clk_tx)
+    cycle_gray <= cycle_tx_local[15:0] ^ (cycle_tx_local[15:0] >> 1);
+
+  rx_mac u_rx_mac (
+    .rx_clk(rx_clk),
+    .rst_rx_n(rst_rx_n),
+    .rgmii_rxd(rgmii_rxd),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
+    .cycle_gray(cycle_gray),
+    .clk_core(clk_core),
+    .rst_core_n(rst_receive_n),
+    .rxf_flush(rxf_flush),
+    .rxf_valid(rxf_valid),
+    .rxf_ready(rxf_ready),
+    .rxf_data(rxf_data),
+    .rxf_status(rxf_status),
+    .rx_active(rx_active)
+  );
+
+  rx_checker u_rx_checker (
+    .clk(clk_core),
+    .rst_n(rst_receive_n),
+    .rx_flush(rxf_flush),
+    .rxf_valid(rxf_valid),
+    .rxf_ready(rxf_ready),
+    .rxf_data(rxf_data),
+    .rxf_status(rxf_status),
+    .cycle_core(cycle_core),
+    .time_req(time_req),
+    .time_cycle(time_cycle),
+    .time_ack(time_ack),
+    .time_ns(time_ns),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_class(event_class),
+    .event_lost(event_lost),
+    .event_tag(event_tag),
+    .event_seq(event_seq),
+    .event_latency(event_latency),
+    .event_length(event_length)
+  );
+
+  rx_counters u_rx_counters (
+    .clk_core(clk_core),
+    .rst_n(por_n),
+    .bus_req(rx_req),
+    .bus_write(bus_write),
+    .bus_addr(bus_addr),
+    .bus_wdata(bus_wdata),
+    .bus_ack(rx_ack),
+    .bus_status(rx_status),
+    .bus_rdata(rx_rdata),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .event_class(event_class),
+    .event_lost(event_lost),
+    .event_tag(event_tag),
+    .event_seq(event_seq),
+    .event_latency(event_latency),
+    .event_length(event_length),
+    .clear_running()
   );
 
   // LOCAL ANSWERS AND RESPONSE
@@ -344,6 +455,7 @@ module port_slice
       OWNER_SCHEDULER: begin answer_ack = scheduler_ack; answer_status = scheduler_status; answer_rdata = scheduler_rdata; end
       OWNER_ENGINE:    begin answer_ack = engine_ack;    answer_status = engine_status;    answer_rdata = engine_rdata;    end
       OWNER_TX:        begin answer_ack = tx_ack;        answer_status = tx_status;        answer_rdata = tx_rdata;        end
+      OWNER_RX:        begin answer_ack = rx_ack;        answer_status = rx_status;        answer_rdata = rx_rdata;        end
       default:         begin answer_ack = local_ack;     answer_status = local_status;     answer_rdata = local_rdata;     end
     endcase
   end

@@ -71,6 +71,7 @@ package tgen_pkg;
   localparam logic [3:0] REG_STREAM   = 4'h1;
   localparam logic [3:0] REG_TEMPLATE = 4'h2;
   localparam logic [3:0] REG_MODIFIER = 4'h3;
+  localparam logic [3:0] REG_TAG_MAP  = 4'h4;
 
   localparam logic [31:0] ID_VALUE = 32'h5447_0100;
 

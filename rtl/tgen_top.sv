@@ -237,7 +237,7 @@ module tgen_top #(
 
   // PHY MANAGEMENT AND LEDS
   logic [1:0] mdio_out, mdio_drive, mdio_in;
-  logic [7:0] tx_active;
+  logic [7:0] tx_active, rx_active;
 
   for (genvar b = 0; b < 2; b++) begin : g_mdio
     BB u_pad (.I(mdio_out[b]), .T(~mdio_drive[b]), .O(mdio_in[b]), .B(mdio[b]));
@@ -259,7 +259,7 @@ module tgen_top #(
     .mdio_in(mdio_in),
     .phy_reset(phy_reset),
     .tx_active(tx_active),
-    .rx_ctl(rgmii_rx_ctl),
+    .rx_active(rx_active),
     .led_control(led_control),
     .led(led)
   );
@@ -274,6 +274,10 @@ module tgen_top #(
       .clk_tx(clk_tx),
       .rst_tx_in_n(rst_tx_n),
       .clk_txc(clk_txc),
+      .rst_receive_in_n(rst_core_n),
+      .por_core_in_n(por_core_n),
+      .rx_clk(rgmii_rxc[p]),
+      .rst_rx_n(rst_rx_n[p]),
       .bus_req_in(slice_req[p]),
       .bus_write_in(slice_write[p / 4]),
       .bus_addr_in(slice_addr[p / 4]),
@@ -294,7 +298,10 @@ module tgen_top #(
       .tx_active(tx_active[p]),
       .rgmii_txc(rgmii_txc[p]),
       .rgmii_tx_ctl(rgmii_tx_ctl[p]),
-      .rgmii_txd(rgmii_txd[p])
+      .rgmii_txd(rgmii_txd[p]),
+      .rgmii_rx_ctl(rgmii_rx_ctl[p]),
+      .rgmii_rxd(rgmii_rxd[p]),
+      .rx_active(rx_active[p])
     );
   end
 endmodule
