@@ -14,7 +14,7 @@ module rx_fifo (
   input  logic        read_ready,
   output logic [32:0] read_data
 );
-  (* ram_style = "distributed" *) logic [32:0] entries [64];
+  (* ram_style = "block" *) logic [32:0] entries [64];   // one EBR, the pointers cross in Gray code
 
   // The pointers count in gates, because the placer adds four cells to
   // every carry chain.
