@@ -131,13 +131,21 @@ $(PNR_DIR)/tgen.bit: $(PNR_DIR)/tgen.config
 # Clock-domain units are timed a third above their clock: 83 MHz for
 # clk_core, 167 MHz for clk_tx. Units that hold vendor primitives read the
 # blackboxes first.
-OOC_UNITS := host_bridge:83 bus_fabric:83 global_regs:83 phy_management:83 \
-  stream_scheduler:83 modifier_engine:83 frame_stage:83 rgmii_tx_mac:167 time_base:167
+OOC_UNITS := bus_fabric:83 global_regs:83 phy_management:83 stream_scheduler:83 modifier_engine:83 \
+  frame_stage:83 rgmii_tx_mac:167 time_base:167 rx_checker:83 rx_counters:83
 
+# nextpnr places no I/O cells out of context, so the bridge is timed with its
+# I/O cell registers as blackboxes and the receive MAC with fabric flops in
+# place of its input cells.
 ooc: | $(BUILD)
 	for unit in $(OOC_UNITS); do \
-	  scripts/ooc.sh $${unit%%:*} $${unit##*:} $(BUILD)/ooc/$${unit%%:*} $(SEED) $(RTL) || exit 1; \
+	  scripts/ooc.sh $${unit%%:*} $${unit##*:} $(BUILD)/ooc/$${unit%%:*} $(SEED) \
+	    --blackboxed-module DP16KD sim/dp16kd.sv $(RTL) || exit 1; \
 	done
+	scripts/ooc.sh rx_mac 167 $(BUILD)/ooc/rx_mac $(SEED) -G INPUT_CELLS=0 \
+	  --blackboxed-module DP16KD sim/dp16kd.sv $(RTL)
+	scripts/ooc.sh host_bridge 83 $(BUILD)/ooc/host_bridge $(SEED) -G IO_CELLS=0 \
+	  --blackboxed-module DP16KD sim/dp16kd.sv $(RTL)
 
 # MODEL AND TESTS
 model: | $(BUILD)

@@ -1,7 +1,9 @@
 // Host bridge: 245-style synchronous FIFO, command parser and register requests.
 module host_bridge
   import tgen_pkg::*;
-(
+#(
+  parameter bit IO_CELLS = 1'b1       // 0 puts fabric flops in place of the I/O cells
+) (
   input  logic        usb_clk,
   input  logic        por_host_n,
   input  logic        rst_host_n,
@@ -135,19 +137,46 @@ module host_bridge
   logic       out_load;
   logic [7:0] out_byte, out_state;
 
-  for (genvar i = 0; i < 8; i++) begin : g_data
-    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (.A(data_in[i]), .Z(data_delayed[i]));
-    IFS1P3DX u_in (.D(data_delayed[i]), .SP(1'b1), .SCLK(usb_clk), .CD(!rst_host_n), .Q(data_pin[i]));
-    OFS1P3DX u_out (.D(out_byte[i]), .SP(1'b1), .SCLK(usb_clk), .CD(!rst_host_n), .Q(data_out[i]));
-  end
+  // Out of context nextpnr places no I/O cells, so fabric flops of the same
+  // behaviour stand in for them there.
+  if (IO_CELLS) begin : g_cells
+    for (genvar i = 0; i < 8; i++) begin : g_data
+      DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (.A(data_in[i]), .Z(data_delayed[i]));
+      IFS1P3DX u_in (.D(data_delayed[i]), .SP(1'b1), .SCLK(usb_clk), .CD(!rst_host_n), .Q(data_pin[i]));
+      OFS1P3DX u_out (.D(out_byte[i]), .SP(1'b1), .SCLK(usb_clk), .CD(!rst_host_n), .Q(data_out[i]));
+    end
 
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_rxf_delay (.A(rxf_n), .Z(rxf_delayed));
-  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_txe_delay (.A(txe_n), .Z(txe_delayed));
-  IFS1P3BX u_rxf (.D(rxf_delayed), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(rxf_pin));
-  IFS1P3BX u_txe (.D(txe_delayed), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(txe_pin));
-  OFS1P3BX u_rd (.D(rd_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(rd_n));
-  OFS1P3BX u_wr (.D(wr_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(wr_n));
-  OFS1P3BX u_oe (.D(oe_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(oe_n));
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_rxf_delay (.A(rxf_n), .Z(rxf_delayed));
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_txe_delay (.A(txe_n), .Z(txe_delayed));
+    IFS1P3BX u_rxf (.D(rxf_delayed), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(rxf_pin));
+    IFS1P3BX u_txe (.D(txe_delayed), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(txe_pin));
+    OFS1P3BX u_rd (.D(rd_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(rd_n));
+    OFS1P3BX u_wr (.D(wr_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(wr_n));
+    OFS1P3BX u_oe (.D(oe_next), .SP(1'b1), .SCLK(usb_clk), .PD(!rst_host_n), .Q(oe_n));
+  end else begin : g_fabric
+    assign data_delayed = data_in;
+    assign rxf_delayed  = rxf_n;
+    assign txe_delayed  = txe_n;
+
+    always_ff @(posedge usb_clk or negedge rst_host_n)
+      if (!rst_host_n) begin
+        data_pin <= '0;
+        data_out <= '0;
+        rxf_pin  <= 1'b1;
+        txe_pin  <= 1'b1;
+        rd_n     <= 1'b1;
+        wr_n     <= 1'b1;
+        oe_n     <= 1'b1;
+      end else begin
+        data_pin <= data_delayed;
+        data_out <= out_byte;
+        rxf_pin  <= rxf_delayed;
+        txe_pin  <= txe_delayed;
+        rd_n     <= rd_next;
+        wr_n     <= wr_next;
+        oe_n     <= oe_next;
+      end
+  end
 
   always_ff @(posedge usb_clk or negedge rst_host_n)
     if (!rst_host_n) begin
