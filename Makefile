@@ -162,6 +162,7 @@ unit: | $(BUILD)
 	tb/unit/sched/run.sh $(UNIT_BUILD)/sched
 	BUILD=$(UNIT_BUILD)/txpath tb/unit/txpath/run.sh
 	tb/unit/timebase/run.sh $(UNIT_BUILD)/timebase basic
+	tb/unit/rx/run.sh $(UNIT_BUILD)/rx all
 
 unit-release: | $(BUILD)
 	tb/unit/timebase/run.sh $(UNIT_BUILD)/timebase all

@@ -45,6 +45,7 @@ $(BUILD)/tests/%: $(MODEL_DIR)/tests/%.cpp $(LIBRARY) $(HEADERS)
 	@mkdir -p $(BUILD)/tests
 	$(CXX) $(CXXFLAGS) -I$(MODEL_DIR) $< $(LIBRARY) -o $@
 endif
+include $(MODEL_DIR)/tests/receive.mk
 
 # a run without any test program is a failure, not a pass
 test: all $(SELFTEST) $(TEST_PROGRAMS)
