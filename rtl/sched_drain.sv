@@ -1,146 +1,114 @@
-// Per-stream heap membership, frames in flight and drained bits of one port.
+// Frames in flight and drained bits of the streams of one port.
 module sched_drain (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         sweep,         // strobe, every stream leaves the heap
-  output logic         sweeping,
+  input  logic         push,          // strobe at each release
+  input  logic [6:0]   push_stream,
+  output logic         full,
   input  logic         wb_done,
   input  logic [6:0]   wb_stream,
-  input  logic         inc_valid,     // strobe at each release
-  input  logic [6:0]   inc_stream,
-  input  logic         mark_valid,    // only while mark_free
+  input  logic         mark_valid,    // held until mark_ready
+  input  logic         mark_in,       // the stream joins the heap, else it leaves it
   input  logic [6:0]   mark_stream,
-  input  logic         mark_value,
-  output logic         mark_free,
-  input  logic [6:0]   lookup_stream,
-  output logic         lookup_drained,
+  output logic         mark_ready,
+  input  logic         sweep,         // strobe, every stream leaves the heap
+  output logic         sweeping,
+  input  logic [3:0]   copy_address,
+  output logic [7:0]   copy_drained,  // streams 16k + copy_address
   output logic         all_drained,
   output logic [127:0] drained
 );
 
-  // ENTRY STORE
-  // Entries are {in heap, frames in flight}. Three bits of count cover the engine,
-  // which holds at most two frames between release and write-back.
-  logic [3:0] entry [128];
+  // FLIGHT QUEUE
+  // Releases enter in order and write-backs leave in the same order. An entry is an
+  // orphan once its stream has left the heap, so its write-back may drain the stream.
+  logic [6:0] entry_stream [8];
+  logic [7:0] entry_valid, entry_orphan;
+  logic [3:0] write_pointer, read_pointer;
 
-  // REQUEST SLOTS
-  logic       wb_full, inc_full, mark_full;
-  logic [6:0] wb_hold, inc_hold, mark_hold;
-  logic       mark_hold_value;
+  assign full = (write_pointer - read_pointer) == 4'd8;
 
-  logic       sweep_clear;
+  // ONE UPDATE A CYCLE
+  // A write-back goes first, because it is a strobe, and a mark waits for it. The
+  // sequencer reads a stream's rows only after its mark, and a host write checks the
+  // drained bit in the cycle it is carried out, so the two never cross.
+  logic       sweep_clear;           // the sweep after a reset
   logic [6:0] sweep_index;
+  logic       do_mark, do_sweep;
+  logic [6:0] subject;
+  logic [7:0] match, others;
+  logic [2:0] oldest;
+  logic       write_bit, write_value;
 
-  // OPERATION SELECT
-  typedef enum logic [2:0] {OP_NONE, OP_WB, OP_INC, OP_SWEEP, OP_MARK} op_t;
-
-  op_t        op;
-  logic [6:0] op_stream;
+  assign oldest     = read_pointer[2:0];
+  assign mark_ready = !wb_done;
+  assign do_mark    = mark_valid && !wb_done;
+  assign do_sweep   = sweeping && !wb_done && !mark_valid;
 
   always_comb begin
-    op        = OP_NONE;
-    op_stream = '0;
-    if (wb_full) begin
-      op        = OP_WB;
-      op_stream = wb_hold;
-    end else if (inc_full) begin
-      op        = OP_INC;
-      op_stream = inc_hold;
-    end else if (sweeping) begin
-      op        = OP_SWEEP;
-      op_stream = sweep_index;
-    end else if (mark_full) begin
-      op        = OP_MARK;
-      op_stream = mark_hold;
+    if (wb_done)         subject = wb_stream;
+    else if (mark_valid) subject = mark_stream;
+    else                 subject = sweep_index;
+    for (int k = 0; k < 8; k++) match[k] = entry_valid[k] && entry_stream[k] == subject;
+    others = match & ~(8'd1 << oldest);
+
+    write_bit   = 1'b0;
+    write_value = 1'b1;
+    if (wb_done) begin
+      write_bit = entry_orphan[oldest] && others == 8'd0;
+    end else if (do_mark) begin
+      write_bit   = 1'b1;
+      write_value = !mark_in && match == 8'd0;
+    end else if (do_sweep) begin
+      write_bit   = 1'b1;
+      write_value = match == 8'd0;
     end
   end
 
-  // READ MODIFY WRITE
-  // The selected operation is registered first to keep the entry read off the slot
-  // logic. An entry written by one operation is read by the next one a cycle later,
-  // so no forwarding is needed.
-  op_t        op_late;
-  logic [6:0] stream_late;
-  logic       mark_value_late;
-  logic       clear_late;
-  logic [3:0] entry_now;
-  logic       heap_new;
-  logic [2:0] count_new;
+  // Bits are written through a two-level select of the subject
+  logic [15:0] low_select;
+  logic [7:0]  high_select;
 
-  assign entry_now = entry[stream_late];
+  assign low_select  = write_bit ? 16'd1 << subject[3:0] : 16'd0;
+  assign high_select = 8'd1 << subject[6:4];
 
-  always_comb begin
-    heap_new  = entry_now[3];
-    count_new = entry_now[2:0];
-    case (op_late)
-      OP_WB:    count_new = (entry_now[2:0] == 3'd0) ? 3'd0 : entry_now[2:0] - 3'd1;
-      OP_INC:   count_new = entry_now[2:0] + 3'd1;
-      OP_SWEEP: begin
-        heap_new = 1'b0;
-        if (clear_late) count_new = 3'd0;
-      end
-      OP_MARK:  heap_new = mark_value_late;
-      default:  ;
-    endcase
-  end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) drained <= '1;
+    else
+      for (int s = 0; s < 128; s++)
+        if (low_select[s % 16] && high_select[s / 16]) drained[s] <= write_value;
 
-  always_ff @(posedge clk)
-    if (op_late != OP_NONE) entry[stream_late] <= {heap_new, count_new};
-
-  // SLOTS AND SWEEP
-  // A reset leaves the entry store undefined, so a clearing sweep runs first.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      wb_full         <= 1'b0;
-      inc_full        <= 1'b0;
-      mark_full       <= 1'b0;
-      wb_hold         <= '0;
-      inc_hold        <= '0;
-      mark_hold       <= '0;
-      mark_hold_value <= 1'b0;
-      sweeping        <= 1'b1;
-      sweep_clear     <= 1'b1;
-      sweep_index     <= '0;
-      drained         <= '1;
-      op_late         <= OP_NONE;
-      stream_late     <= '0;
-      mark_value_late <= 1'b0;
-      clear_late      <= 1'b0;
+      for (int k = 0; k < 8; k++) entry_stream[k] <= '0;
+      entry_valid   <= '0;
+      entry_orphan  <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      sweeping      <= 1'b1;
+      sweep_clear   <= 1'b1;
+      sweep_index   <= '0;
     end else begin
-      op_late         <= op;
-      stream_late     <= op_stream;
-      mark_value_late <= mark_hold_value;
-      clear_late      <= sweep_clear;
-
-      for (int s = 0; s < 128; s++)
-        if (op_late != OP_NONE && stream_late == 7'(s)) drained[s] <= !heap_new && count_new == 3'd0;
+      if (do_mark || do_sweep)
+        for (int k = 0; k < 8; k++)
+          if (match[k]) entry_orphan[k] <= !(do_mark && mark_in);
 
       if (wb_done) begin
-        wb_full <= 1'b1;
-        wb_hold <= wb_stream;
-      end else if (op == OP_WB) begin
-        wb_full <= 1'b0;
+        entry_valid[oldest] <= 1'b0;
+        read_pointer        <= read_pointer + 4'd1;
       end
 
-      if (inc_valid) begin
-        inc_full <= 1'b1;
-        inc_hold <= inc_stream;
-      end else if (op == OP_INC) begin
-        inc_full <= 1'b0;
-      end
-
-      if (mark_valid) begin
-        mark_full       <= 1'b1;
-        mark_hold       <= mark_stream;
-        mark_hold_value <= mark_value;
-      end else if (op == OP_MARK) begin
-        mark_full <= 1'b0;
+      if (push) begin
+        entry_stream[write_pointer[2:0]] <= push_stream;
+        entry_valid[write_pointer[2:0]]  <= 1'b1;
+        entry_orphan[write_pointer[2:0]] <= 1'b0;
+        write_pointer                    <= write_pointer + 4'd1;
       end
 
       if (sweep) begin
         sweeping    <= 1'b1;
         sweep_index <= '0;
-      end else if (op == OP_SWEEP) begin
+      end else if (do_sweep) begin
         sweep_index <= sweep_index + 7'd1;
         if (sweep_index == 7'd127) begin
           sweeping    <= 1'b0;
@@ -149,51 +117,39 @@ module sched_drain (
       end
     end
 
-  // SINGLE-STREAM LOOKUP
-  // A copy of the drained bits in distributed RAM answers one stream without a
-  // 128-way select. Its write is registered once more to keep the entry arithmetic
-  // off the RAM input. The reset sweep shows every stream drained, as the register does.
-  logic       drained_copy [128];
-  logic       copy_we, copy_value;
-  logic       copy_mark;
-  logic [6:0] copy_stream;
+  // COPY FOR LOOKUPS
+  // A copy of the drained bits in distributed RAM, in eight RAMs of sixteen streams,
+  // answers one stream or sixteen pairs of a word without a 128-way select. It is
+  // written in the same cycle as the register. A reset leaves the copy as it was, so
+  // it shows every stream drained until the sweep after the reset has rewritten it.
+  for (genvar k = 0; k < 8; k++) begin : g_copy
+    logic copy [16];
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      copy_we     <= 1'b0;
-      copy_mark   <= 1'b0;
-      copy_stream <= '0;
-      copy_value  <= 1'b0;
-    end else begin
-      copy_we     <= op_late != OP_NONE;
-      copy_mark   <= op_late == OP_MARK;
-      copy_stream <= stream_late;
-      copy_value  <= !heap_new && count_new == 3'd0;
+`ifndef SYNTHESIS
+    initial
+      for (int a = 0; a < 16; a++)
+        copy[a] = 1'b1;
+`endif
+
+    always_ff @(posedge clk)
+      if (write_bit && subject[6:4] == 3'(k)) copy[subject[3:0]] <= write_value;
+
+    assign copy_drained[k] = sweep_clear || copy[copy_address];
+  end
+
+  assign all_drained    = &drained;
+
+`ifndef SYNTHESIS
+  // Write-backs leave in release order, and the queue never overflows
+  always @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      if (push && full && !wb_done)
+        $error("sched_drain: release with eight frames in flight");
+      if (wb_done && !entry_valid[oldest])
+        $error("sched_drain: write-back of stream %0d with no frame in flight", wb_stream);
+      else if (wb_done && entry_stream[oldest] !== wb_stream)
+        $error("sched_drain: write-back of stream %0d out of release order", wb_stream);
     end
-
-  always_ff @(posedge clk)
-    if (copy_we) drained_copy[copy_stream] <= copy_value;
-
-  assign lookup_drained = sweep_clear || drained_copy[lookup_stream];
-
-  // ALL DRAINED
-  // A count of the streams not drained follows every entry write, so the port bit
-  // needs no 128-input AND. Entries are undefined during the reset sweep, which
-  // leaves every stream drained, so the count skips it.
-  logic [7:0] busy_count;
-  logic       busy_before, busy_after;
-
-  assign busy_before = entry_now[3] || entry_now[2:0] != 3'd0;
-  assign busy_after  = heap_new || count_new != 3'd0;
-  assign all_drained = busy_count == 8'd0;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      busy_count <= '0;
-    else if (op_late != OP_NONE && !(op_late == OP_SWEEP && clear_late))
-      busy_count <= busy_count + {{7{busy_before && !busy_after}}, busy_before != busy_after};
-
-  // A mark counts as pending until its drained bit and its copy are written
-  assign mark_free = !mark_full && op_late != OP_MARK && !copy_mark;
+`endif
 
 endmodule

@@ -34,77 +34,78 @@ module stream_scheduler #(parameter int PORT = 0) (
 );
   import tgen_pkg::*;
 
+  localparam int LEAD_BITS = $clog2(LEAD);
+
+  // The horizon compares below need LEAD to be a power of two
+  if (LEAD != 1 << LEAD_BITS) begin : lead_not_power_of_two
+    $error("LEAD must be a power of two");
+  end
+
   // TABLE RAM
-  // Rows 1 to 127 of the heap area hold heap nodes 1 to 127 and row 0 holds node 128.
-  // Node 1 is the head. The other areas hold one row per stream. Register words sit at
-  // bits 0, 8, 24 or 40 of a row to keep the readback select narrow.
-  localparam logic [1:0] AREA_HEAP   = 2'd0;   // [6:0] stream, [71:8] due
-  localparam logic [1:0] AREA_CONFIG = 2'd1;   // [23:0] interval, [39:24] fraction, [71:40] start offset
-  localparam logic [1:0] AREA_LENGTH = 2'd2;   // [23:0] LENGTH word, [34:24] step
-  localparam logic [1:0] AREA_STATE  = 2'd3;   // [15:0] fraction, [16] first, [34:24] length, [71:40] sequence
+  // Two ports of 36 bits over eight rows a stream, addressed {field, stream}. Writes
+  // go by 9-bit lanes, so a host word never needs the rest of its row.
+  localparam logic [2:0] F_KEY    = 3'd0;   // [32:0] due[32:0], [33] in the heap
+  localparam logic [2:0] F_HIGH   = 3'd1;   // [31:0] due[63:32], [32] in the heap
+  localparam logic [2:0] F_SEQ    = 3'd2;   // [31:0] sequence number
+  localparam logic [2:0] F_STATE  = 3'd3;   // [10:0] stepped length, [11] first, [27:12] due fraction
+  localparam logic [2:0] F_INT    = 3'd4;   // [23:0] INTERVAL_INT
+  localparam logic [2:0] F_FRAC   = 3'd5;   // [15:0] INTERVAL_FRAC, [28:18] LENGTH_STEP
+  localparam logic [2:0] F_OFFSET = 3'd6;   // [31:0] START_OFFSET
+  localparam logic [2:0] F_LENGTH = 3'd7;   // [23:0] LENGTH, [33:27] winner of tree node n in row n
 
-  // Reads and writes never meet on one row, so no collision logic is needed
-  (* no_rw_check *) logic [71:0] table_ram [512];
-  logic        ram_we;
-  logic [8:0]  ram_waddr, ram_raddr;
-  logic [71:0] ram_wdata, ram_rdata;
+  // A write leaves the port's read data as it was. The sequencer never has both ports
+  // on one row, and the host takes port A only while port B is in another field, so
+  // the ports never collide.
+  (* no_rw_check *) logic [35:0] table_ram [1024];
+  logic [3:0]  a_we, b_we;
+  logic [9:0]  a_addr, b_addr;
+  logic [35:0] a_wdata, b_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] a_rdata, b_rdata;   // the top bits of a row are never read
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Block RAMs come up cleared from the bitstream, so only simulation clears here.
-  // Words the image leaves at zero are never written, and the first write of a row
-  // keeps its other fields.
+  // Block RAMs come up cleared from the bitstream, so only simulation clears here
 `ifndef SYNTHESIS
   initial
-    for (int i = 0; i < 512; i++)
+    for (int i = 0; i < 1024; i++)
       table_ram[i] = '0;
 `endif
 
   always_ff @(posedge clk) begin
-    if (ram_we) table_ram[ram_waddr] <= ram_wdata;
-    ram_rdata <= table_ram[ram_raddr];
+    for (int lane = 0; lane < 4; lane++)
+      if (a_we[lane]) table_ram[a_addr][9*lane +: 9] <= a_wdata[9*lane +: 9];
+    if (a_we == 4'd0) a_rdata <= table_ram[a_addr];
   end
 
-  // HEAP POSITIONS
-  // The heap row of every stream, for the register readback of its due. Writes are
-  // delayed by a register stage to keep them off the sift path.
-  logic [6:0] position [128];
-  logic       position_we, position_we_late;
-  logic [6:0] position_stream, position_value, position_stream_late, position_value_late;
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++)
+      if (b_we[lane]) table_ram[b_addr][9*lane +: 9] <= b_wdata[9*lane +: 9];
+    if (b_we == 4'd0) b_rdata <= table_ram[b_addr];
+  end
 
 `ifndef SYNTHESIS
-  initial
-    for (int i = 0; i < 128; i++)
-      position[i] = '0;
+  // The model above returns defined data where the block RAM would not
+  always @(posedge clk or negedge rst_n)
+    if (rst_n && a_addr == b_addr && (a_we != 4'd0 || b_we != 4'd0))
+      $error("stream_scheduler: both table ports on row %0d with a write", a_addr);
 `endif
 
-  always_ff @(posedge clk)
-    if (position_we_late) position[position_stream_late] <= position_value_late;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      position_we_late     <= 1'b0;
-      position_stream_late <= '0;
-      position_value_late  <= '0;
-    end else begin
-      position_we_late     <= position_we;
-      position_stream_late <= position_stream;
-      position_value_late  <= position_value;
-    end
+  // TOURNAMENT TREE
+  // Every stream is a leaf, leaf s being node 128 + s, and node n < 128 holds the
+  // stream that wins its subtree, in lane 3 of LENGTH row n. A stream out of the heap
+  // has its KEY row flag clear and loses to every stream in it. Node 1 is the head.
+  logic       tree_we;       // a pick of the replay or the build
+  logic [6:0] tree_waddr, tree_wdata;
 
   // STREAM ENABLE RAM
   // Rows 0 to 3 hold STREAM_ENABLE and rows 4 to 7 the copy taken at a start, one bit
-  // a stream. A reset clears rows 0 to 3 and a start copies them, a row a cycle, and
-  // the bus and the walk wait for either to finish. The one read port is shared by
-  // turns, and the head's bit is looked up whenever no other user holds it.
-  typedef enum logic [1:0] {LOOK_HEAD, LOOK_WALK, LOOK_BUS, LOOK_COPY} lookup_t;
-
+  // a stream. A reset clears rows 0 to 3 and a start copies them, a row a cycle.
   logic [31:0] enable_ram [8];
   logic        enable_we;
   logic [2:0]  enable_waddr, enable_raddr;
   logic [31:0] enable_wdata, enable_rdata;
   logic        enable_clear, enable_copy, enable_busy;
   logic [1:0]  enable_step;
-  lookup_t     enable_lookup;
-  logic        enable_bit;
 
   always_ff @(posedge clk)
     if (enable_we) enable_ram[enable_waddr] <= enable_wdata;
@@ -114,293 +115,381 @@ module stream_scheduler #(parameter int PORT = 0) (
 
   // STATE
   typedef enum logic [4:0] {
-    ST_IDLE,
-    ST_BUS_DATA,
-    ST_BUS_ANSWER,
-    ST_FETCH_LENGTH,
-    ST_FETCH_STATE,
-    ST_FETCH_DONE,
-    ST_RELEASE,
-    ST_REMOVE_LOAD,
-    ST_BUILD_LENGTH,
-    ST_BUILD_PLACE,
-    ST_BUILD_NODE,
-    ST_NODE_LOAD,
-    ST_SIFT_LEFT,
-    ST_SIFT_RIGHT,
-    ST_SIFT_WAIT,
-    ST_SIFT_PICK,
-    ST_SIFT_PUT
+    S_IDLE,
+    S_FETCH_KEY,
+    S_FETCH_SEQ,
+    S_FETCH_INT,
+    S_FETCH_FRAC,
+    S_FETCH_DONE,
+    S_REMOVE,
+    S_RELEASE,
+    S_UPDATE,
+    S_WALK_ROW,
+    S_WALK_LOOK,
+    S_WALK,
+    S_WALK_READ,
+    S_WALK_DATA,
+    S_WALK_KEY,
+    S_WALK_STATE,
+    S_WALK_NEXT,
+    S_BUILD_TREE,
+    S_BUILD_LEFT,
+    S_BUILD_RIGHT,
+    S_BUILD_DATA,
+    S_BUILD_PICK
   } state_t;
 
-  typedef enum logic [3:0] {
-    DO_NOTHING,
-    DO_STOP,
-    DO_START,
-    DO_BUS,
-    DO_BUS_WAIT,
-    DO_WALK,
-    DO_HEAPIFY,
-    DO_RELEASE,
-    DO_FETCH,
-    DO_REMOVE,
-    DO_ARM
-  } dispatch_t;
-
   state_t      state;
-  dispatch_t   dispatch;
 
-  logic [63:0] head_due;                 // copy of node 1
-  logic [6:0]  head_stream;
   logic        head_valid, head_loaded;
-  logic [7:0]  heap_size;                // nodes 1 to heap_size
+  logic [6:0]  head_stream;              // copy of node 1
 
-  logic        head_enabled;
-
-  logic        stop_pending, start_pending, bus_pending, fired;
-  logic [63:0] start_at;                 // also the start cycle of the build
+  logic        stop_pending, start_pending;
+  logic [63:0] start_at;
   logic        run_active, run_first;
-  logic        walk_active, heapify_active;
-  logic [6:0]  walk_index, heapify_index;
-  logic [31:0] build_offset;
+  logic        walk_active, build_active;
+  logic [6:0]  walk_index;
+  logic        walk_enabled;             // the copy's bit of walk_index
+  logic [6:0]  build_node;
 
-  logic [7:0]  sift_index;
-  logic [70:0] sift_key, sift_left, sift_right;
-  logic        sift_has_right;
+  // Replay of one leaf's path to the root, a level a cycle in four stages: read the
+  // sibling's winner from the tree, read its KEY row, take the key, and play it against
+  // the path's winner so far, which goes into the parent four cycles later
+  logic [3:0]  update_step;
+  logic [6:0]  update_stream;
+  logic        update_release;           // a release, else a removal
+  logic [7:0]  path_node;                // the read stage's node
+  logic [6:0]  path_late;                // the pick stage's parent
+  logic        pick_force;               // the pick stage takes the sibling
+  logic [3:0]  tree_delay_valid;
+  logic [6:0]  tree_delay_node [4];
+  logic [6:0]  tree_delay_stream [4];
 
-  logic [39:0] head_config;             // interval and fraction
-  logic [34:0] head_length;             // LENGTH word and step
-  logic [15:0] head_fraction;
-  logic        head_first;
-  logic [10:0] head_current_length;
+  logic [32:0] winner_due, sibling_due;
+  logic [6:0]  winner_stream, sibling_stream, sibling_next;
+  logic        winner_live, sibling_live;
+
+  // Head fields and the adder operands, which also serve the build. The operands have
+  // no reset, so that their clears take no LUT.
+  logic [63:0] base_due;                 // head due, zero during a walk
+  logic [15:0] base_fraction;
+  logic [63:0] walk_base;                // start cycle during a walk, zero otherwise
+  logic [31:0] step_int;                 // interval, or the start offset during a walk
+  logic [15:0] step_fraction;
   logic [31:0] head_sequence;
-  logic [63:0] horizon;
-  logic        due_reached;
+  logic [10:0] head_current_length;
+  logic        head_first;
+  logic [23:0] head_length;              // LENGTH word
+  logic [10:0] head_step;
 
-  // Heap nodes are {due, stream} in registers and {due, 0, stream} in a row
-  function automatic logic [71:0] row_of(input logic [70:0] node);
-    return {node[70:7], 1'b0, node[6:0]};
-  endfunction
+  logic        lookup_bit, head_fresh;   // enable lookup of the walk or the head
 
-  // Bit 7 of a heap row is always zero and is dropped on the way back
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [70:0] node_of(input logic [71:0] row);
-    return {row[71:8], row[6:0]};
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign running = run_active;
 
   // HORIZON
-  // The release compare uses last cycle's C_core + LEAD, so a release can come one
-  // core cycle late. The release moment does not reach the wire.
-  logic [63:0] horizon_now;
-  logic        start_in_time;
+  // The release compare is registered, so a release can come one core cycle late.
+  // The release moment does not reach the wire. Each compare is one carry chain of
+  // a + ~b = a - b - 1 with LEAD = 2^12 checked on the result, because due - C <= LEAD
+  // when due - C - 1 is negative or below 2^12, and start - C > LEAD when start - C - 1
+  // is positive and reaches 2^12.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] due_ahead, start_ahead;   // the low bits fall under LEAD
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        due_reached, start_in_time;
 
-  assign horizon_now   = cycle_core + 64'(LEAD);
-  assign start_in_time = $signed(start_cycle - horizon_now) > 0;
+  assign due_ahead     = base_due + ~cycle_core;
+  assign start_ahead   = start_cycle + ~cycle_core;
+  assign start_in_time = !start_ahead[63] && start_ahead[62:LEAD_BITS] != '0;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      horizon     <= '0;
-      due_reached <= 1'b0;
-    end else begin
-      horizon     <= horizon_now;
-      due_reached <= $signed(head_due - horizon) <= 0;
-    end
+    if (!rst_n) due_reached <= 1'b0;
+    else        due_reached <= due_ahead[63] || due_ahead[62:LEAD_BITS] == '0;
 
   // DRAIN TRACKING
-  logic        sweep_request, sweeping, mark_free;
-  logic        mark_valid, mark_value;
-  logic [6:0]  mark_stream;
-  logic        fire;
+  logic       fire;
+  logic       mark_valid, mark_in, mark_ready;
+  logic [6:0] mark_stream;
+  logic       sweep_request, sweeping;
+  logic       flight_full;
+  logic [3:0] copy_address;
+  logic [7:0] copy_drained;
+  logic       lookup_drained;
+  logic [6:0] bus_stream;
 
   assign fire = rel_valid && rel_ready;
 
-  logic lookup_drained;
-
   sched_drain u_drain (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .sweep      (sweep_request),
-    .sweeping   (sweeping),
-    .wb_done    (wb_done),
-    .wb_stream  (wb_stream),
-    .inc_valid  (fire),
-    .inc_stream (head_stream),
-    .mark_valid (mark_valid),
-    .mark_stream(mark_stream),
-    .mark_value (mark_value),
-    .mark_free  (mark_free),
-    .lookup_stream (bus_addr[10:4]),
-    .lookup_drained(lookup_drained),
-    .all_drained(port_drained),
-    .drained    (stream_drained)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .push          (fire),
+    .push_stream   (head_stream),
+    .full          (flight_full),
+    .wb_done       (wb_done),
+    .wb_stream     (wb_stream),
+    .mark_valid    (mark_valid),
+    .mark_in       (mark_in),
+    .mark_stream   (mark_stream),
+    .mark_ready    (mark_ready),
+    .sweep         (sweep_request),
+    .sweeping      (sweeping),
+    .copy_address  (copy_address),
+    .copy_drained  (copy_drained),
+    .all_drained   (port_drained),
+    .drained       (stream_drained)
   );
 
-  assign running      = run_active;
-  assign head_valid   = heap_size != 8'd0;
+  // RELEASE ARITHMETIC
+  // One adder advances the due time of a release and places a stream at a start
+  logic [79:0] due_sum;
+  logic [11:0] step_sum;
+  logic [10:0] next_length;
+  logic [10:0] length_min, length_max;
+  logic [1:0]  length_mode;
+
+  assign length_min  = head_length[10:0];
+  assign length_max  = head_length[21:11];
+  assign length_mode = head_length[23:22];
+
+  sched_due_adder u_adder (
+    .first ({base_due, base_fraction}),
+    .other ({walk_base, 16'd0}),
+    .second({32'd0, step_int, step_fraction}),
+    .sum   (due_sum)
+  );
+  assign step_sum = {1'b0, head_current_length} + {1'b0, head_step};
+
+  always_comb begin
+    next_length = head_current_length;
+    if (walk_active)
+      next_length = length_min;
+    else if (length_mode == LEN_STEPPED)
+      next_length = (step_sum <= {1'b0, length_max}) ? step_sum[10:0] : length_min;
+  end
+
+  // Rows a release or a placement writes, with the heap flag of the key rows
+  logic        live;
+  logic [35:0] key_row, high_row, sequence_row, state_row;
+
+  assign key_row      = {2'd0, live, due_sum[48:16]};
+  assign high_row     = {3'd0, live, due_sum[79:48]};
+  assign sequence_row = {4'd0, walk_active ? 32'd0 : head_sequence + 32'd1};
+  assign state_row    = {8'd0, due_sum[15:0], walk_active, next_length};
+
+  // MATCH
+  // Keys are {due, stream}, so ordering them by due breaks ties by the lower stream
+  // number. The dues in the heap lie less than 2^32 cycles apart, so the low 33 due
+  // bits ordered by the sign of their wrapped difference give the true order.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [39:0] key_difference;   // only the sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        sibling_wins;
+  logic [6:0]  pick_stream;
+  logic        pick_live;
+
+  assign key_difference = {sibling_due, sibling_stream} - {winner_due, winner_stream};
+  assign sibling_wins   = pick_force || sibling_live && (!winner_live || key_difference[39]);
+  assign pick_stream    = sibling_wins ? sibling_stream : winner_stream;
+  assign pick_live      = sibling_wins ? sibling_live : winner_live;
 
   // BUS DECODE
-  logic [6:0]  bus_stream;
   logic [3:0]  bus_word;
-  logic        bus_port_area, bus_stream_area;
-  logic [8:0]  bus_row;
-  logic [6:0]  bus_position;
-  logic        bus_enable_area;
-
-  assign bus_stream      = bus_addr[10:4];
-  assign bus_word        = bus_addr[3:0];
-  assign bus_port_area   = bus_addr[19:16] == REG_PORT;
-  assign bus_stream_area = bus_addr[19:16] == REG_STREAM && bus_addr[15:11] == 5'd0 && bus_word >= 4'd4;
-  assign bus_position    = position[bus_stream];
-  assign bus_enable_area = bus_port_area && bus_addr[15:2] == 14'h0004;
-
-  always_comb begin
-    case (bus_word)
-      4'd4, 4'd5, 4'd6: bus_row = {AREA_CONFIG, bus_stream};
-      4'd7, 4'd8:       bus_row = {AREA_LENGTH, bus_stream};
-      4'd14, 4'd15:     bus_row = {AREA_HEAP, bus_position};
-      default:          bus_row = {AREA_STATE, bus_stream};
-    endcase
-  end
-
-  // Accesses that go through a table row
-  logic bus_in_heap;   // registered at dispatch, the position holds a live node
-  logic bus_row_access;
-  logic bus_refuse;
-  logic bus_drained;   // registered, the bus waits until the last mark has settled in it
-
-  always_comb begin
-    bus_row_access = 1'b0;
-    bus_refuse     = 1'b0;
-    if (bus_stream_area) begin
-      if (bus_write) begin
-        bus_refuse     = bus_word >= 4'd12 || !bus_drained;
-        bus_row_access = !bus_refuse && bus_word <= 4'd8;
-      end else begin
-        bus_row_access = bus_word <= 4'd8 || bus_word >= 4'd12;
-      end
-    end
-  end
-
-  // Register answers that need no row
-  logic [1:0]  direct_status;
-  logic [31:0] direct_data;
+  logic        bus_port_area, bus_stream_area, bus_enable_area, bus_drained_area;
+  logic        bus_status_reg, bus_stop_reg;
+  logic        bus_row_read, bus_row_write, bus_refuse;
+  logic [2:0]  bus_field;
   logic [1:0]  enable_word;
 
-  assign enable_word = bus_addr[1:0];
+  assign bus_stream       = bus_addr[10:4];
+  assign bus_word         = bus_addr[3:0];
+  assign enable_word      = bus_addr[1:0];
+  assign bus_port_area    = bus_addr[19:16] == REG_PORT;
+  assign bus_stream_area  = bus_addr[19:16] == REG_STREAM && bus_addr[15:11] == 5'd0 && bus_word >= 4'd4;
+  assign bus_enable_area  = bus_port_area && bus_addr[15:2] == 14'h0004;
+  assign bus_drained_area = bus_port_area && bus_addr[15:2] == 14'h0005;
+  assign bus_status_reg   = bus_port_area && bus_addr[15:0] == 16'h0000;
+  assign bus_stop_reg     = bus_port_area && bus_addr[15:0] == 16'h0018;
 
-  always_comb begin
-    direct_status = BUS_UNMAPPED;
-    direct_data   = '0;
-    if (bus_port_area) begin
-      if (bus_addr[15:0] == 16'h0000) begin
-        direct_status = bus_write ? BUS_REFUSED : BUS_OK;
-        direct_data   = {29'd0, port_drained, table_ready, run_active};
-      end else if (bus_enable_area) begin
-        direct_status = BUS_OK;
-        direct_data   = enable_rdata;
-      end else if (bus_addr[15:2] == 14'h0005) begin
-        direct_status = bus_write ? BUS_REFUSED : BUS_OK;
-        direct_data   = stream_drained[32*enable_word +: 32];
-      end else if (bus_addr[15:0] == 16'h0018) begin
-        direct_status = BUS_OK;
-      end
-    end else if (bus_stream_area) begin
-      direct_status = bus_refuse ? BUS_REFUSED : BUS_OK;
-    end
-  end
-
-  // Row answers
-  // A read is answered from the same row read a second time, with the due check
-  // registered in between, because the block RAM output is too slow to feed the
-  // check and the field select in one cycle.
-  logic [31:0] row_data;
-  logic        row_hit;
-  logic [71:0] row_written;
-  logic        bus_hit;
-
-  assign row_hit = bus_word < 4'd14 || (ram_rdata[6:0] == bus_stream && bus_in_heap);
-
-  always_comb begin
-    row_data    = '0;
-    row_written = ram_rdata;
+  always_comb
     case (bus_word)
-      4'd4:  begin row_data = {8'd0, ram_rdata[23:0]};  row_written[23:0]  = bus_wdata[23:0]; end
-      4'd5:  begin row_data = {16'd0, ram_rdata[39:24]}; row_written[39:24] = bus_wdata[15:0]; end
-      4'd6:  begin row_data = ram_rdata[71:40];          row_written[71:40] = bus_wdata;       end
-      4'd7:  begin row_data = {8'd0, ram_rdata[23:0]};  row_written[23:0]  = bus_wdata[23:0]; end
-      4'd8:  begin row_data = {21'd0, ram_rdata[34:24]}; row_written[34:24] = bus_wdata[10:0]; end
-      4'd12: row_data = ram_rdata[71:40];
-      4'd13: row_data = {21'd0, ram_rdata[34:24]};
-      4'd14: row_data = ram_rdata[39:8];
-      4'd15: row_data = ram_rdata[71:40];
+      4'd4:    bus_field = F_INT;
+      4'd5:    bus_field = F_FRAC;
+      4'd6:    bus_field = F_OFFSET;
+      4'd7:    bus_field = F_LENGTH;
+      4'd8:    bus_field = F_FRAC;
+      4'd12:   bus_field = F_SEQ;
+      4'd13:   bus_field = F_STATE;
+      4'd14:   bus_field = F_KEY;
+      default: bus_field = F_HIGH;
+    endcase
+
+  // A write to a stream is carried out in the cycle of its drained check
+  assign bus_row_read  = bus_stream_area && !bus_write && (bus_word <= 4'd8 || bus_word >= 4'd12);
+  assign bus_row_write = bus_stream_area && bus_write && bus_word <= 4'd8;
+  assign bus_refuse    = bus_stream_area && bus_write && (bus_word >= 4'd12 || !lookup_drained);
+
+  // Host words sit at bit 0 of their row, and the step at bit 18
+  logic [35:0] bus_row;
+  logic [3:0]  bus_lanes;
+
+  always_comb begin
+    bus_row   = {4'd0, bus_wdata};
+    bus_lanes = 4'b1111;
+    case (bus_word)
+      4'd4, 4'd7: begin bus_row[35:24] = '0; bus_lanes = 4'b0111; end
+      4'd5:       begin bus_row[35:16] = '0; bus_lanes = 4'b0011; end
+      4'd8:       begin bus_row = {7'd0, bus_wdata[10:0], 18'd0}; bus_lanes = 4'b1100; end
       default: ;
     endcase
   end
 
-  // REGISTERED LOOKUPS
-  // The single-stream lookups are registered to keep them off the dispatch path. A bit
-  // is one cycle late at most, and every user waits at least that long after a change.
-  logic       mark_settled;
-  logic       walk_enabled;
-  logic [6:0] walk_looked;               // the stream that walk_enabled belongs to
-  logic       walk_look_valid;
-  logic       walk_settled;
+  // Row answers, with a due shown only for a stream in the heap
+  logic [31:0] row_answer;
+  logic [3:0]  answer_word;
+  logic        answer_live;
+  logic [6:0]  answer_stream;
 
-  assign walk_settled = walk_look_valid && walk_looked == walk_index;
+  assign answer_live = run_active && (!walk_active || answer_stream < walk_index)
+                       && (answer_word == 4'd14 ? a_rdata[33] : a_rdata[32]);
+
+  always_comb
+    case (answer_word)
+      4'd5:         row_answer = {16'd0, a_rdata[15:0]};
+      4'd7:         row_answer = {8'd0, a_rdata[23:0]};
+      4'd8:         row_answer = {21'd0, a_rdata[28:18]};
+      4'd13:        row_answer = {21'd0, a_rdata[10:0]};
+      4'd14, 4'd15: row_answer = answer_live ? a_rdata[31:0] : 32'd0;
+      4'd9, 4'd10, 4'd11: row_answer = 32'd0;
+      default:      row_answer = a_rdata[31:0];
+    endcase
+
+  // PORT A SHARE
+  // The host takes port A in every cycle in which the sequencer leaves it. The
+  // sequencer holds it for at most nine cycles in a row, during a release.
+  logic seq_uses_a;
+
+  always_comb
+    case (state)
+      S_IDLE, S_FETCH_FRAC, S_FETCH_DONE, S_REMOVE, S_WALK_ROW, S_WALK_LOOK, S_WALK_DATA,
+      S_WALK_NEXT, S_BUILD_TREE, S_BUILD_DATA, S_BUILD_PICK:
+        seq_uses_a = 1'b0;
+      S_UPDATE:    seq_uses_a = update_step <= 4'd6 || update_step == 4'd7 && update_release;
+      S_WALK:      seq_uses_a = !walk_enabled;
+      default:     seq_uses_a = 1'b1;
+    endcase
+
+  // DRAINED WORDS
+  // A STREAM_DRAINED word is gathered from the copy in sixteen cycles, one stream of
+  // each half a cycle, shifting in from the top of each half of the answer register
+  logic       gather_active;
+  logic [3:0] gather_step;
+
+  assign copy_address   = gather_active ? gather_step : bus_stream[3:0];
+  assign lookup_drained = copy_drained[bus_stream[6:4]];
+
+  // BUS SEQUENCER
+  // A request waits in bus_pending, an answer without a row goes out in the cycle
+  // after it, and a row access takes the first free cycle of port A.
+  logic bus_pending, bus_reading;
+  logic bus_enable_port;   // the request reads or writes the enable RAM this cycle
+  logic bus_row_go;
+  logic bus_meets_b;   // port B may be on the host's row
+  logic stop_write;
+
+  // Port B can meet the host only on a length word, which holds the tree, or on the
+  // state word that a release writes last. Host writes go only to drained streams,
+  // whose words the sequencer does not read.
+  always_comb
+    case (state)
+      S_UPDATE:     bus_meets_b = bus_field == F_LENGTH || bus_field == F_STATE && update_step == 4'd13;
+      S_BUILD_TREE, S_BUILD_LEFT, S_BUILD_PICK:
+                    bus_meets_b = bus_field == F_LENGTH;
+      default:      bus_meets_b = 1'b0;
+    endcase
+
+  assign bus_enable_port = bus_pending && bus_enable_area && !enable_busy && state != S_WALK_ROW
+                           && !(bus_write && start_valid);
+  assign bus_row_go      = bus_pending && !bus_reading && (bus_row_read || bus_row_write) && !bus_refuse
+                           && !seq_uses_a && !bus_meets_b;
+  assign stop_write      = bus_pending && bus_write && bus_stop_reg;
+
+  logic [1:0]  direct_status;
+  logic [31:0] direct_data;
+  logic        direct_ready;
+
+  always_comb begin
+    direct_status = BUS_UNMAPPED;
+    direct_data   = '0;
+    direct_ready  = 1'b1;
+    if (bus_status_reg) begin
+      direct_status = bus_write ? BUS_REFUSED : BUS_OK;
+      direct_data   = {29'd0, port_drained, table_ready, run_active};
+    end else if (bus_enable_area) begin
+      direct_status = BUS_OK;
+      direct_data   = bus_write ? 32'd0 : enable_rdata;
+      direct_ready  = bus_enable_port;
+    end else if (bus_drained_area) begin
+      direct_status = bus_write ? BUS_REFUSED : BUS_OK;
+      direct_data   = bus_write ? 32'd0 : {copy_drained[{enable_word, 1'b1}], bus_rdata[31:17],
+                                               copy_drained[{enable_word, 1'b0}], bus_rdata[15:1]};
+      direct_ready  = bus_write || gather_active && gather_step == 4'd15;
+    end else if (bus_stop_reg) begin
+      direct_status = BUS_OK;
+    end else if (bus_stream_area) begin
+      direct_status = bus_refuse ? BUS_REFUSED : BUS_OK;
+      direct_ready  = bus_refuse || (bus_word >= 4'd9 && bus_word <= 4'd11);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head_enabled    <= 1'b0;
-      bus_drained     <= 1'b0;
-      walk_enabled    <= 1'b0;
-      walk_looked     <= '0;
-      walk_look_valid <= 1'b0;
-      mark_settled    <= 1'b0;
+      bus_pending   <= 1'b0;
+      bus_reading   <= 1'b0;
+      bus_ack       <= 1'b0;
+      bus_status    <= BUS_OK;
+      bus_rdata     <= '0;
+      answer_word   <= '0;
+      answer_stream <= '0;
+      gather_active <= 1'b0;
+      gather_step   <= '0;
     end else begin
-      walk_looked     <= walk_index;
-      walk_look_valid <= enable_lookup == LOOK_WALK;
-      if (enable_lookup == LOOK_WALK) walk_enabled <= enable_bit;
-      if (enable_lookup == LOOK_HEAD) head_enabled <= enable_bit;
-      bus_drained     <= lookup_drained;
-      mark_settled    <= mark_free;
+      bus_ack <= 1'b0;
+      if (bus_req) bus_pending <= 1'b1;
+
+      if (bus_pending && bus_drained_area && !bus_write) begin
+        gather_active   <= !(gather_active && gather_step == 4'd15);
+        gather_step     <= gather_active ? gather_step + 4'd1 : 4'd0;
+        if (gather_active) begin
+          bus_rdata[15:0]  <= {copy_drained[{enable_word, 1'b0}], bus_rdata[15:1]};
+          bus_rdata[31:16] <= {copy_drained[{enable_word, 1'b1}], bus_rdata[31:17]};
+        end
+      end
+
+      if (bus_reading) begin
+        bus_reading <= 1'b0;
+        bus_pending <= 1'b0;
+        bus_ack     <= 1'b1;
+        bus_status  <= BUS_OK;
+        bus_rdata   <= row_answer;
+      end else if (bus_row_go) begin
+        answer_word   <= bus_word;
+        answer_stream <= bus_stream;
+        if (bus_write) begin
+          bus_pending <= 1'b0;
+          bus_ack     <= 1'b1;
+          bus_status  <= BUS_OK;
+          bus_rdata   <= '0;
+        end else begin
+          bus_reading <= 1'b1;
+        end
+      end else if (bus_pending && !(bus_row_read || bus_row_write) || bus_pending && bus_refuse) begin
+        if (direct_ready) begin
+          bus_pending <= 1'b0;
+          bus_ack     <= 1'b1;
+          bus_status  <= direct_status;
+          bus_rdata   <= direct_data;
+        end
+      end
     end
-
-  // DISPATCH
-  logic stop_write;
-  logic building;
-
-  assign building     = walk_active || heapify_active;
-  assign stop_write   = state == ST_IDLE && dispatch == DO_BUS && bus_write && bus_port_area
-                        && bus_addr[15:0] == 16'h0018;
-
-
-  always_comb begin
-    dispatch = DO_NOTHING;
-    if (stop_pending)
-      dispatch = DO_STOP;
-    else if (start_pending && !sweeping)
-      dispatch = DO_START;
-    else if (bus_pending && mark_free && mark_settled && !enable_busy
-             && !(start_valid && bus_write && bus_enable_area)) begin
-      // A due read must find the last position write done
-      if (position_we_late) dispatch = DO_BUS_WAIT;
-      else                  dispatch = DO_BUS;
-    end else if (building) begin
-      // A waiting access holds the walk back, or each new mark would keep it waiting
-      if (walk_active) begin
-        if (!sweeping && mark_free && walk_settled && !bus_pending) dispatch = DO_WALK;
-      end else
-        dispatch = DO_HEAPIFY;
-    end else if (fired)
-      dispatch = DO_RELEASE;
-    else if (head_valid && !head_loaded)
-      dispatch = DO_FETCH;
-    else if (head_valid && !head_enabled && !rel_valid) begin
-      if (mark_free) dispatch = DO_REMOVE;
-    end else if (head_valid && head_enabled && !rel_valid && due_reached && table_ready)
-      dispatch = DO_ARM;
-  end
 
   // ENABLE RAM CONTROL
   logic start_taken;
@@ -408,22 +497,10 @@ module stream_scheduler #(parameter int PORT = 0) (
   assign start_taken = !stop && !stop_write && start_valid && start_in_time;
 
   always_comb begin
-    if (enable_busy)
-      enable_lookup = LOOK_COPY;
-    else if (bus_pending && !bus_write && bus_enable_area)
-      enable_lookup = LOOK_BUS;
-    else if (walk_active)
-      enable_lookup = LOOK_WALK;
-    else
-      enable_lookup = LOOK_HEAD;
-
-    case (enable_lookup)
-      LOOK_COPY: enable_raddr = {1'b0, enable_step};
-      LOOK_BUS:  enable_raddr = {1'b0, enable_word};
-      LOOK_WALK: enable_raddr = {1'b1, walk_index[6:5]};
-      default:   enable_raddr = {1'b0, head_stream[6:5]};
-    endcase
-    enable_bit = enable_rdata[enable_lookup == LOOK_WALK ? walk_index[4:0] : head_stream[4:0]];
+    if (enable_busy)          enable_raddr = {1'b0, enable_step};
+    else if (state == S_WALK_ROW) enable_raddr = {1'b1, walk_index[6:5]};
+    else if (bus_enable_port) enable_raddr = {1'b0, enable_word};
+    else                      enable_raddr = {1'b0, head_stream[6:5]};
 
     enable_we    = 1'b0;
     enable_waddr = {1'b0, enable_step};
@@ -434,7 +511,7 @@ module stream_scheduler #(parameter int PORT = 0) (
       enable_we    = 1'b1;
       enable_waddr = {1'b1, enable_step};
       enable_wdata = enable_rdata;
-    end else if (state == ST_IDLE && dispatch == DO_BUS && bus_write && bus_enable_area) begin
+    end else if (bus_enable_port && bus_write) begin
       enable_we    = 1'b1;
       enable_waddr = {1'b0, enable_word};
       enable_wdata = bus_wdata;
@@ -461,434 +538,457 @@ module stream_scheduler #(parameter int PORT = 0) (
       end
     end
 
-  // SIFT COMPARES
-  // Keys are {due, stream}, so ordering them by due breaks ties by the lower stream
-  // number. Every due in the heap lies within 2^33 cycles of the head (offset below
-  // 2^32, interval below 2^24), so only the low 36 due bits are compared, by the sign
-  // of their wrapped difference. Both children are registered before the compare,
-  // because the block RAM output is too slow to feed it directly.
-  function automatic logic key_before(input logic [42:0] first, input logic [42:0] second);
-    return $signed(first - second) < 0;
-  endfunction
+  // ENABLE LOOKUP
+  // One row of the enable RAM is held in a register, the copy row during a walk and
+  // the head's row otherwise, so a lookup needs the RAM's port only once a row.
+  logic [31:0] lookup_row;
+  logic [1:0]  lookup_row_index;
+  logic        lookup_head_valid;
+  logic        head_enabled;
 
-  logic key_below_left, key_below_right, left_below_right;
-  logic [7:0] left_index, right_index;
+  assign lookup_bit   = lookup_row[walk_active ? walk_index[4:0] : head_stream[4:0]];
+  assign head_fresh   = lookup_head_valid && lookup_row_index == head_stream[6:5];
+  assign head_enabled = head_fresh && lookup_bit;
 
-  assign key_below_left   = key_before(sift_key[42:0], sift_left[42:0]);
-  assign key_below_right  = key_before(sift_key[42:0], sift_right[42:0]);
-  assign left_below_right = key_before(sift_left[42:0], sift_right[42:0]);
-  assign left_index       = {sift_index[6:0], 1'b0};
-  assign right_index      = {sift_index[6:0], 1'b1};
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      lookup_row        <= '0;
+      lookup_row_index  <= '0;
+      lookup_head_valid <= 1'b0;
+    end else if (state == S_WALK_ROW && !enable_busy) begin
+      lookup_row        <= enable_rdata;
+      lookup_head_valid <= 1'b0;
+    end else if (!enable_busy && !bus_enable_port && !walk_active) begin
+      lookup_row        <= enable_rdata;
+      lookup_row_index  <= head_stream[6:5];
+      lookup_head_valid <= 1'b1;
+    end
 
-  logic        sift_leaf;
-  logic        sift_settle;   // the key is smaller than both children
-  logic        take_left;
-  logic [7:0]  winner_index;
-  logic [70:0] winner_node;
-  logic        winner_leaf;
+  // PORT CONTROL
+  logic       arm_ok;
+  logic [6:0] read_stream;   // the stream whose KEY row the read stage fetches
 
-  assign sift_leaf    = sift_index > {1'b0, heap_size[7:1]};
-  assign sift_settle  = key_below_left && (!sift_has_right || key_below_right);
-  assign take_left    = !sift_has_right || left_below_right;
-  assign winner_index = take_left ? left_index : right_index;
-  assign winner_node  = take_left ? sift_left : sift_right;
-  assign winner_leaf  = winner_index > {1'b0, heap_size[7:1]};
+  assign arm_ok = head_valid && head_enabled && due_reached && table_ready && !flight_full
+                  && !stop_pending && !start_pending;
 
-  // Build placement
-  logic [70:0] build_node;
-  assign build_node = {start_at + {32'd0, build_offset}, walk_index};
-
-  // Release arithmetic
-  logic [79:0] due_sum;
-  logic [11:0] step_sum;
-  logic [10:0] next_length;
-  logic [10:0] length_min, length_max, length_step, length_now;
-  logic [1:0]  length_mode;
-
-  assign length_min  = head_length[10:0];
-  assign length_max  = head_length[21:11];
-  assign length_mode = head_length[23:22];
-  assign length_step = head_length[34:24];
-  assign length_now  = head_current_length;
-
-  assign due_sum  = {head_due, head_fraction} + {40'd0, head_config[23:0], head_config[39:24]};
-  assign step_sum = {1'b0, length_now} + {1'b0, length_step};
-
+  // The read stage takes a leaf's sibling, a child leaf or a winner that port B has
+  // just read from the tree
   always_comb begin
-    next_length = length_now;
-    if (length_mode == LEN_STEPPED)
-      next_length = (step_sum <= {1'b0, length_max}) ? step_sum[10:0] : length_min;
+    read_stream = b_rdata[33:27];
+    if (state == S_UPDATE && update_step == 4'd0)
+      read_stream = {update_stream[6:1], !update_stream[0]};
+    else if (build_node[6] && (state == S_BUILD_LEFT || state == S_BUILD_RIGHT))
+      read_stream = {build_node[5:0], state == S_BUILD_RIGHT};
   end
 
-  // RAM AND MARK CONTROL
   always_comb begin
-    ram_raddr       = '0;
-    ram_we          = 1'b0;
-    ram_waddr       = '0;
-    ram_wdata       = '0;
-    mark_valid      = 1'b0;
-    mark_stream     = head_stream;
-    mark_value      = 1'b0;
-    sweep_request   = 1'b0;
+    a_we        = 4'd0;
+    b_we        = 4'd0;
+    a_addr      = {F_KEY, read_stream};
+    b_addr      = {F_HIGH, update_stream};
+    a_wdata     = key_row;
+    b_wdata     = high_row;
+    live        = update_release;
+    tree_we     = 1'b0;
+    tree_waddr  = path_late;
+    tree_wdata  = pick_stream;
+    mark_valid  = 1'b0;
+    mark_in     = 1'b0;
+    mark_stream = head_stream;
 
     case (state)
-      // Row 2 is read whenever nothing else is, so a release finds the left child
-      // of node 1 waiting
-      ST_IDLE:
-        case (dispatch)
-          DO_STOP:    sweep_request = 1'b1;
-          DO_BUS:     ram_raddr = bus_row;
-          DO_WALK: begin
-            ram_raddr = {AREA_CONFIG, walk_index};
-            if (!walk_enabled) begin
-              mark_valid  = 1'b1;
-              mark_stream = walk_index;
-            end
-          end
-          DO_HEAPIFY: ram_raddr = {AREA_HEAP, heapify_index};
-          DO_FETCH:   ram_raddr = {AREA_CONFIG, head_stream};
-          DO_REMOVE: begin
-            mark_valid = 1'b1;
-            ram_raddr  = {AREA_HEAP, heap_size[6:0]};
-          end
-          default:    ram_raddr = {AREA_HEAP, 7'd2};
-        endcase
+      // A disabled head leaves the heap before its path is replayed
+      S_REMOVE: mark_valid = 1'b1;
 
-      ST_BUS_DATA:
-        if (bus_write) begin
-          ram_we    = 1'b1;
-          ram_waddr = bus_row;
-          ram_wdata = row_written;
-        end else begin
-          ram_raddr = bus_row;
-        end
+      S_FETCH_KEY: begin
+        a_addr = {F_KEY, head_stream};
+        b_addr = {F_HIGH, head_stream};
+      end
+      S_FETCH_SEQ: begin
+        a_addr = {F_SEQ, head_stream};
+        b_addr = {F_STATE, head_stream};
+      end
+      S_FETCH_INT: begin
+        a_addr = {F_INT, head_stream};
+        b_addr = {F_LENGTH, head_stream};
+      end
+      S_FETCH_FRAC: b_addr = {F_FRAC, head_stream};
 
-      ST_FETCH_LENGTH: ram_raddr = {AREA_LENGTH, head_stream};
-      ST_FETCH_STATE:  ram_raddr = {AREA_STATE, head_stream};
-
-      ST_RELEASE: begin
-        ram_we    = 1'b1;
-        ram_waddr = {AREA_STATE, head_stream};
-        ram_wdata = {head_sequence + 32'd1, 5'd0, next_length, 7'd0, 1'b0, due_sum[15:0]};
-        ram_raddr = {AREA_HEAP, 7'd3};
+      // The key and high rows of the released or removed stream
+      S_RELEASE: begin
+        a_addr = {F_KEY, update_stream};
+        a_we   = 4'b1111;
+        b_we   = 4'b1111;
       end
 
-      ST_BUILD_LENGTH: ram_raddr = {AREA_LENGTH, walk_index};
+      // Port B reads the tree in steps 0 to 5 and writes the picks in steps 6 to 12, and
+      // the sequence and state rows of a release follow in steps 7 and 13
+      S_UPDATE: begin
+        tree_we = update_step >= 4'd2 && update_step <= 4'd8;
+        if (update_step <= 4'd5) begin
+          b_addr  = {F_LENGTH, path_node[7:2], !path_node[1]};
+        end else if (update_step <= 4'd12) begin
+          b_addr  = {F_LENGTH, tree_delay_node[3]};
+          b_wdata = {2'd0, tree_delay_stream[3], 27'd0};
+          b_we    = {tree_delay_valid[3], 3'd0};
+        end else if (update_release) begin
+          b_addr  = {F_STATE, update_stream};
+          b_wdata = state_row;
+          b_we    = 4'b1111;
+        end
+        if (update_step == 4'd7 && update_release) begin
+          a_addr  = {F_SEQ, update_stream};
+          a_wdata = sequence_row;
+          a_we    = 4'b1111;
+        end
+      end
 
-      ST_BUILD_PLACE: begin
-        ram_raddr   = {AREA_LENGTH, walk_index};
-        mark_valid  = mark_free;
+      // Every stream is marked. An enabled one is read and placed, and a disabled one
+      // loses its heap flag.
+      S_WALK: begin
+        mark_valid  = 1'b1;
+        mark_in     = walk_enabled;
         mark_stream = walk_index;
-        mark_value  = 1'b1;
-        ram_we      = mark_free;
-        ram_waddr   = {AREA_STATE, walk_index};
-        ram_wdata   = {32'd0, 5'd0, ram_rdata[10:0], 7'd0, 1'b1, 16'd0};
-      end
-
-      // The new node waits in the sift key, so it shares the sift's write path
-      ST_BUILD_NODE: begin
-        ram_we    = 1'b1;
-        ram_waddr = {AREA_HEAP, heap_size[6:0]};
-        ram_wdata = row_of(sift_key);
-      end
-
-      ST_SIFT_LEFT:
-        if (sift_leaf) begin
-          ram_we    = 1'b1;
-          ram_waddr = {AREA_HEAP, sift_index[6:0]};
-          ram_wdata = row_of(sift_key);
-        end else begin
-          ram_raddr = {AREA_HEAP, left_index[6:0]};
+        a_addr      = {F_KEY, walk_index};
+        b_addr      = {F_HIGH, walk_index};
+        live        = 1'b0;
+        if (!walk_enabled) begin
+          a_we = 4'b1111;
+          b_we = 4'b1111;
         end
-
-      ST_SIFT_RIGHT: ram_raddr = {AREA_HEAP, right_index[6:0]};
-
-      // The winning child moves up, and the next level's left child is read at once
-      ST_SIFT_PICK: begin
-        ram_we    = 1'b1;
-        ram_waddr = {AREA_HEAP, sift_index[6:0]};
-        ram_wdata = row_of(sift_settle ? sift_key : winner_node);
-        ram_raddr = {AREA_HEAP, winner_index[5:0], 1'b0};
+      end
+      S_WALK_READ: begin
+        a_addr = {F_OFFSET, walk_index};
+        b_addr = {F_LENGTH, walk_index};
+      end
+      S_WALK_KEY: begin
+        a_addr = {F_KEY, walk_index};
+        b_addr = {F_HIGH, walk_index};
+        live   = 1'b1;
+        a_we   = 4'b1111;
+        b_we   = 4'b1111;
+      end
+      S_WALK_STATE: begin
+        a_addr  = {F_SEQ, walk_index};
+        b_addr  = {F_STATE, walk_index};
+        a_wdata = sequence_row;
+        b_wdata = state_row;
+        a_we    = 4'b1111;
+        b_we    = 4'b1111;
       end
 
-      ST_SIFT_PUT: begin
-        ram_we    = 1'b1;
-        ram_waddr = {AREA_HEAP, sift_index[6:0]};
-        ram_wdata = row_of(sift_key);
+      // Node n plays its children 2n and 2n + 1, which are leaves from node 64 on
+      S_BUILD_TREE: b_addr = {F_LENGTH, build_node[5:0], 1'b0};
+      S_BUILD_LEFT: b_addr = {F_LENGTH, build_node[5:0], 1'b1};
+      S_BUILD_PICK: begin
+        tree_we    = 1'b1;
+        tree_waddr = build_node;
+        b_addr     = {F_LENGTH, build_node};
+        b_wdata    = {2'd0, pick_stream, 27'd0};
+        b_we       = 4'b1000;
       end
 
       default: ;
     endcase
+
+    // The host's turn on port A
+    if (!seq_uses_a && bus_row_go) begin
+      a_addr  = {bus_field, bus_stream};
+      a_wdata = bus_row;
+      a_we    = bus_write ? bus_lanes : 4'd0;
+    end
   end
 
-  // Heap positions follow every node write
-  assign position_we     = ram_we && ram_waddr[8:7] == AREA_HEAP;
-  assign position_stream = ram_wdata[6:0];
-  assign position_value  = ram_waddr[6:0];
+  assign sweep_request = state == S_IDLE && !fire && stop_pending;
+  assign pick_force    = state == S_BUILD_DATA;
 
   // OUTPUTS TO THE ENGINE
   assign rel_stream    = head_stream;
-  assign rel_due       = head_due;
+  assign rel_due       = base_due;
   assign rel_seq       = head_sequence;
   assign rel_first     = head_first;
   assign rel_run_first = run_first;
   assign rel_len_mode  = length_mode;
-  assign rel_len       = (length_mode == LEN_STEPPED) ? length_now : length_min;
+  assign rel_len       = (length_mode == LEN_STEPPED) ? head_current_length : length_min;
   assign rel_len_max   = length_max;
 
   // SEQUENCER
   logic walk_last;
-  assign walk_last = walk_index == 7'd127;
+  logic fetch_next;   // a replay that ends goes straight to the fetch of the new head
+
+  assign walk_last  = walk_index == 7'd127;
+  assign fetch_next = !stop_pending && !start_pending && !stop && !stop_write && !start_taken;
+
+`ifndef SYNTHESIS
+  initial begin
+    base_due      = '0;
+    base_fraction = '0;
+    walk_base     = '0;
+    step_int      = '0;
+    step_fraction = '0;
+  end
+`endif
+
+  // Adder operands
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE && !fire && !stop_pending && start_pending && !sweeping) begin
+      base_due      <= '0;
+      base_fraction <= '0;
+      step_fraction <= '0;
+    end else if (state == S_FETCH_SEQ) begin
+      base_due <= {b_rdata[31:0], a_rdata[31:0]};
+    end else if (state == S_FETCH_INT) begin
+      base_fraction <= b_rdata[27:12];
+    end else if (state == S_FETCH_DONE) begin
+      step_fraction <= b_rdata[15:0];
+    end
+
+    if (state == S_FETCH_FRAC || state == S_WALK_DATA) step_int <= a_rdata[31:0];
+
+    if (state == S_IDLE && !fire && stop_pending || state == S_WALK_NEXT && walk_last)
+      walk_base <= '0;
+    else if (state == S_IDLE && !fire && start_pending && !sweeping)
+      walk_base <= start_at;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state           <= ST_IDLE;
-      head_due        <= '0;
-      head_stream     <= '0;
-      head_loaded     <= 1'b0;
-      heap_size       <= '0;
-      stop_pending    <= 1'b0;
-      start_pending   <= 1'b0;
-      bus_pending     <= 1'b0;
-      fired           <= 1'b0;
-      start_at        <= '0;
-      run_active      <= 1'b0;
-      run_first       <= 1'b0;
-      walk_active     <= 1'b0;
-      heapify_active  <= 1'b0;
-      walk_index      <= '0;
-      heapify_index   <= '0;
-      build_offset    <= '0;
-      sift_index      <= '0;
-      sift_key        <= '0;
-      sift_left       <= '0;
-      sift_right      <= '0;
-      sift_has_right  <= 1'b0;
-      head_config     <= '0;
-      head_length     <= '0;
-      head_fraction   <= '0;
-      head_first      <= 1'b0;
-      head_sequence   <= '0;
+      state               <= S_IDLE;
+      head_valid          <= 1'b0;
+      head_stream         <= '0;
+      head_loaded         <= 1'b0;
+      stop_pending        <= 1'b0;
+      start_pending       <= 1'b0;
+      start_at            <= '0;
+      run_active          <= 1'b0;
+      run_first           <= 1'b0;
+      walk_active         <= 1'b0;
+      build_active        <= 1'b0;
+      walk_index          <= '0;
+      walk_enabled        <= 1'b0;
+      build_node          <= '0;
+      update_step         <= '0;
+      update_stream       <= '0;
+      update_release      <= 1'b0;
+      path_node           <= '0;
+      path_late           <= '0;
+      tree_delay_valid    <= '0;
+      for (int i = 0; i < 4; i++) begin
+        tree_delay_node[i]   <= '0;
+        tree_delay_stream[i] <= '0;
+      end
+      winner_due          <= '0;
+      winner_stream       <= '0;
+      winner_live         <= 1'b0;
+      sibling_due         <= '0;
+      sibling_stream      <= '0;
+      sibling_next        <= '0;
+      sibling_live        <= 1'b0;
+      head_sequence       <= '0;
       head_current_length <= '0;
-      rel_valid       <= 1'b0;
-      bus_in_heap     <= 1'b0;
-      bus_hit         <= 1'b0;
-      bus_ack         <= 1'b0;
-      bus_status      <= BUS_OK;
-      bus_rdata       <= '0;
+      head_first          <= 1'b0;
+      head_length         <= '0;
+      head_step           <= '0;
+      rel_valid           <= 1'b0;
     end else begin
-      bus_ack <= 1'b0;
-
-      // Requests that arrive in any state
-      if (bus_req) bus_pending <= 1'b1;
-
-      if (fire) begin
+      if (fire)
         rel_valid <= 1'b0;
-        fired     <= 1'b1;
-      end else if (rel_valid && (!table_ready || !head_enabled)) begin
+      else if (rel_valid && (!table_ready || head_fresh && !lookup_bit))
         rel_valid <= 1'b0;
+
+      // The read and key stages run every cycle, and only their users look at them
+      sibling_next   <= read_stream;
+      sibling_due    <= a_rdata[32:0];
+      sibling_live   <= a_rdata[33];
+      sibling_stream <= sibling_next;
+      path_node      <= {1'b0, path_node[7:1]};
+      path_late      <= path_node[6:0];
+
+      // Picks of a replay wait four cycles for port B
+      tree_delay_valid     <= {tree_delay_valid[2:0], state == S_UPDATE && tree_we};
+      tree_delay_node[0]   <= tree_waddr;
+      tree_delay_stream[0] <= tree_wdata;
+      for (int i = 1; i < 4; i++) begin
+        tree_delay_node[i]   <= tree_delay_node[i-1];
+        tree_delay_stream[i] <= tree_delay_stream[i-1];
       end
 
-      // The head register follows node 1, and a new head is fetched before it is armed
-      if (ram_we && ram_waddr == {AREA_HEAP, 7'd1}) begin
-        {head_due, head_stream} <= node_of(ram_wdata);
-        head_loaded             <= 1'b0;
+      // The head follows node 1, and a new head is fetched before it is armed
+      if (tree_we && tree_waddr == 7'd1) begin
+        head_stream <= tree_wdata;
+        head_valid  <= pick_live;
+        run_active  <= pick_live;
+        head_loaded <= 1'b0;
+      end
+
+      if ((state == S_UPDATE && update_step >= 4'd2 && update_step <= 4'd8 || state == S_BUILD_DATA)
+          && sibling_wins) begin
+        winner_due    <= sibling_due;
+        winner_stream <= sibling_stream;
+        winner_live   <= sibling_live;
       end
 
       case (state)
-        ST_IDLE:
-          case (dispatch)
-            DO_STOP: begin
-              stop_pending   <= 1'b0;
-              heap_size      <= '0;
-              walk_active    <= 1'b0;
-              heapify_active <= 1'b0;
-              fired          <= 1'b0;
-              run_active     <= 1'b0;
-            end
+        S_IDLE:
+          if (fire) begin
+            // The released stream's new key starts the replay from its leaf
+            state          <= S_RELEASE;
+            update_step    <= '0;
+            update_stream  <= head_stream;
+            update_release <= 1'b1;
+            run_first      <= 1'b0;
+            winner_due     <= due_sum[48:16];
+            winner_stream  <= head_stream;
+            winner_live    <= 1'b1;
+          end else if (stop_pending) begin
+            stop_pending <= 1'b0;
+            walk_active  <= 1'b0;
+            build_active <= 1'b0;
+            run_active   <= 1'b0;
+            head_valid   <= 1'b0;
+            head_loaded  <= 1'b0;
+          end else if (start_pending && !sweeping) begin
+            start_pending <= 1'b0;
+            walk_active   <= 1'b1;
+            walk_index    <= '0;
+            build_active  <= 1'b0;
+            run_active    <= 1'b1;
+            run_first     <= 1'b1;
+            head_valid    <= 1'b0;
+            head_loaded   <= 1'b0;
+            state         <= S_WALK_ROW;
+          end else if (start_pending) begin
+            state <= S_IDLE;
+          end else if (walk_active) begin
+            state <= S_WALK;
+          end else if (build_active) begin
+            if (build_node[6]) state <= S_BUILD_LEFT;
+            else               state <= S_BUILD_TREE;
+          end else if (head_valid && !head_loaded) begin
+            state <= S_FETCH_KEY;
+          end else if (head_valid && head_loaded && head_fresh && !lookup_bit && !rel_valid) begin
+            state <= S_REMOVE;
+          end else if (arm_ok && head_loaded && !rel_valid) begin
+            rel_valid <= 1'b1;
+          end
 
-            DO_START: begin
-              start_pending  <= 1'b0;
-              heap_size      <= '0;
-              walk_active    <= 1'b1;
-              walk_index     <= '0;
-              heapify_active <= 1'b0;
-              fired          <= 1'b0;
-              run_active     <= 1'b1;
-              run_first      <= 1'b1;
-            end
+        // FETCH
+        // Key and high, sequence and state, interval and length, then fraction and step
+        S_FETCH_KEY: state <= S_FETCH_SEQ;
 
-            DO_BUS:
-              if (bus_row_access) begin
-                state       <= ST_BUS_DATA;
-                bus_in_heap <= {bus_position == 7'd0, bus_position} <= heap_size;
-              end else begin
-                bus_pending <= 1'b0;
-                bus_ack     <= 1'b1;
-                bus_status  <= direct_status;
-                bus_rdata   <= bus_write ? 32'd0 : direct_data;
-              end
+        S_FETCH_SEQ: state <= S_FETCH_INT;
 
-            DO_WALK:
-              if (walk_enabled) begin
-                state <= ST_BUILD_LENGTH;
-              end else begin
-                walk_index <= walk_index + 7'd1;
-                if (walk_last) begin
-                  walk_active    <= 1'b0;
-                  heapify_active <= heap_size >= 8'd2;
-                  heapify_index  <= heap_size[7:1];
-                  run_active     <= heap_size != 8'd0;
-                end
-              end
+        S_FETCH_INT: begin
+          head_sequence       <= a_rdata[31:0];
+          head_current_length <= b_rdata[10:0];
+          head_first          <= b_rdata[11];
+          state               <= S_FETCH_FRAC;
+        end
 
-            DO_HEAPIFY: begin
-              state         <= ST_NODE_LOAD;
-              sift_index    <= {1'b0, heapify_index};
-              heapify_index <= heapify_index - 7'd1;
-              if (heapify_index == 7'd1) heapify_active <= 1'b0;
-            end
+        S_FETCH_FRAC: begin
+          head_length <= b_rdata[23:0];
+          state       <= S_FETCH_DONE;
+        end
 
-            DO_RELEASE: begin
-              fired <= 1'b0;
-              state <= ST_RELEASE;
-            end
+        S_FETCH_DONE: begin
+          head_step     <= b_rdata[28:18];
+          head_loaded   <= 1'b1;
+          if (arm_ok && !fire) rel_valid <= 1'b1;
+          state         <= S_IDLE;
+        end
 
-            DO_FETCH: state <= ST_FETCH_LENGTH;
+        // PATH REPLAY
+        // Reads in steps 0 to 6, picks in steps 2 to 8, the last one into node 1
+        S_RELEASE: begin
+          state     <= S_UPDATE;
+          path_node <= {1'b1, update_stream};
+        end
 
-            // The last node moves to node 1 and sinks from there
-            DO_REMOVE:
-              if (heap_size == 8'd1) begin
-                heap_size  <= '0;
-                run_active <= 1'b0;
-              end else begin
-                state <= ST_REMOVE_LOAD;
-              end
-
-            DO_ARM: rel_valid <= 1'b1;
-
-            // A release taken while nothing else waits goes straight to the update
-            DO_NOTHING:
-              if (fire) begin
-                fired <= 1'b0;
-                state <= ST_RELEASE;
-              end
-
-            default: ;
-          endcase
-
-        ST_BUS_DATA: begin
-          bus_hit <= row_hit;
-          if (bus_write) begin
-            state       <= ST_IDLE;
-            bus_pending <= 1'b0;
-            bus_ack     <= 1'b1;
-            bus_status  <= BUS_OK;
-            bus_rdata   <= 32'd0;
-          end else begin
-            state <= ST_BUS_ANSWER;
+        S_UPDATE: begin
+          update_step <= update_step + 4'd1;
+          if (update_step == 4'd13) begin
+            if (fetch_next && head_valid) state <= S_FETCH_KEY;
+            else                          state <= S_IDLE;
           end
         end
 
-        ST_BUS_ANSWER: begin
-          state       <= ST_IDLE;
-          bus_pending <= 1'b0;
-          bus_ack     <= 1'b1;
-          bus_status  <= BUS_OK;
-          bus_rdata   <= bus_hit ? row_data : 32'd0;
-        end
-
-        ST_FETCH_LENGTH: begin
-          head_config <= ram_rdata[39:0];
-          state       <= ST_FETCH_STATE;
-        end
-
-        ST_FETCH_STATE: begin
-          head_length <= ram_rdata[34:0];
-          state       <= ST_FETCH_DONE;
-        end
-
-        ST_FETCH_DONE: begin
-          head_fraction       <= ram_rdata[15:0];
-          head_first          <= ram_rdata[16];
-          head_current_length <= ram_rdata[34:24];
-          head_sequence       <= ram_rdata[71:40];
-          head_loaded         <= 1'b1;
-          state               <= ST_IDLE;
-        end
-
-        // The release also does the first sift step's right-child state
-        ST_RELEASE: begin
-          run_first      <= 1'b0;
-          sift_key       <= {due_sum[79:16], head_stream};
-          sift_index     <= 8'd1;
-          sift_left      <= node_of(ram_rdata);
-          sift_has_right <= heap_size >= 8'd3;
-          if (heap_size >= 8'd2) state <= ST_SIFT_WAIT;
-          else                   state <= ST_SIFT_LEFT;
-        end
-
-        ST_REMOVE_LOAD: begin
-          sift_key   <= node_of(ram_rdata);
-          sift_index <= 8'd1;
-          heap_size  <= heap_size - 8'd1;
-          state      <= ST_SIFT_LEFT;
-        end
-
-        ST_BUILD_LENGTH: begin
-          build_offset <= ram_rdata[71:40];
-          state        <= ST_BUILD_PLACE;
-        end
-
-        ST_BUILD_PLACE:
-          if (mark_free) begin
-            sift_key  <= build_node;
-            heap_size <= heap_size + 8'd1;
-            state     <= ST_BUILD_NODE;
+        S_REMOVE:
+          if (mark_ready) begin
+            state          <= S_RELEASE;
+            update_step    <= '0;
+            update_stream  <= head_stream;
+            update_release <= 1'b0;
+            winner_stream  <= head_stream;
+            winner_live    <= 1'b0;
           end
 
-        ST_BUILD_NODE: begin
-          state      <= ST_IDLE;
+
+        // WALK
+        S_WALK_ROW: if (!enable_busy) state <= S_WALK_LOOK;
+
+        S_WALK_LOOK: begin
+          walk_enabled <= lookup_bit;
+          state        <= S_WALK;
+        end
+
+        S_WALK:
+          if (mark_ready) begin
+            if (walk_enabled) state <= S_WALK_READ;
+            else              state <= S_WALK_NEXT;
+          end
+
+        S_WALK_READ: state <= S_WALK_DATA;
+
+        S_WALK_DATA: begin
+          head_length <= b_rdata[23:0];
+          state       <= S_WALK_KEY;
+        end
+
+        S_WALK_KEY: state <= S_WALK_STATE;
+
+        S_WALK_STATE: state <= S_WALK_NEXT;
+
+        S_WALK_NEXT: begin
           walk_index <= walk_index + 7'd1;
           if (walk_last) begin
-            walk_active    <= 1'b0;
-            heapify_active <= heap_size >= 8'd2;
-            heapify_index  <= heap_size[7:1];
-          end
-        end
-
-        ST_NODE_LOAD: begin
-          sift_key <= node_of(ram_rdata);
-          state    <= ST_SIFT_LEFT;
-        end
-
-        ST_SIFT_LEFT:
-          if (sift_leaf) state <= ST_IDLE;
-          else           state <= ST_SIFT_RIGHT;
-
-        ST_SIFT_RIGHT: begin
-          sift_left      <= node_of(ram_rdata);
-          sift_has_right <= right_index <= heap_size;
-          state          <= ST_SIFT_WAIT;
-        end
-
-        ST_SIFT_WAIT: begin
-          sift_right <= node_of(ram_rdata);
-          state      <= ST_SIFT_PICK;
-        end
-
-        ST_SIFT_PICK:
-          if (sift_settle) begin
-            state <= ST_IDLE;
+            walk_active  <= 1'b0;
+            build_active <= 1'b1;
+            build_node   <= 7'd127;
+            state        <= S_IDLE;
+          end else if (stop_pending || start_pending) begin
+            state <= S_IDLE;
           end else begin
-            sift_index <= winner_index;
-            if (winner_leaf) state <= ST_SIFT_PUT;
-            else             state <= ST_SIFT_RIGHT;
+            if (walk_index[4:0] == 5'd31) state <= S_WALK_ROW;
+            else                          state <= S_WALK_LOOK;
           end
+        end
 
-        ST_SIFT_PUT: state <= ST_IDLE;
+        // BUILD
+        // Nodes 127 down to 1, each from its two children, four cycles a node from node
+        // 64 on and five below, which first read their children from the tree
+        S_BUILD_TREE: state <= S_BUILD_LEFT;
 
-        default: state <= ST_IDLE;
+        S_BUILD_LEFT: state <= S_BUILD_RIGHT;
+
+        S_BUILD_RIGHT: state <= S_BUILD_DATA;
+
+        S_BUILD_DATA: state <= S_BUILD_PICK;
+
+        S_BUILD_PICK: begin
+          build_node <= build_node - 7'd1;
+          if (build_node == 7'd1) begin
+            build_active <= 1'b0;
+            state        <= S_IDLE;
+          end else if (stop_pending || start_pending) begin
+            state <= S_IDLE;
+          end else if (build_node[6] && build_node != 7'd64) begin
+            state <= S_BUILD_LEFT;
+          end else begin
+            state <= S_BUILD_TREE;
+          end
+        end
+
+        default: state <= S_IDLE;
       endcase
 
       // Stop and start strobes override the sequencer, so no release is armed after them
@@ -897,9 +997,9 @@ module stream_scheduler #(parameter int PORT = 0) (
         start_pending <= 1'b0;
         rel_valid     <= 1'b0;
       end else if (start_taken) begin
-        start_pending   <= 1'b1;
-        start_at        <= start_cycle;
-        rel_valid       <= 1'b0;
+        start_pending <= 1'b1;
+        start_at      <= start_cycle;
+        rel_valid     <= 1'b0;
       end
     end
 

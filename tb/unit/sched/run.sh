@@ -7,7 +7,7 @@ out=${1:?usage: run.sh BUILD_DIR [verilator|icarus]}
 simulator=${2:-verilator}
 mkdir -p "$out"
 rtl_dir=${TB_RTL_DIR:-$root/rtl}
-rtl=("$rtl_dir/tgen_pkg.sv" "$rtl_dir/sched_drain.sv" "$rtl_dir/stream_scheduler.sv")
+rtl=("$rtl_dir/tgen_pkg.sv" "$rtl_dir/sched_due_adder.sv" "$rtl_dir/sched_drain.sv" "$rtl_dir/stream_scheduler.sv")
 
 verilator --lint-only -Wall "$here/lint.vlt" "${rtl[@]}" --top-module stream_scheduler
 
@@ -24,3 +24,10 @@ case $simulator in
 esac
 
 grep -qx PASS "$out/sim.log"
+
+# The due adder's carry chain as synthesis sees it, with the library's cell models
+cells=$(yosys-config --datdir)/lattice
+iverilog -g2012 -DSYNTHESIS -DLATTICE_CELL_MODELS -I "$cells" -o "$out/tb_due_adder.vvp" \
+  "$rtl_dir/sched_due_adder.sv" "$here/tb_due_adder.sv" "$here/lattice_cells.v"
+vvp -n "$out/tb_due_adder.vvp" | tee "$out/due_adder.log"
+grep -qx PASS "$out/due_adder.log"

@@ -45,6 +45,17 @@ module tb_stream_scheduler;
   // CHECKS
   int errors = 0;
 
+  // Build bound of the specification, section Scheduling, counted from the edge that
+  // takes the start to the edge that offers the first release: five cycles before the
+  // walk, seven an enabled stream and one for each of the three later rows of the enable
+  // copy, one cycle, four a tree node from node 64 on and five below, one cycle and five
+  // for the fetch. A path replay under way adds twelve cycles and each of at most eight
+  // write-backs one.
+  localparam int WALK_CYCLES = 128 * 7 + 3;
+  localparam int TREE_CYCLES = 64 * 4 + 63 * 5;
+  localparam int BUILD_IDLE  = 5 + WALK_CYCLES + 1 + TREE_CYCLES + 1 + 5;
+  localparam int BUILD_BOUND = BUILD_IDLE + 12 + 8;
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR at cycle %0d: %s", now, message);
@@ -263,24 +274,6 @@ module tb_stream_scheduler;
     end
   end
 
-  // Pop and reinsert time, from the release to the end of the sift
-  int sift_cycles = 0, sift_worst = 0;
-  bit sift_timing = 1'b0;
-
-  always @(posedge clk) begin
-    if (rel_valid && rel_ready) begin
-      sift_timing <= 1'b1;
-      sift_cycles <= 0;
-    end else if (sift_timing) begin
-      if (dut.state == 4'd0 && !dut.fired) begin
-        sift_timing <= 1'b0;
-        if (sift_cycles > sift_worst) sift_worst <= sift_cycles;
-      end else begin
-        sift_cycles <= sift_cycles + 1;
-      end
-    end
-  end
-
   // Release loop, fire to fire, while every head is already due
   int     loop_worst = 0, loop_count = 0;
   bit     loop_timing = 1'b0;
@@ -313,6 +306,12 @@ module tb_stream_scheduler;
     end
     if (wb_done) outstanding[wb_stream]--;
   end
+
+  // The two table ports never share a row in a cycle with a write, because the block
+  // RAM returns no defined data then
+  always @(posedge clk)
+    if (rst_n && dut.a_addr == dut.b_addr && (dut.a_we != 4'd0 || dut.b_we != 4'd0))
+      fail($sformatf("both table ports on row %0d with a write", dut.a_addr));
 
   // Ready cycles that found no release waiting
   int missed_ready = 0;
@@ -352,6 +351,59 @@ module tb_stream_scheduler;
   endtask
 
   // TESTS
+  int           reads_done, build_reads_cycles, wait_before;
+  bit           build_over;
+  logic [31:0]  old_seq [128];
+  logic [10:0]  old_len [128];
+
+  // Start every stream while the host reads random state and configuration words
+  // back to back, and count the cycles until the first release is offered
+  task automatic build_with_reads(output int cycles);
+    logic [1:0]  read_status;
+    logic [31:0] read_data;
+    longint      begun;
+    for (int s = 0; s < 128; s++) begin
+      old_seq[s] = ref_seq[s];
+      old_len[s] = ref_len[s];
+    end
+    reads_done     = 0;
+    build_over     = 1'b0;
+    bus_wait_worst = 0;
+    fork
+      begin
+        timed_start(LEAD + 2, '1);
+        begun = now;
+        while (!rel_valid && now < begun + 4000) @(negedge clk);
+        cycles     = int'(now - begun);
+        build_over = 1'b1;
+      end
+      begin
+        while (!build_over) begin
+          int          s, w;
+          logic [63:0] placed;
+          s = $urandom_range(127);
+          w = $urandom_range(8);
+          w = (w < 5) ? 4 + w : 7 + w;
+          bus_access(1'b0, word_address(s, w), 32'd0, read_status, read_data);
+          reads_done++;
+          placed = start_cycle + {32'd0, cfg_offset[s]};
+          if (read_status !== BUS_OK) fail($sformatf("read during the build, status %0d", read_status));
+          else case (w)
+            4:  if (read_data !== {8'd0, cfg_int[s]}) fail($sformatf("stream %0d INTERVAL_INT %08h during the build", s, read_data));
+            5:  if (read_data !== {16'd0, cfg_frac[s]}) fail($sformatf("stream %0d INTERVAL_FRAC %08h during the build", s, read_data));
+            6:  if (read_data !== cfg_offset[s]) fail($sformatf("stream %0d START_OFFSET %08h during the build", s, read_data));
+            7:  if (read_data !== {8'd0, cfg_mode[s], cfg_max[s], cfg_min[s]}) fail($sformatf("stream %0d LENGTH %08h during the build", s, read_data));
+            8:  if (read_data !== {21'd0, cfg_step[s]}) fail($sformatf("stream %0d LENGTH_STEP %08h during the build", s, read_data));
+            12: if (read_data !== old_seq[s] && read_data !== 32'd0) fail($sformatf("stream %0d SEQ %08h during the build", s, read_data));
+            13: if (read_data !== {21'd0, old_len[s]} && read_data !== {21'd0, cfg_min[s]}) fail($sformatf("stream %0d CUR_LENGTH %08h during the build", s, read_data));
+            14: if (read_data !== 32'd0 && read_data !== placed[31:0]) fail($sformatf("stream %0d DUE_LO %08h during the build", s, read_data));
+            default: if (read_data !== 32'd0 && read_data !== placed[63:32]) fail($sformatf("stream %0d DUE_HI %08h during the build", s, read_data));
+          endcase
+        end
+      end
+    join
+  endtask
+
   logic [1:0]   status;
   logic [31:0]  data;
   longint       t0;
@@ -528,10 +580,11 @@ module tb_stream_scheduler;
     $display("release loop with every head due: %0d core cycles", loop_worst);
     if (loop_count < 128) fail($sformatf("only %0d of 128 due releases", loop_count));
     if (loop_worst > 28) fail("release loop above 28 cycles");
+    // LENGTH rows 1 to 3 hold the winners of the nodes that every release rewrites
+    for (int i = 0; i < 600; i++)
+      bus_read_expect(word_address(1 + i % 3, 7), {8'd0, cfg_mode[1 + i % 3], cfg_max[1 + i % 3], cfg_min[1 + i % 3]}, BUS_OK);
     wait_cycles(40000);
     if (released_total < 1000) fail("too few releases with 128 streams");
-    $display("worst pop and reinsert: %0d core cycles", sift_worst);
-    if (sift_worst > 22) fail("pop and reinsert above 22 cycles");
     // Reads between releases, which the pop time above leaves out
     due_reads(2000);
 
@@ -549,6 +602,45 @@ module tb_stream_scheduler;
     wait_cycles(20000);
     if (!stream_drained[64] || stream_drained[63]) fail("drained bits after the restart");
     for (int i = 0; i < 4; i++) bus_read_expect(20'h00014 + 20'(i), (i == 2) ? 32'd1 : 32'd0, BUS_OK);
+
+    // BUILD UNDER HOST READS
+    // A host that reads the stream table in every cycle it can must neither slow the
+    // build nor see a wrong word. A word of a stream is its configuration, or for the
+    // state words the value before the start or the value of the start.
+    $display("test: build under host reads");
+    stop_strobe();
+    wait_drained(400);
+    set_enables(all_streams);
+    wait_before = bus_wait_worst;
+    build_with_reads(build_reads_cycles);
+    $display("build under %0d host reads: %0d core cycles (without reads %0d, bound %0d), longest answer %0d",
+             reads_done, build_reads_cycles, build_cycles, BUILD_BOUND, bus_wait_worst);
+    if (build_reads_cycles > BUILD_BOUND) fail("build under host reads above its bound");
+    if (build_reads_cycles != build_cycles) fail("host reads changed the build time");
+    if (reads_done < build_reads_cycles / 12) fail($sformatf("only %0d reads during the build", reads_done));
+    if (build_cycles > BUILD_IDLE) fail("build of an idle port above its part of the bound");
+    if (bus_wait_worst < wait_before) bus_wait_worst = wait_before;
+    engine_hold = 1'b1;
+    wait_cycles(40);
+    for (int s = 0; s < 128; s++) begin
+      bus_read_expect(word_address(s, 14), ref_acc[s][47:16], BUS_OK);
+      bus_read_expect(word_address(s, 15), ref_acc[s][79:48], BUS_OK);
+    end
+    engine_hold = 1'b0;
+
+    // A restart of a running port with the engine held, whose frames in flight write back
+    // during the walk
+    $display("test: restart under host reads");
+    engine_hold = 1'b1;
+    wait_cycles(2);
+    wait_before = bus_wait_worst;
+    build_with_reads(build_reads_cycles);
+    $display("restart under %0d host reads: %0d core cycles, bound %0d, longest answer %0d",
+             reads_done, build_reads_cycles, BUILD_BOUND, bus_wait_worst);
+    if (build_reads_cycles > BUILD_BOUND) fail("restart under host reads above its bound");
+    if (bus_wait_worst < wait_before) bus_wait_worst = wait_before;
+    engine_hold = 1'b0;
+    wait_cycles(3000);
 
     // OVERSUBSCRIPTION
     $display("test: oversubscription");
