@@ -6,6 +6,7 @@ root=$(cd "$here/../../.." && pwd)
 out=${1:?usage: run.sh BUILD_DIR [mac|checker|all]}
 selection=${2:-all}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 source=${TB_RTL_DIR:-$root/rtl}
 failed=()
 
