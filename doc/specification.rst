@@ -97,6 +97,72 @@ Engine budget
 
 Each stream has an engine budget, the most core cycles that the engine may take from the start of one of its frames to the start of the next frame. The budget is 40 core cycles for a stream whose header is 48 bytes or shorter, which covers every stream that can send 64-byte frames. A longer header needs a longer frame, and a stream whose minimum length ``L_min`` is therefore above 64 bytes gets ``ceil(19 x (L_min + 20) / 40)`` core cycles, 5% under the time of its shortest frame (78 cycles for a 128-byte header at ``L_min = 144``). The same stream may be released back to back. ``ENGINE_MAX_CYCLES`` reports the largest interval between two frame starts during which the engine had the next release waiting, counting only cycles in which the frame stage was ready for the engine's output. Cycles in which the frame stage holds the engine back are left out, because at line rate the ring fills LEAD ahead and then paces the engine at the frame time.
 
+``ENGINE_MAX_CYCLES`` leaves out every cycle in which the frame stage holds the engine's output back (``fd_valid`` without ``fd_ready`` or ``hw_valid`` without ``hw_ready``), whatever the engine is doing. The frame in progress no longer waits for the output stage, so the cycles that a hold costs fall on the hand-off, after the words that the hold delayed have been sent. At line rate with 64-byte frames the top-level testbench reads 17 cycles on every port.
+
+The worst cases of a 48-byte header are bound by the block fetch for lists and by the random unit for ranged fields. A release waiting before the engine is free is taken in the cycle in which the frame before is handed over (cycle 0). The measured timelines of the three worst unit cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Limit
+     - Cycles
+   * - eight lists of 40, 24 and 16 bits (``header48_lists``)
+     - block fetch
+     - The first descriptor pair is read in cycle 0 and written in 1 and 2, and the fetch of field 0 starts in 3. A list field takes 3 fetch cycles when its entry fits one pair and 4 when it spans two. Four fields of 3 cycles, three of 4 and one of 3 end the fetch in cycle 29 (3 + 27 - 1). The last field's token is in 31, its merge and index write-back in 35, the stage-done flag in 36, and the hand-off and the next release in 37
+   * - six ranged fields of 40-bit ranges, one of 24 and one of 16, random length (``header48_random``)
+     - random unit
+     - The length job starts in cycle 0, the first ``R - 1`` is read in 3 and field jobs start in 5, 7, 9 and 11, then in 16, 18, 20 and 22 as the queue of four jobs empties. A 40-bit range takes two 32-bit draws and its result comes 8 cycles after its job. The last result is in 29, its token in 31, its merge in 35 and the hand-off in 37
+   * - eight counters of up to 40 bits (``header48_counters``)
+     - lane pipeline
+     - The fetch of field 0 starts in cycle 3, and a 40-bit counter block takes three pair reads. A two-lane field takes two tokens, the last in 27, the last merge and write-back are in 31 and the hand-off in 33
+
+Each case leaves 3 or more of the 40 cycles. A ranged field costs one draw per 32 bits of ``b`` and 7 to 9 cycles from its job to its result, a list field 3 or 4 fetch cycles, and a counter field one fetch cycle per pair of its block. The fixed part is 3 cycles to the first descriptor seen by the walkers, 4 from the last token to its merge and write-back, and 2 for the stage-done flag and the hand-off.
+
+Engine
+~~~~~~
+
+The engine takes a release, reads the stream's words, descriptors and modifier blocks, draws the random values, forms each modifier value one 32-bit lane at a time and merges it into a copy of the header, writes the modifier state back and hands the frame to the frame stage. Three walkers run side by side on each frame and meet in one lane pipeline:
+
+- The descriptor reader reads the stream's descriptors as pairs on port B of the modifier RAM, from the cycle of the release, into a store of 16 words.
+- The block fetch reads counter and list blocks as pairs on port A into one of two slots, so that the next field's block comes in while the lane pipeline works on the last one.
+- The draw sequencer reads ``R - 1`` of each ranged field on port B and hands the random unit one job at a time, the random length first. Results wait in a queue of four jobs. The random unit maps ranged values on eight MULT18X18D.
+
+The block fetch and the draw sequencer look their next descriptor up in the store a cycle ahead and register it, so their RAM reads start from flops. A descriptor that has just arrived is therefore seen a cycle after it is written.
+
+The lane pipeline walks each field from its least significant template word upwards, one word a cycle, in four stages: template read, extract (the field's lane of ``F``), value (one 32-bit adder with its carry for every kind) and insert (alignment and merge). A field of ``n`` lanes over ``k`` template words takes ``1 + max(n, k)`` tokens, and one fewer when its first template word was read on port B by the field before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RAM
+     - Port
+     - Users, highest priority first
+   * - modifier RAM (2,048 x 64)
+     - A
+     - block fetch
+   * - modifier RAM
+     - B
+     - state write-back, host, descriptor reader, draw sequencer
+   * - template RAM (4,096 x 32)
+     - A
+     - lane pipeline
+   * - template RAM
+     - B
+     - host, first word of the next field, output stage
+   * - configuration RAM (512 x 32)
+     - write
+     - merges of the lane pipeline, host
+   * - configuration RAM
+     - read
+     - host, word 0 of the waiting release, output stage, words 1 and 2 of the frame in progress
+
+The stream words use three of the four words of each stream row of the configuration RAM. Word 3 of rows 0 to 63 holds the header buffer, two halves of 32 words. The frame in progress merges its fields into one half while the output stage reads the frame before from the other, and the halves swap at the hand-off, so a field never waits for the output. Each frame marks the words it merged, and the output stage reads an unmarked word from the template RAM. Word 3 of rows 64 to 68 holds the host's copies of ``SEED0`` to ``SEED3`` and ``IFG_EXTRA``, stored XOR their reset values because the RAM comes up cleared. Word 3 still reads 0 as a stream word and ignores writes. Words 1 and 2 of a stream are needed only at the hand-off, so they are read in free cycles of the read port.
+
+A host write to the configuration RAM waits for a cycle without a merge. While it waits the lane pipeline issues no token, so its merges end within four cycles and the write is answered well inside the bus limit. A read takes the read port at once.
+
+A counter keeps in its block the value that its last frame used. The block fetch compares each current lane, as it comes in, with the last lane ``n`` words before it in the slot, so the wrap decision stands before the field's first token. Each lane of the new value is written back in the cycle after the value stage, ahead of every other user of port B, and a list writes its next index with its first lane, so the write-back needs no queue. The draw sequencer reads the last word of a range only when the job register is empty, so the range is loaded as it comes and needs no holding register.
+
 Frame ring
 ~~~~~~~~~~
 
@@ -170,13 +236,83 @@ Scheduling
 
 The interval is a 24.16 fixed-point number of cycles. At a start with start cycle ``S``, every enabled stream gets ``due = S + START_OFFSET`` with a zero fraction, sequence number 0 and its first-frame flag set. At each release the stream's due time advances by its interval (80 bits, 64.16), its sequence number by one, and it goes back into the heap. The heap orders by the integer due time and then by the stream number.
 
-The heap is a binary min-heap of (due, stream) keys, and its root is the head. One pop and reinsert takes at most 22 core cycles, a release follows the previous one by at most 28 core cycles while the next head is due, and the heap of 128 streams is built within 2,048 core cycles of a start's arrival (1,160 measured in the unit testbench) when the host does not access the port's scheduler during the build. Keys are compared on the low 36 bits of the due time by the sign of their wrapped difference, which is exact because the dues in the heap never lie more than 2^32 cycles apart. At a start they differ by less than the 32-bit start offset, and a release replaces the smallest due by at most 2^24 more, so the spread stays at most the larger of the two.
+The heap is a tournament tree over the 128 streams of the port. Stream ``s`` is leaf ``128 + s``, and each inner node ``n`` (1 to 127) holds the stream that wins its subtree. A stream that is not in the heap has the heap flag of its key word clear and loses to every stream that is in it. Node 1 holds the head. Keys are (due, stream) pairs, so a tie goes to the lower stream number. Two keys are compared on ``{due[32:0], stream}`` by the sign of their 40-bit wrapped difference. This is exact because the dues in the heap never lie 2^32 cycles apart. At a start they differ by less than the 32-bit start offset, and a release replaces the smallest due by at most 2^24 more, so the spread stays at most the larger of the two. With the due difference ``D`` below 2^32 in magnitude and the stream difference ``d`` below 2^7, ``128 D + d`` lies inside the signed 40-bit range and has the sign of ``D``, or of ``d`` when ``D`` is zero.
 
-A heap of 128 nodes has eight levels, so a key sinks through at most seven levels of children. A level takes three cycles (read of the right child, wait, compare and write). The first level saves a cycle, because the left child of the root is read while the release writes the stream's state, and a key that stops at a leaf takes one more write, so a pop and reinsert takes 1 + 2 + 6 x 3 + 1 = 22 cycles. Fetching the next head takes three cycles (interval, length and state rows), one more dispatches the fetch and one arms the release, so releases follow each other by at most 28 cycles. The shortest frame lasts 42 core cycles and the engine takes a release at most every 40, so the scheduler stays 12 cycles ahead of the engine. A register access can add four cycles to one release, which still leaves 8. Each access during a build delays the walk by the access and the settling of the last heap mark, so a host that reads the stream table without pause during a build slows it, and no bound is derived for that case.
+The scheduler keeps its table in two EBRs, seen as 1,024 words of 36 bits with two ports, eight words a stream. Writes go by 9-bit lanes, so a host word is written without the rest of its word, and the tree's winners live in the free lane of the ``LENGTH`` words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - key
+     - [32:0] due bits 32 to 0, [33] in the heap
+   * - high
+     - [31:0] due bits 63 to 32, [32] in the heap
+   * - sequence
+     - [31:0] ``SEQ``
+   * - state
+     - [10:0] ``CUR_LENGTH``, [11] first frame, [27:12] due fraction
+   * - interval
+     - [23:0] ``INTERVAL_INT``
+   * - fraction
+     - [15:0] ``INTERVAL_FRAC``, [28:18] ``LENGTH_STEP``
+   * - offset
+     - [31:0] ``START_OFFSET``
+   * - length
+     - [23:0] ``LENGTH``, and in word ``n`` [33:27] the winner of tree node ``n``
+
+A release changes one leaf, so only the path from that leaf to node 1 is played again, one level a cycle in four stages. Port B reads the winner of the path node's sibling from the tree, port A reads that stream's key word, the key is registered, and the one comparator plays it against the path's winner so far. The winner of each level goes to its parent four cycles later, when port B is free. The 80-bit due advance (64.16) is one carry chain whose cells take the head's due, the start cycle and the step as three inputs, so the same adder places each stream at a start, when the head's due operand is cleared, and advances the due at a release, when the start operand is cleared.
+
+The release loop, counted in core cycles from the edge at which the engine takes a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 1
+     - key and high words of the released stream, due already advanced while it was offered
+   * - 2 to 7
+     - tree reads of the six inner siblings on port B
+   * - 2 to 8
+     - key reads of the seven siblings on port A
+   * - 4 to 10
+     - the seven picks, node 1 in cycle 10
+   * - 8 to 14
+     - the picks written to the tree, the sequence word in cycle 9 and the state word in cycle 15
+   * - 16 to 20
+     - fetch of the new head's key and high, sequence and state, interval and length, then fraction and step, and the offer at the end of cycle 20
+
+A release therefore follows the previous one by 21 cycles while the next head is due, 7 under the required 28 and 19 ahead of the engine's 40. Register accesses take no cycle from the sequencer. A disabled head leaves the heap by the same path replay with its heap flag clear, which takes as long as a release.
+
+A start is built in two passes. The walk visits every stream in order. An enabled stream reads its offset and length, writes its key and high words with ``due = S + START_OFFSET`` and its sequence and state words, in seven cycles. A disabled stream clears its heap flags in three. The tree is then built from node 127 down to node 1, each node playing its two children, four cycles a node from node 64 on, whose children are leaves, and five below, where the children's winners are first read from the tree. Counted from the edge that takes the start to the edge that offers the first release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 5
+     - start dispatch and the copy of ``STREAM_ENABLE``, four rows
+   * - 128 x 7 + 3 = 899
+     - walk with every stream enabled, and one cycle for each of the copy's three later rows
+   * - 1
+     - dispatch of the tree
+   * - 64 x 4 + 63 x 5 = 571
+     - tree
+   * - 1 + 5
+     - dispatch and fetch of the head, and the offer
+
+This is 1,482 cycles on an idle port, the figure that the unit testbench measures. A path replay under way when the start arrives delays the dispatch by at most 12 cycles (a release taken in the same cycle as the start ends its replay in cycle 15 and dispatches the start in cycle 16, against cycle 1 on an idle port and four cycles of copy). Each write-back during the walk holds the walk one cycle, and at most eight frames are in flight. A build therefore ends within 1,482 + 12 + 8 = 1,502 core cycles of the start's arrival, whatever the host does. A start that arrives during the sweep of the drained bits after a ``STOP`` or a reset waits for its end, at most 128 cycles, and then needs no replay, so its bound is 1,482 + 128 + 8 = 1,618. Both are within the 2,048 cycles that ``K`` assumes.
+
+Host accesses never delay the walk, the tree or a release. The host takes port A in any cycle in which the sequencer leaves it, except that a length word waits while a path replay or a tree node is on the tree's lane and a state word waits in the cycle in which a release writes its state, so that the two ports never meet on a row with a write. The sequencer holds port A for at most nine cycles in a row (the key write, the seven key reads and the sequence write of a release), and a length word can wait from the key write to the end of the fetch's third cycle, so a row access of the host waits at most 18 cycles and is answered 3 cycles later. A ``STREAM_DRAINED`` word is gathered from a copy of the drained bits in 16 cycles. The unit testbench starts 128 streams while its host reads random stream words back to back (322 reads in one build) and checks that the build takes exactly as long as without reads and within 1,502 cycles, that every configuration word reads its value, that ``SEQ`` and ``CUR_LENGTH`` read their value before the start or their start value, and that ``DUE_LO`` and ``DUE_HI`` read 0 or ``S + START_OFFSET``. It repeats this as a restart of a running port with frames in flight, within the same bound.
+
+For the top-level case of reads during a start, every port starts in the cycle that the start names and its first frame follows the model, because the build of each port takes the same number of cycles with or without host reads, 1,482 to 1,502 of the 4,096 core cycles between the start's arrival and its start cycle.
 
 ``STREAM_ENABLE`` is sampled at a start. Clearing a stream's bit while the port runs removes the stream at its next pop. Setting it while the port runs takes effect at the next start. ``STOP`` empties the heap at once, and frames already released are still sent. The port stops running when its heap is empty, whether through ``STOP``, through removal of its last stream or because no stream was enabled at the start.
 
-A stream is drained when it is not in the heap and every frame released for it has passed the engine's modifier write-back. ``STREAM_DRAINED`` shows this per stream. The scheduler counts up to seven frames in flight per stream, which covers the engine, because the engine takes a release only while its output stage is free and so holds at most two frames between release and write-back.
+A stream is drained when it is not in the heap and every frame released for it has passed the engine's modifier write-back. ``STREAM_DRAINED`` shows this per stream. The scheduler keeps the streams of the frames in flight in a queue of eight in release order, which is also the order of the write-backs, and arms no release while eight are in flight, so the queue never overflows. It covers the engine, which holds at most two frames between release and write-back, and up to seven frames of one stream. A stream that leaves the heap is drained at once if none of its frames is queued, and otherwise its queued frames are marked so that the write-back of the last one drains it.
 
 Length generator
 ~~~~~~~~~~~~~~~~
@@ -247,7 +383,7 @@ The step is sign-extended to ``w`` bits. The first frame after a start uses ``v_
     v_i+1 = F             if the counter wraps and v_i == last
             v_i + step    otherwise
 
-The configuration tools write ``last = F + (count - 1) * step`` for a counter of ``count`` values. The value ``last`` is reached first after ``count - 1`` steps only when ``count`` is at most the counter's period ``2^(w - t)``, where ``2^t`` is the largest power of two dividing the step, so a larger count is refused. A step that is 0 modulo 2^w has ``t = w`` and a period of 1. A count of 0 sets the free-running bit. The current value in the block always holds the value that the next frame uses.
+The configuration tools write ``last = F + (count - 1) * step`` for a counter of ``count`` values. The value ``last`` is reached first after ``count - 1`` steps only when ``count`` is at most the counter's period ``2^(w - t)``, where ``2^t`` is the largest power of two dividing the step, so a larger count is refused. A step that is 0 modulo 2^w has ``t = w`` and a period of 1. A count of 0 sets the free-running bit. The current value in the block holds the value that the stream's last frame used, ``F`` after its first frame. The last value must be written modulo 2^w, as the configuration tools write it, because the engine compares whole words.
 
 Random
 ~~~~~~
@@ -394,14 +530,14 @@ A step is published only while no port runs, no start is armed or being delivere
 Receive path
 ------------
 
-The receive path is specified here and is not built yet. Until it is, its registers decode as unmapped.
-
 Each port has a receive MAC on its own rx_clk, a receive FIFO into clk_core, a signature checker and a counter unit. The MAC delimits the frames, checks their FCS and stamps them with the receive cycle. The checker parses each frame, finds its signature and converts the receive cycle to a latency, and it hands one event per frame to the counter unit, which keeps the tag map, the per-port counters and the counter sets.
 
 Receive MAC
 ~~~~~~~~~~~
 
-The MAC of port ``p`` runs on rx_clk[p]. It samples RXD and RX_CTL with IDDRX1F, taking bits [3:0] and RX_DV on the rising edge and bits [7:4] and RX_DV xor RX_ER on the falling edge. Each of these inputs passes a DELAYG in SCLK_CENTERED mode before its IDDRX1F, because the clock-network delay would otherwise move the sampling point past the end of the hold window.
+The MAC of port ``p`` (``rx_mac``) runs on rx_clk[p]. It samples RXD and RX_CTL with IDDRX1F, taking bits [3:0] and RX_DV on the rising edge and bits [7:4] and RX_DV xor RX_ER on the falling edge. Each of these inputs passes a DELAYG in SCLK_CENTERED mode before its IDDRX1F, because the clock-network delay would otherwise move the sampling point past the end of the hold window. The DELAYG is given ``DEL_VALUE = "DELAY0"`` next to its mode, because nextpnr reads any other value as a tap count that overrides the mode, and synthesis writes the default of 0 when the parameter is left out. The IDDRX1F presents both nibbles from the rising edge after the one that sampled the low nibble, and the MAC's input register takes them at the edge after that.
+
+The MAC takes one byte in every rx cycle and needs no cycles of its own between frames, but RX_DV must stay low for at least two cycles between frames, because the status word is written two cycles after RX_DV falls. Every standard gap is far longer, and a simulation assertion fails on a gap of one cycle. The CRC-32 runs over every byte after the SFD, FCS included, and the FCS is good when the register ends on the residue 0xDEBB20E3.
 
 - After RX_DV rises the MAC skips bytes of 0x55, any number of them, because a shortened preamble is normal. The first other byte must be the SFD, 0xD5.
 - A frame whose first byte other than 0x55 is not 0xD5, or in which RX_DV falls before such a byte, has no SFD. The MAC ignores the rest of it and writes a status word alone, with ``L = 0`` and bit 27 set.
@@ -446,7 +582,7 @@ A frame counted in ``RX_FRAMES`` is then counted in at most one of ``RX_UNSIGNED
 Receive FIFO
 ~~~~~~~~~~~~
 
-The FIFO holds 64 entries of 33 bits in distributed RAM, and its Gray pointers cross through two flops in each direction. Bit 32 of an entry marks the status word. Data words are big-endian, with the first byte after the SFD in bits [31:24], and hold every byte of the frame, FCS included. The last data word is padded with zero bytes. After the last data word the MAC writes one status word:
+The FIFO holds 64 entries of 33 bits in one EBR, and its 7-bit Gray pointers cross through two flops in each direction. Bit 32 of an entry marks the status word. Data words are big-endian, with the first byte after the SFD in bits [31:24], and hold every byte of the frame, FCS included. The last data word is padded with zero bytes. After the last data word the MAC writes one status word:
 
 .. list-table::
    :header-rows: 1
@@ -474,14 +610,32 @@ The FIFO is reset while rst_rx[p] or rst_core is asserted, on both sides. The re
 
 The checker reads the FIFO in clk_core through ``rxf_valid``, ``rxf_ready``, ``rxf_data[31:0]`` and ``rxf_status`` (bit 32).
 
-*Placeholder, to be completed with the FIFO's design: its write and read latencies and the cycles in which the full and empty conditions change.*
+A data word is written one rx cycle after its fourth byte arrives, or one cycle after RX_DV falls for the last, partial word, and the status word two cycles after RX_DV falls. The space flags are registered from the write pointer and the synchronized read pointer, so they miss the write of the cycle before. The MAC writes in two consecutive cycles only a data word followed by its status word, which the rule of two free entries covers. The read side has one output register and delivers at most one word per core cycle. After a reset the write side shows no free entry until the read side has left its reset and one clk_core flop and two rx_clk flops more have passed, more than four rx cycles, so a frame that loses words to a reset always meets a refused data word or a refused status word and is marked dropped or lost whole. Simulation assertions fail on a write into a full FIFO, on each of the two space rules and on two writes in a row of any other kind.
+
+A 64-byte frame from a switch with the gap shortened to 8 bytes and the preamble to one byte plus the SFD takes 74 byte times, 591.9 ns with rx_clk 100 ppm fast, and writes 17 entries. This is 28.7 million words a second against the read side's 62.5 million, and 37 core cycles per frame for the checker. The FIFO holds three such frames whole.
 
 Receive cycle
 ~~~~~~~~~~~~~
 
 The slice registers the Gray code of the low 16 bits of ``C`` in clk_tx as ``cycle_gray``, which holds ``gray(c - 1)`` in transmit cycle ``c``. The MAC takes it through two rx_clk flops. The receive cycle is the synchronized value, decoded, at the rx_clk edge in which the MAC takes the first octet after the SFD from its IDDRX1F outputs, less ``RX_STAMP_OFFSET``. The offset is a constant of the MAC, chosen so that the receive cycle is the transmit cycle in which that octet's first nibble was at the RXD pins, within one cycle.
 
-*Placeholder, to be completed with the MAC's design: the edge-by-edge definition of the receive cycle, from which a testbench that sees the pins, the rx_clk edges and* ``C`` *predicts it exactly, and the value of* ``RX_STAMP_OFFSET``.
+``RX_STAMP_OFFSET`` is 0. The edges below are rising edges of rx_clk, and ``c1`` is ``C`` in the transmit cycle that contains E1, so ``cycle_gray`` holds ``gray(c1 - 1)`` at E1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E0
+     - The IDDRX1F samples bits [3:0] of the first octet after the SFD, and RX_DV, at the pins.
+   * - E1
+     - The IDDRX1F presents the octet. The first synchronizer flop samples ``cycle_gray``, which is ``gray(c1 - 1)``.
+   * - E2
+     - The MAC's input register takes the octet, and the second synchronizer flop takes ``gray(c1 - 1)``.
+   * - E3
+     - The MAC holds the second flop's value for the frame's status word.
+
+The receive cycle is ``(c1 - 1) mod 2^16``. A testbench predicts it as the decoded value of ``cycle_gray`` seen at the rx_clk edge after the one that samples the first nibble, and in simulation an rx_clk edge at the same instant as a clk_tx edge sees ``C`` from before that clk_tx edge, because both sides are flops. With ``c0`` the transmit cycle that contains E0, ``c1 - c0`` is the number of clk_tx edges between E0 and E1, which is 1 except when E0 lies within 0.8 ps of a clk_tx edge with rx_clk 100 ppm off. The receive cycle is therefore ``c0`` in all but about one frame in 10,000 and never more than one cycle from it. In hardware the first flop may resolve to either neighbouring Gray value, which keeps the receive cycle within one cycle of the pins, as the transmit stamp is.
 
 The checker extends the 16-bit receive cycle ``rx16`` against ``C_core``::
 
@@ -535,6 +689,12 @@ A good frame is signed when its headers parse and its signature passes, and unsi
 - The signature passes when the magic is 0x5447 and tag bits [15:10] are zero. Its fields are big-endian, as the transmit side writes them.
 
 The checker tests neither the IP and L4 checksums nor the protocol. The FCS covers the frame.
+
+The checker (``rx_checker``) takes one FIFO entry per cycle into a word register and parses the frame while its words pass. The L3 header starts 2 bytes into a word after zero, one or two tags, so every header field lies at a fixed half of a fixed word. The signature need not be word-aligned: with ``r = end mod 4`` the checker forms from each word and the word before it the four bytes that start ``r`` bytes into the earlier word, and shifts them into a 96-bit register until the word that holds the first byte after the payload. The class is decided when the status word arrives, in the order of the table of frame classes. A frame also counts as dropped (class 6) when the number of its data words since the previous status word or flush is not ``ceil(L / 4)``, which guards against a FIFO reset that clears data words before their status word is written. Class 7 is never sent, because every lost count reaches the counter unit with the status word that carries it.
+
+The receive cycle is extended in the cycle in which the frame is classified, and a signed frame then raises ``time_req`` with ``time_cycle = ext[18:0]``. The checker stores ``(time_ns - stamp) mod 2^32`` as the latency in the cycle of ``time_ack`` and raises ``event_valid`` in the next cycle. Every other class raises ``event_valid`` in the cycle after it is classified. While ``rx_flush`` is high the checker takes nothing from the FIFO, drops a partly read frame and starts its parse again, but a status word that already waits in its word register is classified as usual.
+
+The next frame's words pass while an event waits, and only its status word waits for the event stage. With a conversion of ``k`` cycles (at most 8 on the shared converter, which serves the transmit stamp first) and ``w`` cycles of ``event_ready`` low, a signed frame keeps the stage for ``k + 2 + w`` cycles, so the FIFO is never held behind frames of 64 bytes or more while ``k + w <= 15``. Back to back the checker takes a 64-byte frame every 17 core cycles.
 
 Checker to counters
 ~~~~~~~~~~~~~~~~~~~
@@ -816,7 +976,7 @@ Register bus
      - target to master
      - valid with ``bus_ack``
 
-One request is outstanding at a time. Every target answers within 32 core cycles. A slice takes the request into an input register and its answer leaves through an output register, and the fabric returns the answer through one more register stage, so the fabric waits 35 cycles for a slice before it answers ``UNMAPPED``. A target in reset answers ``IN_RESET`` from a part that is not in reset. Inside a slice the address is 20 bits. The scheduler is the slowest target. A request waits for at most one sift, because the sequencer takes the bus first whenever it is idle, and the longest sift, node 1 in a heap of 128 nodes, takes 24 cycles. The heap position of the last moved node may take one more cycle, and a row read takes three (dispatch, row and answer), so the acknowledge comes in cycle 29 at the latest. The unit testbench reads due registers during builds and between releases and measures 27.
+One request is outstanding at a time. Every target answers within 32 core cycles. A slice takes the request into an input register, decodes its window into a registered select for each unit, and sends its answer through an output register, and the fabric returns the answer through one more register stage, so the fabric waits 36 cycles for a slice before it answers ``UNMAPPED``. A target in reset answers ``IN_RESET`` from a part that is not in reset. Inside a slice the address is 20 bits. The scheduler is the slowest target. Its host accesses take cycles that the sequencer leaves free on the table's port A, so a row access waits at most 18 cycles, for a length word during a release, and a ``STREAM_DRAINED`` word takes 16 cycles to gather. The acknowledge comes in cycle 21 at the latest, and the unit testbench measures 21.
 
 Release (scheduler to engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1021,8 +1181,8 @@ The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D). The estim
      - 112
 
 - The LUT budget keeps the requirement's estimate, 60% of the device. The units as built exceed it, the engine and the scheduler by about two times, and the README gives their measured sizes with the runs behind them. The CRC moves from the frame stage to the MAC, about 100 LUTs per port.
-- The engine needs 17 EBRs, for the template RAM (128 streams of 128 bytes, 4,096 words of 32 bits, 8 EBRs), the modifier RAM (4,096 words, 8 EBRs) and the stream configuration (words 0 to 3 of 128 streams, 1 EBR). The scheduler needs 2, the frame ring 2 and the receiver 3. The bridge buffer is in distributed RAM. This is 192 EBRs (92%) against the estimate of 146 (70%). The contents are fixed by the requirements, so we keep them and record the difference.
-- The scheduler's two EBRs hold 512 words of 72 bits. The heap takes 128 words of due time and stream (71 bits). Each stream takes three words (216 bits) for its 107 bits of configuration, 59 bits of state (sequence, stepped length, due fraction) and the 32-bit burst count, so burst mode adds no EBR.
+- The engine needs 17 EBRs, for the template RAM (128 streams of 128 bytes, 4,096 words of 32 bits, 8 EBRs), the modifier RAM (4,096 words, 8 EBRs) and the configuration RAM (1 EBR), which holds words 0 to 2 of the 128 streams, the header buffer and the host's copies of the port registers. The scheduler needs 2, the frame ring 2 and the receiver 3. The bridge buffer is in distributed RAM. This is 192 EBRs (92%) against the estimate of 146 (70%). The contents are fixed by the requirements, so we keep them and record the difference.
+- The scheduler's two EBRs hold 1,024 words of 36 bits. Each stream takes eight words for its 107 bits of configuration, its 124 bits of state (64-bit due time and fraction, sequence number, stepped length, first-frame flag) and two heap flags, and the tree's 127 winners take the free lane of the length words. About 50 bits a stream are left, but none is a whole lane set of 32 bits, so a 32-bit burst count no longer fits beside the words without a third EBR or a new arrangement.
 - Each 17 x 36 bit time conversion takes two multipliers. The frame stage and the receive checker each have one converter, and the engine uses at most ten for ranged random values. The time base adds the rate every cycle and has no converter. This is 112 of 156 (72%) against the estimate of 80. The two converters of a slice could share, which would save 16.
 
 Margins

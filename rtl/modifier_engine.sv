@@ -47,9 +47,12 @@ module modifier_engine #(
   import tgen_pkg::*;
 
   // STORES
-  logic [8:0]  config_a_addr, config_b_addr;
-  logic [31:0] config_a_q, config_b_wdata;
-  logic        config_b_we;
+  logic [8:0]  config_addr, header_write_addr;
+  logic [31:0] config_q, header_write_data;
+  logic        config_we, header_write;
+  logic        merge_half, output_half;        // header buffer halves of the frame in progress and of the output
+  logic [4:0]  output_word;
+  logic [31:0] output_touched;                 // words written by the frame in output
 
   logic [11:0] template_a_addr, template_b_addr;
   logic [31:0] template_a_q, template_b_q;
@@ -59,11 +62,18 @@ module modifier_engine #(
   logic [63:0] modifier_a_q, modifier_b_q, modifier_b_wdata;
   logic [1:0]  modifier_b_we;
 
-  // One write and one read port keep the stream words in a single EBR. The
-  // host reads through the engine's port between the engine's own reads.
+  // The stream words use three of every four words of the configuration
+  // RAM. Word 3 of stream rows 0 to 63 holds the two halves of the header
+  // buffer and rows 64 to 68 the host's copies of the port registers. The
+  // merges and the host's writes share the one write port, which keeps the
+  // RAM in a single EBR.
+  logic [8:0]  config_write_addr;
+  logic [31:0] config_write_data;
+  logic        config_write;
+
   engine_sdp_ram #(.DEPTH(512), .WIDTH(32)) u_config (
-    .clk, .write_addr(config_b_addr), .write_enable(config_b_we), .write_data(config_b_wdata),
-    .read_addr(config_a_addr), .read_data(config_a_q));
+    .clk, .write_addr(config_write_addr), .write_enable(config_write), .write_data(config_write_data),
+    .read_addr(config_addr), .read_data(config_q));
 
   engine_ram #(.DEPTH(4096), .WIDTH(32), .LANES(1)) u_template (
     .clk, .a_addr(template_a_addr), .a_rdata(template_a_q),
@@ -78,18 +88,17 @@ module modifier_engine #(
   // their values through rst_core and rst_tx and take their reset values at
   // configuration.
   logic [31:0] seed [4];
-  logic [31:0] register_copy [8];              // seeds and IFG_EXTRA as the host reads them, so reads need no select
   logic [15:0] ifg_extra;
 
   initial begin
-    seed          = '{32'd2, 32'd8, 32'd16, 32'd128};
-    register_copy = '{32'd2, 32'd8, 32'd16, 32'd128, 32'd0, 32'd0, 32'd0, 32'd0};
-    ifg_extra     = '0;
+    seed      = '{32'd2, 32'd8, 32'd16, 32'd128};
+    ifg_extra = '0;
   end
   logic [15:0] max_cycles;
 
   logic        accept;                         // release taken
-  logic [1:0]  config_phase;                   // stream words 1 and 2 being read
+  logic        writeback_valid;                // a modifier state word takes port B of the modifier RAM
+  logic [1:0]  detail_pending;                 // stream words 1 and 2 of the frame in progress still to be read
 
   // HOST BUS
   typedef enum logic [1:0] {HOST_IDLE, HOST_ACCESS, HOST_DATA} host_state_t;
@@ -100,12 +109,15 @@ module modifier_engine #(
   logic         host_config_use, host_template_use, host_modifier_use, host_write_ok;
   logic [3:0]   region;
   logic [6:0]   host_stream;
-  logic         reg_hit, config_hit, template_hit, modifier_hit, host_refused;
+  logic         reg_hit, max_hit, config_hit, template_hit, modifier_hit, host_refused;
+  logic [8:0]   host_config_addr;
+  logic [31:0]  host_config_used, host_config_flip;
 
   assign region = bus_addr[19:16];
 
   always_comb begin
-    reg_hit      = (region == REG_PORT) && (bus_addr[15:0] >= 16'h0020) && (bus_addr[15:0] <= 16'h0025);
+    reg_hit      = (region == REG_PORT) && (bus_addr[15:0] >= 16'h0020) && (bus_addr[15:0] <= 16'h0024);
+    max_hit      = (region == REG_PORT) && (bus_addr[15:0] == 16'h0025);
     config_hit   = (region == REG_STREAM) && (bus_addr[15:11] == '0) && (bus_addr[3:2] == 2'd0);
     template_hit = (region == REG_TEMPLATE) && (bus_addr[15:12] == '0);
     modifier_hit = (region == REG_MODIFIER) && (bus_addr[15:12] == '0);
@@ -118,14 +130,36 @@ module modifier_engine #(
       else if (modifier_hit)
         host_refused = !port_drained;
       else if (reg_hit)
-        host_refused = (bus_addr[2:0] == 3'd5) || !port_drained;
+        host_refused = !port_drained;
+      else if (max_hit)
+        host_refused = 1'b1;
     end
   end
 
+  // The register copies are held XOR their reset values, because the RAM
+  // comes up cleared.
+  always_comb begin
+    host_config_addr = reg_hit ? {4'b1000, bus_addr[2:0], 2'd3} : {bus_addr[10:4], bus_addr[1:0]};
+    host_config_flip = '0;
+    if (reg_hit)
+      case (bus_addr[2:0])
+        3'd0:    host_config_flip = 32'd2;
+        3'd1:    host_config_flip = 32'd8;
+        3'd2:    host_config_flip = 32'd16;
+        3'd3:    host_config_flip = 32'd128;
+        default: ;
+      endcase
+  end
+
+  // A write waits for a cycle without a merge. The lane pipeline stops
+  // issuing while it waits, so its merges end within four cycles.
+  logic host_config_hold;                      // a write waiting for the write port
+
+  assign host_config_hold  = (host_state == HOST_ACCESS) && (host_target == TARGET_CONFIG) && bus_write;
   assign host_config_use   = (host_state == HOST_ACCESS) && (host_target == TARGET_CONFIG)
-                           && (config_phase == 2'd0 || config_phase == 2'd3) && !accept;
+                           && !(bus_write && header_write);
   assign host_template_use = (host_state == HOST_ACCESS) && (host_target == TARGET_TEMPLATE);
-  assign host_modifier_use = (host_state == HOST_ACCESS) && (host_target == TARGET_MODIFIER);
+  assign host_modifier_use = (host_state == HOST_ACCESS) && (host_target == TARGET_MODIFIER) && !writeback_valid;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -144,11 +178,11 @@ module modifier_engine #(
             if (host_refused) begin
               bus_ack    <= 1'b1;
               bus_status <= BUS_REFUSED;
-            end else if (reg_hit)
+            end else if (max_hit)
               bus_ack <= 1'b1;
-            else if (config_hit || template_hit || modifier_hit) begin
+            else if (reg_hit || config_hit || template_hit || modifier_hit) begin
               host_state  <= HOST_ACCESS;
-              if (config_hit)
+              if (reg_hit || config_hit)
                 host_target <= TARGET_CONFIG;
               else if (template_hit)
                 host_target <= TARGET_TEMPLATE;
@@ -161,7 +195,7 @@ module modifier_engine #(
           end
 
         HOST_ACCESS:
-          if (host_target != TARGET_CONFIG || host_config_use)
+          if (host_target == TARGET_TEMPLATE || host_config_use || host_modifier_use)
             host_state <= HOST_DATA;
 
         HOST_DATA: begin
@@ -176,49 +210,42 @@ module modifier_engine #(
 
   // Read data has no reset, so the zero of an unmapped read can be a
   // synchronous clear. Only writes are refused, and a write returns no data.
-  logic [31:0] register_word, ram_word, config_used;
+  logic [31:0] ram_word;
 
   // Unused bits of the stream words are stored as written and cleared on the
-  // way out, where the read select already stands, so they read 0.
-  always_comb
-    case (bus_addr[1:0])
-      2'd0:    config_used = 32'h3FFF_FFFF;
-      2'd1:    config_used = 32'h0000_007F;
-      2'd2:    config_used = 32'hFFFF_FFFF;
-      default: config_used = 32'h0000_0000;
-    endcase
+  // way out, so they read 0.
+  always_ff @(posedge clk)
+    if (host_state == HOST_IDLE)
+      if (reg_hit)
+        host_config_used <= bus_addr[2] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+      else
+        case (bus_addr[1:0])
+          2'd0:    host_config_used <= 32'h3FFF_FFFF;
+          2'd1:    host_config_used <= 32'h0000_007F;
+          2'd2:    host_config_used <= 32'hFFFF_FFFF;
+          default: host_config_used <= 32'h0000_0000;
+        endcase
 
-  always_comb begin
-    register_word = register_copy[bus_addr[2:0]];
-    if (bus_addr[2])
-      register_word = bus_addr[0] ? {16'd0, max_cycles} : {16'd0, register_word[15:0]};
+  always_comb
     case (host_target)
-      TARGET_CONFIG:   ram_word = config_a_q & config_used;
+      TARGET_CONFIG:   ram_word = (config_q ^ host_config_flip) & host_config_used;
       TARGET_TEMPLATE: ram_word = template_b_q;
       default:         ram_word = bus_addr[0] ? modifier_b_q[63:32] : modifier_b_q[31:0];
     endcase
-  end
 
   always_ff @(posedge clk)
     if (host_state == HOST_IDLE && bus_req)
-      bus_rdata <= reg_hit ? register_word : '0;
+      bus_rdata <= max_hit ? {16'd0, max_cycles} : '0;
     else if (host_state == HOST_DATA && !bus_write)
       bus_rdata <= ram_word;
 
   always_ff @(posedge clk)
-    if (host_state == HOST_IDLE && bus_req && bus_write && reg_hit && !host_refused) begin
+    if (host_config_use && host_write_ok && reg_hit) begin
       if (bus_addr[2])
         ifg_extra <= bus_wdata[15:0];
       else
         seed[bus_addr[1:0]] <= bus_wdata;
-      register_copy[bus_addr[2:0]] <= bus_wdata;
     end
-
-  always_comb begin
-    config_b_addr  = {bus_addr[10:4], bus_addr[1:0]};
-    config_b_we    = host_config_use && host_write_ok && (bus_addr[1:0] != 2'd3);
-    config_b_wdata = bus_wdata;
-  end
 
   // FRAME CONTROL
   typedef enum logic [1:0] {FRAME_IDLE, FRAME_RUN, FRAME_HAND} frame_state_t;
@@ -256,33 +283,48 @@ module modifier_engine #(
   assign rel_ready   = ((frame_state == FRAME_IDLE) || hand_free) && primed;
   assign accept      = rel_valid && rel_ready;
 
-  always_comb
+  // Read port users in order: the host, word 0 of the waiting release,
+  // which the release is taken on, the output stage, and words 1 and 2 of
+  // the frame in progress, which are needed only at its hand-off.
+  logic prime_read, output_wants, config_free, detail_read;
+  logic [1:0] detail_q;                        // word 1 or 2 at the port output
+
+  assign prime_read  = rel_valid && !primed && !host_config_use;     // a release is taken only once primed
+  assign config_free = !host_config_use && !prime_read;
+  assign detail_read = config_free && !output_wants && (detail_pending != 2'd0);
+
+  always_comb begin
+    config_we         = host_config_use && host_write_ok && (reg_hit || bus_addr[1:0] != 2'd3);
+    config_write      = config_we || header_write;
+    config_write_addr = header_write ? header_write_addr : host_config_addr;
+    config_write_data = header_write ? header_write_data : bus_wdata ^ host_config_flip;
     if (host_config_use)
-      config_a_addr = {bus_addr[10:4], bus_addr[1:0]};
+      config_addr = host_config_addr;
+    else if (prime_read)
+      config_addr = {rel_stream, 2'd0};
+    else if (output_wants)
+      config_addr = {1'b0, output_half, output_word, 2'd3};
     else
-      case (config_phase)
-        2'd1:    config_a_addr = {frame_stream, 2'd1};
-        2'd2:    config_a_addr = {frame_stream, 2'd2};
-        default: config_a_addr = {rel_stream, 2'd0};
-      endcase
+      config_addr = {frame_stream, detail_pending[0] ? 2'd1 : 2'd2};
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      primed       <= 1'b0;
-      read_ahead   <= 1'b0;
-      ctrl_ahead   <= '0;
-      config_phase <= 2'd0;
+      primed         <= 1'b0;
+      read_ahead     <= 1'b0;
+      ctrl_ahead     <= '0;
+      detail_pending <= '0;
+      detail_q       <= '0;
     end else begin
-      read_ahead <= rel_valid && (config_phase == 2'd0) && !accept && !host_config_use;
+      read_ahead <= prime_read;
       primed     <= rel_valid && !accept && (primed || read_ahead);
       if (read_ahead && !primed)
-        ctrl_ahead <= config_a_q[29:0];
-      case (config_phase)
-        2'd0: if (accept) config_phase <= 2'd1;
-        2'd1: config_phase <= 2'd2;
-        2'd2: config_phase <= 2'd3;
-        default: config_phase <= 2'd0;
-      endcase
+        ctrl_ahead <= config_q[29:0];
+      detail_q <= detail_read ? (detail_pending[0] ? 2'b01 : 2'b10) : 2'b00;
+      if (accept)
+        detail_pending <= 2'b11;
+      else if (detail_read)
+        detail_pending <= detail_pending[0] ? 2'b10 : 2'b00;
     end
 
   always_ff @(posedge clk) begin
@@ -295,10 +337,10 @@ module modifier_engine #(
       frame_ctrl       <= ctrl_ahead;
       frame_length_min <= rel_len;
     end
-    if (config_phase == 2'd2)
-      frame_l4 <= config_a_q[6:0];
-    if (config_phase == 2'd3)
-      frame_pattern <= config_a_q;
+    if (detail_q[0])
+      frame_l4 <= config_q[6:0];
+    if (detail_q[1])
+      frame_pattern <= config_q;
   end
 
   // LENGTH AND LAUNCH
@@ -391,7 +433,7 @@ module modifier_engine #(
   // in one distributed RAM written a word a cycle. The odd word of a pair is
   // written in the cycle after the even one.
   logic [31:0]  descriptors [16];
-  logic [9:0]   store_valid, store_ranged;     // store_ranged: kind is ranged random
+  logic [9:0]   store_valid;
   logic [7:0]   descriptor_valid;
   logic         descriptor_write;
   logic [3:0]   descriptor_write_place;
@@ -419,32 +461,62 @@ module modifier_engine #(
   logic         fetch_entries, fetch_list, fetch_slot;
   logic [2:0]   fetch_lanes;
   logic [11:0]  list_control, list_index, list_entry_pointer, list_start, list_entry_base;
-  logic [11:0]  list_offset;                   // first entry's offset, start index times n
   logic [1:0]   list_entry_pairs_m1;           // pairs the entry spans, less one
+  logic [1:0]   slot_valid;                    // slots handed from the fetch to the lane pipeline
 
   /* verilator lint_off UNUSEDSIGNAL */        // fields of a word or pair used in part
   logic [31:0]  field_descriptor;
-  logic [1:0]   field_kind;
-  logic [2:0]   field_fetch_lanes;
-  logic [11:0]  field_pointer, field_block_end;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic         field_random;
+  logic [1:0]   field_kind, lookup_kind;
+  logic [2:0]   field_fetch_lanes, lookup_lanes;
+  logic [11:0]  field_pointer, lookup_pointer;
+  logic [10:0]  field_last_pair;               // pair of the block's last word
+  logic         field_random, field_known, field_step, field_single;
 
-  logic [3:0]   fetch_place;                   // fetch_field + pointer[0], kept apart to shorten the RAM address path
+  logic [3:0]   fetch_place, fetch_lookup;     // fetch_field + pointer[0], kept apart to shorten the RAM address path
 
-  assign field_descriptor  = descriptor_of(descriptors[fetch_place]);
-  assign field_kind        = field_descriptor[18:17];
-  assign field_fetch_lanes = 3'(field_descriptor[16:15]) + 3'd1;
-  assign field_pointer     = field_descriptor[30:19];
-  assign field_random      = (field_kind == MOD_RANDOM) || (field_kind == MOD_WHOLE);
-  assign field_block_end   = field_pointer + ((field_kind == MOD_COUNTER) ? 12'(2 * field_fetch_lanes) : 12'd1);
+  // As in the draw sequencer, the descriptor is looked up a cycle ahead, at
+  // the place the fetch moves to, and the block read starts from flops. An
+  // idle fetch looks at the first place of the waiting release.
+  assign field_random    = (field_kind == MOD_RANDOM) || (field_kind == MOD_WHOLE);
+  assign field_step      = (fetch_field != modifier_count) && field_known
+                         && (field_random || (!slot_valid[fetch_slot] && field_single && field_kind != MOD_LIST));
+
+  always_comb
+    case (fetch_state)
+      FETCH_IDLE:  fetch_lookup = 4'(ctrl_ahead[11]);
+      FETCH_FIELD: fetch_lookup = fetch_place + 4'(field_step);
+      default:     fetch_lookup = fetch_place + 4'd1;
+    endcase
+
+  assign field_descriptor = descriptor_of(descriptors[fetch_lookup]);
+  assign lookup_kind      = field_descriptor[18:17];
+  assign lookup_lanes     = 3'(field_descriptor[16:15]) + 3'd1;
+  assign lookup_pointer   = field_descriptor[30:19];
+
+  always_ff @(posedge clk) begin
+    field_kind        <= lookup_kind;
+    field_fetch_lanes <= lookup_lanes;
+    field_pointer     <= lookup_pointer;
+    field_single      <= (lookup_kind != MOD_COUNTER) && !lookup_pointer[0];
+  end
+
+  // A counter block of step and 2n words always spans two pairs or more, and
+  // a list block of two words one pair when it starts at an even word.
+  assign field_last_pair = field_pointer[11:1] + ((field_kind == MOD_COUNTER) ? 11'(field_fetch_lanes) : 11'(field_pointer[0]));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      field_known <= 1'b0;
+    else
+      field_known <= store_valid[fetch_lookup] && !accept;
 
   assign list_start          = frame_first ? 12'd0 : list_index;
   assign list_entry_pairs_m1 = 2'((3'(list_entry_base[0]) + fetch_lanes - 3'd1) >> 1);
-  assign list_entry_base = list_entry_pointer + list_offset;
+  assign list_entry_base = list_entry_pointer + entry_offset(list_start, fetch_lanes);
 
-  // The entry offset is formed as the index word arrives, so only one adder
-  // stands before the RAM address.
+  // The entry offset is formed from the index register in the cycle of the
+  // entry read, which keeps the adders off the EBR output.
   function automatic logic [11:0] entry_offset(input logic [11:0] index, input logic [2:0] lanes);
     logic [11:0] twice;
     twice = index << 1;
@@ -452,7 +524,7 @@ module modifier_engine #(
   endfunction
 
   // slots handed from the fetch to the lane pipeline
-  logic [1:0]   slot_valid, slot_set, slot_clear;
+  logic [1:0]   slot_set, slot_clear;
   logic         slot_read;
   // Two-entry stores are kept in flip-flops, which cost less than a
   // distributed RAM and its write port.
@@ -473,6 +545,7 @@ module modifier_engine #(
   read_kind_t   read_kind_q;
   logic [1:0]   read_first_q, read_second_q;  // halves of the pair that hold block words 0 and 1
   logic [2:0]   read_lanes_q;
+  logic         read_odd_q;                    // block starts at an odd word
 
   always_comb begin
     read_go       = 1'b0;
@@ -482,11 +555,11 @@ module modifier_engine #(
     read_pair     = fetch_pair;
     case (fetch_state)
       FETCH_FIELD:
-        if (fetch_field != modifier_count && store_valid[fetch_place] && !field_random
+        if (fetch_field != modifier_count && field_known && !field_random
             && !slot_valid[fetch_slot]) begin
           read_go       = 1'b1;
           read_pair     = field_pointer[11:1];
-          read_complete = (field_kind == MOD_COUNTER) && (field_pointer[11:1] == field_block_end[11:1]);
+          read_complete = (field_kind == MOD_COUNTER) && field_single;
         end
       FETCH_BLOCK: begin
         read_go       = 1'b1;
@@ -531,6 +604,7 @@ module modifier_engine #(
     if (read_go)
       fetch_row <= read_row + 3'd1;
     read_lanes_q    <= (fetch_state == FETCH_FIELD) ? field_fetch_lanes : fetch_lanes;
+    read_odd_q      <= (fetch_state == FETCH_FIELD) ? field_pointer[0] : fetch_odd;
     read_list_q     <= (fetch_state == FETCH_FIELD) ? (field_kind == MOD_LIST) : fetch_list;
   end
 
@@ -551,8 +625,8 @@ module modifier_engine #(
 
   assign descriptor_start     = accept && ctrl_ahead[10:7] != 4'd0;
   assign descriptor_b_address = accept ? ctrl_ahead[22:12] : descriptor_b_pair;
-  assign descriptor_b_read    = (descriptor_start || descriptor_b_active) && !host_modifier_use && !draw_read
-                              && !descriptor_b_valid;
+  assign descriptor_b_read    = (descriptor_start || descriptor_b_active) && !host_modifier_use
+                              && !descriptor_b_valid && !writeback_valid;
   assign descriptor_b_index   = 3'(descriptor_b_pair_q - descriptor_pointer[11:1]);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -589,16 +663,12 @@ module modifier_engine #(
       descriptor_hold_valid <= descriptor_b_valid;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      store_valid  <= '0;
-      store_ranged <= '0;
-    end else if (accept) begin
-      store_valid  <= '0;
-      store_ranged <= '0;
-    end else if (descriptor_write) begin
-      store_valid[descriptor_write_place]  <= 1'b1;
-      store_ranged[descriptor_write_place] <= (descriptor_write_data[18:17] == MOD_RANDOM);
-    end
+    if (!rst_n)
+      store_valid <= '0;
+    else if (accept)
+      store_valid <= '0;
+    else if (descriptor_write)
+      store_valid[descriptor_write_place] <= 1'b1;
 
   always_comb begin
     descriptor_write       = descriptor_b_valid || descriptor_hold_valid;
@@ -618,10 +688,8 @@ module modifier_engine #(
         list_control       <= first_word[11:0];
         list_entry_pointer <= first_word[23:12];
       end
-      if (read_list_q && read_second_q != 2'b00) begin
-        list_index  <= second_index;
-        list_offset <= entry_offset(frame_first ? 12'd0 : second_index, read_lanes_q);
-      end
+      if (read_list_q && read_second_q != 2'b00)
+        list_index <= second_index;
       if (!read_list_q && read_first_q != 2'b00)
         slot_step[read_slot_q] <= first_word;
     end
@@ -644,6 +712,59 @@ module modifier_engine #(
       slot_valid <= '0;
     else
       slot_valid <= (slot_valid | slot_set) & ~slot_clear;
+
+  // WRAP COMPARE
+  // A counter block is compared as it comes in, a cycle behind its slot
+  // writes: each current lane against the last lane n words before it, read
+  // from the slot banks. The two words of a pair find their last lanes in
+  // different banks. The last value is written modulo 2^w, as the engine
+  // writes the current one, so whole words are compared.
+  logic        compare_valid, compare_first, compare_slot, compare_swap;
+  logic [63:0] compare_pair;
+  logic [1:0]  slot_equal;                     // current value equals last value, per slot
+  logic [3:0]  read_place [2], read_last [2];
+  logic [1:0]  read_current;
+  logic [2:0]  compare_even_row, compare_odd_row;
+  logic [31:0] compare_even_word, compare_odd_word, compare_word [2];
+  logic [1:0]  compare_current, compare_match;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      compare_valid <= 1'b0;
+    else
+      compare_valid <= read_valid && read_kind_q == READ_BLOCK && !read_list_q;
+
+  // places of the arriving pair's words in the slot, and of their last lanes
+  always_comb
+    for (int half = 0; half < 2; half++) begin
+      read_place[half]   = {read_row_q, 1'(half)};
+      read_last[half]    = read_place[half] - 4'(read_lanes_q);
+      read_current[half] = (read_place[half] > 4'(read_odd_q) + 4'(read_lanes_q))
+                        && (read_place[half] <= 4'(read_odd_q) + {read_lanes_q, 1'b0});
+    end
+
+  always_ff @(posedge clk) begin
+    compare_pair     <= modifier_a_q;
+    compare_slot     <= read_slot_q;
+    compare_swap     <= read_lanes_q[0];
+    compare_first    <= (read_first_q != 2'b00);
+    compare_current  <= read_current;
+    compare_even_row <= read_lanes_q[0] ? read_last[1][3:1] : read_last[0][3:1];
+    compare_odd_row  <= read_lanes_q[0] ? read_last[0][3:1] : read_last[1][3:1];
+  end
+
+  always_comb begin
+    compare_even_word = slot_even[{compare_slot, compare_even_row}];
+    compare_odd_word  = slot_odd[{compare_slot, compare_odd_row}];
+    compare_word[0]   = compare_swap ? compare_odd_word : compare_even_word;
+    compare_word[1]   = compare_swap ? compare_even_word : compare_odd_word;
+    for (int half = 0; half < 2; half++)
+      compare_match[half] = !compare_current[half] || (compare_pair[32*half +: 32] == compare_word[half]);
+  end
+
+  always_ff @(posedge clk)
+    if (compare_valid)
+      slot_equal[compare_slot] <= (compare_first || slot_equal[compare_slot]) && (&compare_match);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -672,7 +793,7 @@ module modifier_engine #(
         FETCH_FIELD:
           if (fetch_field == modifier_count)
             fetch_state <= FETCH_IDLE;
-          else if (store_valid[fetch_place]) begin
+          else if (field_known) begin
             if (field_random) begin
               fetch_field <= fetch_field + 4'd1;
               fetch_place <= fetch_place + 4'd1;
@@ -683,8 +804,8 @@ module modifier_engine #(
               fetch_odd       <= field_pointer[0];
               fetch_second    <= 1'b1;
               fetch_pair      <= field_pointer[11:1] + 11'd1;
-              fetch_pair_last <= field_block_end[11:1];
-              if (field_pointer[11:1] != field_block_end[11:1])
+              fetch_pair_last <= field_last_pair;
+              if (!field_single)
                 fetch_state <= FETCH_BLOCK;
               else if (field_kind == MOD_LIST)
                 fetch_state <= FETCH_LIST_WAIT;
@@ -737,7 +858,7 @@ module modifier_engine #(
   // own sequencer, which reads R - 1 on port B. A job register between the
   // read and the generator lets the next read overlap the draws of the last
   // job. Results wait in a queue for the lane pipeline.
-  typedef enum logic [2:0] {DRAW_IDLE, DRAW_FIELD, DRAW_LOW, DRAW_READ_HIGH, DRAW_WAIT, DRAW_HOLD} draw_state_t;
+  typedef enum logic [2:0] {DRAW_IDLE, DRAW_FIELD, DRAW_LOW, DRAW_READ_HIGH, DRAW_WAIT} draw_state_t;
 
   // draws a ranged job needs, less one, from the top bits of R - 1
   function automatic logic [1:0] range_digits_m1(input logic [47:0] range_top);   // bits 63:16
@@ -754,12 +875,13 @@ module modifier_engine #(
   /* verilator lint_off UNUSEDSIGNAL */        // a descriptor is used in part here
   logic [31:0]  draw_descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]   draw_kind;
+  logic [1:0]   draw_kind, draw_lanes_m1;
   logic [11:0]  draw_pointer;
+  logic         draw_known, draw_step;         // draw_known: the descriptor at draw_place stands in the registers
   logic [31:0]  draw_range_low;
   logic         draw_odd;                      // R - 1 starts in an odd word
   logic [10:0]  draw_high_pair;
-  logic [63:0]  draw_range, draw_range_hold;
+  logic [63:0]  draw_range;
   logic         draw_load;
   logic [10:0]  draw_read_pair;
   logic [2:0]   draw_reserved;                 // queue entries taken or promised
@@ -775,24 +897,41 @@ module modifier_engine #(
   logic [1:0]   queue_head, queue_tail;
   logic [2:0]   queue_count;
 
-  logic [3:0]   draw_place;                    // draw_field + pointer[0]
+  logic [3:0]   draw_place, draw_place_next;   // draw_field + pointer[0]
 
-  assign draw_descriptor = descriptor_of(descriptors[draw_place]);
-  assign draw_kind       = draw_descriptor[18:17];
-  assign draw_pointer    = draw_descriptor[30:19];
-  assign draw_range      = (draw_state == DRAW_HOLD) ? draw_range_hold
-                         : draw_odd ? {modifier_b_q[31:0], draw_range_low} : modifier_b_q;
+  // The descriptor is looked up at the next place and registered, so the
+  // read of R - 1 starts from flops. A descriptor that has just arrived is
+  // seen a cycle later.
+  assign draw_step = (draw_state == DRAW_FIELD) ? (draw_field != modifier_count) && draw_known
+                                                  && ((draw_kind == MOD_WHOLE) ? draw_load : (draw_kind != MOD_RANDOM))
+                   : (draw_state == DRAW_WAIT);
+  // An idle sequencer follows the first place of the waiting release, so
+  // the release itself stays off the lookup path.
+  assign draw_place_next = (draw_state == DRAW_IDLE) ? 4'(ctrl_ahead[11]) : draw_place + 4'(draw_step);
+  assign draw_descriptor = descriptor_of(descriptors[draw_place_next]);
+
+  always_ff @(posedge clk) begin
+    draw_kind     <= draw_descriptor[18:17];
+    draw_pointer  <= draw_descriptor[30:19];
+    draw_lanes_m1 <= draw_descriptor[16:15];
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      draw_known <= 1'b0;
+    else
+      draw_known <= store_valid[draw_place_next] && !accept;
+  assign draw_range      = draw_odd ? {modifier_b_q[31:0], draw_range_low} : modifier_b_q;
 
   always_comb begin
+    draw_read_pair = (draw_state == DRAW_READ_HIGH) ? draw_high_pair : draw_pointer[11:1];
     draw_read      = 1'b0;
-    draw_read_pair = draw_pointer[11:1];
-    if (draw_state == DRAW_FIELD && draw_field != modifier_count && store_ranged[draw_place]
-        && store_valid[draw_place] && !host_modifier_use)
+    if (draw_state == DRAW_FIELD && draw_field != modifier_count && draw_kind == MOD_RANDOM
+        && draw_known && draw_load && !host_modifier_use && !writeback_valid && !descriptor_b_read)
       draw_read = 1'b1;
-    else if (draw_state == DRAW_READ_HIGH && !host_modifier_use) begin
-      draw_read      = 1'b1;
-      draw_read_pair = draw_high_pair;
-    end
+    else if (draw_state == DRAW_READ_HIGH && draw_load && !host_modifier_use && !writeback_valid
+             && !descriptor_b_read)
+      draw_read = 1'b1;
   end
 
   assign length_start = accept && rel_len_mode == LEN_RANDOM;
@@ -818,10 +957,10 @@ module modifier_engine #(
       job_range       <= '0;
       job_lanes_m1    <= '0;
       draw_range_low  <= '0;
-      draw_range_hold <= '0;
       draw_odd        <= 1'b0;
       draw_high_pair  <= '0;
     end else begin
+      draw_place <= draw_place_next;
       if (job_taken)
         job_valid <= 1'b0;
 
@@ -829,14 +968,13 @@ module modifier_engine #(
         DRAW_IDLE:
           if (accept) begin
             draw_field <= '0;
-            draw_place <= 4'(ctrl_ahead[11]);
             draw_state <= DRAW_FIELD;
           end
 
         DRAW_FIELD:
           if (draw_field == modifier_count)
             draw_state <= DRAW_IDLE;
-          else if (store_valid[draw_place])
+          else if (draw_known)
             case (draw_kind)
               MOD_RANDOM:
                 if (draw_read) begin
@@ -852,14 +990,11 @@ module modifier_engine #(
                   job_valid    <= 1'b1;
                   job_whole    <= 1'b1;
                   job_range    <= 64'hFFFF_FFFF;
-                  job_lanes_m1 <= draw_descriptor[16:15];
+                  job_lanes_m1 <= draw_lanes_m1;
                   draw_field   <= draw_field + 4'd1;
-                  draw_place   <= draw_place + 4'd1;
                 end
-              default: begin
+              default:
                 draw_field <= draw_field + 4'd1;
-                draw_place <= draw_place + 4'd1;
-              end
             endcase
 
         DRAW_LOW: begin
@@ -870,19 +1005,15 @@ module modifier_engine #(
         DRAW_READ_HIGH:
           if (draw_read) draw_state <= DRAW_WAIT;
 
-        // port B reads every cycle, so a range that cannot be taken at once is held
-        default:
-          if (draw_load) begin
-            job_valid  <= 1'b1;
-            job_whole  <= 1'b0;
-            job_range  <= draw_range;
-            draw_field <= draw_field + 4'd1;
-            draw_place <= draw_place + 4'd1;
-            draw_state <= DRAW_FIELD;
-          end else if (draw_state == DRAW_WAIT) begin
-            draw_range_hold <= draw_range;
-            draw_state      <= DRAW_HOLD;
-          end
+        // The last read of a range waits until the job register will be free
+        // when the range comes, because port B moves on in the next cycle.
+        default: begin
+          job_valid  <= 1'b1;
+          job_whole  <= 1'b0;
+          job_range  <= draw_range;
+          draw_field <= draw_field + 4'd1;
+          draw_state <= DRAW_FIELD;
+        end
       endcase
     end
 
@@ -932,13 +1063,14 @@ module modifier_engine #(
     logic        insert;
     logic        insert_last;
     logic [1:0]  kind;
-    logic        first;
+    logic        restart;                      // a counter takes F, at the first frame or on a wrap
     logic        wrap;
+    logic        slot;
     logic [4:0]  shift;
     logic [4:0]  word;
     logic [11:0] writeback_addr;
     logic [11:0] list_next;
-    logic [31:0] a, b, step, lane_mask, word_mask;
+    logic [31:0] a, step, lane_mask, word_mask;
   } token_t;
 
   logic [3:0]  lane_field, next_field;
@@ -990,13 +1122,11 @@ module modifier_engine #(
                                                                                 : source_geometry.words;
   end
 
-  logic        write_clear;                    // the output has read every word of the field in geometry
-  logic [4:0]  next_low_word;
 
   // The first token of a field reads the template only, so it needs no data.
   // The next one writes the field's highest word, so once that word is clear
   // of the output the rest of the field is too.
-  assign lane_issue      = (frame_state == FRAME_RUN) && geometry_valid && (write_clear || lane_index != 3'd1)
+  assign lane_issue      = (frame_state == FRAME_RUN) && geometry_valid && !host_config_hold
                          && (lane_index == 3'd0 || (geometry.random ? (queue_count != 3'd0) : slot_valid[slot_read]));
   assign lane_last_token = (lane_index == geometry.tokens);
   assign prologue_read   = lane_issue && lane_last_token && (next_field != modifier_count)
@@ -1016,23 +1146,19 @@ module modifier_engine #(
     if (!geometry_valid || (lane_issue && lane_last_token))
       geometry <= source_geometry;
 
-  assign next_low_word = (!geometry_valid || (lane_issue && lane_last_token)) ? source_geometry.low_word
-                                                                              : geometry.low_word;
 
   assign lane_j          = lane_index - 3'd1;
   assign queue_pop       = lane_issue && lane_last_token && geometry.random;
   assign slot_clear      = {lane_issue && lane_last_token && !geometry.random && slot_read,
                             lane_issue && lane_last_token && !geometry.random && !slot_read};
 
-  // word of the lane in the slot banks: current value or list entry, and last value
-  logic [3:0]  slot_a_place, slot_b_place;
-  logic [31:0] slot_a_word, slot_b_word, queue_word;
+  // word of the lane in the slot banks: current value or list entry
+  logic [3:0]  slot_a_place;
+  logic [31:0] slot_a_word, queue_word;
 
   assign slot_a_place = (geometry.kind == MOD_LIST) ? 4'(slot_entry_odd[slot_read]) + 4'(lane_j)
                       : 4'(geometry.pointer[0]) + 4'(geometry.lanes) + 4'd1 + 4'(lane_j);
-  assign slot_b_place = 4'(geometry.pointer[0]) + 4'd1 + 4'(lane_j);
   assign slot_a_word  = slot_a_place[0] ? slot_odd[{slot_read, slot_a_place[3:1]}] : slot_even[{slot_read, slot_a_place[3:1]}];
-  assign slot_b_word  = slot_b_place[0] ? slot_odd[{slot_read, slot_b_place[3:1]}] : slot_even[{slot_read, slot_b_place[3:1]}];
   assign queue_word   = lane_j[0] ? queue_odd[{queue_head, lane_j[1]}] : queue_even[{queue_head, lane_j[1]}];
 
   always_comb begin
@@ -1045,16 +1171,15 @@ module modifier_engine #(
     token_issue.insert         = token_issue.iterate && (lane_j < geometry.words);
     token_issue.insert_last    = token_issue.iterate && (lane_j == geometry.words - 3'd1);
     token_issue.kind           = geometry.kind;
-    token_issue.first          = frame_first;
+    token_issue.restart        = frame_first;
     token_issue.wrap           = geometry.wrap;
+    token_issue.slot           = slot_read;
     token_issue.shift          = geometry.shift;
     token_issue.word           = geometry.low_word - 5'(lane_j);
     token_issue.writeback_addr = (geometry.kind == MOD_LIST)
                                ? geometry.pointer + 12'd1
                                : geometry.pointer + 12'd1 + 12'(geometry.lanes) + 12'(lane_j);
     token_issue.list_next      = slot_list_next[slot_read];
-    // The lane mask is zero outside the value lanes, so b needs no gate.
-    token_issue.b = slot_b_word;
     if (token_issue.value_lane) begin
       token_issue.lane_mask = (lane_j == geometry.lanes - 3'd1) ? 32'hFFFF_FFFF >> ~geometry.width_bit : 32'hFFFF_FFFF;
       if (geometry.kind != MOD_WHOLE)
@@ -1084,7 +1209,7 @@ module modifier_engine #(
   logic [31:0] template_bits, base_extract, base_value;
   logic [31:0] value_lane;
   logic [30:0] value_previous;                 // bit 0 never reaches the aligned word
-  logic        carry, equal;
+  logic        carry;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1130,26 +1255,30 @@ module modifier_engine #(
   endfunction
 
   // lane arithmetic
-  // One adder serves every kind. It adds the step to the counter value, or a
-  // ranged result to the template bits, passes a list entry with a zero step,
-  // and passes a whole-field draw as the step on a zero operand.
-  logic [31:0] value_sum, lane_operand;
+  // One adder serves every kind. It adds the step to the value the counter
+  // held, or a ranged result to the template bits, passes a list entry or a
+  // restarting counter's F with a zero step, and passes a whole-field draw as
+  // the step on a zero operand.
+  logic [31:0] value_sum, lane_operand, lane_step;
   logic [32:0] lane_add;
-  logic        lane_equal, from_a;
-  logic [31:0] lane_value;
+  logic        from_a, counter_restart;
 
   always_comb begin
-    from_a        = (token_value.kind == MOD_COUNTER) ? !token_value.first : (token_value.kind != MOD_RANDOM);
-    lane_operand  = from_a ? (token_value.a & token_value.lane_mask) : template_bits;
-    lane_add      = 33'(lane_operand) + 33'(token_value.step) + 33'(!token_value.lane_first && carry);
-    value_sum     = lane_add[31:0] & token_value.lane_mask;
-    lane_equal    = (lane_operand == (token_value.b & token_value.lane_mask));
-    lane_value    = (token_value.kind == MOD_COUNTER) ? lane_operand : value_sum;
+    counter_restart = (token_value.kind == MOD_COUNTER) && token_value.restart;
+    from_a          = (token_value.kind == MOD_COUNTER) ? !token_value.restart : (token_value.kind != MOD_RANDOM);
+    lane_operand    = from_a ? (token_value.a & token_value.lane_mask) : template_bits;
+    lane_step       = counter_restart ? 32'd0 : token_value.step;
+    lane_add        = 33'(lane_operand) + 33'(lane_step) + 33'(!token_value.lane_first && carry);
+    value_sum       = lane_add[31:0] & token_value.lane_mask;
   end
 
+  // The wrap decision of a counter stands in its slot once the block is in,
+  // and the slot may be fetched again from the cycle after the last token,
+  // so the decision is taken as the token leaves the read stage.
   always_ff @(posedge clk) begin
     token_read    <= token_issue;
     token_extract <= token_read;
+    token_extract.restart <= token_read.restart || (token_read.wrap && slot_equal[token_read.slot]);
     word_current  <= template_a_q;
     word_next     <= template_b_q;
 
@@ -1162,10 +1291,9 @@ module modifier_engine #(
 
     if (valid_value) begin
       token_insert <= token_value;
-      value_lane   <= lane_value;
+      value_lane   <= value_sum;
       base_value   <= base_extract;
       carry        <= lane_add[32];
-      equal        <= (token_value.lane_first ? 1'b1 : equal) && lane_equal;
     end
 
     if (valid_insert)
@@ -1173,106 +1301,52 @@ module modifier_engine #(
   end
 
   // STATE WRITE-BACK
-  // Lanes of a counter are queued as both candidates, the next value and the
-  // wrap value, because the wrap decision needs the compare of every lane.
-  logic [76:0] writeback_queue [16];
-  logic [3:0]  writeback_head, writeback_tail;
-  logic [4:0]  writeback_count;
-  logic [3:0]  decision_queue;
-  logic [1:0]  decision_head, decision_tail;
-  logic [2:0]  decision_count;
-  logic        writeback_push, decision_push, decision_value, writeback_pop;
-  logic [76:0] writeback_entry, writeback_front;
-
-  always_comb begin
-    writeback_push  = 1'b0;
-    decision_push   = 1'b0;
-    decision_value  = 1'b0;
-    // The entry is formed for every lane and pushed only where needed. A list
-    // carries its next index where a counter carries its next value, and its
-    // decision is never to wrap.
-    writeback_entry = {token_value.value_last || token_value.kind == MOD_LIST, token_value.writeback_addr,
-                       (token_value.kind == MOD_LIST) ? {20'd0, token_value.list_next} : value_sum, template_bits};
-    if (valid_value && token_value.value_lane)
-      if (token_value.kind == MOD_COUNTER) begin
-        writeback_push  = 1'b1;
-        decision_push   = token_value.value_last;
-        decision_value  = token_value.wrap && (token_value.lane_first ? 1'b1 : equal) && lane_equal;
-      end else if (token_value.kind == MOD_LIST && token_value.lane_first) begin
-        writeback_push  = 1'b1;
-        decision_push   = 1'b1;
-      end
-  end
-
-  assign writeback_front = writeback_queue[writeback_head];
-  assign writeback_pop   = (writeback_count != 5'd0) && (decision_count != 3'd0) && !host_modifier_use && !draw_read
-                         && !descriptor_b_active;
-
-  always_ff @(posedge clk) begin
-    if (writeback_push)
-      writeback_queue[writeback_tail] <= writeback_entry;
-    if (decision_push)
-      decision_queue[decision_tail] <= decision_value;
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      writeback_head  <= '0;
-      writeback_tail  <= '0;
-      writeback_count <= '0;
-      decision_head   <= '0;
-      decision_tail   <= '0;
-      decision_count  <= '0;
-    end else begin
-      if (writeback_push)
-        writeback_tail <= writeback_tail + 4'd1;
-      if (writeback_pop)
-        writeback_head <= writeback_head + 4'd1;
-      writeback_count <= writeback_count + 5'(writeback_push) - 5'(writeback_pop);
-
-      if (decision_push)
-        decision_tail <= decision_tail + 2'd1;
-      if (writeback_pop && writeback_front[76])
-        decision_head <= decision_head + 2'd1;
-      decision_count <= decision_count + 3'(decision_push) - 3'(writeback_pop && writeback_front[76]);
-    end
-
+  // A counter keeps the value its last frame used, so each lane is written
+  // as it is formed, and a list writes its next index with its first lane.
+  // The write takes port B in the cycle after the value stage ahead of every
+  // other user, which leaves no queue.
+  logic [10:0] writeback_pair;
+  logic        writeback_odd;
   logic [31:0] writeback_data;
 
-  assign writeback_data = decision_queue[decision_head] ? writeback_front[31:0] : writeback_front[63:32];
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      writeback_valid <= 1'b0;
+    else
+      writeback_valid <= valid_value && token_value.value_lane
+                      && (token_value.kind == MOD_COUNTER || (token_value.kind == MOD_LIST && token_value.lane_first));
+
+  always_ff @(posedge clk) begin
+    writeback_pair <= token_value.writeback_addr[11:1];
+    writeback_odd  <= token_value.writeback_addr[0];
+    writeback_data <= (token_value.kind == MOD_LIST) ? {20'd0, token_value.list_next} : value_sum;
+  end
 
   always_comb begin
-    if (host_modifier_use) begin
+    modifier_b_wdata = {writeback_data, writeback_data};
+    modifier_b_we    = 2'b00;
+    if (writeback_valid) begin
+      modifier_b_addr  = writeback_pair;
+      modifier_b_we    = writeback_odd ? 2'b10 : 2'b01;
+    end else if (host_modifier_use) begin
       modifier_b_addr  = bus_addr[11:1];
       modifier_b_we    = host_write_ok ? (bus_addr[0] ? 2'b10 : 2'b01) : 2'b00;
       modifier_b_wdata = {bus_wdata, bus_wdata};
-    end else if (draw_read) begin
-      modifier_b_addr  = draw_read_pair;
-      modifier_b_we    = 2'b00;
-      modifier_b_wdata = {writeback_data, writeback_data};
-    end else if (descriptor_start || descriptor_b_active) begin
+    end else if (descriptor_b_read)
       modifier_b_addr  = descriptor_b_address;
-      modifier_b_we    = 2'b00;
-      modifier_b_wdata = {writeback_data, writeback_data};
-    end else begin
-      modifier_b_addr  = writeback_front[75:65];
-      modifier_b_we    = writeback_pop ? (writeback_front[64] ? 2'b10 : 2'b01) : 2'b00;
-      modifier_b_wdata = {writeback_data, writeback_data};
-    end
+    else
+      modifier_b_addr  = draw_read_pair;
   end
 
   // HEADER BUFFER
-  // The frame in progress merges its fields into the buffer while the output
-  // stage reads the frame before. The frame marks the words it wrote, the
-  // marks pass to the output stage at the hand-off, and a word that no field
-  // touched is read from the template again at output time.
-  logic [31:0] header [32];
-  logic [31:0] touched, output_touched;        // words written by the frame in progress and by the one in output
+  // The frame in progress merges its fields into one half of the buffer
+  // while the output stage reads the frame before from the other. The frame
+  // marks the words it wrote, the marks pass to the output stage at the
+  // hand-off, and a word that no field touched is read from the template
+  // again at output time.
+  logic [31:0] touched;                        // words written by the frame in progress
   logic [4:0]  output_word_q;
-  logic [31:0] header_output_q;
   logic [31:0] insert_aligned, insert_base, insert_merged;
-
-  assign header_output_q = header[output_word_q];
 
   // SHARED WORDS
   // Fields come in ascending order and each is walked downwards, so the only
@@ -1296,6 +1370,12 @@ module modifier_engine #(
     else if (valid_insert && token_insert.insert_last)
       shared_valid <= 1'b1;
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      merge_half <= 1'b0;
+    else if (hand_free)
+      merge_half <= !merge_half;
+
   always_ff @(posedge clk)
     if (valid_insert && token_insert.insert) begin
       if (token_insert.lane_first) begin
@@ -1308,9 +1388,9 @@ module modifier_engine #(
       end
     end
 
-  always_ff @(posedge clk)
-    if (valid_insert && token_insert.insert)
-      header[token_insert.word] <= insert_merged;
+  assign header_write      = valid_insert && token_insert.insert;
+  assign header_write_addr = {1'b0, merge_half, token_insert.word, 2'd3};
+  assign header_write_data = insert_merged;
 
   // The marks are cleared at every release and copied at every hand-off,
   // before any read, so they need no reset.
@@ -1325,11 +1405,11 @@ module modifier_engine #(
 
   assign stage_done = (fetch_state == FETCH_IDLE) && (draw_state == DRAW_IDLE) && (lane_field == modifier_count)
                     && !valid_read && !valid_extract && !valid_value && !valid_insert
-                    && (writeback_count == 5'd0) && (launch_phase == 2'd3) && (config_phase == 2'd0);
+                    && !writeback_valid && (launch_phase == 2'd3) && (detail_pending == 2'd0) && (detail_q == 2'd0);
 
   // OUTPUT STAGE
   logic        output_descriptor_done;
-  logic [4:0]  output_word, output_words_m1;
+  logic [4:0]  output_words_m1;
   logic        output_issue, output_inflight, output_pop, output_all_issued;
   (* ram_style = "logic" *) logic [31:0] output_fifo_data [2];
   logic [1:0]  output_fifo_last;
@@ -1337,21 +1417,17 @@ module modifier_engine #(
   logic [1:0]  output_fifo_count;
   logic [6:0]  output_stream;
 
-  // A field is held back while the output still has to read its words from
-  // the buffer. Words below output_word have been read, because the read
-  // follows the issue by one cycle and the write follows the token by three.
-  // The flag is formed a cycle ahead from values that only move towards
-  // clear while the frame is in progress, so it is never late.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      write_clear <= 1'b1;
-    else
-      write_clear <= !output_busy || output_all_issued || (next_low_word < output_word);
-
+  // A touched word waits only for the read port of the configuration RAM,
+  // an untouched one only for port B of the template RAM.
+  assign output_half  = !merge_half;
   assign output_pop   = hw_valid && hw_ready;
-  assign output_issue = output_busy && output_descriptor_done && !output_all_issued && !host_template_use
-                      && !prologue_read
+  logic output_next;                           // the output stage has room for the next word
+  logic output_marked;                         // the word in flight comes from the configuration RAM
+
+  assign output_next  = output_busy && output_descriptor_done && !output_all_issued
                       && (2'(output_fifo_count + 2'(output_inflight) - 2'(output_pop)) < 2'd2);
+  assign output_wants = output_next && output_touched[output_word];
+  assign output_issue = output_next && (output_touched[output_word] ? config_free : !host_template_use && !prologue_read);
   assign template_b_addr = host_template_use ? bus_addr[11:0]
                          : prologue_read ? {frame_stream, source_end[9:5]} : {output_stream, output_word};
   assign template_b_we   = host_template_use && host_write_ok;
@@ -1376,6 +1452,7 @@ module modifier_engine #(
       output_stream          <= '0;
       output_word            <= '0;
       output_word_q          <= '0;
+      output_marked          <= 1'b0;
       output_words_m1        <= '0;
       fd_stream              <= '0;
       fd_seq                 <= '0;
@@ -1430,6 +1507,7 @@ module modifier_engine #(
 
       output_inflight <= output_issue;
       output_word_q   <= output_word;
+      output_marked   <= output_touched[output_word];
       if (output_issue) begin
         if (output_word == output_words_m1)
           output_all_issued <= 1'b1;
@@ -1439,7 +1517,7 @@ module modifier_engine #(
 
       if (output_inflight) begin
         output_fifo_data[output_fifo_head ^ output_fifo_count[0]]
-          <= output_touched[output_word_q] ? header_output_q : template_b_q;
+          <= output_marked ? config_q : template_b_q;
         output_fifo_last[output_fifo_head ^ output_fifo_count[0]] <= (output_word_q == output_words_m1);
       end
       if (output_pop)
@@ -1456,13 +1534,13 @@ module modifier_engine #(
   // ENGINE CYCLES
   // The interval between two accepted releases is recorded when the next
   // release was already waiting as the engine became free. Cycles in which
-  // the frame stage holds the output back are not counted, whether the engine
-  // waits to hand over or its fields wait for the output to read the buffer.
+  // the frame stage holds the output back are not counted, because the frame
+  // in progress no longer waits for the output and the hand-off waits for
+  // the words that the hold delayed.
   logic [15:0] interval;
-  logic        release_waiting, output_held, merge_held;
+  logic        release_waiting, output_held;
 
   assign output_held = (fd_valid && !fd_ready) || (hw_valid && !hw_ready);
-  assign merge_held  = (frame_state == FRAME_RUN) && geometry_valid && (lane_index == 3'd1) && !write_clear;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1472,7 +1550,7 @@ module modifier_engine #(
     end else begin
       if (accept)
         interval <= 16'd1;
-      else if (!((frame_state == FRAME_HAND || merge_held) && output_held) && interval != 16'hFFFF)
+      else if (!output_held && interval != 16'hFFFF)
         interval <= interval + 16'd1;
 
       if (accept)

@@ -211,7 +211,6 @@ int Bench::run() {
   uint64_t wire_free = 0;
   unsigned ifg = config_.ports[port_].ifg_extra;
   unsigned budget = 0;
-  bool budget_known = true;
   for (size_t n = 0; n < frames.size(); n++) {
     const auto& f = frames[n];
     const tgen::Stream* s = stream_of(f.stream);
@@ -230,12 +229,12 @@ int Bench::run() {
       r.due = f.launch - std::min<uint64_t>(f.launch, random_() % 3000);
     wire_free = f.launch + f.bytes.size() + 20 + ifg;
     releases.push_back(r);
+    // 40 core cycles up to 48 header bytes, else 5% under the shortest frame
     size_t h = s->templ.size();
-    if (h <= 42) budget = std::max(budget, 37u);
-    else if (h <= 48) budget = std::max(budget, 40u);
-    else budget_known = false;
+    unsigned stream_budget = h <= 48 ? 40u : (19u * (s->length_min + 20) + 39) / 40;
+    budget = std::max(budget, stream_budget);
   }
-  if (options_.budget) { budget = options_.budget; budget_known = true; }
+  if (options_.budget) budget = options_.budget;
 
   // RUN
   size_t frame_index = 0, word_index = 0, descriptor_count = 0, wb_count = 0;
@@ -246,7 +245,15 @@ int Bench::run() {
   std::deque<int> wb_expected;
   int host_wait = -1;                    // cycles since the host request, -1 when idle
   std::pair<uint32_t, uint32_t> host_word{0, 0};
-  size_t host_reads = 0;
+  bool host_write = false;
+  size_t host_reads = 0, host_writes = 0;
+
+  // Host writes during traffic go to the pattern word of a stream that this
+  // port does not use, and later reads check it.
+  uint32_t scratch_addr = 0, scratch_value = 0;
+  bool scratch_written = false;
+  for (int u = 0; u < 128 && !scratch_addr; u++)
+    if (!stream_of(u)) scratch_addr = 0x10000 + 16 * u + 2;
   while (frame_index < frames.size() && errors_ < 20) {
     if (!releases.empty()) {
       const Release& r = releases.front();
@@ -265,10 +272,19 @@ int Bench::run() {
     dut_->bus_req = 0;
     if (options_.host && !fixed.empty()) {
       if (host_wait < 0 && random_() % 8 == 0) {
-        host_word = fixed[random_() % fixed.size()];
+        host_write = scratch_addr && random_() % 4 == 0;
+        if (host_write) {
+          scratch_value = random_();
+          host_word = {scratch_addr, scratch_value};
+        } else if (scratch_written && random_() % 4 == 0) {
+          host_word = {scratch_addr, scratch_value};
+        } else {
+          host_word = fixed[random_() % fixed.size()];
+        }
         dut_->bus_req = 1;
-        dut_->bus_write = 0;
+        dut_->bus_write = host_write;
         dut_->bus_addr = host_word.first;
+        dut_->bus_wdata = host_word.second;
         host_wait = 0;
       }
     }
@@ -343,16 +359,22 @@ int Bench::run() {
 
     if (host_wait >= 0 && !dut_->bus_req) {
       if (dut_->bus_ack) {
-        if (dut_->bus_status != 0 || dut_->bus_rdata != host_word.second) {
+        if (dut_->bus_status != 0 || (!host_write && dut_->bus_rdata != host_word.second)) {
           char text[160];
-          std::snprintf(text, sizeof text, "host read of %05x during traffic gave %08x status %u, expected %08x",
-                        host_word.first, dut_->bus_rdata, dut_->bus_status, host_word.second);
+          std::snprintf(text, sizeof text, "host %s of %05x during traffic gave %08x status %u, expected %08x",
+                        host_write ? "write" : "read", host_word.first, dut_->bus_rdata, dut_->bus_status,
+                        host_word.second);
           fail(text);
         }
+        if (host_write) {
+          scratch_written = true;
+          host_writes++;
+        } else {
+          host_reads++;
+        }
         host_wait = -1;
-        host_reads++;
       } else if (++host_wait > 32) {
-        fail("host read during traffic not answered within 32 cycles");
+        fail(std::string("host ") + (host_write ? "write" : "read") + " during traffic not answered within 32 cycles");
         host_wait = -1;
       }
     }
@@ -377,11 +399,13 @@ int Bench::run() {
   if (bus(false, 0x00025, 0, status, rdata)) {
     std::printf("  port %d: %zu frames, ENGINE_MAX_CYCLES %u, measured %llu%s%s\n", port_, frames.size(), rdata,
                 (unsigned long long)max_interval, options_.stall ? ", stalled output" : "",
-                options_.host ? (", " + std::to_string(host_reads) + " host reads").c_str() : "");
+                options_.host ? (", " + std::to_string(host_reads) + " host reads, " + std::to_string(host_writes) +
+                                 " host writes").c_str() : "");
     if (options_.host && host_reads == 0) fail("no host read was made");
+    if (options_.host && scratch_addr && host_writes == 0) fail("no host write was made");
     if (!options_.stall && !options_.host && frames.size() > 1 && rdata != max_interval)
       fail("ENGINE_MAX_CYCLES differs from the measured interval");
-    if (!options_.stall && !options_.host && budget_known && budget && rdata > budget)
+    if (!options_.stall && !options_.host && budget && rdata > budget)
       fail("engine budget of " + std::to_string(budget) + " cycles exceeded");
   }
   return errors_;

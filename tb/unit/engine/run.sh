@@ -15,7 +15,7 @@ make -s -C "$root/model" BUILD="$build/model" "$build/model/libtgen_model.a" || 
 verilator --cc --build -j 4 -O2 -Wno-fatal --top-module modifier_engine \
   -Mdir "$build/obj" -o engine_tb \
   -CFLAGS "-std=c++17 -O2 -I$root/model" -LDFLAGS "$build/model/libtgen_model.a" \
-  "$rtl/tgen_pkg.sv" "$rtl/engine_ram.sv" "$rtl/engine_sdp_ram.sv" "$rtl/engine_random.sv" "$rtl/modifier_engine.sv" \
+  "$rtl/tgen_pkg.sv" "$rtl"/engine_*.sv "$rtl/modifier_engine.sv" \
   --exe "$root/tb/unit/engine/engine_tb.cpp" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; echo "0 passed, 1 failed"; exit 1; }
 
@@ -32,8 +32,8 @@ fi
 passed=0; failed=0
 
 # FOUR-STATE RESET CHECK
-if iverilog -g2012 -o "$build/reset.vvp" "$rtl/tgen_pkg.sv" "$rtl/engine_ram.sv" "$rtl/engine_sdp_ram.sv" \
-     "$rtl/engine_random.sv" "$rtl/modifier_engine.sv" "$root/tb/unit/engine/engine_reset_tb.sv" > "$build/iverilog.log" 2>&1 \
+if iverilog -g2012 -o "$build/reset.vvp" "$rtl/tgen_pkg.sv" "$rtl"/engine_*.sv \
+     "$rtl/modifier_engine.sv" "$root/tb/unit/engine/engine_reset_tb.sv" > "$build/iverilog.log" 2>&1 \
    && timeout 60 vvp -n "$build/reset.vvp" > "$build/reset.log" 2>&1 && grep -q "^PASS engine_reset_tb" "$build/reset.log"; then
   passed=$((passed + 1)); echo "PASS reset four-state"
 else
