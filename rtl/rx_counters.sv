@@ -24,18 +24,13 @@ module rx_counters
 
   output logic        clear_running
 );
-  typedef enum logic [2:0] {JOB_IDLE, JOB_UPDATE, JOB_COPY, JOB_ZERO, JOB_CLEAR} job_t;
-  typedef enum logic [1:0] {SLOT_PRE, SLOT_MAIN, SLOT_COPY, SLOT_CLEAR} slot_t;
-  typedef enum logic [1:0] {A_PASS, A_INVERT, A_ONES, A_SEEN} a_mode_t;
-  typedef enum logic [2:0] {B_ZERO, B_LATENCY, B_SEQ, B_DIFF, B_LENGTH} b_mode_t;
-  typedef enum logic [1:0] {T_ZERO, T_MAIN, T_SAVED} t_mode_t;
+  typedef enum logic [1:0] {JOB_IDLE, JOB_UPDATE, JOB_COPY, JOB_CLEAR} job_t;
+  typedef enum logic [1:0] {OP_PRE, OP_MAIN, OP_COPY, OP_CLEAR} op_t;
+  typedef enum logic [1:0] {A_PASS, A_INVERT, A_SEEN, A_MERGE} a_mode_t;
   typedef enum logic [3:0] {
-    HOST_NONE, HOST_ANSWER, HOST_TAG_READ, HOST_TAG_WAIT, HOST_TAG_WRITE,
+    HOST_IDLE, HOST_ANSWER, HOST_TAG_READ, HOST_TAG_WAIT, HOST_TAG_WRITE,
     HOST_COUNTER, HOST_SET, HOST_SNAPSHOT, HOST_COUNTER_CLEAR
   } host_t;
-  typedef enum logic [2:0] {
-    KIND_NONE, KIND_READ, KIND_WINDOW, KIND_CLEAR, KIND_SNAPSHOT, KIND_SET, KIND_COUNTER
-  } kind_t;
 
   localparam logic [2:0] CLASS_SIGNED = 3'd0, CLASS_UNSIGNED = 3'd1, CLASS_ER = 3'd2, CLASS_OVERSIZE = 3'd3,
                          CLASS_RUNT = 3'd4, CLASS_FCS = 3'd5, CLASS_DROPPED = 3'd6;
@@ -43,21 +38,131 @@ module rx_counters
                  CNT_DROPPED = 5, CNT_UNSIGNED = 6, CNT_UNMAPPED = 7, CNT_OUTSIDE = 8;
   localparam logic [31:0] WINDOW_RESET = 32'h3B9A_CA00;
 
-  // BLOCK RAMS
-  // Port A belongs to the set engine and port B to the tag map. Pair rows
-  // 0 to 6 of a set use RAM 0 (bits [15:0]) and RAM 1 (bits [31:16]) with
-  // four top bits, T rows 0 to 5 use RAM 2, and the rows left over hold the
-  // tag map, two entries to a half-word.
+  typedef struct packed {
+    logic       valid;
+    op_t        op;
+    logic [2:0] row;
+    logic [6:0] set;
+    logic       zero;                    // a copy that zeroes the set
+  } pair_op_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       copy;
+    logic [1:0] row;
+  } t_op_t;
+
+  // DECLARATIONS
   logic [2:0][17:0] ram_do_a, ram_do_b, ram_di_a, ram_di_b;
   logic [2:0][9:0]  ram_row_a, ram_row_b;
+  logic [2:0][1:0]  ram_lanes_b;
   logic [2:0]       ram_we_a, ram_we_b;
-  logic [1:0]       tag_lanes;
 
+  logic        running;                  // por has ended
+  job_t        job;
+  logic [4:0]  step;
+  logic [6:0]  job_set;
+  logic [2:0]  clear_row;
+  logic        clear_last, clear_pending, host_clear_sets;
+
+  pair_op_t    issue, pair1, pair2;
+  logic        write_pair;
+  logic [2:0]  write_row;
+  logic [6:0]  write_set;
+  t_op_t       t_issue, t1, t2;
+  logic        t_write, t_write_late;
+  logic [1:0]  t_write_row, t_write_row_late;
+
+  logic [31:0] pair_main;
+  logic [3:0]  pair_top;
+  logic [15:0] t_main;
+  logic [1:0]  t_top;
+
+  a_mode_t     a_mode, a_mode_next;
+  logic        sel_latency, sel_seq, sel_difference, sel_length;
+  logic        carry_in, keep_top, joined;
+  logic        latency_next, seq_next, difference_next, length_next, carry_next, keep_next, joined_next;
+  logic [31:0] a_operand, b_operand;
+  logic [32:0] main_sum;
+  logic [33:0] wide_sum;                 // the carry in enters below bit 0
+  logic [4:0]  top_sum;
+  logic [35:0] result;
+  logic        top_carry, bytes_carry;
+
+  logic        t_carry_in, t_joined, t_main_carry, t_top_carry;
+  logic [16:0] t_sum;
+  logic [2:0]  t_top_sum;
+  logic [17:0] t_result;
+
+  logic [31:0] difference, seen, seen_work;   // seen is zero outside the W row
+  logic        ahead, hit, far, pre16, duplicate, replace_min, replace_max;
+  logic        seen_shifting, seen_issued;
+  logic [3:0]  seen_count, seen_count_next;
+  logic [15:0] window_half;              // the half of W that holds bit k
+
+  logic        event_full, event_lookup, lookup_pending, event_decided, event_hold, decide;
+  logic [2:0]  latched_class;
+  logic [1:0]  latched_lost;
+  logic [9:0]  latched_tag;
+  logic [31:0] latched_seq, latched_latency;
+  logic [10:0] latched_length;
+  logic [7:0]  latched_entry;
+  logic        update_pending;
+  logic [6:0]  update_set;
+  logic [31:0] latency_window;
+  logic        outside;
+  logic [32:0] window_left;              // negative when the latency is outside
+
+  logic [9:0]  tag_index;
+  logic        host_tag_issue, lookup_issue, tag_lane;
+  logic [7:0]  tag_entry;
+
+  logic [17:0][15:0] counter;            // [0] is the head
+  logic [4:0]  counter_head;
+  logic [4:0]  turn_left;
+  logic [8:0]  turn_one;
+  logic [2:0]  turn_dropped, counter_add;
+  logic [16:0] counter_sum;
+  logic        counter_carry, counters_clear, counter_low_done;
+
+  logic        snapshot_request, snapshot_zero, start_copy, copy_done, seen_issue;
+  logic [6:0]  snapshot_set;
+  logic [7:0][31:0] snapshot_pair;       // [0] is the head
+  logic [2:0]  snapshot_head;
+  logic [31:0] snapshot_tops;
+  logic [3:0][15:0] snapshot_t;          // [0] is the head
+  logic [1:0]  snapshot_t_head;
+  logic [2:0]  snapshot_tops_turn;
+  logic [7:0]  snapshot_t_top;
+  logic        pair_rotate, t_rotate, tops_rotate;
+
+  host_t       host_state;
+  logic [6:0]  offset;
+  logic        region_port, region_tag;
+  logic [2:0]  set_row, read_row;
+  logic        set_pair, set_t, set_tops;
+  logic [1:0]  set_t_row;
+  logic        set_tops_turn;
+  logic        read_pair, read_t;        // the register waits for its ring
+  logic [1:0]  read_t_row;
+  logic        read_tops_turn;
+  logic        read_window, read_status, read_head, read_late, read_tops_low, read_tops_high,
+               read_dup_top, read_tag;
+  logic [31:0] read_word;
+  logic [1:0]  answer_status;
+  logic        answer, counter_low;
+
+  // BLOCK RAMS
+  // Pair row r of set s is word 8s + r of RAM 0 (bits [15:0], top bits [1:0])
+  // and RAM 1 (bits [31:16], top bits [3:2]). T row q is word 4s + q of RAM 2,
+  // whose upper half holds the tag map. Port A of RAM 0 and RAM 1 only reads
+  // and port B only writes, port A of RAM 2 carries the T rows and port B the
+  // tag map.
   for (genvar r = 0; r < 3; r++) begin : g_ram
     logic [13:0] address_a, address_b;
 
     assign address_a = {ram_row_a[r], 4'b0011};
-    assign address_b = {ram_row_b[r], 2'b00, tag_lanes};
+    assign address_b = {ram_row_b[r], 2'b00, ram_lanes_b[r]};
 
     DP16KD #(.DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("OUTREG"), .REGMODE_B("NOREG")) u_ram (
       .CLKA(clk_core), .CEA(1'b1), .OCEA(1'b1), .WEA(ram_we_a[r]), .RSTA(1'b0),
@@ -89,159 +194,369 @@ module rx_counters
     );
   end
 
-  // DECLARATIONS
-  typedef struct packed {
-    logic       valid;
-    slot_t      kind;
-    logic       t_group;
-    logic [2:0] row;
-    logic [6:0] set;
-    logic       zero;                 // slot of a zeroing pass
-  } slot_desc_t;
+  assign pair_main = {ram_do_a[1][15:0], ram_do_a[0][15:0]};
+  assign pair_top  = {ram_do_a[1][17:16], ram_do_a[0][17:16]};
+  assign t_main    = ram_do_a[2][15:0];
+  assign t_top     = ram_do_a[2][17:16];
 
-  logic        running;                      // por has ended
-  logic        event_full, event_lookup, event_decided, decide;
-  logic [2:0]  latched_class;
-  logic [1:0]  latched_lost;
-  logic [9:0]  latched_tag;
-  logic [31:0] latched_seq, latched_latency;
-  logic [10:0] latched_length;
-  logic [7:0]  latched_entry;
-  logic [31:0] latency_window;
+  always_comb begin
+    ram_row_a[0]   = {job_set, issue.row};
+    ram_row_a[1]   = {job_set, issue.row};
+    ram_row_a[2]   = {1'b0, job_set, t_write ? t_write_row : t_issue.row};
+    ram_we_a       = {t_write, 2'b00};
+    ram_di_a[0]    = '0;
+    ram_di_a[1]    = '0;
+    ram_di_a[2]    = t_result;
+    ram_row_b[0]   = {write_set, write_row};
+    ram_row_b[1]   = {write_set, write_row};
+    ram_row_b[2]   = {1'b1, tag_index[9:1]};
+    ram_lanes_b    = {tag_index[0] ? 2'b10 : 2'b01, 2'b11, 2'b11};
+    ram_we_b       = {host_state == HOST_TAG_WRITE, write_pair, write_pair};
+    ram_di_b[0]    = {result[33:32], result[15:0]};
+    ram_di_b[1]    = {result[35:34], result[31:16]};
+    ram_di_b[2]    = {1'b0, bus_wdata[7:0], 1'b0, bus_wdata[7:0]};
+  end
 
-  logic        host_tag_issue, lookup_issue, lookup_pending;
-  logic [9:0]  tag_index;
-  logic [1:0]  tag_ram, tag_ram_read;
-  logic        tag_lane_read;
-  logic [7:0]  tag_entry;
-  host_t       host_state;
+  // JOBS
+  // An update reads E, W, the minimum and the maximum first, then reads and
+  // rewrites pair rows 0 to 6 and the four T rows, and rewrites W once its
+  // shift has ended. A copy reads the eight pair rows and the four T rows,
+  // and zeroes them behind the copy if asked. A clear writes constants.
+  function automatic logic [2:0] pre_row(input logic [1:0] index);
+    unique case (index)
+      2'd0:    pre_row = 3'd6;
+      2'd1:    pre_row = 3'd7;
+      2'd2:    pre_row = 3'd4;
+      default: pre_row = 3'd5;
+    endcase
+  endfunction
 
-  logic [8:0][31:0] counter;
-  logic [3:0]  counter_head, pass_left;
-  logic [8:0]  pass_one;
-  logic [2:0]  pass_dropped, increment;
-  logic        counters_clear;
+  always_comb begin
+    issue      = '0;
+    issue.set  = job_set;
+    issue.zero = snapshot_zero;
+    t_issue    = '0;
+    unique case (job)
+      JOB_UPDATE: begin
+        if (step < 5'd4) begin
+          issue.valid = 1'b1;
+          issue.op    = OP_PRE;
+          issue.row   = pre_row(step[1:0]);
+        end else if (step < 5'd11) begin
+          issue.valid = 1'b1;
+          issue.op    = OP_MAIN;
+          issue.row   = 3'(step - 5'd4);
+        end else if (!seen_issued && (!seen_shifting || seen_count_next == 4'd0)) begin
+          issue.valid = 1'b1;
+          issue.op    = OP_MAIN;
+          issue.row   = 3'd7;
+        end
+        // T rows 3, 0, 1 and 2, row 2 after the bytes carry
+        t_issue.valid = step == 5'd4 || step == 5'd5 || step == 5'd6 || step == 5'd10;
+        unique case (step)
+          5'd4:    t_issue.row = 2'd3;
+          5'd5:    t_issue.row = 2'd0;
+          5'd6:    t_issue.row = 2'd1;
+          default: t_issue.row = 2'd2;
+        endcase
+      end
+      JOB_COPY: begin
+        if (step < 5'd8) begin
+          issue.valid = 1'b1;
+          issue.op    = OP_COPY;
+          issue.row   = step[2:0];
+        end
+        t_issue.valid = step < 5'd4;
+        t_issue.copy  = 1'b1;
+        t_issue.row   = step[1:0];
+      end
+      JOB_CLEAR:
+        if (!clear_last) begin
+          issue.valid = 1'b1;
+          issue.op    = OP_CLEAR;
+          issue.row   = clear_row;
+        end
+      default: ;
+    endcase
+  end
 
-  job_t        job;
-  logic [4:0]  step;                           // saturates during a clear
-  logic [6:0]  job_set, update_set, snapshot_set;             // job_set counts the sets of a clear
-  logic [2:0]  clear_row;
-  logic [1:0]  clear_drain;
-  logic        clear_last;
-  logic        update_pending, clear_pending, zero_pending, host_clear_sets;
-  logic        snapshot_request, snapshot_zero, snapshot_now;
-  logic [6:0]  snapshot_target;
-  logic        update_done, copy_done;
+  // T writes of an update follow their read by three cycles, those of a
+  // zeroing copy fill steps 4 to 7, and a clear writes beside pair rows 0 to 3.
+  always_comb begin
+    t_write     = t_write_late;
+    t_write_row = t_write_row_late;
+    if (job == JOB_COPY && snapshot_zero && step[4:2] == 3'd1) begin
+      t_write     = 1'b1;
+      t_write_row = step[1:0];
+    end
+    if (job == JOB_CLEAR && !clear_last && !clear_row[2]) begin
+      t_write     = 1'b1;
+      t_write_row = clear_row[1:0];
+    end
+  end
 
-  slot_desc_t  issue, stage1, stage2, stage3;
-  logic [2:0]  read_row_p, read_row_t, write_row_t;
-  logic        write_p, write_t;
-  logic [3:0]  result_top;
-  logic [31:0] result;
+  always_ff @(posedge clk_core) begin
+    pair1            <= issue;
+    pair2            <= pair1;
+    write_pair       <= pair2.valid && (pair2.op == OP_MAIN || pair2.op == OP_CLEAR || (pair2.op == OP_COPY && pair2.zero));
+    write_row        <= pair2.row;
+    write_set        <= pair2.set;
+    t1               <= t_issue;
+    t2               <= t1;
+    t_write_late     <= t2.valid && !t2.copy;
+    t_write_row_late <= t2.row;
+    if (!running) begin
+      pair1.valid  <= 1'b0;
+      pair2.valid  <= 1'b0;
+      write_pair   <= 1'b0;
+      t1.valid     <= 1'b0;
+      t2.valid     <= 1'b0;
+      t_write_late <= 1'b0;
+    end
+  end
 
-  logic [31:0] a_source, a_operand, b_operand;
-  logic [3:0]  top_source, top_operand;
-  logic [32:0] main_sum;
-  logic [4:0]  top_sum;
-  logic        carry_in, top_carry_in, top_carry_out, keep_top, saved_top;
-  a_mode_t     a_mode;
-  b_mode_t     b_mode;
-  t_mode_t     t_mode;
+  // PAIR ADDER
+  // The controls are decoded from the operation one stage ahead and
+  // registered. The minimum, the maximum, a clear and a zeroing copy take
+  // A = seen, which is zero in every row but W, and all ones come from the
+  // difference register, which is set to ones where they are needed.
+  always_comb begin
+    a_mode_next     = A_PASS;
+    latency_next    = 1'b0;
+    seq_next        = 1'b0;
+    difference_next = 1'b0;
+    length_next     = 1'b0;
+    carry_next      = 1'b0;
+    keep_next       = 1'b1;
+    joined_next     = 1'b0;
+    unique case (pair1.op)
+      OP_PRE: begin
+        a_mode_next = A_INVERT;
+        unique case (pair1.row)
+          3'd6:    begin seq_next = 1'b1; carry_next = 1'b1; end
+          3'd4:    latency_next = 1'b1;
+          3'd5:    begin latency_next = 1'b1; carry_next = 1'b1; end
+          default: ;
+        endcase
+      end
+      OP_MAIN:
+        unique case (pair1.row)
+          3'd0: begin carry_next = 1'b1; joined_next = 1'b1; end
+          3'd1: length_next = 1'b1;
+          3'd2: begin latency_next = 1'b1; joined_next = 1'b1; end
+          3'd3: difference_next = ahead || hit && !duplicate;
+          3'd4: if (replace_min) begin a_mode_next = A_SEEN; latency_next = 1'b1; end
+          3'd5: if (replace_max) begin a_mode_next = A_SEEN; latency_next = 1'b1; end
+          3'd6: if (ahead) begin difference_next = 1'b1; carry_next = 1'b1; end
+          default:
+            if (ahead) begin a_mode_next = A_SEEN; carry_next = 1'b1; end
+            else a_mode_next = A_MERGE;
+        endcase
+      default: begin
+        keep_next       = 1'b0;
+        a_mode_next     = A_SEEN;
+        if (pair1.op == OP_COPY && pair1.row[2:1] == 2'b11) a_mode_next = A_PASS;
+        difference_next = pair1.row == 3'd4;
+      end
+    endcase
+  end
 
-  logic [31:0] seen, difference;
-  logic        ahead, in_window, duplicate, late, lost_step, replace_min, replace_max;
-  logic [4:0]  behind;
-  logic [5:0]  shift_left;
-  logic        ahead_far, ahead_half;         // shift of 32 or more, of 16 to 31
-  logic        carry_frames, carry_late, carry_bytes, carry_sum_top, carry_frames_top, carry_dup_top;
+  always_ff @(posedge clk_core) begin
+    a_mode         <= a_mode_next;
+    sel_latency    <= latency_next;
+    sel_seq        <= seq_next;
+    sel_difference <= difference_next;
+    sel_length     <= length_next;
+    carry_in       <= carry_next;
+    keep_top       <= keep_next;
+    joined         <= joined_next;
+  end
 
-  logic [6:0][31:0] snapshot_pair;          // pair row mains, [0] at the read end
-  logic [5:0][15:0] snapshot_t;             // T row mains, [0] at the read end
-  logic [6:0][3:0]  snapshot_pair_top;
-  logic [5:0][1:0]  snapshot_t_top;
-  logic [15:0]      snapshot_dup, snapshot_bytes, t_hold;
-  logic [2:0]       pair_head, t_head, set_row;
-  logic             pair_rotate, t_rotate, t_stepped, set_pair;
+  always_comb begin
+    unique case (a_mode)
+      A_PASS:   a_operand = pair_main;
+      A_INVERT: a_operand = ~pair_main;
+      A_SEEN:   a_operand = seen;
+      default:  a_operand = pair_main | seen;
+    endcase
+    b_operand = ({32{sel_latency}} & latched_latency) | ({32{sel_seq}} & latched_seq) |
+                ({32{sel_difference}} & difference) | ({32{sel_length}} & {21'd0, latched_length});
+    wide_sum  = {1'b0, a_operand, 1'b1} + {1'b0, b_operand, carry_in};
+    main_sum  = wide_sum[33:1];
+    top_sum   = {1'b0, keep_top ? pair_top : 4'd0} + 5'(joined ? main_sum[32] : top_carry && keep_top);
+  end
 
-  logic [6:0]  offset;
-  logic        region_port, region_tag;
-  logic [3:0]  counter_index;
-  logic [31:0] register_data, read_data;
-  logic [1:0]  answer_status;
-  logic        answer;
-  kind_t       register_kind;
+  always_ff @(posedge clk_core) begin
+    result <= {top_sum[3:0], main_sum[31:0]};
+    if (pair2.valid && pair2.op == OP_MAIN) begin
+      top_carry <= top_sum[4];
+      if (pair2.row == 3'd1) bytes_carry <= main_sum[32];
+    end
+    if (pair2.valid && pair2.op == OP_PRE)
+      unique case (pair2.row)
+        3'd6: begin
+          difference <= main_sum[31:0];
+          ahead      <= !main_sum[31];
+          hit        <= main_sum[31] && &main_sum[30:5];
+        end
+        3'd4:    replace_min <= !main_sum[32];
+        3'd5:    replace_max <= main_sum[32];
+        default: ;
+      endcase
+    // A frame that fills the window takes one from lost, and a clear or a
+    // zeroing copy writes all ones into the minimum.
+    if (job == JOB_UPDATE && step == 5'd4 && hit && !duplicate || start_copy || job == JOB_CLEAR)
+      difference <= '1;
+  end
 
-  // TAG MAP PORT
+  // SEQUENCE WINDOW
+  // d = s - E. A frame ahead shifts W by d + 1, taking 16 of it at the load,
+  // so at most 15 single shifts remain. A frame up to 32 behind loads 2^k
+  // with k = E - 1 - s, built the same way, which the W row then ORs in.
+  // The W row issues in the last shift cycle and takes the result one stage
+  // later. ahead and hit are registered with d, which may later hold ones.
+  assign far   = |difference[30:5] || &difference[4:0];
+  assign pre16 = difference[4] || &difference[3:0];
+  assign seen_count_next = ahead ? seen_count + 4'd1 : seen_count - 4'd1;
+  assign window_half     = difference[4] ? pair_main[15:0] : pair_main[31:16];
+
+  always_ff @(posedge clk_core) begin
+    if (pair2.valid && pair2.op == OP_PRE && pair2.row == 3'd7) begin
+      seen_work     <= '0;
+      seen_count    <= ~difference[3:0];
+      seen_shifting <= (ahead && !far || hit) && difference[3:0] != 4'hF;
+      duplicate     <= hit && window_half[~difference[3:0]];
+      if (ahead && !far) seen_work <= pre16 ? {pair_main[15:0], 16'd0} : pair_main;
+      if (hit)           seen_work <= difference[4] ? 32'd1 : 32'h0001_0000;
+    end else if (seen_shifting) begin
+      seen_work  <= {seen_work[30:0], 1'b0};
+      seen_count <= seen_count_next;
+      if (seen_count_next == 4'd0) seen_shifting <= 1'b0;
+    end
+    if (!running) seen_shifting <= 1'b0;
+
+    if (pair1.valid && pair1.op == OP_MAIN && pair1.row == 3'd7) seen <= seen_work;
+    if (!running || pair2.valid && pair2.op == OP_MAIN && pair2.row == 3'd7) seen <= '0;
+  end
+
+  // T ADDER
+  // T row 3 holds duplicates [17:0] whole, and its carry runs on through the
+  // top bits of rows 0, 1 and 2 while their mains count late frames and bytes.
+  always_comb begin
+    t_joined = 1'b0;
+    unique case (t2.row)
+      2'd3:    begin t_carry_in = hit && duplicate; t_joined = 1'b1; end
+      2'd0:    t_carry_in = !ahead && !(hit && duplicate);
+      2'd1:    t_carry_in = t_main_carry;
+      default: t_carry_in = bytes_carry;
+    endcase
+    t_sum     = {1'b0, t_main} + 17'(t_carry_in);
+    t_top_sum = {1'b0, t_top} + 3'(t_joined ? t_sum[16] : t_top_carry);
+  end
+
+  always_ff @(posedge clk_core) begin
+    t_result <= {t_top_sum[1:0], t_sum[15:0]};
+    if (job != JOB_UPDATE) t_result <= '0;
+    if (t2.valid && !t2.copy) begin
+      t_main_carry <= t_sum[16];
+      t_top_carry  <= t_top_sum[2];
+    end
+  end
+
+  // ENGINE CONTROL
+  // A snapshot may start in the cycle in which an update issues its W row,
+  // once its T rows are written, since the copy then reads every row after
+  // its write and adds after the W row.
+  assign seen_issue = issue.valid && issue.op == OP_MAIN && issue.row == 3'd7;
+  assign start_copy = snapshot_request &&
+                      (job == JOB_IDLE || (job == JOB_UPDATE && (seen_issued || seen_issue) && step >= 5'd13));
+  assign copy_done  = job == JOB_COPY && step == 5'd9;
+
+  always_ff @(posedge clk_core or negedge rst_n)
+    if (!rst_n) begin
+      running       <= 1'b0;
+      job           <= JOB_IDLE;
+      step          <= 5'd0;
+      job_set       <= 7'd0;
+      clear_row     <= 3'd0;
+      clear_last    <= 1'b0;
+      clear_pending <= 1'b1;
+      seen_issued   <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      if (step != 5'd31) step <= step + 5'd1;
+      if (seen_issue) seen_issued <= 1'b1;
+
+      if (job == JOB_CLEAR && !clear_last) begin
+        clear_row <= clear_row + 3'd1;
+        if (clear_row == 3'd7) job_set <= job_set + 7'd1;
+        clear_last <= clear_row == 3'd7 && job_set == 7'd127;
+      end
+
+      if (start_copy) begin
+        job     <= JOB_COPY;
+        step    <= 5'd0;
+        job_set <= snapshot_set;
+      end else
+        unique case (job)
+          JOB_IDLE: begin
+            step        <= 5'd0;
+            seen_issued <= 1'b0;
+            if (update_pending) begin
+              job     <= JOB_UPDATE;
+              job_set <= update_set;
+            end else if (clear_pending) begin
+              job           <= JOB_CLEAR;
+              clear_pending <= 1'b0;
+              clear_row     <= 3'd0;
+              clear_last    <= 1'b0;
+              job_set       <= 7'd0;
+            end
+          end
+          JOB_UPDATE: if (seen_issued && step >= 5'd14 && !pair1.valid && !pair2.valid && !write_pair) job <= JOB_IDLE;
+          JOB_COPY:   if (step == 5'd10) job <= JOB_IDLE;
+          default:    if (clear_last && !pair1.valid && !pair2.valid && !write_pair) job <= JOB_IDLE;
+        endcase
+      if (host_clear_sets) clear_pending <= 1'b1;
+    end
+
+  assign clear_running = clear_pending || job == JOB_CLEAR;
+
+  // TAG MAP
   // The host and the event lookup share port B, so a lookup reads an entry
-  // either before or after a host write of it and never a part of one.
+  // before or after a host write of it and never a part of one.
   assign host_tag_issue = host_state == HOST_TAG_READ || host_state == HOST_TAG_WRITE;
   assign lookup_issue   = event_lookup && !lookup_pending && !host_tag_issue;
   assign tag_index      = host_tag_issue ? bus_addr[9:0] : latched_tag;
-  assign tag_ram        = tag_index[9:8] == 2'd3 ? 2'd2 : tag_index[9:8];
-  assign tag_lanes      = tag_index[0] ? 2'b10 : 2'b01;
 
-  always_comb
-    for (int r = 0; r < 3; r++) begin
-      ram_row_b[r] = r == 2 ? {tag_index[7:1], 2'b11, tag_index[8]} : {tag_index[7:1], 3'b111};
-      ram_di_b[r]  = {1'b0, bus_wdata[7:0], 1'b0, bus_wdata[7:0]};
-      ram_we_b[r]  = host_state == HOST_TAG_WRITE && tag_ram == 2'(r);
-    end
+  always_ff @(posedge clk_core) tag_lane <= tag_index[0];
 
-  always_ff @(posedge clk_core) begin
-    tag_ram_read  <= tag_ram;
-    tag_lane_read <= tag_index[0];
-  end
+  assign tag_entry = tag_lane ? ram_do_b[2][16:9] : ram_do_b[2][7:0];
 
-  logic [17:0] tag_word;
-
-  always_comb
-    unique case (tag_ram_read)
-      2'd0:    tag_word = ram_do_b[0];
-      2'd1:    tag_word = ram_do_b[1];
-      default: tag_word = ram_do_b[2];
-    endcase
-
-  assign tag_entry = tag_lane_read ? tag_word[16:9] : tag_word[7:0];
-
-  logic unused_tag_bits;
-  assign unused_tag_bits = tag_word[17] ^ tag_word[8];
-
-  // PER-PORT COUNTERS
-  // The nine counters rotate through one adder, so each passes it once in
-  // nine cycles, and a read waits for its counter at the head.
-  always_comb begin
-    increment = 3'd0;
-    if (pass_left != 4'd0)
-      increment = counter_head == 4'(CNT_DROPPED) ? pass_dropped : {2'b00, pass_one[counter_head]};
-  end
-
-  // The clear is synchronous only, so it maps to the flops' own reset, and
-  // it holds while por does.
-  always_ff @(posedge clk_core) begin
-    for (int i = 0; i < 8; i++) counter[i] <= counter[i + 1];
-    counter[8] <= counter[0] + 32'(increment);
-    if (counters_clear) counter <= '0;
-  end
-
-  always_ff @(posedge clk_core or negedge rst_n)
-    if (!rst_n) counter_head <= 4'd0;
-    else        counter_head <= counter_head == 4'd8 ? 4'd0 : counter_head + 4'd1;
+  // Port B of RAM 0 and RAM 1 only writes, and bits 17 and 8 of the tag map
+  // are spare.
+  logic unused_bits;
+  assign unused_bits = ^{ram_do_b[1:0], ram_do_b[2][17], ram_do_b[2][8], wide_sum[0], window_left[31:0]};
 
   // EVENTS
   assign event_ready = !event_full && running;
-  assign decide      = event_full && !event_lookup && !event_decided && !counters_clear;
+  assign window_left = {1'b0, latency_window} - {1'b0, latched_latency};
+  assign outside     = window_left[32];
+  assign decide      = event_full && !event_lookup && !event_decided && turn_left == 5'd0 && counter_head[0] &&
+                       !update_pending && !counters_clear && host_state != HOST_COUNTER_CLEAR;
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
       event_full     <= 1'b0;
       event_lookup   <= 1'b0;
-      event_decided  <= 1'b0;
       lookup_pending <= 1'b0;
-      pass_left      <= 4'd0;
-      pass_one       <= '0;
-      pass_dropped   <= 3'd0;
+      event_decided  <= 1'b0;
+      event_hold     <= 1'b0;
       update_pending <= 1'b0;
       update_set     <= 7'd0;
+      turn_left      <= 5'd0;
+      turn_one       <= '0;
+      turn_dropped   <= 3'd0;
       latched_class  <= 3'd0;
       latched_lost   <= 2'd0;
       latched_tag    <= 10'd0;
@@ -261,38 +576,41 @@ module rx_counters
         event_lookup  <= 1'b0;
       end
 
-      if (pass_left != 4'd0) pass_left <= pass_left - 4'd1;
+      if (turn_left != 5'd0) turn_left <= turn_left - 5'd1;
 
       if (decide) begin
         event_decided <= 1'b1;
-        pass_left     <= 4'd9;
-        pass_one      <= '0;
-        pass_dropped  <= {1'b0, latched_lost};
+        turn_left     <= 5'd18;
+        turn_one      <= '0;
+        turn_dropped  <= {1'b0, latched_lost};
         unique case (latched_class)
           CLASS_SIGNED, CLASS_UNSIGNED:
-            if (clear_running) pass_dropped <= {1'b0, latched_lost} + 3'd1;
+            if (clear_running) turn_dropped <= {1'b0, latched_lost} + 3'd1;
             else begin
-              pass_one[CNT_FRAMES] <= 1'b1;
-              if (latched_class == CLASS_UNSIGNED)       pass_one[CNT_UNSIGNED] <= 1'b1;
-              else if (!latched_entry[7])                pass_one[CNT_UNMAPPED] <= 1'b1;
-              else if (latched_latency > latency_window) pass_one[CNT_OUTSIDE]  <= 1'b1;
+              turn_one[CNT_FRAMES] <= 1'b1;
+              if (latched_class == CLASS_UNSIGNED) turn_one[CNT_UNSIGNED] <= 1'b1;
+              else if (!latched_entry[7])          turn_one[CNT_UNMAPPED] <= 1'b1;
+              else if (outside)                    turn_one[CNT_OUTSIDE]  <= 1'b1;
               else begin
                 update_pending <= 1'b1;
                 update_set     <= latched_entry[6:0];
+                event_hold     <= 1'b1;
               end
             end
-          CLASS_ER:       pass_one[CNT_ER]       <= 1'b1;
-          CLASS_OVERSIZE: pass_one[CNT_OVERSIZE] <= 1'b1;
-          CLASS_RUNT:     pass_one[CNT_RUNTS]    <= 1'b1;
-          CLASS_FCS:      pass_one[CNT_FCS]      <= 1'b1;
-          CLASS_DROPPED:  pass_dropped <= {1'b0, latched_lost} + 3'd1;
+          CLASS_ER:       turn_one[CNT_ER]       <= 1'b1;
+          CLASS_OVERSIZE: turn_one[CNT_OVERSIZE] <= 1'b1;
+          CLASS_RUNT:     turn_one[CNT_RUNTS]    <= 1'b1;
+          CLASS_FCS:      turn_one[CNT_FCS]      <= 1'b1;
+          CLASS_DROPPED:  turn_dropped <= {1'b0, latched_lost} + 3'd1;
           default: ;
         endcase
       end
 
-      if (update_done) update_pending <= 1'b0;
+      if (job == JOB_IDLE && update_pending && !start_copy) update_pending <= 1'b0;
+      // The update has used the latched operands by step 12.
+      if (job == JOB_UPDATE && step == 5'd12) event_hold <= 1'b0;
 
-      if (event_decided && pass_left == 4'd0 && !update_pending) begin
+      if (event_decided && !event_hold && !decide) begin
         event_full    <= 1'b0;
         event_decided <= 1'b0;
       end
@@ -305,488 +623,232 @@ module rx_counters
       latched_length  <= event_length;
     end
 
-  // SET ENGINE
-  // A job issues one row read per cycle to each group. The data leaves the
-  // output register two cycles later into the adder, and the result is
-  // written in the cycle after that. An update and a zeroing pass alternate
-  // pair and T rows, so no group reads and writes in one cycle.
-  function automatic logic [2:0] pre_row(input logic [1:0] index);
-    unique case (index)
-      2'd0:    pre_row = 3'd4;
-      2'd1:    pre_row = 3'd6;
-      2'd2:    pre_row = 3'd2;
-      default: pre_row = 3'd3;
-    endcase
-  endfunction
-
-  // Pair rows in order on even indices, T rows 4, 0, 1, 2, 3, 5 on odd ones.
-  function automatic logic [2:0] main_row(input logic [3:0] index);
-    if (!index[0])                 main_row = index[3:1];
-    else if (index[3:1] == 3'd0)   main_row = 3'd4;
-    else if (index[3:1] == 3'd5)   main_row = 3'd5;
-    else                           main_row = index[3:1] - 3'd1;
-  endfunction
-
-  // Issue
+  // PER-PORT COUNTERS
+  // The nine counters rotate as eighteen half-words through one 16-bit adder.
+  // An event adds its increments in one turn that starts at a low half, and a
+  // read takes the two halves as they pass the head.
   always_comb begin
-    issue      = '0;
-    issue.set  = job_set;
-    issue.zero = job == JOB_ZERO;
-    unique case (job)
-      JOB_UPDATE:
-        if (step < 5'd4) begin
-          issue.valid = 1'b1;
-          issue.kind  = SLOT_PRE;
-          issue.row   = pre_row(step[1:0]);
-        end else if (step < 5'd16 || step == 5'd18) begin
-          issue.valid   = 1'b1;
-          issue.kind    = SLOT_MAIN;
-          issue.t_group = step[0];
-          issue.row     = step == 5'd18 ? 3'd6 : main_row(4'(step - 5'd4));
-        end
-      JOB_ZERO:
-        if (step < 5'd13) begin
-          issue.valid   = 1'b1;
-          issue.kind    = SLOT_MAIN;
-          issue.t_group = step[0];
-          issue.row     = main_row(step[3:0]);
-        end
-      JOB_COPY:
-        if (step < 5'd7) begin
-          issue.valid = 1'b1;
-          issue.kind  = SLOT_COPY;
-          issue.row   = step[2:0];
-        end
-      JOB_CLEAR:
-        if (!clear_last) begin
-          issue.valid = 1'b1;
-          issue.kind  = SLOT_CLEAR;
-          issue.row   = clear_row;
-        end
-      default: ;
-    endcase
-    read_row_p = issue.row;
-    read_row_t = issue.row;
+    counter_add = 3'd0;
+    if (turn_left != 5'd0)
+      if (counter_head[0])                       counter_add = {2'b00, counter_carry};
+      else if (counter_head[4:1] == 4'(CNT_DROPPED)) counter_add = turn_dropped;
+      else                                       counter_add = {2'b00, turn_one[counter_head[4:1]]};
+    counter_sum = {1'b0, counter[0]} + 17'(counter_add);
   end
 
-  // Port A rows and write data
-  // A clear writes a T row beside each pair row except pair row 2, whose
-  // minimum takes all ones.
-  always_comb begin
-    write_p      = stage3.valid && (stage3.kind == SLOT_CLEAR || (stage3.kind == SLOT_MAIN && !stage3.t_group));
-    write_t      = stage3.valid && ((stage3.kind == SLOT_CLEAR && stage3.row != 3'd2) ||
-                                    (stage3.kind == SLOT_MAIN && stage3.t_group));
-    write_row_t  = stage3.kind == SLOT_CLEAR && stage3.row > 3'd2 ? stage3.row - 3'd1 : stage3.row;
-    ram_we_a     = {write_t, write_p, write_p};
-    ram_row_a[0] = write_p ? {stage3.set, stage3.row} : {job_set, read_row_p};
-    ram_row_a[1] = ram_row_a[0];
-    ram_row_a[2] = write_t ? {stage3.set, write_row_t} : {job_set, read_row_t};
-    ram_di_a[0]  = {result_top[1:0], result[15:0]};
-    ram_di_a[1]  = {result_top[3:2], result[31:16]};
-    ram_di_a[2]  = {result_top[1:0], result[31:16]};
-  end
-
-  // Adder stage
-  // A T row enters the upper half, and a lower half of all ones carries the
-  // carry in up to bit 16.
-  assign a_source   = stage2.t_group ? {ram_do_a[2][15:0], 16'hFFFF} : {ram_do_a[1][15:0], ram_do_a[0][15:0]};
-  assign top_source = stage2.t_group ? {2'b00, ram_do_a[2][17:16]} : {ram_do_a[1][17:16], ram_do_a[0][17:16]};
-
-  always_comb begin
-    a_mode    = A_PASS;
-    b_mode    = B_ZERO;
-    t_mode    = T_ZERO;
-    keep_top  = 1'b0;
-    carry_in  = 1'b0;
-    saved_top = 1'b0;
-    unique case (stage2.kind)
-      SLOT_PRE:
-        unique case (stage2.row)
-          3'd4: begin a_mode = A_INVERT; b_mode = B_SEQ;     carry_in = 1'b1; end
-          3'd2: begin a_mode = A_INVERT; b_mode = B_LATENCY; end
-          3'd3: begin a_mode = A_INVERT; b_mode = B_LATENCY; carry_in = 1'b1; end
-          default: ;
-        endcase
-      SLOT_MAIN:
-        if (stage2.zero) begin
-          if (stage2.t_group || (stage2.row != 3'd4 && stage2.row != 3'd6)) a_mode = A_ONES;
-          carry_in = stage2.t_group || (stage2.row != 3'd2 && stage2.row != 3'd4 && stage2.row != 3'd6);
-        end else if (!stage2.t_group) begin
-          keep_top  = 1'b1;
-          t_mode    = T_SAVED;
-          saved_top = stage2.row == 3'd6 ? carry_dup_top : carry_sum_top;
-          unique case (stage2.row)
-            3'd0: begin b_mode = B_LATENCY; t_mode = T_MAIN; end
-            3'd1: b_mode = B_LENGTH;
-            3'd2: if (replace_min) begin a_mode = A_ONES; b_mode = B_LATENCY; carry_in = 1'b1; end
-            3'd3: if (replace_max) begin a_mode = A_ONES; b_mode = B_LATENCY; carry_in = 1'b1; end
-            3'd4: if (ahead) begin b_mode = B_DIFF; carry_in = 1'b1; end
-            3'd5: if (ahead || lost_step) b_mode = B_DIFF;
-            3'd6: begin a_mode = A_SEEN; if (lost_step) b_mode = B_DIFF; end
-            default: ;
-          endcase
-        end else begin
-          keep_top = 1'b1;
-          t_mode   = T_SAVED;
-          unique case (stage2.row)
-            3'd4: begin carry_in = duplicate;    t_mode = T_MAIN; end
-            3'd0: begin carry_in = 1'b1;         saved_top = carry_dup_top; end
-            3'd1: begin carry_in = carry_frames; t_mode = T_MAIN; end
-            3'd2: begin carry_in = late;         saved_top = carry_frames_top; end
-            3'd3: begin carry_in = carry_late;   saved_top = carry_frames_top; end
-            3'd5: begin carry_in = carry_bytes;  saved_top = carry_frames_top; end
-            default: ;
-          endcase
-        end
-      SLOT_CLEAR: begin
-        a_mode   = A_ONES;
-        carry_in = stage2.row != 3'd2;
-      end
-      default: ;
-    endcase
-  end
-
-  always_comb begin
-    unique case (a_mode)
-      A_PASS:   a_operand = a_source;
-      A_INVERT: a_operand = ~a_source;
-      A_ONES:   a_operand = '1;
-      default:  a_operand = seen;
-    endcase
-    unique case (b_mode)
-      B_LATENCY: b_operand = latched_latency;
-      B_SEQ:     b_operand = latched_seq;
-      B_DIFF:    b_operand = difference;
-      B_LENGTH:  b_operand = {21'd0, latched_length};
-      default:   b_operand = '0;
-    endcase
-    main_sum = {1'b0, a_operand} + {1'b0, b_operand} + 33'(carry_in);
-    unique case (t_mode)
-      T_MAIN:  top_carry_in = main_sum[32];
-      T_SAVED: top_carry_in = saved_top;
-      default: top_carry_in = 1'b0;
-    endcase
-    top_operand   = keep_top ? top_source : 4'd0;
-    top_sum       = {1'b0, top_operand} + 5'(top_carry_in);
-    top_carry_out = stage2.t_group ? top_sum[2] : top_sum[4];
-  end
-
-  // Results, carries, snapshot tops and sequence state
-  assign ahead_far  = !difference[31] && (|difference[30:5] || difference[4:0] == 5'd31);
-  assign ahead_half = !difference[31] && !ahead_far && difference[4:0] >= 5'd15;
-
+  // The clear is synchronous only, so it maps to the flops' own reset, and
+  // it holds while por does.
   always_ff @(posedge clk_core) begin
-    result     <= main_sum[31:0];
-    result_top <= top_sum[3:0];
-
-    if (stage2.valid && stage2.kind == SLOT_MAIN && !stage2.zero) begin
-      if (stage2.t_group)
-        unique case (stage2.row)
-          3'd4: carry_dup_top <= top_carry_out;
-          3'd0: begin carry_frames <= main_sum[32]; carry_dup_top <= top_carry_out; end
-          3'd1: carry_frames_top <= top_carry_out;
-          3'd2: begin carry_late <= main_sum[32]; carry_frames_top <= top_carry_out; end
-          3'd3: carry_frames_top <= top_carry_out;
-          default: ;
-        endcase
-      else begin
-        if (stage2.row == 3'd1) carry_bytes <= main_sum[32];
-        if (stage2.row != 3'd6) carry_sum_top <= top_carry_out;
-      end
-    end
-
-    if (stage2.valid && stage2.kind == SLOT_PRE)
-      unique case (stage2.row)
-        3'd4: difference  <= main_sum[31:0];
-        3'd6:
-          if (ahead_far)       seen <= 32'd1;
-          else if (ahead_half) seen <= {a_source[15:0], 15'd0, difference[4:0] == 5'd15};
-          else                 seen <= a_source;
-        3'd2: replace_min <= !main_sum[32];
-        3'd3: replace_max <= main_sum[32];
-        default: ;
-      endcase
-
-    if (stage2.valid && stage2.kind == SLOT_COPY) begin
-      snapshot_pair_top[stage2.row] <= {ram_do_a[1][17:16], ram_do_a[0][17:16]};
-      if (stage2.row != 3'd6) snapshot_t_top[stage2.row] <= ram_do_a[2][17:16];
-      if (stage2.row == 3'd4) snapshot_dup <= ram_do_a[2][15:0];
-      if (stage2.row == 3'd5) snapshot_bytes <= ram_do_a[2][15:0];
-    end
-
-    // The difference holds from step 3 and the window from step 4, so the
-    // duplicate and late flags hold from step 5.
-    if (job == JOB_UPDATE && step == 5'd3) begin
-      ahead      <= !difference[31];
-      in_window  <= &difference[31:5];
-      behind     <= ~difference[4:0];
-      shift_left <= ahead_far ? 6'd0 : ahead_half ? 6'(difference[4:0] - 5'd15) : 6'(difference[4:0]) + 6'd1;
-    end
-
-    if (job == JOB_UPDATE && step == 5'd4) begin
-      duplicate <= in_window && seen[behind];
-      late      <= !ahead && !(in_window && seen[behind]);
-      lost_step <= !ahead && in_window && !seen[behind];
-      if (!ahead && in_window && !seen[behind]) difference <= '1;
-    end
-
-    // A late frame inside the window sets its bit by adding it to the
-    // window in the last row, once the lost row has taken all ones.
-    if (job == JOB_UPDATE && step == 5'd17 && lost_step) difference <= 32'd1 << behind;
-
-    // The load took any shift of 16 or more, so at most 15 remain.
-    if (job == JOB_UPDATE && step >= 5'd4 && ahead && shift_left != 6'd0) begin
-      seen       <= {seen[30:0], shift_left == 6'd1};
-      shift_left <= shift_left - 6'd1;
-    end
+    for (int i = 0; i < 17; i++) counter[i] <= counter[i + 1];
+    counter[17] <= counter_sum[15:0];
+    if (!counter_head[0]) counter_carry <= counter_sum[16];
+    if (counters_clear) counter <= '0;
   end
 
   always_ff @(posedge clk_core or negedge rst_n)
-    if (!rst_n) running <= 1'b0;
-    else        running <= 1'b1;
+    if (!rst_n) counter_head <= 5'd0;
+    else        counter_head <= counter_head == 5'd17 ? 5'd0 : counter_head + 5'd1;
 
-  always_ff @(posedge clk_core) begin
-    stage1 <= issue;
-    stage2 <= stage1;
-    stage3 <= stage2;
-    if (!running) begin
-      stage1.valid <= 1'b0;
-      stage2.valid <= 1'b0;
-      stage3.valid <= 1'b0;
-    end
-  end
-
-  logic unused_stage;
-  assign unused_stage = stage3.zero;
-
-  // JOBS
-  assign update_done = job == JOB_UPDATE && step == 5'd21;
-  assign copy_done   = job == JOB_COPY && step == 5'd8;
-  // The engine takes a snapshot in the cycle of its request and straight
-  // after an update, so one that waits for a whole update is answered in
-  // 31 cycles. Snapshots go before waiting updates.
-  assign snapshot_now    = snapshot_request ||
-                           (host_state == HOST_NONE && bus_req && bus_write && !region_tag &&
-                            register_kind == KIND_SNAPSHOT && !clear_running);
-  assign snapshot_target = snapshot_request ? snapshot_set : bus_wdata[6:0];
-
-  always_ff @(posedge clk_core or negedge rst_n)
-    if (!rst_n) begin
-      job           <= JOB_IDLE;
-      step          <= 5'd0;
-      job_set       <= 7'd0;
-      clear_row     <= 3'd0;
-      clear_last    <= 1'b0;
-      clear_drain   <= 2'd0;
-      zero_pending  <= 1'b0;
-      clear_pending <= 1'b1;
-    end else begin
-      if (step != 5'd31) step <= step + 5'd1;
-      if (job == JOB_CLEAR && !clear_last) begin
-        clear_row <= clear_row == 3'd6 ? 3'd0 : clear_row + 3'd1;
-        if (clear_row == 3'd6) job_set <= job_set + 7'd1;
-        clear_last <= clear_row == 3'd6 && job_set == 7'd127;
-      end
-      if (job == JOB_CLEAR && clear_last) clear_drain <= clear_drain + 2'd1;
-      unique case (job)
-        JOB_IDLE: begin
-          step <= 5'd0;
-          if (snapshot_now) begin
-            job     <= JOB_COPY;
-            job_set <= snapshot_target;
-          end else if (zero_pending) begin
-            job          <= JOB_ZERO;
-            zero_pending <= 1'b0;
-          end else if (update_pending) begin
-            job     <= JOB_UPDATE;
-            job_set <= update_set;
-          end else if (clear_pending) begin
-            job           <= JOB_CLEAR;
-            clear_pending <= 1'b0;
-            clear_row     <= 3'd0;
-            job_set       <= 7'd0;
-            clear_last    <= 1'b0;
-            clear_drain   <= 2'd0;
-          end
-        end
-        JOB_UPDATE:
-          if (update_done && snapshot_now) begin
-            job     <= JOB_COPY;
-            step    <= 5'd0;
-            job_set <= snapshot_target;
-          end else if (update_done) job <= JOB_IDLE;
-        JOB_COPY:
-          if (copy_done) begin
-            job          <= JOB_IDLE;
-            zero_pending <= snapshot_zero;
-          end
-        JOB_ZERO:  if (step == 5'd15) job <= JOB_IDLE;
-        JOB_CLEAR: if (clear_last && clear_drain == 2'd2) job <= JOB_IDLE;
-        default:   job <= JOB_IDLE;
-      endcase
-      if (host_clear_sets) clear_pending <= 1'b1;
-    end
-
-  assign clear_running = clear_pending || job == JOB_CLEAR;
+  assign counters_clear = !running || (host_state == HOST_COUNTER_CLEAR && turn_left == 5'd0);
 
   // SNAPSHOT
-  // The copy shifts the mains in row by row, and a read turns the two
-  // rotating chains until its row reaches the read end, so a read needs no
-  // wide selector. The tops and the two T mains of the narrow words stay in
-  // place.
+  // The copy shifts the pair mains and the T mains into two rings that a read
+  // turns until its row is at the head, and the top bits of the pair rows
+  // into a register that a read turns by nibbles, so each bit of a read word
+  // has few sources.
+  assign pair_rotate = host_state == HOST_SET && read_pair && snapshot_head != read_row;
+  assign t_rotate    = host_state == HOST_SET && read_t && snapshot_t_head != read_t_row;
+  assign tops_rotate = host_state == HOST_SET && !read_pair && !read_t && snapshot_tops_turn != {1'b0, read_tops_turn, 1'b0};
+
   always_ff @(posedge clk_core) begin
-    if ((stage2.valid && stage2.kind == SLOT_COPY) || pair_rotate) begin
-      for (int i = 0; i < 6; i++) snapshot_pair[i] <= snapshot_pair[i + 1];
-      snapshot_pair[6] <= pair_rotate ? snapshot_pair[0] : {ram_do_a[1][15:0], ram_do_a[0][15:0]};
+    if ((pair2.valid && pair2.op == OP_COPY) || pair_rotate) begin
+      for (int i = 0; i < 7; i++) snapshot_pair[i] <= snapshot_pair[i + 1];
+      snapshot_pair[7] <= pair_rotate ? snapshot_pair[0] : pair_main;
     end
-    if ((stage2.valid && stage2.kind == SLOT_COPY && stage2.row != 3'd6) || t_rotate) begin
-      for (int i = 0; i < 5; i++) snapshot_t[i] <= snapshot_t[i + 1];
-      snapshot_t[5] <= t_rotate ? snapshot_t[0] : ram_do_a[2][15:0];
+    if ((pair2.valid && pair2.op == OP_COPY) || tops_rotate)
+      snapshot_tops <= {tops_rotate ? snapshot_tops[3:0] : pair_top, snapshot_tops[31:4]};
+    if ((t2.valid && t2.copy) || t_rotate) begin
+      for (int i = 0; i < 3; i++) snapshot_t[i] <= snapshot_t[i + 1];
+      snapshot_t[3] <= t_rotate ? snapshot_t[0] : t_main;
     end
-    if (t_rotate) t_hold <= snapshot_t[0];
+    if (t2.valid && t2.copy) snapshot_t_top <= {t_top, snapshot_t_top[7:2]};
   end
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
-      pair_head <= 3'd0;
-      t_head    <= 3'd0;
-      t_stepped <= 1'b0;
+      snapshot_head      <= 3'd0;
+      snapshot_t_head    <= 2'd0;
+      snapshot_tops_turn <= 3'd0;
+    end else if (copy_done) begin
+      snapshot_head      <= 3'd0;
+      snapshot_t_head    <= 2'd0;
+      snapshot_tops_turn <= 3'd0;
     end else begin
-      if (copy_done) begin
-        pair_head <= 3'd0;
-        t_head    <= 3'd0;
-      end
-      if (pair_rotate) pair_head <= pair_head == 3'd6 ? 3'd0 : pair_head + 3'd1;
-      if (t_rotate)    t_head    <= t_head == 3'd5 ? 3'd0 : t_head + 3'd1;
-      t_stepped <= host_state == HOST_SET && (t_stepped || t_rotate);
+      if (pair_rotate) snapshot_head <= snapshot_head + 3'd1;
+      if (t_rotate)    snapshot_t_head <= snapshot_t_head + 2'd1;
+      if (tops_rotate) snapshot_tops_turn <= snapshot_tops_turn + 3'd1;
     end
 
-  assign pair_rotate = host_state == HOST_SET && set_pair && pair_head != set_row;
-  assign t_rotate    = host_state == HOST_SET && !set_pair && !(t_head == set_row && t_stepped);
-
   // HOST REGISTERS
-  // Every read answers through one selector, from the address, which stays
-  // on the bus until the answer.
-  assign offset        = bus_addr[6:0];
-  assign region_port   = bus_addr[19:16] == REG_PORT && bus_addr[15:7] == 9'd0;
-  assign region_tag    = bus_addr[19:16] == 4'h4 && bus_addr[15:10] == 6'd0;
-  assign counter_index = offset[3:0];
+  assign offset      = bus_addr[6:0];
+  assign region_port = bus_addr[19:16] == REG_PORT && bus_addr[15:7] == 9'd0;
+  assign region_tag  = bus_addr[19:16] == 4'h4 && bus_addr[15:10] == 6'd0;
 
+  // SET_* decode
+  // Pair rows 0 to 7 hold frames, bytes, sum, lost, minimum, maximum, E and
+  // W. The T ring holds late [15:0], late [31:16], bytes [47:32] and
+  // duplicates [15:0]. The tops hold frames [39:32] and, two nibbles on,
+  // sum [55:32].
   always_comb begin
-    set_pair = 1'b1;
-    unique case (offset[3:0])
-      4'h8:    begin set_pair = 1'b0; set_row = 3'd1; end
-      4'hD:    begin set_pair = 1'b0; set_row = 3'd3; end
-      4'hA:    set_row = 3'd1;
-      4'hC:    set_row = 3'd5;
-      4'hF:    set_row = 3'd2;
-      4'h0:    set_row = 3'd3;
-      4'h1:    set_row = 3'd0;
-      4'h3:    set_row = 3'd4;
-      default: set_row = 3'd6;
-    endcase
-  end
-
-  always_comb begin
-    register_data     = '0;
-    register_kind     = KIND_NONE;
-    unique case (offset[6:0])
-      7'h40: begin register_data = latency_window; register_kind = KIND_WINDOW; end
-      7'h41: register_kind = KIND_CLEAR;
-      7'h42: begin register_data = {31'd0, clear_running}; register_kind = KIND_READ; end
-      7'h43: register_kind = KIND_SNAPSHOT;
-      7'h49: begin register_data = {24'd0, snapshot_t_top[5], snapshot_t_top[3], snapshot_t_top[2], snapshot_t_top[1]};
-                   register_kind = KIND_READ; end
-      7'h4B: begin register_data = {16'd0, snapshot_bytes}; register_kind = KIND_READ; end
-      7'h4E: begin register_data = {8'd0, snapshot_pair_top[6], snapshot_t_top[0], snapshot_t_top[4], snapshot_dup};
-                   register_kind = KIND_READ; end
-      7'h52: begin register_data = {8'd0, snapshot_pair_top[5], snapshot_pair_top[4], snapshot_pair_top[3],
-                                    snapshot_pair_top[2], snapshot_pair_top[1], snapshot_pair_top[0]};
-                   register_kind = KIND_READ; end
-      7'h48, 7'h4A, 7'h4C, 7'h4D, 7'h4F, 7'h50, 7'h51, 7'h53, 7'h54: register_kind = KIND_SET;
-      7'h60, 7'h61, 7'h62, 7'h63, 7'h64, 7'h65, 7'h66, 7'h67, 7'h68: register_kind = KIND_COUNTER;
+    set_pair      = 1'b0;
+    set_t         = 1'b0;
+    set_tops      = 1'b0;
+    set_row       = 3'd0;
+    set_t_row     = 2'd0;
+    set_tops_turn = 1'b0;
+    unique case (offset[4:0])
+      5'h08: set_pair = 1'b1;
+      5'h09: set_tops = 1'b1;
+      5'h0A: begin set_pair = 1'b1; set_row = 3'd1; end
+      5'h0B: begin set_t = 1'b1; set_t_row = 2'd2; end
+      5'h0C: begin set_pair = 1'b1; set_row = 3'd3; end
+      5'h0D: set_t = 1'b1;
+      5'h0E: begin set_t = 1'b1; set_t_row = 2'd3; end
+      5'h0F: begin set_pair = 1'b1; set_row = 3'd4; end
+      5'h10: begin set_pair = 1'b1; set_row = 3'd5; end
+      5'h11: begin set_pair = 1'b1; set_row = 3'd2; end
+      5'h12: begin set_tops = 1'b1; set_tops_turn = 1'b1; end
+      5'h13: begin set_pair = 1'b1; set_row = 3'd6; end
+      5'h14: begin set_pair = 1'b1; set_row = 3'd7; end
       default: ;
     endcase
-    if (!region_port) register_kind = KIND_NONE;
   end
 
-  always_comb
-    unique case (host_state)
-      HOST_TAG_WAIT: read_data = {24'd0, tag_entry};
-      HOST_COUNTER:  read_data = counter[0];
-      HOST_SET:      read_data = set_pair ? snapshot_pair[0] : {snapshot_t[0], t_hold};
-      default:       read_data = bus_write ? 32'd0 : register_data;
-    endcase
+  // One read word from registered one-hot selects.
+  always_comb begin
+    read_word = '0;
+    if (read_window) read_word = read_word | latency_window;
+    if (read_status) read_word[0] = read_word[0] | clear_running;
+    if (read_head)   read_word = read_word | snapshot_pair[0];
+    if (read_t)      read_word[15:0] = read_word[15:0] | snapshot_t[0];
+    if (read_late)   read_word[31:16] = read_word[31:16] | snapshot_t[1];
+    if (read_tops_low)  read_word[7:0] = read_word[7:0] | snapshot_tops[7:0];
+    if (read_tops_high) read_word[23:8] = read_word[23:8] | snapshot_tops[23:8];
+    if (read_dup_top)   read_word[23:16] = read_word[23:16] | {snapshot_t_top[5:0], snapshot_t_top[7:6]};
+    if (read_tag)    read_word[7:0] = read_word[7:0] | tag_entry;
+    if (counter_low) read_word[15:0] = read_word[15:0] | counter[0];
+  end
+
+  assign counter_low = host_state == HOST_COUNTER && counter_head == {offset[3:0], 1'b0};
 
   always_comb
     unique case (host_state)
       HOST_ANSWER, HOST_TAG_WAIT, HOST_TAG_WRITE: answer = 1'b1;
-      HOST_COUNTER:       answer = counter_head == counter_index;
-      HOST_SET:           answer = set_pair ? pair_head == set_row : t_head == set_row && t_stepped;
+      HOST_COUNTER:       answer = counter_low_done && counter_head == {offset[3:0], 1'b1};
+      HOST_SET:           answer = read_pair ? snapshot_head == read_row :
+                                   read_t ? snapshot_t_head == read_t_row : snapshot_tops_turn == {1'b0, read_tops_turn, 1'b0};
       HOST_SNAPSHOT:      answer = copy_done;
-      HOST_COUNTER_CLEAR: answer = pass_left == 4'd0 && !decide;
+      HOST_COUNTER_CLEAR: answer = turn_left == 5'd0;
       default:            answer = 1'b0;
     endcase
 
   always_ff @(posedge clk_core or negedge rst_n)
     if (!rst_n) begin
-      host_state       <= HOST_NONE;
+      host_state       <= HOST_IDLE;
       latency_window   <= WINDOW_RESET;
       snapshot_request <= 1'b0;
       snapshot_zero    <= 1'b0;
       snapshot_set     <= 7'd0;
       host_clear_sets  <= 1'b0;
-      counters_clear   <= 1'b1;
+      counter_low_done <= 1'b0;
       answer_status    <= BUS_OK;
       bus_ack          <= 1'b0;
       bus_status       <= BUS_OK;
       bus_rdata        <= '0;
+      read_pair        <= 1'b0;
+      read_t           <= 1'b0;
+      read_row         <= 3'd0;
+      read_t_row       <= 2'd0;
+      read_tops_turn   <= 1'b0;
+      read_window      <= 1'b0;
+      read_status      <= 1'b0;
+      read_head        <= 1'b0;
+      read_late        <= 1'b0;
+      read_tops_low    <= 1'b0;
+      read_tops_high   <= 1'b0;
+      read_dup_top     <= 1'b0;
+      read_tag         <= 1'b0;
     end else begin
       host_clear_sets <= 1'b0;
-      counters_clear  <= host_state == HOST_COUNTER_CLEAR && answer;
       bus_ack         <= answer;
-      if (answer) begin
-        bus_status <= answer_status;
-        bus_rdata  <= read_data;
-        host_state <= HOST_NONE;
-      end
-      if (job == JOB_COPY) snapshot_request <= 1'b0;
-      if (host_state == HOST_TAG_READ) host_state <= HOST_TAG_WAIT;
+      if (start_copy) snapshot_request <= 1'b0;
 
-      if (host_state == HOST_NONE && bus_req) begin
+      if (counter_low) begin
+        bus_rdata[15:0]  <= read_word[15:0];
+        counter_low_done <= 1'b1;
+      end
+      if (answer) begin
+        bus_status       <= answer_status;
+        host_state       <= HOST_IDLE;
+        counter_low_done <= 1'b0;
+        read_window      <= 1'b0;
+        read_status      <= 1'b0;
+        read_head        <= 1'b0;
+        read_pair        <= 1'b0;
+        read_t           <= 1'b0;
+        read_late        <= 1'b0;
+        read_tops_low    <= 1'b0;
+        read_tops_high   <= 1'b0;
+        read_dup_top     <= 1'b0;
+        read_tag         <= 1'b0;
+        if (host_state == HOST_COUNTER) bus_rdata[31:16] <= counter[0];
+        else                            bus_rdata <= read_word;
+      end
+      if (host_state == HOST_TAG_READ) begin
+        host_state <= HOST_TAG_WAIT;
+        read_tag   <= 1'b1;
+      end
+
+      if (host_state == HOST_IDLE && bus_req) begin
         answer_status <= BUS_OK;
         host_state    <= HOST_ANSWER;
-        if (region_tag)
-          if (bus_write) host_state <= HOST_TAG_WRITE;
-          else           host_state <= HOST_TAG_READ;
-        else unique case (register_kind)
-          KIND_NONE: answer_status <= BUS_UNMAPPED;
-          KIND_READ: if (bus_write) answer_status <= BUS_REFUSED;
-          KIND_SET:
-            if (bus_write) answer_status <= BUS_REFUSED;
-            else host_state <= HOST_SET;
-          KIND_COUNTER:
-            if (bus_write) answer_status <= BUS_REFUSED;
-            else host_state <= HOST_COUNTER;
-          KIND_WINDOW: if (bus_write) latency_window <= bus_wdata;
-          KIND_CLEAR:
-            if (!bus_write) ;
-            else if (clear_running) answer_status <= BUS_REFUSED;
-            else begin
-              host_clear_sets <= bus_wdata[0];
-              if (bus_wdata[1]) host_state <= HOST_COUNTER_CLEAR;
-            end
-          KIND_SNAPSHOT:
-            if (!bus_write) ;
-            else if (clear_running) answer_status <= BUS_REFUSED;
-            else begin
-              snapshot_request <= 1'b1;
-              snapshot_zero    <= bus_wdata[31];
-              snapshot_set     <= bus_wdata[6:0];
-              host_state       <= HOST_SNAPSHOT;
-            end
-          default: ;
-        endcase
+        if (region_tag && bus_write) host_state <= HOST_TAG_WRITE;
+        else if (region_tag) host_state <= HOST_TAG_READ;
+        else if (!region_port) answer_status <= BUS_UNMAPPED;
+        else if (offset == 7'h40) begin
+          if (bus_write) latency_window <= bus_wdata;
+          else           read_window    <= 1'b1;
+        end else if (offset == 7'h41 || offset == 7'h43) begin
+          if (!bus_write) ;
+          else if (clear_running) answer_status <= BUS_REFUSED;
+          else if (offset == 7'h41) begin
+            host_clear_sets <= bus_wdata[0];
+            if (bus_wdata[1]) host_state <= HOST_COUNTER_CLEAR;
+          end else begin
+            snapshot_request <= 1'b1;
+            snapshot_zero    <= bus_wdata[31];
+            snapshot_set     <= bus_wdata[6:0];
+            host_state       <= HOST_SNAPSHOT;
+          end
+        end else if (offset == 7'h42 || offset[6:5] == 2'b10 && (set_pair || set_t || set_tops) ||
+                     offset >= 7'h60 && offset <= 7'h68) begin
+          if (bus_write) answer_status <= BUS_REFUSED;
+          else if (offset == 7'h42) read_status <= 1'b1;
+          else if (offset[5]) host_state <= HOST_COUNTER;
+          else begin
+            host_state     <= HOST_SET;
+            read_pair      <= set_pair;
+            read_t         <= set_t;
+            read_row       <= set_row;
+            read_t_row     <= set_t_row;
+            read_tops_turn <= set_tops_turn;
+            read_head      <= set_pair;
+            read_late      <= set_t && set_t_row == 2'd0;
+            read_dup_top   <= set_t && set_t_row == 2'd3;
+            read_tops_low  <= set_tops;
+            read_tops_high <= set_tops && set_tops_turn;
+          end
+        end else answer_status <= BUS_UNMAPPED;
       end
     end
 endmodule
