@@ -51,245 +51,430 @@ module time_base #(
   localparam int REG_REF_CONTROL       = 'h14;
   localparam int REG_REF_STATUS        = 'h15;
 
-  localparam int          EPOCH_CYCLES  = 1 << EPOCH_BITS;
   localparam int          REF_LOSS      = 250;           // 2 us without a 10 MHz edge
   localparam int unsigned PPS_LOSS      = 125_062_500;   // 0.5 ms after the pulse was due
+  localparam logic [16:0] LAST          = 17'h1_FFFF;    // last cycle of an epoch
   localparam logic [63:0] AHEAD_PRESET  = CYCLE_PRESET + 64'(START_LEAD);
-  localparam int          LEAD_BITS     = $clog2(START_LEAD);   // K is a power of two
+  localparam logic [63:0] HOP_PRESET    = CYCLE_PRESET + 64'(CYCLE_HOPS);
   localparam logic [46:0] EPOCH_PRESET  = CYCLE_PRESET[63:EPOCH_BITS];
+  localparam logic [63:0] NOW_NS_PRESET = CYCLE_PRESET << 3;
+  localparam logic [63:0] LEAD_NS_PRESET = AHEAD_PRESET << 3;
+
+  // LOCAL RESETS
+  // por reaches the time base on one net from the clock and reset unit. Its release
+  // is retimed here through two flops of each clock, so the nets that fan out to
+  // the registers stay inside the time base. Assertion stays asynchronous.
+  logic [1:0] tx_release, core_release;
+  logic       tx_por_n, core_por_n;
+
+  // keep stops synthesis from merging these with other release stages of por.
+  (* keep *)
+  always_ff @(posedge clk_tx or negedge por_tx_n)
+    if (!por_tx_n) tx_release <= '0;
+    else           tx_release <= {tx_release[0], 1'b1};
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge por_core_n)
+    if (!por_core_n) core_release <= '0;
+    else             core_release <= {core_release[0], 1'b1};
+
+  assign tx_por_n   = tx_release[1];
+  assign core_por_n = core_release[1];
 
   // ======================================================================
   // TRANSMIT CLOCK DOMAIN
   // ======================================================================
 
   // CYCLE COUNTER
-  // The epoch flags are decoded a cycle early and registered, because they steer the
-  // wide adders. epoch_soon is high two cycles before the last one of an epoch,
-  // epoch_end in the last one, and ahead_end in the last one of C + K.
-  localparam logic [EPOCH_BITS-1:0] LAST       = EPOCH_BITS'(EPOCH_CYCLES - 1);
+  // Only the low 17 bits count. The counter runs CYCLE_HOPS ahead of C, and C's low
+  // bits are its delayed copy. The epoch numbers are loaded at their epoch ends from
+  // epoch_plus, which holds the epoch after the current one and is stepped
+  // digit-serially by the table pass early in each epoch. The epoch flags are
+  // registered decodes that are high while C holds the named value.
+  logic [16:0] hop_low;                        // low bits of C + CYCLE_HOPS
+  logic [16:0] hop_delay [CYCLE_HOPS];         // the last is C's low bits
+  logic [16:0] cycle_low;
+  logic [46:0] cycle_high, lead_high;
+  logic [30:0] hop_high;
+  logic [47:0] epoch_plus;                     // epoch of C plus one, a digit ring
+  logic [CYCLE_HOPS:0] end_chain;              // C at LAST - CYCLE_HOPS + i
+  logic        epoch_near, epoch_end;
+  logic        lead_near, lead_end;            // C + K at LAST - 1 and LAST
 
-  logic [63:0] cycle;                         // C
-  logic        epoch_soon, epoch_near, epoch_end, ahead_end;
+  assign cycle_low  = hop_delay[CYCLE_HOPS-1];
+  assign epoch_near = end_chain[CYCLE_HOPS-1];
+  assign epoch_end  = end_chain[CYCLE_HOPS];
+  assign cycle_tx   = {cycle_high, cycle_low};
+  assign cycle_tx_ahead = {hop_high, hop_low};
 
-  assign cycle_tx = cycle;
-
-  // A second counter runs CYCLE_HOPS ahead of C. Each slice passes it through
-  // that many registers, which gives it C itself with only wires between the
-  // flops on the way across the device.
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) cycle_tx_ahead <= CYCLE_PRESET[47:0] + 48'(CYCLE_HOPS);
-    else           cycle_tx_ahead <= cycle_tx_ahead + 48'd1;
-
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
-      cycle         <= CYCLE_PRESET;
-      epoch_soon    <= CYCLE_PRESET[EPOCH_BITS-1:0] == LAST - EPOCH_BITS'(2);
-      epoch_near    <= CYCLE_PRESET[EPOCH_BITS-1:0] == LAST - EPOCH_BITS'(1);
-      epoch_end     <= CYCLE_PRESET[EPOCH_BITS-1:0] == LAST;
-      ahead_end     <= AHEAD_PRESET[EPOCH_BITS-1:0] == LAST;
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
+      hop_low     <= HOP_PRESET[16:0];
+      for (int i = 0; i < CYCLE_HOPS; i++) hop_delay[i] <= 17'(HOP_PRESET - 64'(i + 1));
+      cycle_high  <= EPOCH_PRESET;
+      hop_high    <= HOP_PRESET[47:EPOCH_BITS];
+      lead_high   <= AHEAD_PRESET[63:EPOCH_BITS];
+      for (int i = 0; i <= CYCLE_HOPS; i++) end_chain[i] <= 17'(HOP_PRESET - 64'(i)) == LAST;
+      lead_near   <= 17'(AHEAD_PRESET) == LAST - 17'd1;
+      lead_end    <= 17'(AHEAD_PRESET) == LAST;
     end else begin
-      cycle         <= cycle + 64'd1;
-      epoch_soon    <= cycle[EPOCH_BITS-1:0] == LAST - EPOCH_BITS'(3);
-      epoch_near    <= epoch_soon;
-      epoch_end     <= cycle[EPOCH_BITS-1:0] == LAST - EPOCH_BITS'(1);
-      ahead_end     <= cycle[EPOCH_BITS-1:0] == LAST - EPOCH_BITS'(START_LEAD + 1);
+      hop_low      <= hop_low + 17'd1;
+      hop_delay[0] <= hop_low;
+      for (int i = 1; i < CYCLE_HOPS; i++) hop_delay[i] <= hop_delay[i-1];
+
+      end_chain   <= {end_chain[CYCLE_HOPS-1:0], hop_low == LAST - 17'd1};
+      lead_near   <= hop_low == LAST - 17'(START_LEAD) - 17'd2 + 17'(CYCLE_HOPS);
+      lead_end    <= lead_near;
+
+      if (end_chain[0]) hop_high   <= epoch_plus[30:0];
+      if (lead_end)     lead_high  <= epoch_plus[46:0];
+      if (epoch_end)    cycle_high <= epoch_plus[46:0];
     end
 
-  // EPOCH TABLE
-  // At an epoch end the rates move down by one, and the new base of k+1 is the old one
-  // plus 2^17 cycles at its rate plus any published step. Both sums are made in place, 16 bits per cycle while
-  // base_next rotates through the digit adder, in the twelve cycles after the epoch
-  // end. Publication and resends wait for them. The addend of each step is picked a
-  // cycle ahead.
-  logic [95:0] base_next;
-  logic [35:0] rate_current, rate_next;
+  // RATES AND STEP
+  // At an epoch end the rates move down by one. The step taken there is added to the
+  // base of the epoch after next, and to the time when that epoch begins.
+  logic [35:0] rate_current, rate_next, rate_following;
   logic [35:0] rate_new;
-  logic [61:0] step_new, step_taken;
-  logic        table_busy, table_carry;
-  logic [3:0]  table_step, addend_step;       // 0 to 5 add the rate, 6 to 11 the step
-  logic [15:0] table_addend, addend_next;
-  logic [16:0] table_sum;
-  logic [47:0] rate_span;                     // 2^17 cycles at rate_current, bits 16 and up
+  logic [29:0] step_ns;                        // the steering's last step, whole ns
+  logic        step_new;                       // and whether the epoch end publishes it
+  logic [29:0] step_taken;                     // zero unless a step was published
+  logic [31:0] step_rate_ns;                   // step_taken plus the integer ns of rate_current
 
-  assign rate_span = {11'd0, rate_current, 1'd0};
-  assign table_sum = {1'b0, base_next[15:0]} + {1'b0, table_addend} + {16'd0, table_carry};
-
-  always_comb
-    case (addend_step)
-      4'd1:    addend_next = rate_span[15:0];
-      4'd2:    addend_next = rate_span[31:16];
-      4'd3:    addend_next = rate_span[47:32];
-      4'd6:    addend_next = step_taken[15:0];
-      4'd7:    addend_next = step_taken[31:16];
-      4'd8:    addend_next = step_taken[47:32];
-      4'd9:    addend_next = {2'd0, step_taken[61:48]};
-      default: addend_next = 16'd0;
-    endcase
-
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
-      base_next     <= 96'({EPOCH_PRESET + 47'd1, 52'd0});
-      step_taken    <= '0;
-      table_busy    <= 1'b0;
-      table_carry   <= 1'b0;
-      table_step    <= '0;
-      addend_step   <= '0;
-      table_addend  <= '0;
-      rate_current  <= RATE_NOMINAL;
-      rate_next     <= RATE_NOMINAL;
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
+      rate_current   <= RATE_NOMINAL;
+      rate_next      <= RATE_NOMINAL;
+      rate_following <= RATE_NOMINAL;
     end else begin
       if (epoch_end) begin
-        rate_current  <= rate_next;
-        rate_next     <= rate_new;
-        step_taken    <= step_new;
-        table_busy    <= 1'b1;
-        table_carry   <= 1'b0;
-        table_step    <= '0;
-        addend_step   <= 4'd1;
-        table_addend  <= '0;
-      end else if (table_busy) begin
-        base_next    <= {table_sum[15:0], base_next[95:16]};
-        table_carry  <= table_sum[16] && table_step != 4'd5;
-        table_step   <= table_step + 4'd1;
-        addend_step  <= addend_step + 4'd1;
-        table_addend <= addend_next;
-        if (table_step == 4'd11) table_busy <= 1'b0;
+        rate_current <= rate_next;
+        rate_next    <= rate_new;
       end
+      // The rate of the next cycle is rate_next from the last cycle of an epoch on,
+      // and it stays so as rate_next moves into rate_current
+      if (epoch_near) rate_following <= rate_next;
     end
 
-  // TIME
-  // The now halves hold time(C) and the ahead halves time(C + K), in 2^-32 ns. Each
-  // time is a low half, a high half and the carry that the high half has not taken yet.
-  // Across an epoch end both go on by the rate and the published step, which is
-  // exactly the next base. The step and the integer ns of the rate are summed once
-  // per epoch, and C + K ends its epoch in the cycle that loads its next rate.
-  logic [15:0] now_low;                       // integer ns, the fraction is the steering's
-  logic [47:0] now_high, ahead_low, ahead_high;
-  logic        now_carry, ahead_carry;
-  logic [31:0] time_fraction;                 // fraction of time(C)
-  logic        fraction_carry;                // its carry into the next cycle
-  logic [35:0] ahead_rate;                    // rate of the epoch that holds C + K
-  logic [29:0] step_rate_ns;                  // step and integer ns of rate_current
-  logic [15:0] now_addend;
-  logic [47:0] ahead_addend;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0] now_sum;                       // bit 0 only brings the carry in
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [48:0] now_high_sum, ahead_high_sum;  // bit 0 only brings the carry in
-  /* verilator lint_on UNUSEDSIGNAL */
+  // A synchronous clear keeps the gate out of the data path
+  always_ff @(posedge clk_tx)
+    if (epoch_end) begin
+      if (!step_new) step_taken <= '0;
+      else           step_taken <= step_ns;
+    end
 
-  assign now_addend   = epoch_end ? step_rate_ns[15:0] : {12'd0, rate_current[35:32]};
-  assign now_sum      = {1'b0, now_low, 1'b1} + {1'b0, now_addend, fraction_carry};
-  assign ahead_addend = ahead_end ? {step_rate_ns[15:0], ahead_rate[31:0]} : {12'd0, ahead_rate};
-  assign now_high_sum   = {now_high, 1'b1} + {34'd0, epoch_end ? step_rate_ns[29:16] : 14'd0, now_carry};
-  assign ahead_high_sum = {ahead_high, 1'b1} + {34'd0, ahead_end ? step_rate_ns[29:16] : 14'd0, ahead_carry};
+  // TIME OF C
+  // time(C) is the integer ns in now_low and now_high and the steering's fraction.
+  // The high word only ever takes one, so it is loaded from now_plus, which is
+  // stepped digit-serially afterwards, long before the low word can wrap again.
+  logic [31:0] now_low, now_high, now_plus;
+  logic [31:0] time_fraction;
+  logic        fraction_carry;
+  logic [27:0] now_step;                       // step_rate_ns[31:4] in the epoch's last cycle
+  logic [3:0]  now_nibble;                     // the rest of this cycle's addend
+  logic [32:0] now_sum;
+  logic        now_wrap;
 
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
-      {now_high, now_low}     <= {CYCLE_PRESET[60:0], 3'd0};
-      {ahead_high, ahead_low} <= {AHEAD_PRESET[60:0], 35'd0};
-      now_carry               <= 1'b0;
-      ahead_carry             <= 1'b0;
-      ahead_rate              <= RATE_NOMINAL;
-      step_rate_ns            <= 30'(RATE_NOMINAL[35:32]);
+  assign now_sum = {1'b0, now_low} + {1'b0, now_step, now_nibble} + {32'd0, fraction_carry};
+
+  // The addend is registered a cycle ahead. Its upper bits come from a register that
+  // its synchronous reset holds at zero outside the epoch's last cycle, which leaves
+  // no logic in front of the adder.
+  always_ff @(posedge clk_tx)
+    if (!epoch_near) now_step <= '0;
+    else             now_step <= step_rate_ns[31:4];
+
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) now_nibble <= RATE_NOMINAL[35:32];
+    else           now_nibble <= epoch_near ? step_rate_ns[3:0] : rate_following[35:32];
+
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
+      now_low  <= NOW_NS_PRESET[31:0];
+      now_high <= NOW_NS_PRESET[63:32];
+      now_wrap <= 1'b0;
     end else begin
-      step_rate_ns <= step_taken[61:32] + 30'(rate_current[35:32]);
-      if (ahead_end) ahead_rate <= rate_next;
-
-      {now_carry, now_low} <= now_sum[17:1];
-      now_high             <= now_high_sum[48:1];
-
-      {ahead_carry, ahead_low} <= {1'b0, ahead_low} + {1'b0, ahead_addend};
-      ahead_high               <= ahead_high_sum[48:1];
+      now_low  <= now_sum[31:0];
+      now_wrap <= now_sum[32];
+      if (now_sum[32]) now_high <= now_plus;
     end
 
-  // TABLE PUBLICATION
-  // The entry of epoch k+1 goes out at the start of epoch k. The last three entries
-  // sent, k+1, k and k-1, are kept in a chain for the resend after a core reset. A
-  // publication shifts its entry into the chain, and each send of a resend shifts in
-  // the oldest entry, so a resend sends k-1, k and k+1 in that order and leaves the
-  // chain as it found it. A resend asked for again in the middle sends three more
-  // and then turns the chain back into order. An entry is picked in one cycle and
-  // handed over in the next. No pick is made in an epoch's last cycle, so the table
-  // cannot move between the two.
-  localparam int ENTRY_BITS = 47 + 96 + 36;
+  timebase_increment #(.WIDTH(32), .PRESET(NOW_NS_PRESET[63:32] + 32'd1)) u_now_plus (
+    .clk  (clk_tx),
+    .por_n(tx_por_n),
+    .start(now_wrap),
+    .value(now_plus)
+  );
 
-  localparam logic [ENTRY_BITS-1:0] SENT_PRESET  = {EPOCH_PRESET + 47'd1, 96'({EPOCH_PRESET + 47'd1, 52'd0}), RATE_NOMINAL};
-  localparam logic [ENTRY_BITS-1:0] KEPT_PRESET  = {EPOCH_PRESET, 96'({EPOCH_PRESET, 52'd0}), RATE_NOMINAL};
-  localparam logic [ENTRY_BITS-1:0] OLDER_PRESET = {EPOCH_PRESET - 47'd1, 96'({EPOCH_PRESET - 47'd1, 52'd0}), RATE_NOMINAL};
+  // TIME OF C + K
+  // The same for C + K, whose fraction runs a cycle ahead so that its carry comes
+  // from a flop. Across its epoch end it goes on by the rate and the published step.
+  logic [31:0] lead_fraction;                  // fraction of time(C + K + 1)
+  logic        lead_carry;
+  logic [35:0] lead_following;                 // rate of the cycle after C + K
+  logic [31:0] lead_low, lead_ns_high, lead_plus;
+  logic [27:0] lead_step;
+  logic [3:0]  lead_nibble;
+  logic [32:0] lead_sum;
+  logic        lead_wrap;
 
-  logic        epoch_busy, epoch_pick, epoch_send, publish_pending;
-  logic [1:0]  resend_left;                 // sends still owed to the last resend request
-  logic [1:0]  chain_turn;                  // resend sends since the chain was in order, modulo 3
-  logic        resend_active;
-  logic        resend_toggle, resend_sync, resend_seen;
-  logic        entry_resent;
-  logic [46:0] entry_index;
-  logic [ENTRY_BITS-1:0] entry_word, sent_word, kept_word, older_word;
+  assign lead_sum = {1'b0, lead_low} + {1'b0, lead_step, lead_nibble} + {32'd0, lead_carry};
+
+  always_ff @(posedge clk_tx)
+    if (!lead_near) lead_step <= '0;
+    else            lead_step <= step_rate_ns[31:4];
+
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
+      lead_fraction  <= '0;
+      lead_carry     <= 1'b0;
+      lead_following <= RATE_NOMINAL;
+      lead_nibble    <= RATE_NOMINAL[35:32];
+      lead_low       <= LEAD_NS_PRESET[31:0];
+      lead_ns_high   <= LEAD_NS_PRESET[63:32];
+      lead_wrap      <= 1'b0;
+    end else begin
+      if (lead_near) lead_following <= rate_next;
+      lead_nibble <= lead_near ? step_rate_ns[3:0] : lead_following[35:32];
+      {lead_carry, lead_fraction} <= {1'b0, lead_fraction} + {1'b0, lead_following[31:0]};
+      lead_low  <= lead_sum[31:0];
+      lead_wrap <= lead_sum[32];
+      if (lead_sum[32]) lead_ns_high <= lead_plus;
+    end
+
+  timebase_increment #(.WIDTH(32), .PRESET(LEAD_NS_PRESET[63:32] + 32'd1)) u_lead_plus (
+    .clk  (clk_tx),
+    .por_n(tx_por_n),
+    .start(lead_wrap),
+    .value(lead_plus)
+  );
+
+  // EPOCH TABLE
+  // The entries of k-1, k and k+1 are kept in three rings of 45 digits of four bits,
+  // the rate first, then the base and the index. All rings turn by a digit per cycle
+  // during a pass, which visits every digit once and leaves them in place. After an
+  // epoch end a table pass writes the entry of the new next epoch over the oldest
+  // one, and a send pass shifts one entry into entry_word, which the handshake then
+  // carries across as it is. The new base is the old plus 2^17 cycles at the old rate
+  // and the step, and the span digits are the old rate's digits 13 digits later,
+  // shifted by one bit.
+  localparam int DIGITS     = 45;
+  localparam int RATE_END   = 9;               // digits 0 to 8 rate, 9 to 32 base, 33 to 44 index
+  localparam int BASE_END   = 33;
+  localparam int STEP_FIRST = RATE_END + 8;    // digit of base bit 32, the first of the step
+
+  function automatic logic [179:0] entry_preset(input logic [46:0] k);
+    return {1'b0, k, 96'({k, 52'd0}), RATE_NOMINAL};
+  endfunction
+
+  logic [179:0] ring [3];
+  logic [179:0] entry_word;
+  logic [1:0]   newest;                        // ring of k+1
+  logic [1:0]   oldest, middle;
+  logic [2:0]   pending;                       // sends owed, oldest, middle and newest entry
+  logic         pass_active, pass_table, pass_send, table_due, entry_send, entry_busy;
+  logic [5:0]   pass_digit;
+  logic [1:0]   send_ring;
+  logic [2:0]   write_ring;                    // the ring that takes the new entry
+  logic [3:0]   new_digit, ring_input [3];
+  logic [24:0]  digit_hot;                     // one-hot digit, up to the last of the step
+  logic [3:0]   span_delay [13];               // the old rate's digits on their way to the span
+  logic [5:0]   digit_sum;
+  logic [1:0]   digit_carry;
+  logic [4:0]   step_rate_sum;
+  logic         step_rate_carry;
+  logic         resend_toggle, resend_sync, resend_seen;
+  logic [3:0]   epoch_digit;
+  logic         epoch_carry;
+
+  // Every pass takes its operands from registers loaded a digit ahead. A send pass
+  // adds nothing to its digits, so every new digit comes out of the adder.
+  logic [3:0]   source_ahead, old_ahead, step_ahead, step_early;
+  logic [4:0]   addend_ahead;                  // span and step
+  logic         rate_field, base_field, base_last;
+  logic         epoch_stepping, step_summing;  // digits 0 to 11, and the step's digits, of a table pass
+  logic [3:0]   rate_pick, step_pick, span_pick;
+  logic [1:0]   send_pick;
+
+  assign oldest = (newest == 2'd2) ? 2'd0 : newest + 2'd1;
+  assign middle = (newest == 2'd0) ? 2'd2 : newest - 2'd1;
 
   sync_bit u_resend_sync (
     .clk  (clk_tx),
-    .rst_n(por_tx_n),
+    .rst_n(tx_por_n),
     .d    (resend_toggle),
     .q    (resend_sync)
   );
 
-  assign resend_active = resend_left != 2'd0 || chain_turn != 2'd0;
-  assign epoch_pick    = !epoch_busy && !epoch_send && !table_busy && !epoch_end
-                         && (resend_active || publish_pending);
-  assign entry_word = entry_resent ? older_word : {entry_index, base_next, rate_next};
+  // Digits of the rate and the step for the next digit of the pass
+  always_comb begin
+    send_pick  = pending[0] ? oldest : pending[1] ? middle : newest;
+    span_pick  = {span_delay[11][2:0], span_delay[12][3]};
+    rate_pick  = '0;
+    step_pick  = '0;
+    for (int d = 1; d < RATE_END; d++) rate_pick |= {4{digit_hot[d-1]}} & rate_next[4 * d +: 4];
+    for (int d = 0; d < 8; d++) step_pick |= {4{digit_hot[STEP_FIRST + d - 2]}} & 4'(step_taken >> (4 * d));
+  end
 
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
-      publish_pending <= 1'b0;
-      resend_left     <= 2'd0;
-      chain_turn      <= 2'd0;
+  assign digit_sum = {2'd0, source_ahead} + {1'd0, addend_ahead} + {4'd0, digit_carry};
+  assign new_digit = digit_sum[3:0];
+
+  // Each ring takes its own digit back, except the oldest in a table pass
+  always_comb
+    for (int r = 0; r < 3; r++)
+      ring_input[r] = write_ring[r] ? new_digit : ring[r][3:0];
+
+  // The epoch after next is stepped in the first twelve digits
+  assign epoch_digit = epoch_plus[3:0] + {3'd0, epoch_carry};
+
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
+      ring[0]         <= entry_preset(EPOCH_PRESET + 47'd1);
+      ring[1]         <= entry_preset(EPOCH_PRESET - 47'd1);
+      ring[2]         <= entry_preset(EPOCH_PRESET);
+      newest          <= 2'd0;
+      pending         <= '0;
+      pass_active     <= 1'b0;
+      pass_table      <= 1'b0;
+      pass_send       <= 1'b0;
+      pass_digit      <= '0;
+      digit_hot       <= '0;
+      send_ring       <= '0;
+      write_ring      <= '0;
+      table_due       <= 1'b0;
+      entry_send      <= 1'b0;
+      entry_word      <= '0;
       resend_seen     <= 1'b0;
-      epoch_send      <= 1'b0;
-      entry_resent    <= 1'b0;
-      entry_index     <= '0;
-      sent_word       <= SENT_PRESET;
-      kept_word       <= KEPT_PRESET;
-      older_word      <= OLDER_PRESET;
+      digit_carry     <= '0;
+      for (int i = 0; i < 13; i++) span_delay[i] <= '0;
+      source_ahead    <= '0;
+      old_ahead       <= '0;
+      step_ahead      <= '0;
+      step_early      <= '0;
+      addend_ahead    <= '0;
+      rate_field      <= 1'b0;
+      base_field      <= 1'b0;
+      base_last       <= 1'b0;
+      epoch_stepping  <= 1'b0;
+      step_summing    <= 1'b0;
+      step_rate_ns    <= 32'(RATE_NOMINAL[35:32]);
+      step_rate_carry <= 1'b0;
+      epoch_plus      <= 48'(EPOCH_PRESET + 47'd1);
+      epoch_carry     <= 1'b0;
     end else begin
-      epoch_send <= epoch_pick;
+      entry_send <= 1'b0;
+      if (epoch_end) table_due <= 1'b1;
 
-      // The index of k+1 is taken at the pick, away from the wide select
-      if (epoch_pick) begin
-        entry_resent <= resend_active;
-        entry_index  <= cycle[63:EPOCH_BITS] + 47'd1;
+      // Pass start. A table pass goes first, and sends its new entry along when the
+      // last entry has been taken. A send pass waits for that.
+      if (!pass_active) begin
+        pass_send <= !entry_busy && !entry_send;
+        if (table_due) begin
+          pass_active <= 1'b1;
+          pass_table  <= 1'b1;
+          write_ring  <= 3'(1) << oldest;
+          table_due   <= 1'b0;
+        end else if (pending != '0 && !entry_busy && !entry_send) begin
+          pass_active <= 1'b1;
+          pass_table  <= 1'b0;
+          send_ring   <= send_pick;
+          if (pending[0])      pending[0] <= 1'b0;
+          else if (pending[1]) pending[1] <= 1'b0;
+          else                 pending[2] <= 1'b0;
+        end
+        pass_digit   <= '0;
+        digit_hot    <= 25'd1;
+        digit_carry  <= '0;
+        source_ahead <= table_due ? rate_next[3:0] : ring[send_pick][3:0];
+        old_ahead    <= ring[newest][3:0];
+        step_ahead   <= '0;
+        step_early   <= '0;
+        addend_ahead <= '0;
+        rate_field   <= 1'b1;
+        base_field   <= 1'b0;
+        base_last    <= 1'b0;
+        epoch_stepping <= table_due;
+        step_summing <= 1'b0;
+        epoch_carry  <= 1'b1;
+        step_rate_carry <= 1'b0;
+      end else begin
+        for (int r = 0; r < 3; r++) ring[r] <= {ring_input[r], ring[r][179:4]};
+        pass_digit <= pass_digit + 6'd1;
+        digit_hot  <= {digit_hot[23:0], 1'b0};
+        if (pass_digit == 6'(DIGITS - 1)) begin
+          pass_active <= 1'b0;
+          write_ring  <= '0;
+          entry_send  <= pass_send;
+          // The new entry becomes the newest, and what was owed moves with the rings
+          if (pass_table) begin
+            newest  <= oldest;
+            pending <= {!pass_send, pending[2:1]};
+          end
+        end
+
+        if (pass_send) entry_word <= {new_digit, entry_word[179:4]};
+
+        // Operands of the next digit. A ring that is read is never written, so its
+        // next digit is already in place.
+        old_ahead <= ring[newest][7:4];
+        if (!pass_table) begin
+          source_ahead <= ring[send_ring][7:4];
+          step_ahead   <= '0;
+          addend_ahead <= '0;
+        end else begin
+          source_ahead <= (pass_digit < 6'(RATE_END - 1)) ? rate_pick : ring[newest][7:4];
+          step_early   <= step_pick;
+          step_ahead   <= step_early;
+          addend_ahead <= {1'b0, span_pick} + {1'b0, step_early};
+        end
+        rate_field   <= pass_digit < 6'(RATE_END - 1);
+        base_field   <= pass_digit >= 6'(RATE_END - 1) && pass_digit < 6'(BASE_END - 1);
+        base_last    <= pass_digit == 6'(BASE_END - 2);
+        if (digit_hot[11])             epoch_stepping <= 1'b0;
+        if (digit_hot[STEP_FIRST - 1]) step_summing   <= pass_table;
+        if (digit_hot[STEP_FIRST + 7]) step_summing   <= 1'b0;
+
+        // The carry runs through the base, and the index takes one
+        if (base_last && pass_table) digit_carry <= 2'd1;
+        else if (base_field) digit_carry <= digit_sum[5:4];
+        else                 digit_carry <= {1'b0, digit_sum[4]};
+
+        for (int i = 1; i < 13; i++) span_delay[i] <= span_delay[i-1];
+        span_delay[0] <= (pass_table && rate_field) ? old_ahead : 4'd0;
+
+        if (pass_table) begin
+          // Step plus the integer ns of the rate, as the step's digits go by
+          if (step_summing) begin
+            step_rate_ns    <= {step_rate_sum[3:0], step_rate_ns[31:4]};
+            step_rate_carry <= step_rate_sum[4];
+          end
+
+          if (epoch_stepping) begin
+            epoch_plus  <= {epoch_digit, epoch_plus[47:4]};
+            epoch_carry <= epoch_carry && epoch_plus[3:0] == 4'hF;
+          end
+        end
       end
 
-      if (epoch_send) begin
-        sent_word  <= entry_word;
-        kept_word  <= sent_word;
-        older_word <= kept_word;
-      end
-
-      if (epoch_pick && resend_active) begin
-        if (resend_left != 2'd0) resend_left <= resend_left - 2'd1;
-        chain_turn <= (chain_turn == 2'd2) ? 2'd0 : chain_turn + 2'd1;
-      end else if (epoch_pick) begin
-        publish_pending <= 1'b0;
-      end
-
-      if (table_busy && table_step == 4'd11) publish_pending <= 1'b1;
-
+      // A resend sends all three, and it is taken last, so that nothing in this cycle
+      // can clear what it asks for
       if (resend_sync != resend_seen) begin
         resend_seen <= resend_sync;
-        resend_left <= 2'd3;
+        pending     <= 3'b111;
       end
     end
 
-  timebase_handshake #(.WIDTH(47 + 96 + 36)) u_epoch (
+  assign step_rate_sum = {1'b0, step_ahead} + {1'b0, digit_hot[STEP_FIRST] ? rate_current[35:32] : 4'd0}
+                         + {4'd0, step_rate_carry};
+
+  timebase_handshake #(.WIDTH(47 + 96 + 36), .HOLD(0)) u_epoch (
     .source_clk  (clk_tx),
-    .source_por_n(por_tx_n),
-    .source_send (epoch_send),
-    .source_data (entry_word),
-    .source_busy (epoch_busy),
+    .source_por_n(tx_por_n),
+    .source_send (entry_send),
+    .source_data (entry_word[178:0]),
+    .source_busy (entry_busy),
     .target_clk  (clk_core),
-    .target_por_n(por_core_n),
+    .target_por_n(core_por_n),
     .target_rst_n(rst_core_n),
     .target_valid(epoch_wr),
     .target_data ({epoch_index, epoch_base, epoch_rate})
@@ -332,7 +517,8 @@ module time_base #(
 
   logic          request_ready, request_go, response_busy;
   logic [1:0]    request_age;
-  logic [31:0]   read_word, read_snapshot, read_control;
+  logic [31:0]   read_word;
+  logic [31:0]   read_part [9];                // each source, or zero unless hit
   logic          held_seen;
   write_action_t offset_action;
   (* fsm_encoding = "none" *) write_action_t write_action;
@@ -345,15 +531,12 @@ module time_base #(
   assign response_send = request_go;
   assign start_refused = start_write && (armed_seen || start_busy_seen);
 
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
       request_age     <= '0;
       armed_seen      <= 1'b0;
       start_busy_seen <= 1'b0;
       held_seen       <= 1'b0;
-      read_snapshot   <= '0;
-      read_control    <= '0;
-      read_word       <= '0;
       offset_action   <= DO_NONE;
       offset_status   <= BUS_OK;
       start_write     <= 1'b0;
@@ -368,21 +551,6 @@ module time_base #(
       armed_seen      <= armed;
       start_busy_seen <= start_delivery;
       held_seen       <= armed && step_pending;
-
-      // Read words
-      read_snapshot <= ({32{hit[REG_SNAP_CYCLE]}}  & snap_cycle[31:0])
-                     | ({32{hit[REG_SNAP_CYCLE1]}} & snap_cycle[63:32])
-                     | ({32{hit[REG_SNAP_TIME]}}   & snap_time[63:32])
-                     | ({32{hit[REG_SNAP_TIME1]}}  & snap_time[95:64])
-                     | ({32{hit[REG_SNAP_FRAC]}}   & snap_time[31:0]);
-      read_control  <= ({32{hit[REG_START_TIME]}}  & start_time[31:0])
-                     | ({32{hit[REG_START_TIME1]}} & start_time[63:32])
-                     | ({32{hit[REG_START_STATE]}} & {29'd0, held_seen, start_busy_seen, armed_seen})
-                     | ({32{hit[REG_RATE]}}        & {28'd0, rate_current[35:32]})
-                     | ({32{hit[REG_RATE_FRAC]}}   & rate_current[31:0])
-                     | ({32{hit[REG_REF_CONTROL]}} & {30'd0, ref_control})
-                     | ({32{hit[REG_REF_STATUS]}}  & {28'd0, holdover, pps_lost, ref_lost, locked});
-      read_word     <= (request_write || !request_in_window) ? 32'd0 : read_snapshot | read_control;
 
       // Offset decode
       start_write <= request_write && hit[REG_START];
@@ -410,9 +578,32 @@ module time_base #(
       stop_empties  <= (armed_mask & ~request_data[7:0]) == 8'd0;
     end
 
+  // Read words
+  // Each source passes through a register whose synchronous reset holds it at zero
+  // unless its offset is hit, so no select stands in front of the registers and the
+  // read word is an OR of them. None of them needs por.
+  always_ff @(posedge clk_tx) begin
+    read_part[0] <= hit[REG_SNAP_CYCLE]  ? snap_cycle[31:0]  : '0;
+    read_part[1] <= hit[REG_SNAP_CYCLE1] ? snap_cycle[63:32] : '0;
+    read_part[2] <= hit[REG_SNAP_TIME]   ? snap_time[63:32]  : '0;
+    read_part[3] <= hit[REG_SNAP_TIME1]  ? snap_time[95:64]  : '0;
+    read_part[4] <= hit[REG_SNAP_FRAC]   ? snap_time[31:0]   : '0;
+    read_part[5] <= hit[REG_START_TIME]  ? start_time[31:0]  : '0;
+    read_part[6] <= hit[REG_START_TIME1] ? start_time[63:32] : '0;
+    read_part[7] <= hit[REG_RATE_FRAC]   ? rate_current[31:0] : '0;
+    read_part[8] <= ({32{hit[REG_START_STATE]}} & {29'd0, held_seen, start_busy_seen, armed_seen})
+                  | ({32{hit[REG_RATE]}}        & {28'd0, rate_current[35:32]})
+                  | ({32{hit[REG_REF_CONTROL]}} & {30'd0, ref_control})
+                  | ({32{hit[REG_REF_STATUS]}}  & {28'd0, holdover, pps_lost, ref_lost, locked});
+
+    if (request_write || !request_in_window) read_word <= '0;
+    else read_word <= read_part[0] | read_part[1] | read_part[2] | read_part[3] | read_part[4]
+                    | read_part[5] | read_part[6] | read_part[7] | read_part[8];
+  end
+
   // Transmit side register file
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
       request_pending   <= 1'b0;
       request_go        <= 1'b0;
       request_tag       <= 1'b0;
@@ -460,10 +651,8 @@ module time_base #(
           default: ;
         endcase
 
-      // The copy waits a cycle while the high half of the time has a carry to take,
-      // which is never two cycles in a row
-      if (snap_pending && !now_carry) begin
-        snap_cycle   <= cycle;
+      if (snap_pending) begin
+        snap_cycle   <= cycle_tx;
         snap_time    <= {now_high, now_low, time_fraction};
         snap_pending <= 1'b0;
       end
@@ -473,73 +662,48 @@ module time_base #(
     end
 
   // START TRIGGER
-  // The time of C + K is its high half, the carry that half has not taken and the
-  // low half, and only whole nanoseconds are compared. The first stage subtracts the
-  // high half from the high 48 bits of S, so the second can tell with the carry
-  // whether the high part is past S or equal to it, and the third decides. The
-  // compared C + K and the hold flag move along with it, so start_word carries C + K
-  // of the cycle that was compared. A cycle before the start of a published step's
-  // epoch never triggers.
-  logic [48:0] high_difference;               // S[63:16] less the high half, borrow on top
-  logic [15:0] ahead_low_ns;
-  logic        ahead_carry_seen;
-  logic [63:0] ahead_cycle_seen, compare_cycle;
-  logic        ahead_held, compare_held;
-  logic        high_past, high_level, low_reached;
-  logic        difference_upper_zero;
+  // Only whole nanoseconds of time(C + K) are compared with S, and the trigger
+  // decides a cycle later on the registered compare. The cycle
+  // C + K and the hold flag move along with them, so start_word carries the C + K
+  // that was compared. A cycle before the start of a published step's epoch never
+  // triggers.
+  localparam int LEAD_BITS = $clog2(START_LEAD);   // K is a power of two
+
+  logic        start_reached, compare_held;
+  logic [63:0] compare_cycle;
   logic [71:0] start_word;
+  logic        start_fires;
+  logic [EPOCH_BITS-LEAD_BITS-1:0] lead_digits;
 
-  assign difference_upper_zero = high_difference[47:1] == '0;
+  assign lead_digits = cycle_low[EPOCH_BITS-1:LEAD_BITS] + (EPOCH_BITS - LEAD_BITS)'(1);
 
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
-      high_difference  <= '0;
-      ahead_low_ns     <= '0;
-      ahead_carry_seen <= 1'b0;
-      ahead_cycle_seen <= '0;
-      ahead_held       <= 1'b1;
-      high_past        <= 1'b0;
-      high_level       <= 1'b0;
-      low_reached      <= 1'b0;
-      compare_cycle    <= '0;
-      compare_held     <= 1'b1;
-      start_send       <= 1'b0;
-      start_word       <= '0;
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
+      start_reached <= 1'b0;
+      compare_cycle <= '0;
+      compare_held  <= 1'b1;
+      start_send    <= 1'b0;
+      start_word    <= '0;
     end else begin
-      high_difference  <= {1'b0, start_time[63:16]} - {1'b0, ahead_high};
-      ahead_low_ns     <= ahead_low[47:32];
-      ahead_carry_seen <= ahead_carry;
-      ahead_cycle_seen <= {cycle[63:LEAD_BITS] + (64 - LEAD_BITS)'(1), cycle[LEAD_BITS-1:0]};
-      ahead_held       <= step_pending;
+      start_reached <= {lead_ns_high, lead_low} >= start_time;
+      compare_cycle <= {lead_high, lead_digits, cycle_low[LEAD_BITS-1:0]};
+      compare_held  <= step_pending;
 
-      // With the carry taken the high half is past S when it was at least level, and
-      // level when it was one below
-      if (ahead_carry_seen) begin
-        high_past  <= high_difference[48] || difference_upper_zero && !high_difference[0];
-        high_level <= !high_difference[48] && difference_upper_zero && high_difference[0];
-      end else begin
-        high_past  <= high_difference[48];
-        high_level <= !high_difference[48] && difference_upper_zero && !high_difference[0];
-      end
-      low_reached   <= ahead_low_ns >= start_time[15:0];
-      compare_cycle <= ahead_cycle_seen;
-      compare_held  <= ahead_held;
-
-      start_send <= armed && (high_past || high_level && low_reached) && !compare_held
-                    && !start_busy && !start_send && rst_tx_n;
+      start_send <= start_fires;
       start_word <= {compare_cycle, armed_mask};
     end
 
   assign start_delivery = start_send || start_busy;
+  assign start_fires    = armed && start_reached && !compare_held && !start_busy && !start_send && rst_tx_n;
 
   timebase_handshake #(.WIDTH(72)) u_start (
     .source_clk  (clk_tx),
-    .source_por_n(por_tx_n),
+    .source_por_n(tx_por_n),
     .source_send (start_send),
     .source_data (start_word),
     .source_busy (start_busy),
     .target_clk  (clk_core),
-    .target_por_n(por_core_n),
+    .target_por_n(core_por_n),
     .target_rst_n(rst_core_n),
     .target_valid(start_valid),
     .target_data ({start_cycle, start_mask})
@@ -556,11 +720,11 @@ module time_base #(
   logic [26:0] pps_due;
   logic        pps_due_upper, pps_due_lower, pps_edge_last;
 
-  sync_bit u_ref_sync (.clk(clk_tx), .rst_n(por_tx_n), .d(ref_10m), .q(ref_sync));
-  sync_bit u_pps_sync (.clk(clk_tx), .rst_n(por_tx_n), .d(pps_in),  .q(pps_sync));
+  sync_bit u_ref_sync (.clk(clk_tx), .rst_n(tx_por_n), .d(ref_10m), .q(ref_sync));
+  sync_bit u_pps_sync (.clk(clk_tx), .rst_n(tx_por_n), .d(pps_in),  .q(pps_sync));
 
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
       ref_last      <= 1'b0;
       pps_last      <= 1'b0;
       ref_due       <= 8'(CYCLE_PRESET + 64'(REF_LOSS - 1));
@@ -575,17 +739,17 @@ module time_base #(
       pps_last <= pps_sync;
 
       if (ref_sync && !ref_last) begin
-        ref_due  <= cycle[7:0] + 8'(REF_LOSS);
+        ref_due  <= cycle_tx[7:0] + 8'(REF_LOSS);
         ref_lost <= 1'b0;
-      end else if (cycle[7:0] == ref_due) begin
+      end else if (cycle_tx[7:0] == ref_due) begin
         ref_lost <= 1'b1;
       end
 
-      pps_due_upper <= cycle[26:13] == pps_due[26:13];
-      pps_due_lower <= cycle[12:0] == pps_due[12:0];
+      pps_due_upper <= cycle_tx[26:13] == pps_due[26:13];
+      pps_due_lower <= cycle_tx[12:0] == pps_due[12:0];
       pps_edge_last <= pps_sync && !pps_last;
       if (pps_sync && !pps_last) begin
-        pps_due  <= cycle[26:0] + 27'(PPS_LOSS - 1);
+        pps_due  <= cycle_tx[26:0] + 27'(PPS_LOSS - 1);
         pps_lost <= 1'b0;
       end else if (pps_due_upper && pps_due_lower && !pps_edge_last) begin
         pps_lost <= 1'b1;
@@ -597,21 +761,15 @@ module time_base #(
   // synchronized as one level, and a guard of 256 cycles after each start delivery
   // covers the time until the started ports show as running.
   logic        running_any_core, running_any_tx, step_allowed;
-  logic [35:0] rate_following;
   logic [8:0]  start_guard;
 
-  sync_bit u_running_sync (.clk(clk_tx), .rst_n(por_tx_n), .d(running_any_core), .q(running_any_tx));
+  sync_bit u_running_sync (.clk(clk_tx), .rst_n(tx_por_n), .d(running_any_core), .q(running_any_tx));
 
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) begin
-      start_guard    <= '0;
-      step_allowed   <= 1'b0;
-      rate_following <= RATE_NOMINAL;
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) begin
+      start_guard  <= '0;
+      step_allowed <= 1'b0;
     end else begin
-      // The rate of the next cycle is rate_next from the last cycle of an epoch on,
-      // and it stays so as rate_next moves into rate_current.
-      if (epoch_near) rate_following <= rate_next;
-
       if (start_delivery)           start_guard <= 9'd256;
       else if (start_guard != 9'd0) start_guard <= start_guard - 9'd1;
       step_allowed <= !running_any_tx && !armed && !start_delivery && start_guard == 9'd0;
@@ -619,7 +777,7 @@ module time_base #(
 
   timebase_steer #(.CYCLE_PRESET(CYCLE_PRESET)) u_steer (
     .clk           (clk_tx),
-    .por_n         (por_tx_n),
+    .por_n         (tx_por_n),
     .ref_edge      (ref_sync && !ref_last),
     .pps_edge      (pps_sync && !pps_last),
     .ref_lost      (ref_lost),
@@ -629,6 +787,7 @@ module time_base #(
     .epoch_end     (epoch_end),
     .step_allowed  (step_allowed),
     .rate_new      (rate_new),
+    .step_ns       (step_ns),
     .step_new      (step_new),
     .step_pending  (step_pending),
     .time_fraction (time_fraction),
@@ -637,71 +796,70 @@ module time_base #(
     .holdover      (holdover)
   );
 
-
   // GRAY CODE OF C
-  logic [63:0] cycle_gray;
+  // Only the low 18 bits of C cross in Gray code. The core side carries the bits
+  // above on by one whenever the crossed bits wrap, which is once every 2^18 cycles,
+  // so it needs no decode of them. Both sides leave por within a few cycles of
+  // each other, far less than a wrap.
+  localparam int GRAY_BITS = EPOCH_BITS + 1;
 
-  always_ff @(posedge clk_tx or negedge por_tx_n)
-    if (!por_tx_n) cycle_gray <= CYCLE_PRESET ^ (CYCLE_PRESET >> 1);
-    else           cycle_gray <= cycle ^ (cycle >> 1);
+  logic [GRAY_BITS-1:0] cycle_gray;
+  logic [GRAY_BITS-1:0] cycle_crossed;
+
+  assign cycle_crossed = {cycle_high[0], cycle_low};
+
+  always_ff @(posedge clk_tx or negedge tx_por_n)
+    if (!tx_por_n) cycle_gray <= CYCLE_PRESET[GRAY_BITS-1:0] ^ (CYCLE_PRESET[GRAY_BITS-1:0] >> 1);
+    else           cycle_gray <= cycle_crossed ^ (cycle_crossed >> 1);
 
   // ======================================================================
   // CORE CLOCK DOMAIN
   // ======================================================================
 
   // CYCLE COUNTER COPY
-  // Every bit of the Gray bus has its own two flops. The decode, a suffix XOR
-  // of five levels, is registered before it fans out to the eight slices.
-  (* async_reg = "true" *) logic [63:0] gray_meta, gray_core;
-  logic [63:0] cycle_decoded;
+  // Every bit of the Gray bus has its own two flops. The decode is registered
+  // before it fans out to the eight slices, and the upper bits are loaded from
+  // their successor, which steps itself up again after each wrap.
+  localparam logic [63:0] WRAP_PRESET = (CYCLE_PRESET >> GRAY_BITS) + 64'd1;
 
-  always_ff @(posedge clk_core or negedge por_core_n)
-    if (!por_core_n) begin
-      gray_meta <= CYCLE_PRESET ^ (CYCLE_PRESET >> 1);
-      gray_core <= CYCLE_PRESET ^ (CYCLE_PRESET >> 1);
+  (* async_reg = "true" *) logic [GRAY_BITS-1:0] gray_meta, gray_core;
+  logic [GRAY_BITS-1:0] cycle_decoded;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]          core_plus;          // cycle_core[63:18] plus one, two bits of padding
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 core_wrap;
+
+  always_ff @(posedge clk_core or negedge core_por_n)
+    if (!core_por_n) begin
+      gray_meta <= CYCLE_PRESET[GRAY_BITS-1:0] ^ (CYCLE_PRESET[GRAY_BITS-1:0] >> 1);
+      gray_core <= CYCLE_PRESET[GRAY_BITS-1:0] ^ (CYCLE_PRESET[GRAY_BITS-1:0] >> 1);
     end else begin
       gray_meta <= cycle_gray;
       gray_core <= gray_meta;
     end
 
-  // Parities of four-bit blocks and their suffixes are shared between the bits
-  logic [15:0] block_parity;
-  logic [16:0] block_suffix;
-  logic [3:0]  quad_parity;
-  logic [4:0]  quad_suffix;
+  always_comb
+    for (int i = 0; i < GRAY_BITS; i++) cycle_decoded[i] = ^(gray_core >> i);
 
-  always_comb begin
-    for (int j = 0; j < 16; j++) block_parity[j] = ^gray_core[4 * j +: 4];
-    for (int q = 0; q < 4; q++)  quad_parity[q]  = ^block_parity[4 * q +: 4];
+  assign core_wrap = cycle_core[GRAY_BITS-1] && !cycle_decoded[GRAY_BITS-1];
 
-    quad_suffix[4] = 1'b0;
-    for (int q = 0; q < 4; q++) begin
-      quad_suffix[q] = 1'b0;
-      for (int p = 0; p < 4; p++)
-        if (p >= q) quad_suffix[q] = quad_suffix[q] ^ quad_parity[p];
+  always_ff @(posedge clk_core or negedge core_por_n)
+    if (!core_por_n) cycle_core <= CYCLE_PRESET;
+    else begin
+      cycle_core[GRAY_BITS-1:0] <= cycle_decoded;
+      if (core_wrap) cycle_core[63:GRAY_BITS] <= core_plus[63-GRAY_BITS:0];
     end
 
-    block_suffix[16] = 1'b0;
-    for (int j = 0; j < 16; j++) begin
-      block_suffix[j] = quad_suffix[j / 4 + 1];
-      for (int r = 0; r < 4; r++)
-        if (r >= j % 4) block_suffix[j] = block_suffix[j] ^ block_parity[4 * (j / 4) + r];
-    end
-
-    for (int i = 0; i < 64; i++) begin
-      cycle_decoded[i] = block_suffix[i / 4 + 1];
-      for (int r = 0; r < 4; r++)
-        if (r >= i % 4) cycle_decoded[i] = cycle_decoded[i] ^ gray_core[4 * (i / 4) + r];
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge por_core_n)
-    if (!por_core_n) cycle_core <= CYCLE_PRESET;
-    else             cycle_core <= cycle_decoded;
+  timebase_increment #(.WIDTH(48), .PRESET(WRAP_PRESET[47:0])) u_core_plus (
+    .clk  (clk_core),
+    .por_n(core_por_n),
+    .start(core_wrap),
+    .value(core_plus)
+  );
 
   // PORTS RUNNING
-  always_ff @(posedge clk_core or negedge por_core_n)
-    if (!por_core_n) running_any_core <= 1'b0;
+  always_ff @(posedge clk_core or negedge core_por_n)
+    if (!core_por_n) running_any_core <= 1'b0;
     else             running_any_core <= |port_running;
 
   // TABLE RESEND
@@ -709,8 +867,8 @@ module time_base #(
   // table is sent again whenever they become ready, after either reset.
   logic slices_in_reset;
 
-  always_ff @(posedge clk_core or negedge por_core_n)
-    if (!por_core_n) begin
+  always_ff @(posedge clk_core or negedge core_por_n)
+    if (!core_por_n) begin
       slices_in_reset <= 1'b1;
       resend_toggle   <= 1'b0;
     end else begin
@@ -730,12 +888,12 @@ module time_base #(
 
   timebase_handshake #(.WIDTH(43)) u_request (
     .source_clk  (clk_core),
-    .source_por_n(por_core_n),
+    .source_por_n(core_por_n),
     .source_send (core_pending),
     .source_data ({core_tag, core_offset[8], core_write, core_offset[7:0], core_data}),
     .source_busy (request_busy),
     .target_clk  (clk_tx),
-    .target_por_n(por_tx_n),
+    .target_por_n(tx_por_n),
     .target_rst_n(1'b1),
     .target_valid(request_valid),
     .target_data (request_word)
@@ -743,20 +901,20 @@ module time_base #(
 
   timebase_handshake #(.WIDTH(35)) u_response (
     .source_clk  (clk_tx),
-    .source_por_n(por_tx_n),
+    .source_por_n(tx_por_n),
     .source_send (response_send),
     .source_data ({request_tag, answer_status, answer_data}),
     .source_busy (response_busy),
     .target_clk  (clk_core),
-    .target_por_n(por_core_n),
+    .target_por_n(core_por_n),
     .target_rst_n(rst_core_n),
     .target_valid(response_valid),
     .target_data (response_word)
   );
 
   // The tag is a toggle sender, so it is reset by por only
-  always_ff @(posedge clk_core or negedge por_core_n)
-    if (!por_core_n) core_tag <= 1'b0;
+  always_ff @(posedge clk_core or negedge core_por_n)
+    if (!core_por_n) core_tag <= 1'b0;
     else if (bus_req) core_tag <= !core_tag;
 
   always_ff @(posedge clk_core or negedge rst_core_n)

@@ -1,6 +1,7 @@
 // Toggle handshake that carries one held word between two clock domains.
 module timebase_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit HOLD  = 1'b1                 // 0: the source keeps source_data while busy
 ) (
   input  logic             source_clk,
   input  logic             source_por_n,    // the toggle is reset by por only
@@ -19,13 +20,16 @@ module timebase_handshake #(
   logic [WIDTH-1:0] held;
 
   always_ff @(posedge source_clk or negedge source_por_n)
-    if (!source_por_n) begin
-      request <= 1'b0;
-      held    <= '0;
-    end else if (source_send && !source_busy) begin
-      request <= !request;
-      held    <= source_data;
-    end
+    if (!source_por_n)                    request <= 1'b0;
+    else if (source_send && !source_busy) request <= !request;
+
+  if (HOLD) begin : g_hold
+    always_ff @(posedge source_clk or negedge source_por_n)
+      if (!source_por_n)                    held <= '0;
+      else if (source_send && !source_busy) held <= source_data;
+  end else begin : g_direct
+    assign held = source_data;
+  end
 
   sync_bit u_acknowledge_sync (
     .clk  (source_clk),

@@ -13,7 +13,8 @@ module timebase_steer #(
   input  logic        epoch_end,
   input  logic        step_allowed,      // no port runs and no start is armed or in delivery
   output logic [35:0] rate_new,          // both taken at epoch_end for the epoch after next
-  output logic [61:0] step_new,
+  output logic [29:0] step_ns,           // the last step worked out, whole ns
+  output logic        step_new,          // the next epoch end publishes step_ns
   output logic        step_pending,      // a published step has not begun yet
   output logic [31:0] time_fraction,     // fraction of time(C)
   output logic        fraction_carry,    // its carry from this cycle to the next
@@ -121,8 +122,8 @@ module timebase_steer #(
   logic [3:0]  edge_stage;
   logic [39:0] edge_phase, last_phase, delta_raw, phase_delta;
   logic        delta_above, delta_below;
-  logic [39:0] start_offset, start_phase;
-  logic        start_above;
+  logic        delta_init;                        // phase_delta was taken against the grid
+  logic        grid_held;                         // last_phase holds the grid's offset
   logic [63:0] window_average;
   logic        window_done;
 
@@ -134,7 +135,6 @@ module timebase_steer #(
   logic        grid_above;
   logic        pps_negative, pps_late_half, pps_near_start, pps_near_end, pps_far;
   logic        pps_held;                          // the pulse came while a step was published
-  logic [61:0] step_amount;                       // below one second, whole nanoseconds
   logic [63:0] pps_error;
   logic        pps_valid, pps_rebase, pps_reinit, pps_done;
 
@@ -144,37 +144,36 @@ module timebase_steer #(
     if (!por_n) begin
       edge_stage   <= '0;
       edge_phase   <= '0;
-      last_phase   <= '0;
+      grid_held    <= 1'b0;
       delta_raw    <= '0;
       delta_above  <= 1'b0;
       delta_below  <= 1'b0;
       phase_delta  <= '0;
-      start_offset <= '0;
-      start_above  <= 1'b0;
-      start_phase  <= '0;
     end else begin
       edge_stage <= {edge_stage[2:0], ref_edge};
+      grid_held  <= unwrap_init && !delta_init && !edge_stage[0];
 
-      // Stamp, then the change against the last edge and the offset from the grid
-      if (ref_edge) edge_phase <= phase;
-      if (edge_stage[0]) begin
-        delta_raw    <= edge_phase - last_phase;
-        last_phase   <= edge_phase;
-        start_offset <= {edge_phase[39:32] - 8'(EDGE_NS), edge_phase[31:0]};
-      end
+      // Stamp, then the change against the last edge, or against the grid's offset
+      // when the unwrap starts again
+      if (ref_edge)      edge_phase <= phase;
+      if (edge_stage[0]) delta_raw  <= edge_phase - last_phase;
 
-      // Both moved into half a period either way. The period is a whole number of
+      // Moved into half a period either way. The period is a whole number of
       // nanoseconds, so only the nanosecond byte is corrected.
       if (edge_stage[1]) begin
         delta_above <= $signed(delta_raw) >= $signed(PERIOD >> 1);
         delta_below <= $signed(delta_raw) < -$signed(PERIOD >> 1);
-        start_above <= $signed(start_offset) >= $signed(PERIOD >> 1);
       end
-      if (edge_stage[2]) begin
+      if (edge_stage[2])
         phase_delta <= {delta_raw[39:32] + (delta_above ? -PERIOD_NS : delta_below ? PERIOD_NS : 8'd0), delta_raw[31:0]};
-        start_phase <= {start_offset[39:32] - (start_above ? PERIOD_NS : 8'd0), start_offset[31:0]};
-      end
     end
+
+  // While the unwrap waits to start again, last_phase holds the grid's offset of
+  // 12 ns, so the change of the next edge is its offset from the grid. A synchronous
+  // reset to that value stands in for a select, and por holds unwrap_init.
+  always_ff @(posedge clk)
+    if (unwrap_init && !delta_init && !edge_stage[0]) last_phase <= {8'(EDGE_NS), 32'd0};
+    else if (edge_stage[0])                            last_phase <= edge_phase;
 
   // Accumulate, or start again from this edge. A PPS rebase puts the second error
   // in its place. A step is a multiple of 100 ns and leaves the phase alone, so
@@ -196,7 +195,7 @@ module timebase_steer #(
   logic [15:0] pass_operand, pass_operand_next, pass_digit, sum_addend;
   logic        pass_carry, sum_carry, digit_sign;
   logic [16:0] pass_total, sum_total;
-  logic [3:0]  select_error, select_start, select_change;   // one-hot, the next digit of each source
+  logic [3:0]  select_error, select_change;       // one-hot, the next digit of each source
   assign pass_busy = pass_stage != '0 || sum_stage != '0 || average_due;
 
   // The operand of each digit is picked in the cycle before it, by one-hot selects
@@ -206,10 +205,6 @@ module timebase_steer #(
     for (int digit = 0; digit < 4; digit++) begin
       if (select_error[digit]) pass_operand_next |= pps_error[16 * digit +: 16];
     end
-    if (select_start[0])  pass_operand_next |= start_phase[15:0];
-    if (select_start[1])  pass_operand_next |= start_phase[31:16];
-    if (select_start[2])  pass_operand_next |= {{8{start_phase[39]}}, start_phase[39:32]};
-    if (select_start[3])  pass_operand_next |= {16{start_phase[39]}};
     if (select_change[0]) pass_operand_next |= phase_delta[15:0];
     if (select_change[1]) pass_operand_next |= phase_delta[31:16];
     if (select_change[2]) pass_operand_next |= {{8{phase_delta[39]}}, phase_delta[39:32]};
@@ -233,7 +228,7 @@ module timebase_steer #(
       pass_stage     <= '0;
       pass_operand   <= '0;
       select_error   <= '0;
-      select_start   <= '0;
+      delta_init     <= 1'b0;
       select_change  <= '0;
       sum_stage      <= '0;
       pass_carry     <= 1'b0;
@@ -255,7 +250,6 @@ module timebase_steer #(
       pass_stage    <= {pass_stage[4:0], 1'b0};
       pass_operand  <= pass_operand_next;
       select_error  <= {select_error[2:0], 1'b0};
-      select_start  <= {select_start[2:0], 1'b0};
       select_change <= {select_change[2:0], 1'b0};
       if (pass_stage[4:1] != '0) begin
         unwrapped  <= {pass_total[15:0], unwrapped[63:16]};
@@ -295,7 +289,6 @@ module timebase_steer #(
         edge_waiting  <= 1'b0;
         pass_stage    <= '0;
         select_error  <= '0;
-        select_start  <= '0;
         select_change <= '0;
         sum_stage     <= '0;
         average_due   <= 1'b0;
@@ -304,8 +297,8 @@ module timebase_steer #(
         pass_kind     <= PASS_REBASE;
         pass_stage    <= 6'd1;
         select_error  <= 4'd1;
-        select_start  <= '0;
         select_change <= '0;
+        delta_init    <= 1'b0;
         sum_stage     <= '0;
         average_due   <= 1'b0;
         window_done   <= 1'b0;
@@ -314,14 +307,19 @@ module timebase_steer #(
         edge_waiting  <= 1'b1;
       end else if (edge_stage[3] || edge_waiting) begin
         edge_waiting  <= 1'b0;
-        pass_kind     <= pass_t'(unwrap_init ? PASS_INIT : PASS_ADD);
-        pass_stage    <= 6'd1;
-        select_error  <= '0;
-        select_start  <= {3'd0, unwrap_init};
-        select_change <= {3'd0, !unwrap_init};
-        unwrap_init   <= 1'b0;
+        delta_init    <= 1'b0;
+        // A change taken against the last edge is dropped when the unwrap is to
+        // start again
+        if (delta_init || !unwrap_init) begin
+          pass_kind     <= pass_t'(delta_init ? PASS_INIT : PASS_ADD);
+          pass_stage    <= 6'd1;
+          select_error  <= '0;
+          select_change <= 4'd1;
+          unwrap_init   <= 1'b0;
+        end
       end
       if (mode != TRACK) unwrap_init <= 1'b1;
+      if (edge_stage[0]) delta_init <= grid_held;
     end
 
   // A pulse seen while a step is published describes the time before the step. A
@@ -343,7 +341,7 @@ module timebase_steer #(
   localparam logic [31:0] SECOND_32  = 32'd1_000_000_000;
   localparam logic [31:0] HUNDREDS_32 = 32'(HUNDREDS);
 
-  logic [2:0]  pps_pass;                          // 0 idle, 1 to 4 the passes
+  logic [3:0]  pps_pass;                          // one-hot, passes 1 to 4
   logic [4:0]  pps_bit, pps_bit_ahead;             // the bit, and the one after it
   logic [4:0]  pps_look;                          // the bit whose constants are looked up
   logic        bit_hundreds, bit_wrap, bit_edge, bit_half, bit_start, bit_end, bit_second;
@@ -364,7 +362,6 @@ module timebase_steer #(
   logic        offset_carry, half_borrow, start_borrow, end_borrow, low_borrow;
   logic        difference_borrow, step_borrow;
   logic [31:0] offset_bits, low_bits, step_bits, error_bits;
-  logic [31:0] pps_fraction;
 
   function automatic logic borrow_of(input logic a, input logic b, input logic borrow);
     return (!a && b) || (!(a ^ b) && borrow);
@@ -395,8 +392,8 @@ module timebase_steer #(
   assign grid_bit       = grid_bits[0];
   assign difference_bit = offset_bit ^ grid_bit ^ difference_borrow;
   assign low_bit        = offset_bit ^ bit_second ^ low_borrow;
-  assign step_amount    = {step_bits[29:0], 32'd0};
-  assign pps_error      = {error_bits, pps_fraction};
+  assign step_ns        = step_bits[29:0];
+  assign pps_error      = {error_bits, pps_phase[31:0]};
 
   always_ff @(posedge clk or negedge por_n)
     if (!por_n) begin
@@ -447,7 +444,6 @@ module timebase_steer #(
       low_bits           <= '0;
       step_bits          <= '0;
       error_bits         <= '0;
-      pps_fraction       <= '0;
       pps_late_half      <= 1'b0;
       pps_near_start     <= 1'b0;
       pps_near_end       <= 1'b0;
@@ -466,7 +462,6 @@ module timebase_steer #(
       if (pps_stage[0]) begin
         pps_hundreds  <= hundreds;
         grid_raw      <= {pps_phase[39:32] - 8'(EDGE_NS), pps_phase[31:0]};
-        pps_fraction  <= pps_phase[31:0];
         pps_grid_high <= pps_phase[38:32] >= 7'd62;
       end
       if (pps_stage[1]) grid_above <= $signed(grid_raw) >= $signed(PERIOD >> 1);
@@ -487,20 +482,20 @@ module timebase_steer #(
         hundreds_bits     <= pps_hundreds;
         offset_in_bits    <= pps_offset;
         grid_bits         <= grid_error;
-        pps_pass          <= 3'd1;
+        pps_pass          <= 4'd1;
         pps_bit           <= '0;
         total_carry       <= 1'b0;
         total_borrow      <= 1'b0;
         remain_borrow     <= pps_grid_high;
         total_seen        <= 1'b0;
         total_full_missed <= 1'b0;
-      end else if (pps_pass != 3'd0) begin
+      end else if (pps_pass != '0) begin
         pps_bit       <= pps_bit + 5'd1;
         pps_bit_ahead <= pps_bit_ahead + 5'd1;
-        if (pps_bit == 5'd31) pps_pass <= (pps_pass == 3'd4) ? 3'd0 : pps_pass + 3'd1;
+        if (pps_bit == 5'd31) pps_pass <= {pps_pass[2:0], 1'b0};
       end
 
-      if (pps_pass == 3'd1) begin
+      if (pps_pass[0]) begin
         hundreds_bits     <= {1'b0, hundreds_bits[23:1]};
         offset_in_bits    <= {1'b0, offset_in_bits[23:1]};
         total_carry       <= (hundreds_bit && offset_bit_in) || ((hundreds_bit ^ offset_bit_in) && total_carry);
@@ -512,7 +507,7 @@ module timebase_steer #(
         total_low_bits    <= {total_low_bit, total_low_bits[31:1]};
         remain_bits       <= {remain_bit, remain_bits[31:1]};
       end
-      if (pps_pass == 3'd1 && pps_bit == 5'd31) begin
+      if (pps_pass[0] && pps_bit == 5'd31) begin
         total_wraps       <= !borrow_of(total_bit, bit_hundreds, total_borrow);
         pps_negative      <= total_is_zero && pps_phase[38:32] < 7'(EDGE_NS);
         phase_bits        <= pps_phase[38:32];
@@ -520,7 +515,7 @@ module timebase_steer #(
         raw_carry         <= '0;
       end
 
-      if (pps_pass == 3'd2) begin
+      if (pps_pass[1]) begin
         total_bits     <= {1'b0, total_bits[31:1]};
         total_low_bits <= {1'b0, total_low_bits[31:1]};
         phase_bits     <= {1'b0, phase_bits[6:1]};
@@ -528,7 +523,7 @@ module timebase_steer #(
         raw_carry      <= raw_sum[2:1];
         raw_bits       <= {raw_sum[0], raw_bits[31:1]};
       end
-      if (pps_pass == 3'd2 && pps_bit == 5'd31) begin
+      if (pps_pass[1] && pps_bit == 5'd31) begin
         offset_carry      <= 1'b0;
         half_borrow       <= 1'b0;
         start_borrow      <= 1'b0;
@@ -538,7 +533,7 @@ module timebase_steer #(
         step_borrow       <= 1'b0;
       end
 
-      if (pps_pass == 3'd3) begin
+      if (pps_pass[2]) begin
         raw_bits          <= {1'b0, raw_bits[31:1]};
         grid_bits         <= {grid_bits[7], grid_bits[7:1]};
         offset_carry      <= (raw_bit && offset_add) || ((raw_bit ^ offset_add) && offset_carry);
@@ -552,12 +547,12 @@ module timebase_steer #(
         low_bits          <= {low_bit, low_bits[31:1]};
         step_bits         <= {bit_second ^ difference_bit ^ step_borrow, step_bits[31:1]};
       end
-      if (pps_pass == 3'd3 && pps_bit == 5'd31) begin
+      if (pps_pass[2] && pps_bit == 5'd31) begin
         pps_late_half  <= !borrow_of(offset_bit, bit_half, half_borrow);
         pps_near_start <= borrow_of(offset_bit, bit_start, start_borrow);
         pps_near_end   <= !borrow_of(offset_bit, bit_end, end_borrow);
       end
-      if (pps_pass == 3'd4) begin
+      if (pps_pass[3]) begin
         offset_bits <= {1'b0, offset_bits[31:1]};
         low_bits    <= {1'b0, low_bits[31:1]};
         error_bits  <= {pps_late_half ? low_bits[0] : offset_bits[0], error_bits[31:1]};
@@ -565,7 +560,7 @@ module timebase_steer #(
 
       // Decision. The steps after a step onto this pulse are kept for the epoch end
       // that begins it, unless a step is already published.
-      pps_done   <= pps_pass == 3'd4 && pps_bit == 5'd31;
+      pps_done   <= pps_pass[3] && pps_bit == 5'd31;
       pps_rebase <= 1'b0;
       pps_reinit <= 1'b0;
       if (pps_done) begin
@@ -592,18 +587,18 @@ module timebase_steer #(
   localparam logic signed [LOOP_BITS-1:0] LOOP_LOW  = LOOP_BITS'(LIMIT_LOW);
 
   logic signed [63:0]          error_now;
-  logic signed [LOOP_BITS-1:0] integral, integral_step, integral_candidate;
-  logic signed [LOOP_BITS-1:0] proportional;             // e >>> 20, saturated
+  logic signed [LOOP_BITS-1:0] integral, integral_candidate;
+  logic               saturate, saturate_sign;    // the proportional term is saturated, and its sign
   logic               error_small, error_inside;
-  logic [35:0]        rate_steered, rate_average;
-  logic [36:0]        average_change;
+  // Rates within 200 ppm are kept as their offset from 8 ns, whose sign also gives
+  // the integer ns of the rate word, 7 or 8
+  logic signed [LOOP_BITS-1:0] rate_steered, rate_average, rate_offset;
+  logic signed [LOOP_BITS:0]   average_change;
   logic [1:0]         settle;
   logic               window_fresh;
   logic [26:0]        stable_count;
   logic               stable_done;                // stable_count reaches one second next
   logic               ever_locked;
-
-  logic signed [LOOP_BITS-1:0] error_saturated;
 
   // Error range flags
   // The average is valid in the cycle of window_done, so the wide zero and one
@@ -614,9 +609,6 @@ module timebase_steer #(
   logic below_micro, below_lock;
 
   assign error_now       = $signed(window_average);
-  assign error_saturated = (upper_zero || upper_ones)
-                           ? error_now[EPOCH_BITS + KP +: LOOP_BITS]
-                           : {error_now[63], {(LOOP_BITS-1){!error_now[63]}}};
   assign below_micro     = micro_zero && error_now[41:32] < MICRO_NS;
   assign below_lock      = lock_zero && error_now[38:32] < LOCK_NS;
 
@@ -646,7 +638,7 @@ module timebase_steer #(
   // because an epoch end may move it meanwhile.
   localparam int PASS_BITS = LOOP_BITS + 2;
 
-  logic [2:0]  loop_pass;                         // 0 idle, 1 to 4 the passes
+  logic [3:0]  loop_pass;                         // one-hot, passes 1 to 4
   logic [4:0]  loop_bit;
   logic        loop_pass_end;
   logic        bit_limit_high, bit_limit_low;
@@ -664,10 +656,13 @@ module timebase_steer #(
 
   // As in the pulse passes, the words are shifted out of copies. The integral's copy
   // is a ring, sign extended to 27 bits, which the first two passes turn once each.
-  assign loop_pass_end    = loop_pass == 3'd4 ? loop_bit == 5'd31 : loop_bit == 5'(PASS_BITS - 1);
+  assign loop_pass_end    = loop_pass[3] ? loop_bit == 5'd31 : loop_bit == 5'(PASS_BITS - 1);
   assign seen_bit         = seen_bits[0];
   assign step_bit         = step_bits_in[0];
-  assign proportional_bit = proportional_bits[0];
+  // A saturated proportional term is 2^24 less one or -2^24, put in as it is
+  // shifted out
+  assign proportional_bit = !saturate ? proportional_bits[0] : loop_bit >= 5'(LOOP_BITS - 1) ? saturate_sign
+                          : !saturate_sign;
   assign high_bit         = high_ring[0];
   assign low_bit_limit    = low_ring[0];
   assign bit_limit_high   = limit_high_ring[0];
@@ -678,15 +673,15 @@ module timebase_steer #(
   assign rate_bit         = candidate_bits[0] ^ proportional_bit ^ rate_borrow;
   assign rate_word_bit    = rate_above ? bit_limit_high : rate_below ? bit_limit_low : rate_bits[0];
   assign integral_candidate = candidate_bits[LOOP_BITS-1:0];
-  assign rate_steered       = {rate_word_bits[31] ? 4'd7 : 4'd8, rate_word_bits};
+  assign rate_steered       = rate_word_bits[LOOP_BITS-1:0];
 
   always_ff @(posedge clk or negedge por_n)
     if (!por_n) begin
       settle           <= '0;
       error_small      <= 1'b0;
       error_inside     <= 1'b0;
-      integral_step    <= '0;
-      proportional     <= '0;
+      saturate         <= 1'b0;
+      saturate_sign    <= 1'b0;
       seen_bits        <= '0;
       high_ring        <= PASS_BITS'(LOOP_HIGH);
       low_ring         <= PASS_BITS'(LOOP_LOW);
@@ -719,16 +714,16 @@ module timebase_steer #(
                                                         || error_now[41:32] == -MICRO_NS && !fraction_zero);
         error_inside  <= below_lock || lock_ones && (error_now[38:32] > -LOCK_NS
                                                      || error_now[38:32] == -LOCK_NS && !fraction_zero);
-        integral_step <= error_now[EPOCH_BITS + KI +: LOOP_BITS];
-        proportional  <= error_saturated;
+        saturate      <= !upper_zero && !upper_ones;
+        saturate_sign <= error_now[63];
       end
 
       // Pass control
       if (settle[1]) begin
         seen_bits         <= PASS_BITS'(integral);
-        step_bits_in      <= integral_step;
-        proportional_bits <= proportional;
-        loop_pass        <= 3'd1;
+        step_bits_in      <= error_now[EPOCH_BITS + KI +: LOOP_BITS];
+        proportional_bits <= error_now[EPOCH_BITS + KP +: LOOP_BITS];
+        loop_pass        <= 4'd1;
         loop_bit         <= '0;
         sum_borrow       <= 1'b0;
         sum_high_borrow  <= 1'b0;
@@ -736,29 +731,29 @@ module timebase_steer #(
         rate_borrow      <= 1'b0;
         rate_high_borrow <= 1'b0;
         rate_low_borrow  <= 1'b0;
-      end else if (loop_pass != 3'd0) begin
+      end else if (loop_pass != '0) begin
         if (loop_pass_end) begin
           loop_bit  <= '0;
-          loop_pass <= (loop_pass == 3'd4) ? 3'd0 : loop_pass + 3'd1;
+          loop_pass <= {loop_pass[2:0], 1'b0};
         end else begin
           loop_bit <= loop_bit + 5'd1;
         end
       end
 
       // Integral sum, above the high limit when the high limit less it is negative
-      if (loop_pass == 3'd1 || loop_pass == 3'd2) seen_bits <= {seen_bits[0], seen_bits[PASS_BITS-1:1]};
-      if (loop_pass != 3'd0 && loop_pass != 3'd4) begin
+      if (loop_pass[0] || loop_pass[1]) seen_bits <= {seen_bits[0], seen_bits[PASS_BITS-1:1]};
+      if (loop_pass[2:0] != '0) begin
         high_ring <= {high_ring[0], high_ring[PASS_BITS-1:1]};
         low_ring  <= {low_ring[0], low_ring[PASS_BITS-1:1]};
       end
-      if (loop_pass == 3'd4) begin
+      if (loop_pass[3]) begin
         limit_high_ring <= {limit_high_ring[0], limit_high_ring[31:1]};
         limit_low_ring  <= {limit_low_ring[0], limit_low_ring[31:1]};
       end
-      if (loop_pass == 3'd1) step_bits_in <= {step_bits_in[LOOP_BITS-1], step_bits_in[LOOP_BITS-1:1]};
-      if (loop_pass == 3'd3) proportional_bits <= {proportional_bits[LOOP_BITS-1], proportional_bits[LOOP_BITS-1:1]};
+      if (loop_pass[0]) step_bits_in <= {step_bits_in[LOOP_BITS-1], step_bits_in[LOOP_BITS-1:1]};
+      if (loop_pass[2]) proportional_bits <= {proportional_bits[LOOP_BITS-1], proportional_bits[LOOP_BITS-1:1]};
 
-      if (loop_pass == 3'd1) begin
+      if (loop_pass[0]) begin
         sum_borrow      <= borrow_of(seen_bit, step_bit, sum_borrow);
         sum_high_borrow <= borrow_of(high_bit, sum_bit, sum_high_borrow);
         sum_low_borrow  <= borrow_of(sum_bit, low_bit_limit, sum_low_borrow);
@@ -770,11 +765,11 @@ module timebase_steer #(
       end
 
       // Candidate, then the rate sum from it
-      if (loop_pass == 3'd2) begin
+      if (loop_pass[1]) begin
         sum_bits       <= {1'b0, sum_bits[PASS_BITS-1:1]};
         candidate_bits <= {candidate_bit, candidate_bits[PASS_BITS-1:1]};
       end
-      if (loop_pass == 3'd3) begin
+      if (loop_pass[2]) begin
         rate_borrow      <= borrow_of(candidate_bits[0], proportional_bit, rate_borrow);
         rate_high_borrow <= borrow_of(high_bit, rate_bit, rate_high_borrow);
         rate_low_borrow  <= borrow_of(rate_bit, low_bit_limit, rate_low_borrow);
@@ -787,14 +782,14 @@ module timebase_steer #(
       end
 
       // Rate word, 8 ns plus the clamped offset
-      if (loop_pass == 3'd4) begin
+      if (loop_pass[3]) begin
         rate_bits      <= {rate_bits[PASS_BITS-1], rate_bits[PASS_BITS-1:1]};
         rate_word_bits <= {rate_word_bit, rate_word_bits[31:1]};
       end
 
       // The candidates of the last window are taken no more once the passes have
       // begun, because the rings hold partial words until the end
-      if (loop_pass == 3'd4 && loop_bit == 5'd31) window_fresh <= 1'b1;
+      if (loop_pass[3] && loop_bit == 5'd31) window_fresh <= 1'b1;
       else if (epoch_end || settle[1])             window_fresh <= 1'b0;
     end
 
@@ -807,13 +802,10 @@ module timebase_steer #(
   always_ff @(posedge clk or negedge por_n)
     if (!por_n) begin
       mode             <= FREE;
-      integral         <= '0;
       integral_used    <= '0;
-      rate_new         <= RATE_NOMINAL;
       rate_from_window <= 1'b0;
-      rate_average     <= RATE_NOMINAL;
+      rate_average     <= '0;
       average_change   <= '0;
-      stable_count     <= '0;
       stable_done      <= 1'b0;
       ever_locked      <= 1'b0;
       locked           <= 1'b0;
@@ -821,57 +813,55 @@ module timebase_steer #(
       if (mode != TRACK)  locked <= 1'b0;
       else if (settle[1]) locked <= error_inside;
 
-      average_change <= {1'b0, rate_new} - {1'b0, rate_average};
+      average_change <= {rate_offset[LOOP_BITS-1], rate_offset} - {rate_average[LOOP_BITS-1], rate_average};
       stable_done    <= stable_count == 27'(STABLE - 2) && !ref_lost;
 
       if (epoch_end) rate_from_window <= 1'b0;
       case (mode)
-        FREE: begin
-          integral <= '0;
-          rate_new <= RATE_NOMINAL;
-          if (ref_control[0] && !ref_lost) mode <= TRACK;
-        end
+        FREE: if (ref_control[0] && !ref_lost) mode <= TRACK;
 
         TRACK: begin
           if (window_fresh && !epoch_end) begin
-            rate_new         <= rate_steered;
             rate_from_window <= 1'b1;
             integral_used    <= integral_candidate;
           end
-          if (epoch_end && rate_from_window) begin
-            integral <= integral_used;
-            if (locked) begin
-              rate_average <= rate_average + 36'($signed(average_change) >>> 4);
-              ever_locked  <= 1'b1;
-            end
+          if (epoch_end && rate_from_window && locked) begin
+            rate_average <= rate_average + LOOP_BITS'(average_change >>> 4);
+            ever_locked  <= 1'b1;
           end
-          if (!ref_control[0]) begin
-            mode <= FREE;
-          end else if (ref_lost) begin
-            mode         <= HOLD;
-            stable_count <= '0;
-          end
+          if (!ref_control[0])  mode <= FREE;
+          else if (ref_lost)    mode <= HOLD;
         end
 
         // Holdover keeps the last locked average. The reference is taken up again
         // after one second without a loss, starting from that average.
-        default: begin
-          rate_new <= rate_average;
-          if (!ref_control[0]) begin
-            mode <= FREE;
-          end else if (ref_lost) begin
-            stable_count <= '0;
-          end else if (stable_done) begin
-            mode     <= TRACK;
-            integral <= LOOP_BITS'(rate_average - RATE_NOMINAL);
-          end else begin
-            stable_count <= stable_count + 27'd1;
-          end
-        end
+        default:
+          if (!ref_control[0])                mode <= FREE;
+          else if (!ref_lost && stable_done) mode <= TRACK;
       endcase
     end
 
+  // The integral, the published rate and the count of stable cycles have no por
+  // reset. Their synchronous clears stand in for it, so they need no select in
+  // front, and por holds the loop in FREE for several cycles of the running clock.
+  always_ff @(posedge clk)
+    if (mode == FREE) begin
+      integral    <= '0;
+      rate_offset <= '0;
+    end else if (mode == TRACK) begin
+      if (window_fresh && !epoch_end)          rate_offset <= rate_steered;
+      if (epoch_end && rate_from_window)       integral    <= integral_used;
+    end else begin
+      rate_offset <= rate_average;
+      if (ref_control[0] && !ref_lost && stable_done) integral <= rate_average;
+    end
+
+  always_ff @(posedge clk)
+    if (mode != HOLD || ref_lost) stable_count <= '0;
+    else                          stable_count <= stable_count + 27'd1;
+
   assign holdover = mode == HOLD && ever_locked;
+  assign rate_new = {!rate_offset[LOOP_BITS-1], {(36 - LOOP_BITS - 1){rate_offset[LOOP_BITS-1]}}, rate_offset};
 
   // ======================================================================
   // PHASE STEP
@@ -886,14 +876,15 @@ module timebase_steer #(
     if (!por_n) begin
       pps_valid    <= 1'b0;
       step_wanted  <= 1'b0;
-      step_new     <= '0;
+      step_new     <= 1'b0;
       step_pending <= 1'b0;
     end else begin
       step_wanted <= ref_control[1] && pps_valid && pps_far && !pps_lost && step_allowed && !step_pending;
-      step_new    <= step_wanted ? step_amount : 62'd0;
+      step_new    <= step_wanted;
 
+      // A step onto a pulse more than 1 us off the second is never zero
       if (epoch_end) begin
-        step_pending <= step_new != 62'd0;
+        step_pending <= step_new;
         pps_valid    <= 1'b0;
       end
       // A pulse is not valid while the next one is worked out, because the step

@@ -8,7 +8,7 @@ selection=${2:-all}
 mkdir -p "$out"
 source=${TB_RTL_DIR:-$root/rtl}
 rtl=("$source/tgen_pkg.sv" "$source/cdc_sync.sv" "$source/timebase_handshake.sv"
-     "$source/timebase_steer.sv" "$source/time_base.sv")
+     "$source/timebase_increment.sv" "$source/timebase_steer.sv" "$source/time_base.sv")
 
 verilator --lint-only -Wall "$here/lint.vlt" "${rtl[@]}" --top-module time_base
 

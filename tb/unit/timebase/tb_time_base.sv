@@ -106,11 +106,14 @@ module tb_time_base;
   endtask
 
   // COUNTER AND GRAY CROSSING
-  // C must count by one from the preset, and the core copy must never lead C nor lag
+  // C must hold the preset while the time base retimes the release of por through
+  // its two flops, and count by one from then on. The core copy must never lead C nor lag
   // it by more than eight cycles, which also catches a torn Gray word. Seen at a
   // core edge, the copy is C before the edge three core cycles back, less one for
   // the Gray register, and three core cycles hold six or seven transmit edges.
-  // The check starts once the three core registers hold values taken after reset.
+  // The check starts once the three core registers hold values taken after reset,
+  // which the time base's own release of por delays by two core cycles.
+  localparam int   RELEASE = 2;               // clk_tx edges before the time base leaves por
   longint unsigned tx_cycles = 0;
   int              core_cycles = 0;
   int              lag_worst = 0;
@@ -118,7 +121,8 @@ module tb_time_base;
 
   always @(posedge clk_tx)
     if (por_tx_n) begin
-      if (cycle_tx !== PRESET + 64'(tx_cycles)) fail($sformatf("C is %0h after %0d cycles", cycle_tx, tx_cycles));
+      if (cycle_tx !== PRESET + 64'(tx_cycles > RELEASE ? tx_cycles - RELEASE : 0))
+        fail($sformatf("C is %0h after %0d cycles", cycle_tx, tx_cycles));
       if (cycle_tx_ahead !== cycle_tx[47:0] + 48'(CYCLE_HOPS))
         fail($sformatf("C + %0d is %0h with C at %0h", CYCLE_HOPS, cycle_tx_ahead, cycle_tx));
       tx_cycles <= tx_cycles + 1;
@@ -127,8 +131,48 @@ module tb_time_base;
   always @(posedge clk_core)
     if (por_core_n) core_cycles <= core_cycles + 1;
 
+  // SERIAL REGISTERS
+  // The next epoch number and the high words of the times plus one are stepped
+  // digit-serially after the cycle that loads from them. Whenever they are at rest
+  // they must be right, and at the nominal rate the time of C is 8C ns and the time
+  // of C + K is 8 (C + K) ns in every cycle.
+  int serial_checks = 0, high_steps = 0;
+  localparam logic [63:0] PRESET_NS = PRESET * 64'd8;
+  logic [31:0] high_last = PRESET_NS[63:32];
+
+  always @(posedge clk_tx)
+    if (dut.tx_por_n) begin
+      logic [63:0] lead_ns;
+      lead_ns = (cycle_tx + 64'(START_LEAD)) * 64'd8;
+      if ({dut.lead_ns_high, dut.lead_low} !== lead_ns)
+        fail($sformatf("time of C + K is %0h with C at %0h", {dut.lead_ns_high, dut.lead_low}, cycle_tx));
+      if ({dut.now_high, dut.now_low} !== cycle_tx * 64'd8)
+        fail($sformatf("time of C is %0h with C at %0h", {dut.now_high, dut.now_low}, cycle_tx));
+      if (!dut.u_now_plus.busy && !dut.now_wrap && dut.now_plus !== dut.now_high + 32'd1)
+        fail($sformatf("now_plus %0h with the high word at %0h", dut.now_plus, dut.now_high));
+      if (!dut.u_lead_plus.busy && !dut.lead_wrap && dut.lead_plus !== dut.lead_ns_high + 32'd1)
+        fail($sformatf("lead_plus %0h with the high word at %0h", dut.lead_plus, dut.lead_ns_high));
+      if (!dut.table_due && !(dut.pass_active && dut.pass_table)) begin
+        serial_checks++;
+        if (dut.epoch_plus !== {1'b0, dut.cycle_high + 47'd1})
+          fail($sformatf("epoch_plus %0h in epoch %0h", dut.epoch_plus, dut.cycle_high));
+      end
+      if (dut.now_high != high_last) high_steps++;
+      high_last <= dut.now_high;
+    end
+
+  // The core copy carries its bits above the Gray code on from their successor
+  int core_wraps = 0;
+
   always @(posedge clk_core)
-    if (por_core_n && por_tx_n && tx_cycles > 8 && core_cycles > 3) begin
+    if (dut.core_por_n) begin
+      if (!dut.u_core_plus.busy && !dut.core_wrap && dut.core_plus[45:0] !== cycle_core[63:18] + 46'd1)
+        fail($sformatf("core_plus %0h with cycle_core at %0h", dut.core_plus, cycle_core));
+      if (dut.core_wrap) core_wraps++;
+    end
+
+  always @(posedge clk_core)
+    if (por_core_n && por_tx_n && tx_cycles > 8 && core_cycles > 3 + RELEASE) begin
       longint lag;
       lag = longint'(cycle_tx - cycle_core);
       if (lag < 0 || lag > 8) fail($sformatf("cycle_core %0h against C %0h", cycle_core, cycle_tx));
@@ -146,6 +190,16 @@ module tb_time_base;
 
   always @(posedge clk_core) rst_core_sampled <= rst_core_n;
 
+  // Publication delay: transmit cycles from the start of an epoch to the entry of
+  // the next one at the core side
+  int publish_worst = 0, publish_best = 1000;
+
+  always @(posedge clk_core)
+    if (epoch_wr && epoch_index == cycle_tx[63:EPOCH_BITS] + 47'd1 && cycle_tx[EPOCH_BITS-1:0] < 17'd1000) begin
+      if (int'(cycle_tx[EPOCH_BITS-1:0]) > publish_worst) publish_worst = int'(cycle_tx[EPOCH_BITS-1:0]);
+      if (int'(cycle_tx[EPOCH_BITS-1:0]) < publish_best)  publish_best  = int'(cycle_tx[EPOCH_BITS-1:0]);
+    end
+
   always @(posedge clk_core)
     if (epoch_wr) begin
       entries++;
@@ -156,6 +210,9 @@ module tb_time_base;
         fail($sformatf("entry %0h outside k-1..k+1 of cycle %0h", epoch_index, cycle_core));
       seen[epoch_index[1:0]] = 1'b1;
     end
+
+  // A resend sends three entries, each in a pass of 45 transmit cycles and a crossing
+  localparam int TABLE_WAIT = 120;           // core cycles
 
   task automatic clear_seen();
     for (int i = 0; i < 4; i++) seen[i] = 1'b0;
@@ -217,7 +274,7 @@ module tb_time_base;
     #50 rst_core_n = 1'b1;
 
     // Table after power-up
-    wait_core(60);
+    wait_core(TABLE_WAIT);
     expect_table("after power-up");
     if (entries != 3) fail($sformatf("%0d entries after power-up", entries));
 
@@ -347,7 +404,7 @@ module tb_time_base;
     clear_seen();
     rst_core_n = 1'b1;
     read_expect(24'h000110, 32'd8, BUS_OK);
-    wait_core(60);
+    wait_core(TABLE_WAIT);
     expect_table("after a core reset in the broadcast");
 
     // Core resets that cut a resend short after its first entry, so that the next
@@ -364,7 +421,7 @@ module tb_time_base;
       wait_core(length);
       clear_seen();
       rst_core_n = 1'b1;
-      wait_core(60);
+      wait_core(TABLE_WAIT);
       expect_table($sformatf("after a core reset of %0d cycles that cut a resend short", length));
     end
     for (int boundary = 0; boundary < 2; boundary++) begin
@@ -376,7 +433,7 @@ module tb_time_base;
     @(negedge clk_core) rst_core_n = 1'b0;
     wait_core(8);
     @(negedge clk_core) rst_core_n = 1'b1;
-    wait_core(60);
+    wait_core(TABLE_WAIT);
     expect_table("after a later core reset");
 
     // Transmit reset drops an armed start and leaves C alone
@@ -411,6 +468,11 @@ module tb_time_base;
     read_expect(24'h000115, 32'd4, BUS_OK);
 
     $display("worst cycle_core lag: %0d transmit cycles", lag_worst);
+    $display("entry of the next epoch %0d to %0d transmit cycles into the epoch", publish_best, publish_worst);
+    // The preset puts the wrap of the low time word 2.1 ms after power-up
+    if (high_steps < 1 || serial_checks < 1000 || core_wraps < 100)
+      fail($sformatf("high word stepped %0d times, %0d serial checks, %0d wraps of the Gray code",
+                     high_steps, serial_checks, core_wraps));
     if (errors == 0) $display("PASS");
     else $display("FAIL: %0d errors", errors);
     $finish;

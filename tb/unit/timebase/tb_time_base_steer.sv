@@ -130,10 +130,9 @@ module tb_time_base_steer;
 
   always @(posedge clk_tx) last_tx_edge = $realtime;
 
-  // time(C) from the time base's halves, the carry its high half has not taken and
-  // the steering's fraction
+  // time(C) from the time base's integer words and the steering's fraction
   function automatic logic [95:0] time_now();
-    return {dut.now_high + {47'd0, dut.now_carry}, dut.now_low, dut.time_fraction};
+    return {dut.now_high, dut.now_low, dut.time_fraction};
   endfunction
 
   function automatic real time_ns();
@@ -205,6 +204,29 @@ module tb_time_base_steer;
           table_errors++;
           if (table_errors <= 3)
             fail($sformatf("cycle %0h: time %h, table gives %h", cycle_tx, time_now(), expected));
+        end
+      end
+    end
+
+  // TIME OF C + K
+  // The start trigger compares the whole ns of time(C + K), which the time base
+  // keeps apart from time(C). It must follow the table exactly as well.
+  int lead_errors = 0;
+
+  always @(posedge clk_tx)
+    if (por_tx_n) begin
+      longint unsigned j;
+      logic [63:0]     lead;
+      logic [95:0]     expected;
+      lead = cycle_tx + 64'(START_LEAD);
+      j    = longint'(lead[63:EPOCH_BITS]);
+      if (table_base.exists(j)) begin
+        expected = table_base[j] + 96'(lead[EPOCH_BITS-1:0]) * 96'(table_rate[j]);
+        if ({dut.lead_ns_high, dut.lead_low} !== expected[95:32]) begin
+          lead_errors++;
+          if (lead_errors <= 3)
+            fail($sformatf("cycle %0h: time of C + K %h, table gives %h", cycle_tx,
+                           {dut.lead_ns_high, dut.lead_low}, expected[95:32]));
         end
       end
     end
@@ -306,7 +328,7 @@ module tb_time_base_steer;
       pulse_at(second_mark + 1s);
       steps_expected = 1'b1;
       while (!dut.step_pending) @(negedge clk_core);
-      boundary = {dut.cycle[63:EPOCH_BITS] + 47'd1, 17'd0};
+      boundary = {cycle_tx[63:EPOCH_BITS] + 47'd1, 17'd0};
       write_ok(24'h000108, 32'd8);
       write_ok(24'h000109, 32'd0);
       write_ok(24'h00010A, 32'd1);
@@ -326,6 +348,7 @@ module tb_time_base_steer;
 
     if (counter_errors != 0) fail($sformatf("%0d cycles with the steering off time(C)", counter_errors));
     if (table_errors != 0) fail($sformatf("%0d cycles with the time off the table", table_errors));
+    if (lead_errors != 0) fail($sformatf("%0d cycles with the time of C + K off the table", lead_errors));
     $display("time checked against the table in %0d cycles", table_cycles);
     if (table_cycles < 64'd100_000_000) fail("time checked in too few cycles");
     if (errors == 0) $display("PASS");

@@ -42,14 +42,14 @@ module tb_timebase_stamp;
 
   for (genvar index = 0; index < INSTANCES; index++) begin : lane
     logic [35:0] rate_new;
-    logic [61:0] step_new;
-    logic        step_pending, locked, holdover;
+    logic [29:0] step_ns;
+    logic        step_new, step_pending, locked, holdover;
 
     timebase_steer #(.CYCLE_PRESET(index == 0 ? 64'd124_999_990 : 64'd62_499_990)) dut (
       .clk, .por_n, .ref_edge, .pps_edge,
       .ref_lost(1'b0), .pps_lost(1'b0), .ref_control(2'b00), .rate_following(RATE),
       .epoch_end(1'b0), .step_allowed(1'b0),
-      .rate_new, .step_new, .step_pending, .locked, .holdover
+      .rate_new, .step_ns, .step_new, .step_pending, .locked, .holdover
     );
 
     // PPS CHECK
@@ -95,8 +95,8 @@ module tb_timebase_stamp;
         checked++;
       end
       if (dut.pps_done) #1 begin
-        if (dut.step_amount !== step)
-          fail($sformatf("lane %0d stamp %h: step %h, expected %h", index, raw, dut.step_amount, step));
+        if ({dut.step_ns, 32'd0} !== step)
+          fail($sformatf("lane %0d stamp %h: step %h, expected %h", index, raw, {dut.step_ns, 32'd0}, step));
         if (dut.step_hundreds_next !== remain)
           fail($sformatf("lane %0d stamp %h: steps after a step %0d, expected %0d", index, raw,
                          dut.step_hundreds_next, remain));
@@ -107,9 +107,10 @@ module tb_timebase_stamp;
     logic [39:0] edge_phase;
     always @(posedge clk) begin
       if (dut.edge_stage[0]) edge_phase = dut.edge_phase;
+      // In FREE every change is taken against the grid, which starts the unwrap
       if (dut.edge_stage[3]) begin
-        if ($signed({{24{dut.start_phase[39]}}, dut.start_phase}) !== grid_of(edge_phase))
-          fail($sformatf("lane %0d edge %h: start phase %h", index, edge_phase, dut.start_phase));
+        if (!dut.delta_init || $signed({{24{dut.phase_delta[39]}}, dut.phase_delta}) !== grid_of(edge_phase))
+          fail($sformatf("lane %0d edge %h: start phase %h", index, edge_phase, dut.phase_delta));
         checked++;
       end
     end
@@ -120,8 +121,8 @@ module tb_timebase_stamp;
   // flags, the saturated proportional term, the candidate integral and the rate word
   // are compared with full-width arithmetic.
   logic [35:0] range_rate;
-  logic [61:0] range_step;
-  logic        range_pending, range_locked, range_holdover;
+  logic [29:0] range_step;
+  logic        range_new, range_pending, range_locked, range_holdover;
   logic signed [63:0] average;
   int          ranges = 0;
 
@@ -141,7 +142,7 @@ module tb_timebase_stamp;
     .clk, .por_n, .ref_edge(1'b0), .pps_edge(1'b0),
     .ref_lost(1'b0), .pps_lost(1'b0), .ref_control(2'b00), .rate_following(tgen_pkg::RATE_NOMINAL),
     .epoch_end(1'b0), .step_allowed(1'b0),
-    .rate_new(range_rate), .step_new(range_step), .step_pending(range_pending),
+    .rate_new(range_rate), .step_ns(range_step), .step_new(range_new), .step_pending(range_pending),
     .locked(range_locked), .holdover(range_holdover)
   );
 
@@ -166,9 +167,9 @@ module tb_timebase_stamp;
     scaled       = value[63:20];
     proportional = (scaled[43:24] == '0 || scaled[43:24] == '1) ? scaled[24:0] : {scaled[43], {24{!scaled[43]}}};
     if (range_dut.error_small !== within_micro || range_dut.error_inside !== within_lock
-        || range_dut.proportional !== proportional)
-      fail($sformatf("average %h: small %b inside %b proportional %h", value, range_dut.error_small,
-                     range_dut.error_inside, range_dut.proportional));
+        || range_dut.saturate !== !(scaled[43:24] == '0 || scaled[43:24] == '1))
+      fail($sformatf("average %h: small %b inside %b saturated %b", value, range_dut.error_small,
+                     range_dut.error_inside, range_dut.saturate));
     ranges++;
 
     // Loop candidates
@@ -187,7 +188,8 @@ module tb_timebase_stamp;
       waited++;
     end
     if (waited == 0 || waited >= 200) fail($sformatf("loop took %0d cycles", waited));
-    if (range_dut.integral_candidate !== 25'(candidate) || range_dut.rate_steered !== rate_word)
+    if (range_dut.integral_candidate !== 25'(candidate) || range_dut.rate_steered !== 25'(offset)
+        || {!range_dut.rate_steered[24], {10{range_dut.rate_steered[24]}}, range_dut.rate_steered} !== rate_word)
       fail($sformatf("average %h integral %0d: candidate %0d rate %h, expected %0d and %h", value,
                      integral_value, $signed(range_dut.integral_candidate), range_dut.rate_steered,
                      candidate, rate_word));
