@@ -437,7 +437,7 @@ The port registers fare as follows across the resets of the core and transmit do
 Receive registers
 ~~~~~~~~~~~~~~~~~
 
-These registers belong to the receive path, which is specified but not built. Until it is built they return ``UNMAPPED``. Offsets are inside a port window, and the counters are those of the port's own receiver.
+These registers belong to the receive path. Offsets are inside a port window, and the counters are those of the port's own receiver.
 
 Every frame is counted in exactly one of ``RX_ER_FRAMES``, ``RX_OVERSIZE``, ``RX_RUNTS``, ``RX_FCS_ERRORS``, ``RX_DROPPED`` and ``RX_FRAMES``, tested in this order as the specification's section Frame classes gives. A frame in ``RX_FRAMES`` is then counted in at most one of ``RX_UNSIGNED``, ``RX_UNMAPPED`` and ``RX_OUTSIDE_WINDOW``, or accepted into the counter set that the tag map names.
 
@@ -462,8 +462,8 @@ Every frame is counted in exactly one of ``RX_ER_FRAMES``, ``RX_OVERSIZE``, ``RX
    * - 0x00042
      - ``RX_STATUS``
      - R
-     - 0
-     - [0] clear running (1,280 core cycles)
+     - 1
+     - [0] clear running (about 1,030 core cycles, also after por)
    * - 0x00043
      - ``RX_SNAPSHOT``
      - W
@@ -583,7 +583,7 @@ Writes that are refused
      - always
    * - ``START``
      - a start is armed or being delivered
-   * - ``RX_CLEAR``, ``RX_SNAPSHOT`` (receive path, not built)
+   * - ``RX_CLEAR``, ``RX_SNAPSHOT``
      - a clear is running
 
 Requests that meet
@@ -608,11 +608,11 @@ Requests that meet
      - served normally
    * - ``TIME_SNAPSHOT`` against a read of the snapshot
      - the bus has one request outstanding, so the read returns the copy made by the last completed write
-   * - a counter set read while the checker updates it (receive path, specified but not built)
+   * - a counter set read while the checker updates it
      - ``RX_SNAPSHOT`` copies the set between two of the checker's updates of that set, so every frame is in the copy wholly or not at all. A snapshot that zeroes the counts loses no frame: each frame is counted either before the copy or after the zeroing. The ``SET_*`` words return the last copy and never change while they are read
-   * - the tag map written while traffic for that tag arrives (receive path, specified but not built)
+   * - the tag map written while traffic for that tag arrives
      - each frame uses the old or the new entry as a whole, so its counts go wholly to one set. A frame whose event reaches the counter unit after the write's answer uses the new entry, and an earlier frame may use either
-   * - ``LATENCY_WINDOW`` written while traffic arrives (receive path, specified but not built)
+   * - ``LATENCY_WINDOW`` written while traffic arrives
      - each frame is tested against the old or the new value. A frame whose event reaches the counter unit after the write's answer is tested against the new value
-   * - a good frame whose event reaches the counter unit while ``RX_CLEAR`` runs (receive path, specified but not built)
+   * - a good frame whose event reaches the counter unit while ``RX_CLEAR`` runs
      - the frame is counted in ``RX_DROPPED`` alone, and no counter set takes it

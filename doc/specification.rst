@@ -527,6 +527,72 @@ While any port runs, phase is corrected only by the loop, so it is slewed at no 
 
 A step is published only while no port runs, no start is armed or being delivered, and at least 256 cycles have passed since the last start delivery, which covers the time until a started port shows as running. A start written while a published step has not yet begun is held back, with ``START_STATUS`` bit 2 set, until the stepped epoch has begun, and only then is its trigger evaluated. A port runs from the delivery of its start until its ``port_running`` flag falls.
 
+Time base structure
+~~~~~~~~~~~~~~~~~~~
+
+The time base has a whole epoch of 2^17 transmit cycles for its table arithmetic, so only what has to change in every cycle is kept in parallel. Whatever changes once per epoch, once per wrap of a word or once per register access is worked out four bits a cycle.
+
+In every transmit cycle:
+
+- Only the low 17 bits of a counter that runs ``CYCLE_HOPS`` ahead of ``C`` count. ``C``'s own low bits are its delayed copy. The epoch numbers of ``C``, ``C + CYCLE_HOPS`` and ``C + K`` are loaded at their epoch ends from a register that holds the epoch after the current one and steps itself up again in the next table pass.
+- The integer nanoseconds of ``time(C)`` and of ``time(C + K)`` are each a low word, to which the rate's integer ns and the fraction's carry are added, and the published step at the epoch end. The addend is registered a cycle ahead. The fraction of ``time(C)`` is the steering's, and ``time(C + K)`` keeps its own fraction a cycle ahead, so that its carry comes from a flop.
+- The high word of each time is loaded, when its low word wraps, from a register that holds the high word plus one. That register then steps itself up in eight cycles. The next wrap cannot come sooner, because even a step advances the time by less than 2^30 ns.
+- The start trigger compares the whole nanoseconds of ``time(C + K)`` with ``S`` in one 64-bit compare and decides a cycle later.
+- The steering keeps the fraction of the time, the time modulo 100 ns and the whole 100 ns of the second, as before.
+
+The epoch table is kept in three rings, one entry each, for ``k - 1``, ``k`` and ``k + 1``. A ring holds 45 digits of four bits, the rate first, then the base and the index. During a pass every ring turns by one digit per cycle and is back in place after 45 cycles. Every digit of a pass comes out of one 4-bit adder, whose operands are registered a digit ahead.
+
+- A table pass follows each epoch end. It writes the entry of the new next epoch over the oldest ring, from the newest: the new rate, the base plus 2^17 cycles at the old rate plus the step, and the index plus one. The span digits are the old rate's digits thirteen digits later, shifted by one bit. The same pass steps the next epoch number and forms the step plus the rate's integer ns, which the two times add at their epoch ends.
+- A send pass shifts one ring into the entry word, which the handshake carries to the core side as it is. A table pass sends its new entry along when the last entry has been taken.
+- A resend owes all three entries and sends the oldest first. A resend asked for while one is under way owes all three again.
+
+Only the low 18 bits of ``C`` cross to clk_core, in Gray code through two flops per bit. The core side decodes them, and whenever bit 17 falls it loads ``C_core[63:18]`` from its own successor, which then steps itself up in twelve core cycles. Both sides leave por within a few cycles of each other, far less than the 2^18 cycles between wraps.
+
+Register reads take each source through a register whose synchronous reset holds it at zero unless its offset is hit, so the read word is only an OR of those registers. The snapshot copies ``C``, both time words and the fraction in the cycle after the write is carried out.
+
+The steering keeps rates within 200 ppm as their 25-bit offset from 8 ns, whose sign gives the integer ns of the rate word, 7 or 8. The loop's integral, its published rate and the count of stable cycles have no por reset. Their synchronous clears stand in for it, because por holds the loop in FREE for several cycles of the running clock. The proportional term is saturated as its bits are shifted into the loop. While the unwrap waits to start again, the phase of the last edge is held at the grid's offset of 12 ns, so the change of the next edge is its offset from the grid, and a change taken against the last edge after a restart was asked for is dropped.
+
+por reaches the time base on one net in each domain. The time base retimes its release through two flops of clk_tx and two of clk_core, the same scheme as a slice's local resets. Assertion stays asynchronous. ``C`` therefore starts counting two transmit cycles after por is released.
+
+Time base cycle budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - When
+     - Transmit cycles
+   * - Table pass, with the next epoch number and the step sum
+     - after each epoch end, at most one send pass later
+     - 46
+   * - Send pass of one entry
+     - after a table pass or for a resend, once the last entry has crossed
+     - 46
+   * - Publication of the entry of ``k + 1`` at the core side
+     - from the start of the epoch
+     - 53, or up to 259 while a resend is under way
+   * - Resend of three entries
+     - after the slices leave reset
+     - three send passes and their crossings, within 240
+   * - High word of a time plus one
+     - after each wrap of its low word
+     - 8
+   * - ``C_core[63:18]`` plus one
+     - after each wrap of the Gray code
+     - 12 core cycles
+   * - 10 MHz edge, unwrapped phase and window sum
+     - each edge
+     - 6
+   * - PPS offset, step and error
+     - each pulse
+     - 134
+   * - PI loop candidates
+     - after each window
+     - 115
+
+Every value that a table pass produces is first used 2^17 - K cycles later, at the next epoch end of ``C + K``, so a start written at least ``K + 64`` cycles ahead stays exact. The entry of ``k + 1`` reaches the core side 53 transmit cycles after the epoch begins, so the condition that a slice holds the current and the next entry drops for about 27 core cycles at each epoch boundary. While a resend is under way, the new entry waits behind the entries that are still owed.
+
 Receive path
 ------------
 
@@ -810,12 +876,209 @@ Every receive register answers within 32 core cycles, as every bus target does.
 - A write to the tag map while traffic arrives gives each frame the old or the new entry as a whole. A frame whose event reaches the counter unit after the write's answer uses the new entry. ``LATENCY_WINDOW`` is taken in the same way.
 - While ``RX_CLEAR`` runs, good frames are counted in ``RX_DROPPED`` and in nothing else, so that no set takes a frame while it is being cleared.
 
+Counter unit
+~~~~~~~~~~~~
+
+The counter unit of a receiver (``rx_counters``) runs in clk_core. It takes one event per frame from the checker, owns the tag map, ``LATENCY_WINDOW``, the nine per-port counters and the 128 counter sets, and answers every receive register of the port window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk_core``
+     - 1
+     - in
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - por only, asynchronous assertion, released in clk_core
+   * - ``bus_req``, ``bus_write``, ``bus_addr``, ``bus_wdata``
+     - 1, 1, 20, 32
+     - in
+     - the slice's register bus, address and data held until ``bus_ack``
+   * - ``bus_ack``, ``bus_status``, ``bus_rdata``
+     - 1, 2, 32
+     - out
+     - answer strobe, status and read data
+   * - ``event_valid``, ``event_ready``
+     - 1, 1
+     - in, out
+     - event handshake
+   * - ``event_class``, ``event_lost``, ``event_tag``
+     - 3, 2, 10
+     - in
+     - as in the section Checker to counters
+   * - ``event_seq``, ``event_latency``, ``event_length``
+     - 32, 32, 11
+     - in
+     - as in the section Checker to counters
+   * - ``clear_running``
+     - 1
+     - out
+     - ``RX_STATUS`` bit 0
+
+The slice routes offsets 0x00040 to 0x00068 of region 0 and the whole of region 4 to the unit. The unit answers ``UNMAPPED`` for the holes in that range and for tags above 1,023, and ``REFUSED`` for writes to read-only registers. Reads of ``RX_CLEAR`` and ``RX_SNAPSHOT`` return 0. Only por resets the unit, so rst_core and rst_rx keep the counts.
+
 Storage
-~~~~~~~
+^^^^^^^
 
-The tag map and the 128 counter sets are held in the three EBRs of the receiver's budget. The checker's updates use one port, and host access, snapshots and clearing use the other.
+The tag map and the sets fill three DP16KD of 1,024 x 18 bits exactly. A set has 360 bits, that is 20 half-words: eight pair rows in RAM 0 and RAM 1 and four T rows in RAM 2.
 
-*Placeholder, to be completed with the counter unit's design: the layout of the tag map and the counter sets in the EBRs.*
+- Pair row ``r`` of set ``s`` is word ``8s + r`` of RAM 0 and of RAM 1. It holds a 32-bit main word (bits [15:0] in RAM 0, bits [31:16] in RAM 1) and four top bits (RAM 0 bits [17:16] below RAM 1 bits [17:16]).
+- T row ``q`` of set ``s`` is word ``4s + q`` of RAM 2. It holds a 16-bit main word in bits [15:0] and two top bits in bits [17:16].
+- Words 512 to 1,023 of RAM 2 hold the tag map, two entries to a word: entry ``2h`` in bits [7:0] and entry ``2h + 1`` in bits [16:9] of word ``512 + h``, written through the byte enables of port B. Bits 17 and 8 are spare.
+
+Every field that takes an operand from the event (bytes, latency sum, minimum, maximum, lost, ``E``, ``W``) and the frames count have a pair main word of their own, so the 32-bit adder sees each of them whole. The late and duplicate counts and the upper bits of bytes sit in T rows, and the upper bits of frames, latency sum and duplicates sit in top bits, where a carry passes from row to row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Main word
+     - Top bits
+   * - pair 0
+     - frames [31:0]
+     - frames [35:32]
+   * - pair 1
+     - bytes [31:0]
+     - frames [39:36]
+   * - pair 2
+     - latency sum [31:0]
+     - latency sum [35:32]
+   * - pair 3
+     - lost
+     - latency sum [39:36]
+   * - pair 4
+     - latency minimum
+     - latency sum [43:40]
+   * - pair 5
+     - latency maximum
+     - latency sum [47:44]
+   * - pair 6
+     - ``E``
+     - latency sum [51:48]
+   * - pair 7
+     - window ``W``
+     - latency sum [55:52]
+   * - T 0
+     - late [15:0]
+     - duplicates [19:18]
+   * - T 1
+     - late [31:16]
+     - duplicates [21:20]
+   * - T 2
+     - bytes [47:32]
+     - duplicates [23:22]
+   * - T 3
+     - duplicates [15:0]
+     - duplicates [17:16]
+
+A cleared set holds zero everywhere except the minimum, which holds all ones, so a clear writes constants and needs no read.
+
+Ports
+^^^^^
+
+Port A of RAM 0 and RAM 1 only reads and port B only writes, so the engine reads one pair row and writes another in the same cycle. Port A of RAM 2 reads and writes the T rows, and port B of RAM 2 carries the tag map for the host and for the event lookup. The output register of every port A is on, so read data reach the adders two cycles after the address.
+
+Update
+^^^^^^
+
+The engine has one 32-bit adder for the pair main words with a 4-bit adder for their top bits beside it, and one 16-bit adder with a 2-bit adder for the T rows. Its operands are the latched latency, sequence and length and a difference register ``D``, and the A side takes the RAM word, its complement, or the window register. A pair row is read in step ``i``, added in step ``i + 2`` and written in step ``i + 3``. An accepted frame takes the following steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Reads
+     - Work
+   * - 0 to 3
+     - pair 6, 7, 4, 5
+     - ``D = s - E``, ``W`` into the shift register, minimum and maximum compared with the latency
+   * - 4 to 10
+     - pair 0 to 6
+     - each row updated and written three cycles after its read
+   * - 4, 5, 6, 10
+     - T 3, 0, 1, 2
+     - duplicates, late frames, then the upper bytes once the bytes carry is known
+   * - 11 to 18
+     - pair 7
+     - ``W`` written once its shift has ended
+
+The sequence accounting follows the section Sequence accounting with ``d = s - E`` computed once.
+
+- ``d`` below 2^31: lost grows by ``d``, ``E`` becomes ``E + d + 1``, and the window becomes ``(W << (d + 1)) | 1``. A shift of 16 or more is taken when the window is loaded, so at most 15 single shifts follow, one per cycle, and a shift of 32 or more loads zero before the 1 is added.
+- ``k = E - 1 - s`` below 32, that is ``d`` from -32 to -1: bit ``k`` of the window read in step 1 decides between a duplicate and a late frame. The shift register builds ``2^k`` in the same way, and the window row is rewritten as ``W | 2^k``, which leaves a duplicate unchanged. For a late frame ``D`` is set to all ones, so lost falls by one.
+- otherwise the frame is late and lost is unchanged.
+
+Minimum and maximum are replaced by the latency when it is at most the minimum or at least the maximum, so a cleared set takes the first latency in both. The W row issues in the cycle of the last shift, so it is written in step 14 to 21, and an update occupies the engine for at most 23 cycles. ``ahead`` and ``k < 32`` are registered together with ``d``, since ``d`` later takes all ones. The debug bench measures a largest gap of 20 cycles between frames of one set back to back, and of 24 cycles when every frame shifts the window by the most, well inside the 40 cycles of the rate rule.
+
+Per-port counters
+^^^^^^^^^^^^^^^^^
+
+The nine counters form a ring of eighteen 16-bit half-words that turns one place per cycle through a 16-bit adder. An event adds its increments during one turn of eighteen cycles that starts at a low half: 1 to the counter of its class, 1 to ``RX_FRAMES`` and 1 to the counter of its outcome for a good frame, and ``event_lost`` (plus 1 for a dropped frame) to ``RX_DROPPED``. The carry out of a low half enters its high half in the next cycle. A read takes the low half and then the high half as they pass the head, and is answered at most twenty cycles after the request.
+
+Snapshots
+^^^^^^^^^
+
+``RX_SNAPSHOT`` starts a copy job. It reads the eight pair rows and the four T rows of the set, one row of each per cycle, shifts the pair main words into a ring of eight words and the T main words into a ring of four half-words, and shifts the top bits into two registers. The write is answered when the last row is in, ten cycles after the job starts. With bit 31 set, the same job writes every row back behind its read: zero into every count, all ones into the minimum, and ``E`` and the window unchanged.
+
+- The engine starts a copy as soon as it is idle, before any waiting update.
+- During an update a copy may start in the cycle in which the update issues its W row, and no earlier than step 13, so that its T rows are written. The copy then reads every row after the update has written it, its first addition follows that of the W row, and it holds the frame. The answer comes at most 30 cycles after the request (the debug bench measures 30, with frames whose windows shift by 15 and 31).
+- A snapshot that arrives in the cycle in which an update starts waits for that update. When the host writes ``RX_SNAPSHOT`` again as soon as each answer arrives, one frame passes between two snapshots, so frames are held back and the receive FIFO may overflow into ``RX_DROPPED``. The debug bench measures 100 frames in 2,587 cycles under back-to-back zeroing snapshots.
+- Frames are counted either before the copy or after the zeroing, never in between, because the copy and the zeroing are one job and an update starts only after it.
+- A ``SET_*`` read turns the ring that holds its word until the word is at the head, at most seven cycles, or turns the top bit register by two nibbles for ``SET_LATENCY_SUM_HI``. The contents only turn, so the words never change between two snapshots.
+
+Clear
+^^^^^
+
+``RX_CLEAR`` bit 0 starts the clear job after any update in progress or decided. It writes one pair row per cycle and a T row beside each of pair rows 0 to 3, 1,024 cycles for 128 sets, and ``RX_STATUS`` bit 0 reads 1 from the write until the last row is written. Bit 1 clears the per-port counters once no counter turn is in progress, at most eighteen cycles later, and the write is answered then. por starts the clear job and clears the per-port counters. ``RX_CLEAR`` and ``RX_SNAPSHOT`` are refused while a clear runs, and a clear does not touch the tag map.
+
+Host writes meeting events
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - tag map written while frames for that tag arrive
+     - An event reads its entry once, through port B, and the host writes through port B as well, so a frame uses the old or the new entry as a whole. The write is made in the cycle before its answer, so every event accepted after the answer uses the new entry.
+   * - ``LATENCY_WINDOW`` written while frames arrive
+     - each frame is compared once, when its event is decided, with the value of that cycle
+   * - ``RX_SNAPSHOT`` while the set is updated
+     - the copy reads each row after the update has written it, so it holds the frame
+   * - ``RX_SNAPSHOT`` with zeroing while frames for the set arrive
+     - the frame in the engine is in the copy, and the frames after it count from zero
+   * - ``RX_CLEAR`` while frames arrive
+     - an update already decided finishes before the clear starts, and every good frame decided while ``RX_STATUS`` bit 0 reads 1 is counted in ``RX_DROPPED`` and in no set
+   * - ``RX_CLEAR`` bit 1 while frames arrive
+     - waits for the counter turn in progress, so each frame's counts are all kept or all cleared
+
+Review cases
+^^^^^^^^^^^^
+
+Sequence numbers start at 0. A set that sees 0, 1, 2, 4, 5, 3 ends with no loss, one late frame and no duplicate, and one that sees 0, 1, 3, 4, 5, 3 ends with one loss and one duplicate. A set that starts at 1 counts sequence 0 as lost, so 1, 2, 4, 5, 3 ends with one loss and one late frame.
+
+Resources
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Out of context
+   * - COMB cells
+     - 986
+   * - flops
+     - 1,142
+   * - DP16KD
+     - 3
+   * - clk_core
+     - 107.7 MHz against 83 MHz (worse of two seeds)
 
 Clocks
 ------
@@ -916,7 +1179,7 @@ Clock crossings
    * - clk_tx
      - clk_core
      - cycle counter ``C``
-     - 64-bit Gray code, two flops
+     - low 18 bits in Gray code, two flops, the bits above carried on by the core side at each wrap
    * - clk_tx
      - clk_core
      - epoch table entries, start
