@@ -211,3 +211,133 @@ Findings while building the units
      - high
      - Every slice takes these broadcasts into its own registers before any logic, which delays them by the same core cycle in every slice, and retimes the release of its resets through two flops of its own. The fabric sees the slices ready through the same two stages. The MACs get ``C + 3`` from a second counter in the time base and pass it through three registers in each slice, so only wires lie between the flops on the way. Each slice's bus answer leaves through a register of its own. Synthesis is told to keep the eight copies, which then no longer share their decoders and adders.
      - All top-level cases, which compare every launch and stamp. The timing gain is read from the routed image.
+
+Review of the area redesign and the receive path
+------------------------------------------------
+
+The redesign for area, the 64-byte minimum and the receive path went through the same review as the plan. The review worked concrete cases through the specification alone and recomputed its budgets. It found the engine budgets, the release loop, the heap build bound, ``K``, the ring sizes, the sequence window examples, the receive cycle, the FIFO drop rules and the false-accept rate sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - RR-1
+     - No case of the requirements needs a frame below 64 bytes, the IEEE 802.3 minimum. IPv4/UDP needs 58 bytes and tagged IPv4/UDP 62 with the signature, and the engine interval follows as 0.95 x 42 = 39.9, rounded to 40. The generator then never sends a runt, so a loopback cannot exercise ``RX_RUNTS`` or the class order below 64 bytes.
+     - low
+     - No change to the minimum. Short frames, frames without an SFD and RX_ER come from a testbench driver on the receive pins.
+     - ``tb/unit/rx`` (MAC bench: frames of 0, 1, 63 and 64 bytes, no SFD, RX_ER), the model's refusal of 63 bytes (``tests/cases/refuse_length_63.cfg``).
+   * - RR-2
+     - Only the configuration tools refuse a minimum length below 64 or below ``H + 16``, or a maximum below the minimum. A host that writes ``LENGTH`` min = max = 40 with a 42-byte header gets a signature over the header and 30 core cycles a frame against the engine's 40, so frames go late with contents no model defines.
+     - medium
+     - Open. The hardware refusal of such ``LENGTH`` and ``ENGINE_CTRL`` writes is not built, and the README lists it.
+     - No test.
+   * - RR-3
+     - A launch can lie beyond the epochs that the table holds. With ``IFG_EXTRA`` = 65,535 and 64-byte frames every 1,000 cycles, each frame occupies 65,619 cycles, and the frame four places behind the one on the wire launches 262,476 cycles ahead of ``C``, past epoch ``k + 1``. Its stamp is converted with the stale entry of epoch ``k - 2`` and comes out 4.19 ms early. Any ``IFG_EXTRA`` above about 6,800 can do this near an epoch end.
+     - medium
+     - Open. The fix is to hold a release while ``launch > C_core + LEAD``, which changes no launch or gap. It is not built, and the README lists it.
+     - No test.
+   * - RR-4
+     - On a restart of a running port, frames released earlier reach the receiver just before the new run's sequence 0, so clearing a set before the start cannot separate them, and no register shows when the ring is empty after ``STOP``. A set then counts every frame of the new run as late.
+     - medium
+     - Open. Valid loss, late and duplicate counts need ``STOP``, a wait for the ring and the loop to empty, a clear, and then the start. A transmit-idle status bit is not built, and the README lists the restart as giving no valid sequence counts.
+     - No test.
+   * - RR-5
+     - The specification still said that the bridge moves a byte every cycle and did not describe the I/O cell registers, so the loop between a strobe and the sampled flag was not stated, and a read could run past a command or a response byte could be lost.
+     - medium
+     - Fixed in the specification as built: a byte moves only at an edge where the strobe register was low and the flag captured at that same edge was low, RD# and WR# are low every other cycle, a refused write is repeated, and the reset's response is sent whole first.
+     - ``tb/unit/bridge``, whose FIFO model raises RXF# and TXE# at random (134 checks), and the top-level bridge cases.
+   * - RR-6
+     - The slices retime their core reset by two flops, so an access passed by the fabric in the cycle after rst_core is released can reach a slice whose registers are still in reset.
+     - medium
+     - The fabric sees each slice ready through the same two stages and answers ``IN_RESET`` until then, so the first access that reaches a slice finds it out of reset.
+     - The bus-driven reset case of the top-level testbench (``tests/cases/tb_reset_bus.cfg``).
+   * - RR-7
+     - If rst_tx did not flush the engine, a modifier write accepted in the first cycle after rst_tx, when every stream shows drained, would be overwritten by a late write-back.
+     - medium
+     - No change needed. The slice's core logic, engine and scheduler included, is reset by rst_slice, which is low while rst_core or rst_tx is, so rst_tx flushes the engine and its write-backs.
+     - ``tests/cases/tb_reset_tx.cfg``.
+   * - RR-8
+     - The counter storage was a placeholder, and the clear time of 1,280 cycles implied a layout in which some sets take 41 cycles an update, above the 37 core cycles per frame at the shortest gap. No interlock was given between a zeroing snapshot and an update of the same set.
+     - medium
+     - Fixed as built: 36-bit rows over two EBRs with the tag map in the third, at most 23 cycles an update, a clear of 1,024 cycles, and one sequencer for updates, snapshots and clears, so a snapshot never meets an update of its set.
+     - ``tb/unit/rx`` (checker and counters against the model, snapshots and clears under traffic, one frame every 41 cycles).
+   * - RR-9
+     - ``RX_CLEAR`` bit 1 alone would divert about 30 good frames to ``RX_DROPPED`` if it ran the full clear time, and each set would show a false loss of 30.
+     - medium
+     - Fixed in the specification as built: bit 1 alone clears the per-port counters between two updates, diverts no frame and does not raise ``RX_STATUS``.
+     - ``tb/unit/rx`` (clears under traffic).
+   * - RR-10
+     - A reset in the middle of a set update would leave ``E`` one short and add a false loss.
+     - low
+     - No change needed. The counter unit and the tag map are reset by por alone.
+     - ``tb/unit/rx`` (por only for the counter unit), ``tests/cases/tb_reset_core.cfg``.
+   * - RR-11
+     - The budget formula allows 733 cycles for a 49-byte header with ``L_min`` = 1,522, so the LEAD margin computed with the engine's 78 cycles is 1.36 and not 2.2, and ``ENGINE_MAX_CYCLES`` checked against the formula would pass a slow engine.
+     - low
+     - Open. LEAD still holds with the formula's worst case. Basing the budget on the header (at most 78) is not done.
+     - No test.
+   * - RR-12
+     - The checker's rate was stated as one frame every 41 core cycles, but the shortest gap of 8 bytes needs one every 37.
+     - low
+     - Fixed in the specification: both are stated, and the checker takes one 64-byte frame every 17 cycles back to back.
+     - ``tb/unit/rx`` (MAC bench at the 8-byte gap, checker at one frame every 41 cycles).
+   * - RR-13
+     - The receive FIFO was described both as one EBR and as distributed RAM.
+     - low
+     - Fixed in the specification: one EBR.
+     - ``make pack`` (200 DP16KD).
+   * - RR-14
+     - The resource table still counted two converters per slice, 112 multipliers.
+     - low
+     - Fixed in the specification: one shared converter per slice and eight multipliers in the engine, 80 in all.
+     - ``make pack`` (80 MULT18X18D).
+   * - RR-15
+     - A serial range multiply would need at least three multipliers for eight 57-bit ranged fields in 40 cycles.
+     - low
+     - No change needed. The engine keeps eight multipliers, and its worst ranged case takes 37 of 40 cycles.
+     - ``tb/unit/engine`` (``header48_random``, ``random_eight``).
+   * - RR-16
+     - The slice's registered select used the time-out's spare cycle, so a slice answer in the last legal cycle met the time-out.
+     - low
+     - Fixed. The fabric waits 38 cycles for a slice, an answer in the time-out cycle wins, and a late answer is dropped.
+     - No test of an answer at exactly the limit.
+   * - RR-17
+     - A snapshot that zeroes a set could leave the latency minimum at 0, so every later minimum reads 0.
+     - low
+     - Fixed in the specification as built: zeroing leaves the minimum at 0xFFFFFFFF and the maximum at 0.
+     - ``tb/unit/rx`` (zeroing snapshots).
+   * - RR-18
+     - Two tags mapped to one set share ``E`` and the window, so their sequences interleave as duplicates and late frames.
+     - low
+     - Fixed in the specification: loss, late and duplicate counts are meaningful only for a set that one tag feeds.
+     - The merged-port receive case of the top-level testbench checks frames, bytes and latency.
+   * - RR-19
+     - If the seeds load when a restart arrives, a frame released before it can draw the first outputs, and the new run's random fields shift against the model.
+     - low
+     - Open. Whether the engine loads the seeds at the first release of the start was not checked for a restart with frames in the engine.
+     - No test.
+   * - RR-20
+     - A frame lost whole at the end of traffic is counted only with the next status word, which may never come.
+     - low
+     - Open. The MAC does not write a status word alone for a pending lost count, and class 7 is never sent.
+     - No test.
+   * - RR-21
+     - If rst_tx reset ``cycle_gray``, a frame arriving during rst_tx would get a wrong receive cycle, and the jump at release could be sampled as a mixed code.
+     - low
+     - No change needed. ``cycle_gray`` has no reset and follows ``C``, which only por resets.
+     - ``tb/unit/rx`` (MAC bench checks every receive cycle exactly).
+   * - RR-22
+     - A ``LENGTH`` read during the tree phase of a build could wait for the whole phase, and a write to a scheduler word of an enabled stream during the walk has no stated outcome.
+     - low
+     - The host takes the table port only in cycles the sequencer leaves free and waits at most 18 cycles. The outcome of writes during a build is not stated in the specification.
+     - ``tb/unit/sched`` (reads of random stream words in every free cycle of a build, answers within 21 cycles).
+   * - RR-23
+     - The conversion bound of 8 cycles did not follow from a converter that starts a conversion every third cycle and serves a waiting stamp first. It is 10.
+     - low
+     - Fixed in the specification: at most 10 cycles, and the counter unit's wait then holds the FIFO a few cycles, which its 64 entries absorb.
+     - ``tb/unit/txpath`` (receive conversions every 5 to 60 cycles against the stamps), ``tb/unit/rx``.

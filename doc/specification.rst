@@ -50,7 +50,7 @@ Units
      - cycle counter, epoch table, converter broadcast, reference loop, start trigger
    * - Receive MAC, signature checker and counters
      - 8
-     - ``rgmii_rx_mac``, ``rx_checker``
+     - ``rx_mac``, ``rx_fifo``, ``rx_checker``, ``rx_counters``
      - rx_clk, clk_core
      - IDDRX1F inputs, FCS check, receive FIFO, header parse, tag map, counter sets
    * - PHY management, resets and LEDs
@@ -59,7 +59,7 @@ Units
      - clk_core
      - two MDIO masters, PHY reset timing, reset controller, PLL, LED drivers
 
-``port_slice`` holds one scheduler, engine, frame stage and MAC and decodes the port window. ``tgen_top`` holds the pins, the PLL, the reset controller, the bridge, the bus fabric, the time base and the eight slices.
+``port_slice`` holds one scheduler, engine, frame stage, transmit MAC and receive path and decodes the port window. ``tgen_top`` holds the pins, the PLL, the reset controller, the bridge, the bus fabric, the time base and the eight slices.
 
 Frame timing
 ------------
@@ -683,7 +683,7 @@ A 64-byte frame from a switch with the gap shortened to 8 bytes and the preamble
 Receive cycle
 ~~~~~~~~~~~~~
 
-The slice registers the Gray code of the low 16 bits of ``C`` in clk_tx as ``cycle_gray``, which holds ``gray(c - 1)`` in transmit cycle ``c``. The MAC takes it through two rx_clk flops. The receive cycle is the synchronized value, decoded, at the rx_clk edge in which the MAC takes the first octet after the SFD from its IDDRX1F outputs, less ``RX_STAMP_OFFSET``. The offset is a constant of the MAC, chosen so that the receive cycle is the transmit cycle in which that octet's first nibble was at the RXD pins, within one cycle.
+The slice registers the Gray code of the low 16 bits of ``C`` in clk_tx as ``cycle_gray``, which holds ``gray(c - 1)`` in transmit cycle ``c``. The register has no reset, so rst_tx never makes it jump. The MAC takes it through two rx_clk flops. The receive cycle is the synchronized value, decoded, at the rx_clk edge in which the MAC takes the first octet after the SFD from its IDDRX1F outputs, less ``RX_STAMP_OFFSET``. The offset is a constant of the MAC, chosen so that the receive cycle is the transmit cycle in which that octet's first nibble was at the RXD pins, within one cycle.
 
 ``RX_STAMP_OFFSET`` is 0. The edges below are rising edges of rx_clk, and ``c1`` is ``C`` in the transmit cycle that contains E1, so ``cycle_gray`` holds ``gray(c1 - 1)`` at E1.
 
@@ -743,7 +743,7 @@ The receive cycle lies in the epoch of ``C_core`` or in the one before, and the 
 Signature checker
 ~~~~~~~~~~~~~~~~~
 
-The checker runs in clk_core and takes one frame from the FIFO at a time. It must take one 64-byte frame every 41 core cycles on average, which is the shortest frame's time with rx_clk 100 ppm fast. Shorter frames at a higher rate can fill the FIFO, and those that do not fit are counted by the drop rules.
+The checker runs in clk_core and takes one frame from the FIFO at a time. It must take one 64-byte frame every 41 core cycles on average, which is the shortest frame's time at the standard gap with rx_clk 100 ppm fast, and one every 37 core cycles at the shortest gap of 8 bytes with a one-byte preamble. It takes one every 17 cycles back to back, so both hold. Shorter frames at a higher rate can fill the FIFO, and those that do not fit are counted by the drop rules.
 
 A good frame is signed when its headers parse and its signature passes, and unsigned otherwise:
 
@@ -760,7 +760,7 @@ The checker (``rx_checker``) takes one FIFO entry per cycle into a word register
 
 The receive cycle is extended in the cycle in which the frame is classified, and a signed frame then raises ``time_req`` with ``time_cycle = ext[18:0]``. The checker stores ``(time_ns - stamp) mod 2^32`` as the latency in the cycle of ``time_ack`` and raises ``event_valid`` in the next cycle. Every other class raises ``event_valid`` in the cycle after it is classified. While ``rx_flush`` is high the checker takes nothing from the FIFO, drops a partly read frame and starts its parse again, but a status word that already waits in its word register is classified as usual.
 
-The next frame's words pass while an event waits, and only its status word waits for the event stage. With a conversion of ``k`` cycles (at most 8 on the shared converter, which serves the transmit stamp first) and ``w`` cycles of ``event_ready`` low, a signed frame keeps the stage for ``k + 2 + w`` cycles, so the FIFO is never held behind frames of 64 bytes or more while ``k + w <= 15``. Back to back the checker takes a 64-byte frame every 17 core cycles.
+The next frame's words pass while an event waits, and only its status word waits for the event stage. With a conversion of ``k`` cycles (at most 10 on the shared converter, which starts a conversion at most every third cycle and serves a waiting transmit stamp first, so a receive request can wait 2 cycles for the conversion in flight and 3 for a stamp before its own 5) and ``w`` cycles of ``event_ready`` low, a signed frame keeps the stage for ``k + 2 + w`` cycles, so the FIFO is never held behind frames of 64 bytes or more while ``k + w <= 15``. The counter unit takes up to 24 cycles for an event, so ``w`` can exceed 5 behind a signed frame and the FIFO is then held for a few cycles, which its 64 entries absorb: on average an event leaves every 24 cycles at most, against one frame every 37. Back to back the checker takes a 64-byte frame every 17 core cycles.
 
 Checker to counters
 ~~~~~~~~~~~~~~~~~~~
@@ -874,7 +874,10 @@ Every receive register answers within 32 core cycles, as every bus target does.
 
 - A counter set is read through a snapshot to avoid tearing. Writing ``RX_SNAPSHOT`` with a set number copies the whole set into the port's snapshot registers between two updates of that set, so every frame is either wholly in the copy or not at all. The write is answered when the copy is complete. It can also zero the set's counts in the same step, which keeps ``E`` and the window, so that no frame is lost between two reads.
 - A write to the tag map while traffic arrives gives each frame the old or the new entry as a whole. A frame whose event reaches the counter unit after the write's answer uses the new entry. ``LATENCY_WINDOW`` is taken in the same way.
-- While ``RX_CLEAR`` runs, good frames are counted in ``RX_DROPPED`` and in nothing else, so that no set takes a frame while it is being cleared.
+- While a clear of the sets runs (``RX_CLEAR`` bit 0), good frames are counted in ``RX_DROPPED`` and in nothing else, so that no set takes a frame while it is being cleared. ``RX_CLEAR`` bit 1 alone clears the per-port counters between two counter updates, diverts no frame and does not raise ``RX_STATUS``.
+- The counter unit and the tag map are reset by por alone, so rst_core and rst_rx never cut a set update, a snapshot or a clear in two.
+- A snapshot that zeroes a set leaves its latency minimum at 0xFFFFFFFF and its maximum at 0, as in a cleared set, and keeps ``E`` and the window.
+- ``lost``, ``late`` and ``duplicates`` describe one sequence, so they are meaningful only for a set that one mapped tag feeds. Frames, bytes and latency are meaningful for any mapping.
 
 Counter unit
 ~~~~~~~~~~~~
@@ -1203,7 +1206,7 @@ Clock crossings
    * - rx_clk[p]
      - clk_core
      - received words and status (receive path)
-     - dual-clock FIFO in distributed RAM, Gray pointers through two flops each way
+     - dual-clock FIFO in one EBR, Gray pointers through two flops each way
 
 Every Gray bus has its bit-to-bit skew bounded below one source period in the routed delays.
 
@@ -1239,7 +1242,7 @@ Register bus
      - target to master
      - valid with ``bus_ack``
 
-One request is outstanding at a time. Every target answers within 32 core cycles. A slice takes the request into an input register, decodes its window into a registered select for each unit, and sends its answer through an output register, and the fabric returns the answer through one more register stage, so the fabric waits 36 cycles for a slice before it answers ``UNMAPPED``. A target in reset answers ``IN_RESET`` from a part that is not in reset. Inside a slice the address is 20 bits. The scheduler is the slowest target. Its host accesses take cycles that the sequencer leaves free on the table's port A, so a row access waits at most 18 cycles, for a length word during a release, and a ``STREAM_DRAINED`` word takes 16 cycles to gather. The acknowledge comes in cycle 21 at the latest, and the unit testbench measures 21.
+One request is outstanding at a time. Every target answers within 32 core cycles. A slice takes the request into an input register, decodes its window into a registered select for each unit, and sends its answer through an output register, and the fabric returns the answer through one more register stage, so a slice's answer comes at most 36 cycles after the request. The fabric waits 38 cycles for a slice before it answers ``UNMAPPED``, an answer in the last of them still wins, and an answer after the time-out is dropped. A target in reset answers ``IN_RESET`` from a part that is not in reset. Inside a slice the address is 20 bits. The scheduler is the slowest target. Its host accesses take cycles that the sequencer leaves free on the table's port A, so a row access waits at most 18 cycles, for a length word during a release, and a ``STREAM_DRAINED`` word takes 16 cycles to gather. The acknowledge comes in cycle 21 at the latest, and the unit testbench measures 21.
 
 Release (scheduler to engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1332,7 +1335,7 @@ Time base to slices
 Host bridge timing
 ------------------
 
-The bridge reads a byte in every ``usb_clk`` cycle in which ``usb_rxf_n`` is low and writes one in every cycle in which ``usb_txe_n`` is low, apart from one turnaround cycle at each change of direction on ``usb_data``. A command and its response therefore take about one cycle per byte while the host keeps up.
+Every bridge pin is registered in its I/O cell. RXF#, TXE# and the data pass a DELAYG in SCLK_ZEROHOLD mode into input registers, and RD#, WR#, OE# and the data leave from output registers that reset to 1 (the data to 0). A byte moves only at a ``usb_clk`` edge at which the strobe register (RD# or WR#) was low and the status flag captured at that same edge (RXF# or TXE#) was low. The bridge sees that flag one cycle after the edge, so it drives RD# and WR# low only every other cycle. A read strobe whose flag was high moves no byte, so no byte is read past the end of a command, and a write whose flag was high is repeated with the same byte, so no response byte is lost or doubled. A command and its response therefore take about two cycles per byte while the host keeps up, with one more cycle of turnaround at each change of direction on ``usb_data``. The response to a bridge reset is sent whole before rst_host asserts.
 
 .. list-table::
    :header-rows: 1
@@ -1401,7 +1404,7 @@ The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D). The estim
      - 12
      - 17
      - 10
-     - 10
+     - 8
    * - Frame stage
      - 8
      - 700
@@ -1423,9 +1426,9 @@ The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D). The estim
      - 1,100
      - 1,100
      - 2
-     - 3
+     - 4
      - 0
-     - 2
+     - 0
    * - PHY management, resets and LEDs
      - 1
      - 300
@@ -1439,14 +1442,14 @@ The device has 83,640 LUTs, 208 EBRs and 156 multipliers (MULT18X18D). The estim
      - 50,300
      - 50,300
      - 146
-     - 192
+     - 200
      - 80
-     - 112
+     - 80
 
-- The LUT budget keeps the requirement's estimate, 60% of the device. The units as built exceed it, the engine and the scheduler by about two times, and the README gives their measured sizes with the runs behind them. The CRC moves from the frame stage to the MAC, about 100 LUTs per port.
-- The engine needs 17 EBRs, for the template RAM (128 streams of 128 bytes, 4,096 words of 32 bits, 8 EBRs), the modifier RAM (4,096 words, 8 EBRs) and the configuration RAM (1 EBR), which holds words 0 to 2 of the 128 streams, the header buffer and the host's copies of the port registers. The scheduler needs 2, the frame ring 2 and the receiver 3. The bridge buffer is in distributed RAM. This is 192 EBRs (92%) against the estimate of 146 (70%). The contents are fixed by the requirements, so we keep them and record the difference.
+- The LUT budget keeps the requirement's estimate, 60% of the device. The units as built exceed it, and the area plan sets the COMB budgets that the image must meet within 85% of the device. The README gives the measured sizes with the runs behind them. The CRC moves from the frame stage to the MAC, about 100 LUTs per port.
+- The engine needs 17 EBRs, for the template RAM (128 streams of 128 bytes, 4,096 words of 32 bits, 8 EBRs), the modifier RAM (4,096 words, 8 EBRs) and the configuration RAM (1 EBR), which holds words 0 to 2 of the 128 streams, the header buffer and the host's copies of the port registers. The scheduler needs 2, the frame ring 2 and the receiver 4, three for the tag map and the counter sets and one for the receive FIFO. The bridge buffer is in distributed RAM. This is 200 EBRs (96%) against the estimate of 146 (70%). The contents are fixed by the requirements, so we keep them and record the difference.
 - The scheduler's two EBRs hold 1,024 words of 36 bits. Each stream takes eight words for its 107 bits of configuration, its 124 bits of state (64-bit due time and fraction, sequence number, stepped length, first-frame flag) and two heap flags, and the tree's 127 winners take the free lane of the length words. About 50 bits a stream are left, but none is a whole lane set of 32 bits, so a 32-bit burst count no longer fits beside the words without a third EBR or a new arrangement.
-- Each 17 x 36 bit time conversion takes two multipliers. The frame stage and the receive checker each have one converter, and the engine uses at most ten for ranged random values. The time base adds the rate every cycle and has no converter. This is 112 of 156 (72%) against the estimate of 80. The two converters of a slice could share, which would save 16.
+- Each 17 x 36 bit time conversion takes two multipliers. One converter per slice serves the transmit stamp and the receive latency, and the engine uses eight for ranged random values. The time base adds the rate every cycle and has no converter. This is 80 of 156 (51%), the requirement's estimate.
 
 Margins
 ~~~~~~~

@@ -48,9 +48,10 @@ module bus_fabric
 );
   // A slice takes its request through an input register and a select
   // register and answers through an output register and one more stage here,
-  // so its time-out counts four more cycles.
+  // so its answer comes four cycles later. Two more cycles keep a margin, and
+  // an answer in the time-out cycle still wins.
   localparam int TIMEOUT       = 32;
-  localparam int SLICE_TIMEOUT = TIMEOUT + 4;
+  localparam int SLICE_TIMEOUT = TIMEOUT + 6;
 
   typedef enum logic [1:0] {IDLE, WAIT, ANSWER} state_t;
   typedef enum logic [1:0] {TARGET_GLOBAL, TARGET_TIMEBASE, TARGET_PHY, TARGET_SLICE} target_t;
