@@ -97,71 +97,185 @@ Engine budget
 
 Each stream has an engine budget, the most core cycles that the engine may take from the start of one of its frames to the start of the next frame. The budget is 40 core cycles for a stream whose header is 48 bytes or shorter, which covers every stream that can send 64-byte frames. A longer header needs a longer frame, and a stream whose minimum length ``L_min`` is therefore above 64 bytes gets ``ceil(19 x (L_min + 20) / 40)`` core cycles, 5% under the time of its shortest frame (78 cycles for a 128-byte header at ``L_min = 144``). The same stream may be released back to back. ``ENGINE_MAX_CYCLES`` reports the largest interval between two frame starts during which the engine had the next release waiting, counting only cycles in which the frame stage was ready for the engine's output. Cycles in which the frame stage holds the engine back are left out, because at line rate the ring fills LEAD ahead and then paces the engine at the frame time.
 
-``ENGINE_MAX_CYCLES`` leaves out every cycle in which the frame stage holds the engine's output back (``fd_valid`` without ``fd_ready`` or ``hw_valid`` without ``hw_ready``), whatever the engine is doing. The frame in progress no longer waits for the output stage, so the cycles that a hold costs fall on the hand-off, after the words that the hold delayed have been sent. At line rate with 64-byte frames the top-level testbench reads 17 cycles on every port.
+``ENGINE_MAX_CYCLES`` leaves out every cycle in which the frame stage holds the engine's output back (``fd_valid`` without ``fd_ready`` or ``hw_valid`` without ``hw_ready``), whatever the engine is doing. The frame in progress no longer waits for the output stage, so the cycles that a hold costs fall on the hand-off, after the words that the hold delayed have been sent.
 
-The worst cases of a 48-byte header are bound by the block fetch for lists and by the random unit for ranged fields. A release waiting before the engine is free is taken in the cycle in which the frame before is handed over (cycle 0). The measured timelines of the three worst unit cases are:
+Modifier engine
+~~~~~~~~~~~~~~~
+
+The engine builds one frame at a time. It takes a release, forms the launch cycle and the length, walks the stream's modifiers with one 32-bit lane adder and merges each field into the header buffer, and then hands the frame to its output stage, which sends the descriptor and the header words while the next release is worked on. It holds at most two frames between release and write-back, one in progress and one in the output stage.
+
+Units
+^^^^^
 
 .. list-table::
    :header-rows: 1
 
-   * - Case
-     - Limit
-     - Cycles
-   * - eight lists of 40, 24 and 16 bits (``header48_lists``)
-     - block fetch
-     - The first descriptor pair is read in cycle 0 and written in 1 and 2, and the fetch of field 0 starts in 3. A list field takes 3 fetch cycles when its entry fits one pair and 4 when it spans two. Four fields of 3 cycles, three of 4 and one of 3 end the fetch in cycle 29 (3 + 27 - 1). The last field's token is in 31, its merge and index write-back in 35, the stage-done flag in 36, and the hand-off and the next release in 37
-   * - six ranged fields of 40-bit ranges, one of 24 and one of 16, random length (``header48_random``)
-     - random unit
-     - The length job starts in cycle 0, the first ``R - 1`` is read in 3 and field jobs start in 5, 7, 9 and 11, then in 16, 18, 20 and 22 as the queue of four jobs empties. A 40-bit range takes two 32-bit draws and its result comes 8 cycles after its job. The last result is in 29, its token in 31, its merge in 35 and the hand-off in 37
-   * - eight counters of up to 40 bits (``header48_counters``)
-     - lane pipeline
-     - The fetch of field 0 starts in cycle 3, and a 40-bit counter block takes three pair reads. A two-lane field takes two tokens, the last in 27, the last merge and write-back are in 31 and the hand-off in 33
+   * - Unit
+     - Contents
+   * - Descriptor store
+     - the stream's descriptors, read on port B of the modifier RAM at the release, a word a cycle, into a distributed RAM of 16 words
+   * - Field sequencer
+     - walks the fields in descriptor order, reads each counter block and each list entry on port A into one of two slots, and passes over random fields
+   * - Fetch-ahead unit
+     - notes every random and list field as its descriptor arrives and reads its block words on port A in the cycles the sequencer leaves: ``R - 1`` of a ranged field, which becomes a job for the random unit, and the control and index words of a list, which become the entry pointer and next index in a queue for the sequencer
+   * - Random unit
+     - LFSR113 and the ranged product, one digit of the draw a cycle, results in a queue of 16 rows of two lanes
+   * - Lane unit
+     - one step a cycle for every field: the template word, the operand lane, the lane adder, the funnel, the template adder and the merge
+   * - Header buffer and output
+     - two halves of 32 words in word 3 of the configuration RAM's rows 0 to 63, marks of the words a frame wrote, and a two-word output queue
 
-Each case leaves 3 or more of the 40 cycles. A ranged field costs one draw per 32 bits of ``b`` and 7 to 9 cycles from its job to its result, a list field 3 or 4 fetch cycles, and a counter field one fetch cycle per pair of its block. The fixed part is 3 cycles to the first descriptor seen by the walkers, 4 from the last token to its merge and write-back, and 2 for the stage-done flag and the hand-off.
+The sequencer and the lane unit each look up their own descriptors in the store, so the sequencer hands nothing to the lane unit but a slot. A slot holds one counter block or one list entry as pairs of words, even and odd words in two distributed RAMs, so that a 64-bit read writes one word into each. The slots alternate between the counters and lists of a frame in field order, and a slot is fetched again only after the lane unit has issued the last step of the field that used it before.
 
-Engine
-~~~~~~
-
-The engine takes a release, reads the stream's words, descriptors and modifier blocks, draws the random values, forms each modifier value one 32-bit lane at a time and merges it into a copy of the header, writes the modifier state back and hands the frame to the frame stage. Three walkers run side by side on each frame and meet in one lane pipeline:
-
-- The descriptor reader reads the stream's descriptors as pairs on port B of the modifier RAM, from the cycle of the release, into a store of 16 words.
-- The block fetch reads counter and list blocks as pairs on port A into one of two slots, so that the next field's block comes in while the lane pipeline works on the last one.
-- The draw sequencer reads ``R - 1`` of each ranged field on port B and hands the random unit one job at a time, the random length first. Results wait in a queue of four jobs. The random unit maps ranged values on eight MULT18X18D.
-
-The block fetch and the draw sequencer look their next descriptor up in the store a cycle ahead and register it, so their RAM reads start from flops. A descriptor that has just arrived is therefore seen a cycle after it is written.
-
-The lane pipeline walks each field from its least significant template word upwards, one word a cycle, in four stages: template read, extract (the field's lane of ``F``), value (one 32-bit adder with its carry for every kind) and insert (alignment and merge). A field of ``n`` lanes over ``k`` template words takes ``1 + max(n, k)`` tokens, and one fewer when its first template word was read on port B by the field before.
+Memory ports
+^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
 
    * - RAM
      - Port
-     - Users, highest priority first
-   * - modifier RAM (2,048 x 64)
+     - Users, in order of priority
+   * - template
      - A
-     - block fetch
-   * - modifier RAM
+     - lane unit, one template word a step
+   * - template
      - B
-     - state write-back, host, descriptor reader, draw sequencer
-   * - template RAM (4,096 x 32)
+     - host, output stage (words that no field wrote)
+   * - modifier
      - A
-     - lane pipeline
-   * - template RAM
+     - field sequencer (counter blocks, list entries), fetch-ahead unit (ranges, list controls and indices)
+   * - modifier
      - B
-     - host, first word of the next field, output stage
-   * - configuration RAM (512 x 32)
-     - write
-     - merges of the lane pipeline, host
-   * - configuration RAM
+     - state write-back, host, descriptors
+   * - configuration
      - read
-     - host, word 0 of the waiting release, output stage, words 1 and 2 of the frame in progress
+     - host, stream word 0 of the waiting release, output stage (written words), stream words 1 and 2
+   * - configuration
+     - write
+     - header merges, host (a host write waits while the lane unit holds back its steps)
 
-The stream words use three of the four words of each stream row of the configuration RAM. Word 3 of rows 0 to 63 holds the header buffer, two halves of 32 words. The frame in progress merges its fields into one half while the output stage reads the frame before from the other, and the halves swap at the hand-off, so a field never waits for the output. Each frame marks the words it merged, and the output stage reads an unmarked word from the template RAM. Word 3 of rows 64 to 68 holds the host's copies of ``SEED0`` to ``SEED3`` and ``IFG_EXTRA``, stored XOR their reset values because the RAM comes up cleared. Word 3 still reads 0 as a stream word and ignores writes. Words 1 and 2 of a stream are needed only at the hand-off, so they are read in free cycles of the read port.
+Lane steps
+^^^^^^^^^^
 
-A host write to the configuration RAM waits for a cycle without a merge. While it waits the lane pipeline issues no token, so its merges end within four cycles and the write is answered well inside the bus limit. A read takes the read port at once.
+A field of ``w`` bits from offset ``o`` lies in template words ``kH = o / 32`` to ``kL = (o + w - 1) / 32``, and its least significant bit is bit ``s = 31 - ((o + w - 1) mod 32)`` of word ``kL``. Step ``t`` of a field reads template word ``kL - t`` and lane ``t`` of the operand, and a field takes ``W = kL - kH + 1`` steps, which is ``n = ceil(w / 32)`` or ``n + 1``. A 48-byte header has 12 words, so the fields of a frame take at most 12 + 7 = 19 steps, and one more for every restarting counter whose ``W`` is ``n``.
 
-A counter keeps in its block the value that its last frame used. The block fetch compares each current lane, as it comes in, with the last lane ``n`` words before it in the slot, so the wrap decision stands before the field's first token. Each lane of the new value is written back in the cycle after the value stage, ahead of every other user of port B, and a list writes its next index with its first lane, so the write-back needs no queue. The draw sequencer reads the last word of a range only when the job register is empty, so the range is loaded as it comes and needs no holding register.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - issue
+     - template address, operand lane from the slot or the result queue, the counter's step or its sign, the field mask of word ``kL - t``
+   * - add
+     - value lane = operand + step + carry, then the funnel puts bits 63 - s to 32 - s of the value lanes ``t`` and ``t - 1`` in place for word ``kL - t``
+   * - merge
+     - a ranged field adds the template's own field bits ``F`` here with a second carry, and the field mask merges the result into the template word or into the word the field before wrote
+   * - write-back
+     - a counter lane, or a list's next index, on port B of the modifier RAM
+
+Because values are added in lanes and aligned afterwards, and a ranged value ``F + r`` is added where ``F`` already stands in place, ``F`` is never shifted into lanes except when a counter restarts. A restarting counter leaves the template as it stands and runs the funnel the other way, from the template words to lanes, to write ``F`` back one lane behind its template words, so it takes ``n + 1`` steps. Value lanes are not cut to ``w`` bits, because the field mask drops the bits above the field at the merge, and only a counter's write-back is cut.
+
+Fields come in ascending order and each is walked from its least significant word, so the only word of a frame written twice is the first word of a field, which the next field may end in. The lane unit keeps that word and its value and merges into it instead of the template word.
+
+Counter state
+^^^^^^^^^^^^^
+
+The current value in a counter block holds the value that the counter's last frame used. A frame uses ``F`` when it is the stream's first frame since the start or when the counter wraps and the stored value equals ``last``, and the stored value plus the step otherwise, and it writes the value it used back. The sequencer compares each current lane with the last lane ``n`` words before it a cycle after the pair arrives, reading the earlier pairs from the slot, because the RAM output is too slow to compare on at 83 MHz. The lane unit may issue a counter's first step in the cycle after the slot is complete and takes the decision a stage later, in the lane adder. Only a counter of one template word, whose first step is also its last unless it restarts, waits a cycle for the decision. A list writes its next index with its first step. A frame's write-backs all pass before the frame is handed to the output stage, and so before its ``wb_done``.
+
+Draws
+^^^^^
+
+The random length is put into the job register at the release, and the random fields follow in descriptor order, each as soon as its range is read and the register is free. The fetch-ahead unit keeps the random fields and the lists in two lists and reads for a draw first, because the lane unit waits longest for draws. A field read in two pairs takes both before the other list may read. The register lets the next range be read while the last job draws. The random unit takes a job in the last draw of the one before, so digits follow each other without a gap while jobs wait. A job of ``k`` digits taken in cycle ``T`` draws in cycles ``T + 1`` to ``T + k``, pre-shifting each draw in the cycle of its step, and its result is complete five cycles after the last digit. The digit times the range, 32 by 64 bits, is formed in one cycle on eight multipliers.
+
+We keep one digit a cycle. One partial product of 32 by 32 bits a cycle on four multipliers would take two cycles for every digit of a range above ``2^32``, and the 22 draws of a 64-byte frame (five ranged fields of 49 bits, three of 17 bits and the length) would then need 37 multiplier cycles, more than the budget leaves after the release and before the last field.
+
+Engine cycle budget
+^^^^^^^^^^^^^^^^^^^
+
+The engine interval is counted from the cycle of one release to the cycle of the next, cycle 0 being the release. The following latencies are fixed by the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - descriptor at place ``q`` (descriptor ``i`` is at place ``i + pointer[0]``) written into the store
+     - ``q + 1``
+   * - sequencer and lane unit can use that descriptor
+     - ``q + 3``
+   * - random length taken by the random unit
+     - 1
+   * - first field job taken
+     - 4 at the earliest
+   * - result of a job of ``k`` digits taken in cycle ``T``
+     - ``T + k + 5``
+   * - slot complete after its last read in cycle ``r``
+     - ``r + 1``, first step ``r + 2`` (``r + 3`` for a counter of one template word)
+   * - step issued in cycle ``t``: merge, write-back
+     - ``t + 2``, ``t + 3``
+   * - next release taken after the last step ``t``
+     - ``t + 4``, or ``t + 5`` when that step writes back
+
+Three chains bound a frame.
+
+- Draws. With ``D`` digits in the fields, the last result is complete at about ``4 + D + 5``, and the fields whose results come last then take their steps. The most draws of a 64-byte frame are 21 for the fields and 1 for the length, which gives 36 cycles when the field of the last result has one step.
+- Slots. A counter of ``n`` lanes reads ``n + 1`` pairs, a list entry one or two. With two slots, field ``f + 1`` is fetched while field ``f`` steps, so fields follow each other every ``max(S, (R + S) / 2)`` cycles for ``R`` reads and ``S`` steps. Eight counters of two lanes that restart at every frame (``R = S = 3``) start their steps at cycle 8 and end at cycle 31, which gives 36 cycles.
+- Lists. The fetch-ahead unit reads one or two pairs for every list in the cycles the sequencer leaves, and the sequencer then reads only the entries. Eight lists with every control word and entry at an odd address give 37 cycles.
+
+A frame that mixes the three is bounded by whichever chain its fields load most. We measured each chain in the unit testbench with layouts chosen against it, with the back-to-back releases of one stream. A disabled stream with one list ahead of the measured stream moves its descriptors, blocks and entries to odd addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fields
+     - Interval
+   * - ``adv_random22``
+     - five ranged fields of 49 bits, three of 17 bits, random length
+     - 36
+   * - ``adv_counters8``
+     - eight counters of 33 bits, wrapping at every frame, blocks at odd and even addresses
+     - 36
+   * - ``adv_lists_odd``
+     - eight lists of 40-bit entries, control words and entries at odd addresses
+     - 37
+   * - ``adv_mixed``
+     - three lists at odd addresses, two ranged fields of 49 bits, two wrapping counters, random length
+     - 36
+   * - ``adv_mixed2``
+     - two lists at odd addresses ahead of four ranged fields of 49 bits, one of 17 bits and a wrapping counter
+     - 33
+   * - ``adv128_counter``, ``adv128_list``, ``adv128_random``
+     - eight counters, lists or ranged fields of up to four lanes on a 128-byte header at ``L_min = 144`` (budget 78)
+     - 54, 53, 54
+
+The worst 40-cycle case we found takes 37 cycles, three under the budget. The bound is not proven for every mixed layout, and a layout that loads the draws and the lists together at their worst is the one to add to the unit testbench next.
+
+Engine resources
+^^^^^^^^^^^^^^^^
+
+Out of context (``scripts/ooc.sh modifier_engine 83``) the engine packs to 4,231 COMB cells and 3,055 flip-flops, with 17 EBRs and 8 multipliers, as before, and routes at 86.4 and 88.2 MHz on seeds 1 and 2. This is 91 cells fewer than the present engine by the same command (4,322) and 1,031 cells above the budget of 3,200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - COMB cells, about
+   * - random unit (generator, pre-shift, product and accumulator)
+     - 770
+   * - lane adder, funnel, template adder, merge, shared word, write-back
+     - 510
+   * - distributed RAM (descriptors 12, slots 32, result queue 16, field and list queues 14, in 16 x 4 blocks of 6 cells)
+     - 450
+   * - lane issue stage (operand selects, masks, addresses)
+     - 330
+   * - host bus, configuration and modifier RAM ports, output stage
+     - 720
+   * - wrap compare, sequencer, fetch-ahead, jobs, launch, control
+     - 1,450
+
+The random unit keeps one digit a cycle for the budget, and the slots keep a second read port for the wrap compare. These two are where a further cut would have to come from.
 
 Frame ring
 ~~~~~~~~~~

@@ -16,20 +16,25 @@ module engine_random (
 );
 
   // GENERATOR
-  // The output word is formed from the registered state, so a draw is seen one
-  // cycle after its step. No seed load ever meets a step in progress.
-  logic [31:0] z1, z2, z3, z4;
+  // The output word of a step is formed from the next state, so the draw is
+  // pre-shifted in the cycle of its step. No seed load ever meets a step in
+  // progress.
+  logic [31:0] z1, z2, z3, z4, z1_next, z2_next, z3_next, z4_next, draw_word;
   logic        draw_pop;
+
+  always_comb begin
+    z1_next   = ((z1 & 32'hFFFF_FFFE) << 18) ^ (((z1 << 6)  ^ z1) >> 13);
+    z2_next   = ((z2 & 32'hFFFF_FFF8) << 2)  ^ (((z2 << 2)  ^ z2) >> 27);
+    z3_next   = ((z3 & 32'hFFFF_FFF0) << 7)  ^ (((z3 << 13) ^ z3) >> 21);
+    z4_next   = ((z4 & 32'hFFFF_FF80) << 13) ^ (((z4 << 3)  ^ z4) >> 12);
+    draw_word = z1_next ^ z2_next ^ z3_next ^ z4_next;
+  end
 
   always_ff @(posedge clk)
     if (seed_load)
       {z4, z3, z2, z1} <= seed;
-    else if (draw_pop) begin
-      z1 <= ((z1 & 32'hFFFF_FFFE) << 18) ^ (((z1 << 6)  ^ z1) >> 13);
-      z2 <= ((z2 & 32'hFFFF_FFF8) << 2)  ^ (((z2 << 2)  ^ z2) >> 27);
-      z3 <= ((z3 & 32'hFFFF_FFF0) << 7)  ^ (((z3 << 13) ^ z3) >> 21);
-      z4 <= ((z4 & 32'hFFFF_FF80) << 13) ^ (((z4 << 3)  ^ z4) >> 12);
-    end
+    else if (draw_pop)
+      {z4, z3, z2, z1} <= {z4_next, z3_next, z2_next, z1_next};
 
   // JOB CONTROL
   // A job is taken in the idle state or in the last draw of the job before,
@@ -39,7 +44,7 @@ module engine_random (
   logic        whole;
   logic [63:0] range_m1;
   logic [1:0]  digit, digit_last;
-  logic [4:0]  pre_shift;                    // 32k - b
+  logic [4:0]  pre_shift, shift;             // 32k - b, of the job taken and of the job drawn
 
   // Position of the top set bit in a tree of 4-bit groups. Only the position
   // modulo 32 matters: pre_shift = (16 - bitlen(R - 1)) mod 32.
@@ -59,8 +64,8 @@ module engine_random (
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      nibble_any[n] = |range_m1[4*n +: 4];
-      nibble_top[n] = top_of_four(range_m1[4*n + 1 +: 3]);
+      nibble_any[n] = |job_range_m1[4*n +: 4];
+      nibble_top[n] = top_of_four(job_range_m1[4*n + 1 +: 3]);
     end
     for (int g = 1; g < 4; g++)
       group_any[g] = |nibble_any[4*g +: 4];
@@ -71,7 +76,7 @@ module engine_random (
     top_position = {group_index[0], group_top[group_index]};
   end
 
-  assign pre_shift = whole ? 5'd0 : (nibble_any == '0) ? 5'd16 : 5'd15 - top_position;
+  assign pre_shift = job_whole ? 5'd0 : (nibble_any == '0) ? 5'd16 : 5'd15 - top_position;
 
   assign ready    = (state == IDLE) || (digit == digit_last);
   assign draw_pop = (state == DRAW);
@@ -95,24 +100,23 @@ module engine_random (
 
   // no reset, so the zero upper bits of a length job can be a synchronous clear
   always_ff @(posedge clk)
-    if (ready && job_start)
+    if (ready && job_start) begin
       range_m1 <= job_range_m1;
+      shift    <= pre_shift;
+    end
 
-  // raw draws, then the pre-shift
+  // pre-shifted draws
   // Every word of a whole-field job starts its own product, so it leaves
   // unshifted as bits 63:32 of r * 2^32. The draw is not cut to b bits
   // because the pre-shift drops the bits above b of the last word.
-  logic        raw_valid, raw_first, raw_final, raw_whole;
-  logic [1:0]  raw_lane;
-  logic [4:0]  raw_shift;
-  logic [31:0] raw_word;
-  logic [30:0] raw_previous;                 // bit 0 never reaches the digit
-  logic [63:0] raw_range, range_digit;
+  logic        draw_first;
+  logic [30:0] draw_previous;                // bit 0 never reaches the digit
+  logic [63:0] range_digit;
   logic        digit_valid, digit_first, digit_final, digit_whole;
   logic [1:0]  digit_lane;
   logic [31:0] digit_word;
 
-  assign raw_word = z1 ^ z2 ^ z3 ^ z4;
+  assign draw_first = (digit == 2'd0) || whole;
 
   // Bits t + 31 down to t of x. The stages run from the widest step down, so
   // each stage is only as wide as the bits that can still reach the result.
@@ -129,33 +133,22 @@ module engine_random (
   endfunction
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      raw_valid   <= 1'b0;
+    if (!rst_n)
       digit_valid <= 1'b0;
-    end else begin
-      raw_valid   <= draw_pop;
-      digit_valid <= raw_valid;
-    end
+    else
+      digit_valid <= draw_pop;
 
-  always_ff @(posedge clk) begin
-    raw_first <= (digit == 2'd0) || whole;
-    raw_final <= (digit == digit_last);
-    raw_whole <= whole;
-    raw_lane  <= digit;
-    raw_shift <= pre_shift;
-    raw_range <= range_m1;
-
-    if (raw_valid) begin
-      raw_previous <= raw_word[31:1];
-      digit_first  <= raw_first;
-      digit_final  <= raw_final;
-      digit_whole  <= raw_whole;
-      digit_lane   <= raw_lane;
-      digit_word   <= funnel({raw_word, raw_first ? 31'd0 : raw_previous}, ~raw_shift);
-      if (raw_first)
-        range_digit <= raw_range;
+  always_ff @(posedge clk)
+    if (draw_pop) begin
+      draw_previous <= draw_word[31:1];
+      digit_first   <= draw_first;
+      digit_final   <= (digit == digit_last);
+      digit_whole   <= whole;
+      digit_lane    <= digit;
+      digit_word    <= funnel({draw_word, draw_first ? 31'd0 : draw_previous}, ~shift);
+      if (draw_first)
+        range_digit <= range_m1;
     end
-  end
 
   // MAPPING PIPELINE
   // Digits are pre-shifted so that bit b of the product lands on a 32-bit

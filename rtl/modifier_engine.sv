@@ -269,10 +269,12 @@ module modifier_engine #(
   logic         output_busy, stage_done;
 
   logic [3:0]   modifier_count;
-  logic [11:0]  descriptor_pointer;
+  logic [10:0]  descriptor_pair;
+  logic         descriptor_pointer_odd;
 
-  assign modifier_count     = frame_ctrl[10:7];
-  assign descriptor_pointer = frame_ctrl[22:11];
+  assign modifier_count  = frame_ctrl[10:7];
+  assign descriptor_pair        = frame_ctrl[22:12];
+  assign descriptor_pointer_odd = frame_ctrl[11];
 
   // Stream word 0 of the waiting release is read and registered ahead, so a
   // release that is already waiting is taken in the cycle in which the engine
@@ -421,203 +423,24 @@ module modifier_engine #(
         endcase
     end
 
-  // DESCRIPTOR AND BLOCK FETCH
-  // Counter and list blocks are read on port A into two slots, in field order.
-  typedef enum logic [2:0] {
-    FETCH_IDLE, FETCH_FIELD, FETCH_BLOCK, FETCH_LIST_WAIT, FETCH_ENTRY
-  } fetch_state_t;
-  typedef enum logic {READ_BLOCK, READ_ENTRY} read_kind_t;
-
-  fetch_state_t fetch_state;
-  // Descriptors are kept pair aligned, descriptor i at place i + pointer[0],
-  // in one distributed RAM written a word a cycle. The odd word of a pair is
-  // written in the cycle after the even one.
+  // DESCRIPTOR STORE
+  // Descriptors come in on port B at the release, a word a cycle, and wait
+  // in a distributed RAM with a read port each for the field sequencer and
+  // the lane unit. Place i + pointer[0] holds descriptor i, so a pair read
+  // needs no word swap.
   logic [31:0]  descriptors [16];
   logic [9:0]   store_valid;
-  logic [7:0]   descriptor_valid;
   logic         descriptor_write;
   logic [3:0]   descriptor_write_place;
   logic [31:0]  descriptor_write_data;
 
-  always_comb
-    for (int i = 0; i < 8; i++) begin
-      descriptor_valid[i] = store_valid[4'(i) + 4'(descriptor_pointer[0])];
-    end
-
-  // Bits 30:15, which every read port needs, are stored in bits 15:0, so
-  // the fetch and draw ports each take four RAM slices rather than five.
-  function automatic logic [31:0] descriptor_of(input logic [31:0] stored);
-    return {stored[31], stored[15:0], stored[30:16]};
-  endfunction
-
   always_ff @(posedge clk)
     if (descriptor_write)
-      descriptors[descriptor_write_place] <= {descriptor_write_data[31], descriptor_write_data[14:0],
-                                              descriptor_write_data[30:15]};
+      descriptors[descriptor_write_place] <= descriptor_write_data;
 
-  logic [3:0]   fetch_field;
-  logic [10:0]  fetch_pair, fetch_pair_last;
-  logic         fetch_odd, fetch_second;       // block starts at an odd word, second pair of a block next
-  logic         fetch_entries, fetch_list, fetch_slot;
-  logic [2:0]   fetch_lanes;
-  logic [11:0]  list_control, list_index, list_entry_pointer, list_start, list_entry_base;
-  logic [1:0]   list_entry_pairs_m1;           // pairs the entry spans, less one
-  logic [1:0]   slot_valid;                    // slots handed from the fetch to the lane pipeline
-
-  /* verilator lint_off UNUSEDSIGNAL */        // fields of a word or pair used in part
-  logic [31:0]  field_descriptor;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]   field_kind, lookup_kind;
-  logic [2:0]   field_fetch_lanes, lookup_lanes;
-  logic [11:0]  field_pointer, lookup_pointer;
-  logic [10:0]  field_last_pair;               // pair of the block's last word
-  logic         field_random, field_known, field_step, field_single;
-
-  logic [3:0]   fetch_place, fetch_lookup;     // fetch_field + pointer[0], kept apart to shorten the RAM address path
-
-  // As in the draw sequencer, the descriptor is looked up a cycle ahead, at
-  // the place the fetch moves to, and the block read starts from flops. An
-  // idle fetch looks at the first place of the waiting release.
-  assign field_random    = (field_kind == MOD_RANDOM) || (field_kind == MOD_WHOLE);
-  assign field_step      = (fetch_field != modifier_count) && field_known
-                         && (field_random || (!slot_valid[fetch_slot] && field_single && field_kind != MOD_LIST));
-
-  always_comb
-    case (fetch_state)
-      FETCH_IDLE:  fetch_lookup = 4'(ctrl_ahead[11]);
-      FETCH_FIELD: fetch_lookup = fetch_place + 4'(field_step);
-      default:     fetch_lookup = fetch_place + 4'd1;
-    endcase
-
-  assign field_descriptor = descriptor_of(descriptors[fetch_lookup]);
-  assign lookup_kind      = field_descriptor[18:17];
-  assign lookup_lanes     = 3'(field_descriptor[16:15]) + 3'd1;
-  assign lookup_pointer   = field_descriptor[30:19];
-
-  always_ff @(posedge clk) begin
-    field_kind        <= lookup_kind;
-    field_fetch_lanes <= lookup_lanes;
-    field_pointer     <= lookup_pointer;
-    field_single      <= (lookup_kind != MOD_COUNTER) && !lookup_pointer[0];
-  end
-
-  // A counter block of step and 2n words always spans two pairs or more, and
-  // a list block of two words one pair when it starts at an even word.
-  assign field_last_pair = field_pointer[11:1] + ((field_kind == MOD_COUNTER) ? 11'(field_fetch_lanes) : 11'(field_pointer[0]));
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      field_known <= 1'b0;
-    else
-      field_known <= store_valid[fetch_lookup] && !accept;
-
-  assign list_start          = frame_first ? 12'd0 : list_index;
-  assign list_entry_pairs_m1 = 2'((3'(list_entry_base[0]) + fetch_lanes - 3'd1) >> 1);
-  assign list_entry_base = list_entry_pointer + entry_offset(list_start, fetch_lanes);
-
-  // The entry offset is formed from the index register in the cycle of the
-  // entry read, which keeps the adders off the EBR output.
-  function automatic logic [11:0] entry_offset(input logic [11:0] index, input logic [2:0] lanes);
-    logic [11:0] twice;
-    twice = index << 1;
-    return ((lanes == 3'd1) ? index : twice) + ((lanes == 3'd3) ? index : (lanes == 3'd4) ? twice : 12'd0);
-  endfunction
-
-  // slots handed from the fetch to the lane pipeline
-  logic [1:0]   slot_set, slot_clear;
-  logic         slot_read;
-  // Two-entry stores are kept in flip-flops, which cost less than a
-  // distributed RAM and its write port.
-  (* ram_style = "logic" *) logic [31:0] slot_step [2];
-  (* ram_style = "logic" *) logic [11:0] slot_list_next [2];
-  logic [1:0]   slot_entry_odd;                // list entries start at an odd word
-
-  // Block words by address parity, row {slot, pair of the block}. A read
-  // brings one even and one odd word, so each bank takes one write a cycle.
-  logic [31:0]  slot_even [16], slot_odd [16];
-  logic [2:0]   fetch_row, read_row, read_row_q;
-
-  // port A reads
-  logic         read_go, read_complete;
-  read_kind_t   read_kind;
-  logic [10:0]  read_pair;
-  logic         read_valid, read_complete_q, read_slot_q, read_list_q;
-  read_kind_t   read_kind_q;
-  logic [1:0]   read_first_q, read_second_q;  // halves of the pair that hold block words 0 and 1
-  logic [2:0]   read_lanes_q;
-  logic         read_odd_q;                    // block starts at an odd word
-
-  always_comb begin
-    read_go       = 1'b0;
-    read_complete = 1'b0;
-    read_row      = (fetch_state == FETCH_BLOCK) ? fetch_row : 3'd0;
-    read_kind     = READ_BLOCK;
-    read_pair     = fetch_pair;
-    case (fetch_state)
-      FETCH_FIELD:
-        if (fetch_field != modifier_count && field_known && !field_random
-            && !slot_valid[fetch_slot]) begin
-          read_go       = 1'b1;
-          read_pair     = field_pointer[11:1];
-          read_complete = (field_kind == MOD_COUNTER) && field_single;
-        end
-      FETCH_BLOCK: begin
-        read_go       = 1'b1;
-        if (fetch_entries)
-          read_kind = READ_ENTRY;
-        read_complete = (fetch_pair == fetch_pair_last) && (fetch_entries || !fetch_list);
-      end
-      FETCH_ENTRY: begin
-        read_go       = 1'b1;
-        read_kind     = READ_ENTRY;
-        read_pair     = list_entry_base[11:1];
-        read_complete = (list_entry_pairs_m1 == 2'd0);
-      end
-      default: ;
-    endcase
-  end
-
-  assign modifier_a_addr = read_pair;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      read_valid <= 1'b0;
-    else
-      read_valid <= read_go;
-
-  always_ff @(posedge clk) begin
-    read_kind_q     <= read_kind;
-    // block words 0 and 1 come in the first read of a block, or word 1 in the second
-    case (fetch_state)
-      FETCH_BLOCK: begin
-        read_first_q  <= 2'b00;
-        read_second_q <= {1'b0, fetch_second && fetch_odd};
-      end
-      default: begin
-        read_first_q  <= field_pointer[0] ? 2'b10 : 2'b01;
-        read_second_q <= field_pointer[0] ? 2'b00 : 2'b10;
-      end
-    endcase
-    read_complete_q <= read_complete;
-    read_slot_q     <= fetch_slot;
-    read_row_q      <= read_row;
-    if (read_go)
-      fetch_row <= read_row + 3'd1;
-    read_lanes_q    <= (fetch_state == FETCH_FIELD) ? field_fetch_lanes : fetch_lanes;
-    read_odd_q      <= (fetch_state == FETCH_FIELD) ? field_pointer[0] : fetch_odd;
-    read_list_q     <= (fetch_state == FETCH_FIELD) ? (field_kind == MOD_LIST) : fetch_list;
-  end
-
-  logic [31:0] read_word [2];
-
-  always_comb
-    for (int half = 0; half < 2; half++)
-      read_word[half] = modifier_a_q[32*half +: 32];
-
-  // Descriptors come in on port B, which is otherwise idle at the start of a
-  // frame. The first pair is read in the cycle of the release, and the next
-  // read waits until the odd word of a pair is written.
-  logic        descriptor_start, descriptor_b_active, descriptor_b_read, descriptor_b_valid, draw_read;
+  // The first pair is read in the cycle of the release, and the next read
+  // waits until the odd word of a pair is written.
+  logic        descriptor_start, descriptor_b_active, descriptor_b_read, descriptor_b_valid;
   logic [10:0] descriptor_b_pair, descriptor_b_last, descriptor_b_address, descriptor_b_pair_q;
   logic [2:0]  descriptor_b_index, descriptor_hold_index;
   logic        descriptor_hold_valid;
@@ -627,7 +450,7 @@ module modifier_engine #(
   assign descriptor_b_address = accept ? ctrl_ahead[22:12] : descriptor_b_pair;
   assign descriptor_b_read    = (descriptor_start || descriptor_b_active) && !host_modifier_use
                               && !descriptor_b_valid && !writeback_valid;
-  assign descriptor_b_index   = 3'(descriptor_b_pair_q - descriptor_pointer[11:1]);
+  assign descriptor_b_index   = 3'(descriptor_b_pair_q - descriptor_pair);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -676,86 +499,292 @@ module modifier_engine #(
     descriptor_write_data  = descriptor_b_valid ? modifier_b_q[31:0] : descriptor_hold;
   end
 
-  logic [31:0] first_word;
-  logic [11:0] second_index;
+  // FIELD SEQUENCER
+  // Fields are taken in descriptor order. The sequencer reads the block of
+  // each counter and the entry of each list on port A into one of two slots
+  // and passes over random fields. The fetch-ahead unit below reads the list
+  // controls and the ranges on the same port in the cycles left over. The
+  // lane unit looks up its descriptors itself, so nothing is handed over but
+  // the slot.
+  typedef enum logic [1:0] {SEQ_IDLE, SEQ_FIELD, SEQ_READ} seq_state_t;
+  typedef enum logic {READ_BLOCK, READ_ENTRY} read_kind_t;
 
-  assign first_word   = read_first_q[1] ? read_word[1] : read_word[0];
-  assign second_index = read_second_q[1] ? read_word[1][11:0] : read_word[0][11:0];
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        wrap;
+    logic [1:0]  lanes_m1;                     // n - 1
+    logic [2:0]  words_m1;                     // template words of the field, less one
+    logic [4:0]  low_word;                     // kL, the word of the field's least significant bit
+    logic [4:0]  shift;                        // s, that bit's place in its word
+    logic [4:0]  offset_bit;                   // o mod 32
+    logic [4:0]  width_bit;                    // (w - 1) mod 32
+    logic [11:0] pointer;
+  } record_t;
 
-  always_ff @(posedge clk) begin
-    if (read_valid && read_kind_q == READ_BLOCK) begin
-      if (read_list_q && read_first_q != 2'b00) begin
-        list_control       <= first_word[11:0];
-        list_entry_pointer <= first_word[23:12];
-      end
-      if (read_list_q && read_second_q != 2'b00)
-        list_index <= second_index;
-      if (!read_list_q && read_first_q != 2'b00)
-        slot_step[read_slot_q] <= first_word;
-    end
+  function automatic record_t decode(input logic [31:0] descriptor);
+    logic [9:0] last_bit;                      // o + w - 1
+    last_bit          = descriptor[9:0] + 10'(descriptor[16:10]);
+    decode.kind       = descriptor[18:17];
+    decode.wrap       = !descriptor[31];
+    decode.lanes_m1   = descriptor[16:15];
+    decode.words_m1   = 3'(last_bit[9:5] - descriptor[9:5]);
+    decode.low_word   = last_bit[9:5];
+    decode.shift      = ~last_bit[4:0];
+    decode.offset_bit = descriptor[4:0];
+    decode.width_bit  = descriptor[14:10];
+    decode.pointer    = descriptor[30:19];
+  endfunction
 
-    if (read_valid) begin
-      slot_even[{read_slot_q, read_row_q}] <= modifier_a_q[31:0];
-      slot_odd[{read_slot_q, read_row_q}]  <= modifier_a_q[63:32];
-    end
+  function automatic logic uses_slot(input logic [1:0] kind);
+    return (kind == MOD_COUNTER) || (kind == MOD_LIST);
+  endfunction
 
-    if (fetch_state == FETCH_ENTRY) begin
-      slot_list_next[fetch_slot] <= (list_start == list_control) ? 12'd0 : list_start + 12'd1;
-      slot_entry_odd[fetch_slot] <= list_entry_base[0];
-    end
-  end
+  function automatic logic [3:0] slot_row(input logic slot, input logic [2:0] row);
+    return {slot, row};
+  endfunction
 
-  assign slot_set = {read_valid && read_complete_q && read_slot_q, read_valid && read_complete_q && !read_slot_q};
+  seq_state_t   seq_state;
+  read_kind_t   seq_read_kind;
+  logic [3:0]   seq_field, seq_place, seq_place_next;
+  logic         seq_slot, lane_slot;            // slots alternate in field order
+  logic         seq_advance, seq_start, seq_pass, field_known;
+  logic [30:15] field_descriptor;              // the bits the sequencer needs
+  logic [11:1]  field_block_end;               // pair of p + 2n
+  logic [10:0]  read_pair, read_last;
+  logic [2:0]   read_row;
+  logic         read_go, read_final;
+  record_t      lane;
+  logic [1:0]   slot_busy;                     // a field of the slot is fetched or walked
+  logic [1:0]   slot_valid, slot_equal, slot_settled;
+  logic         slot_release;
+  logic         read_valid, read_final_q;
+  read_kind_t   read_kind_q;
+  logic [2:0]   read_row_q;
+  logic         read_slot_q;
+  logic [23:0]  list_front;                    // {next index, entry pointer} of the next list
+  logic [1:0]   list_pairs_m1;
+  logic [4:0]   list_count;
+  logic         draw_go, control_go;            // the fetch-ahead unit reads on port A
+
+  // The descriptor is looked up at the place the sequencer moves to and
+  // registered, so the first read of a field starts from flops.
+  assign seq_place_next = (seq_state == SEQ_IDLE) ? (accept ? 4'(ctrl_ahead[11]) : seq_place)
+                                                  : seq_place + 4'(seq_advance);
+
+  always_ff @(posedge clk)
+    field_descriptor <= descriptors[seq_place_next][30:15];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      slot_valid <= '0;
+      field_known <= 1'b0;
     else
-      slot_valid <= (slot_valid | slot_set) & ~slot_clear;
+      field_known <= store_valid[seq_place_next] && !accept;
+
+  assign field_block_end = 11'((field_descriptor[30:19] + {9'd0, field_descriptor[16:15], 1'b0} + 12'd2) >> 1);
+
+  // A counter or list waits until the lane unit leaves the field that used
+  // the slot before it. A slot freed in the same cycle is taken only when
+  // the fetch-ahead unit does not read, so that the fetch-ahead unit's
+  // decision comes from flops and not from the lane unit's issue.
+  logic seq_ready, seq_early;                  // seq_early: the field can start on flops alone
+
+  assign seq_pass  = (seq_state == SEQ_FIELD) && (seq_field != modifier_count) && field_known
+                   && !uses_slot(field_descriptor[18:17]);
+  assign seq_ready = (seq_state == SEQ_FIELD) && (seq_field != modifier_count) && field_known
+                   && uses_slot(field_descriptor[18:17])
+                   && (field_descriptor[18:17] == MOD_COUNTER || list_count != 5'd0);
+  assign seq_early = seq_ready && !slot_busy[seq_slot];
+  assign seq_start = seq_early || (seq_ready && slot_release && lane_slot == seq_slot && !draw_go && !control_go);
+
+  // port A reads, with the next pair formed beside the address so that the
+  // increment does not follow the select
+  logic [10:0] read_pair_next;
+
+  logic        field_list;
+  logic [10:0] field_pair;                     // first pair of the block or entry
+
+  assign field_list     = (field_descriptor[18:17] == MOD_LIST);
+  assign field_pair     = field_list ? list_front[11:1] : field_descriptor[30:20];
+  assign list_pairs_m1  = 2'((3'(list_front[0]) + 3'(field_descriptor[16:15])) >> 1);
+  assign read_pair_next = ((seq_state == SEQ_FIELD) ? field_pair : read_pair) + 11'd1;
+
+  // The fetch-ahead unit reads in the cycles that the sequencer leaves.
+  logic [10:0] ahead_pair;
+
+  always_comb begin
+    read_go         = 1'b0;
+    read_final      = 1'b0;
+    modifier_a_addr = ahead_pair;
+    if (seq_state == SEQ_FIELD) begin
+      read_go    = seq_start;
+      read_final = field_list && (list_pairs_m1 == 2'd0);
+      if (seq_start)
+        modifier_a_addr = field_pair;
+    end else if (seq_state == SEQ_READ) begin
+      read_go         = 1'b1;
+      read_final      = (read_pair == read_last);
+      modifier_a_addr = read_pair;
+    end
+  end
+
+  assign seq_advance = seq_pass || (read_go && read_final);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      seq_state     <= SEQ_IDLE;
+      seq_read_kind <= READ_BLOCK;
+      seq_field     <= '0;
+      seq_place     <= '0;
+      seq_slot      <= '0;
+      read_pair     <= '0;
+      read_last     <= '0;
+      read_row      <= '0;
+    end else begin
+      seq_place <= seq_place_next;
+      if (seq_advance)
+        seq_field <= seq_field + 4'd1;
+      if (seq_start)
+        seq_slot <= !seq_slot;
+      if (read_go) begin
+        read_pair <= read_pair_next;
+        read_row  <= (seq_state == SEQ_READ) ? read_row + 3'd1 : 3'd1;
+      end
+
+      case (seq_state)
+        SEQ_IDLE:
+          if (accept) begin
+            seq_field <= '0;
+            seq_slot  <= '0;
+            seq_state <= SEQ_FIELD;
+          end
+
+        SEQ_FIELD:
+          if (seq_field == modifier_count)
+            seq_state <= SEQ_IDLE;
+          else if (seq_start) begin
+            if (field_list) begin
+              seq_read_kind <= READ_ENTRY;
+              read_last     <= list_front[11:1] + 11'(list_pairs_m1);
+            end else begin
+              seq_read_kind <= READ_BLOCK;
+              read_last     <= field_block_end;
+            end
+            if (!read_final)
+              seq_state <= SEQ_READ;
+          end
+
+        default:
+          if (read_final)
+            seq_state <= SEQ_FIELD;
+      endcase
+    end
+
+  // the field being fetched
+  logic       fetch_slot, fetch_odd;
+  logic [1:0] fetch_lanes_m1;
+
+  always_ff @(posedge clk)
+    if (seq_start) begin
+      fetch_slot     <= seq_slot;
+      fetch_odd      <= field_descriptor[19];
+      fetch_lanes_m1 <= field_descriptor[16:15];
+    end
+
+  // read tags, from the descriptor when the read starts a field and from the
+  // registers of the field after that
+  logic        read_odd_q;                     // group starts at an odd word
+  logic [1:0]  read_lanes_m1_q;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_valid <= 1'b0;
+    else
+      read_valid <= read_go;
+
+  always_ff @(posedge clk) begin
+    read_final_q    <= read_final;
+    read_row_q      <= (seq_state == SEQ_READ) ? read_row : 3'd0;
+    read_odd_q      <= (seq_state == SEQ_FIELD) ? field_descriptor[19] : fetch_odd;
+    read_lanes_m1_q <= (seq_state == SEQ_FIELD) ? field_descriptor[16:15] : fetch_lanes_m1;
+    read_slot_q     <= (seq_state == SEQ_FIELD) ? seq_slot : fetch_slot;
+    if (seq_state == SEQ_FIELD && field_list)
+      read_kind_q <= READ_ENTRY;
+    else if (seq_state == SEQ_FIELD)
+      read_kind_q <= READ_BLOCK;
+    else
+      read_kind_q <= seq_read_kind;
+  end
+
+
+  // SLOTS
+  // Block words by address parity, so a pair read writes one word into each
+  // bank. Step, next list index and entry parity wait beside the slot.
+  logic [31:0] slot_even [16], slot_odd [16];
+  (* ram_style = "logic" *) logic [31:0] slot_step [2];
+  (* ram_style = "logic" *) logic [11:0] slot_list_next [2];
+  logic [1:0]  slot_entry_odd;
+
+  always_ff @(posedge clk)
+    if (read_valid) begin
+      slot_even[slot_row(read_slot_q, read_row_q)] <= modifier_a_q[31:0];
+      slot_odd[slot_row(read_slot_q, read_row_q)]  <= modifier_a_q[63:32];
+    end
+
+  always_ff @(posedge clk) begin
+    if (seq_start && field_list) begin
+      slot_list_next[seq_slot] <= list_front[23:12];
+      slot_entry_odd[seq_slot] <= list_front[0];
+    end
+    if (read_valid && read_kind_q == READ_BLOCK && read_row_q == 3'd0)
+      slot_step[read_slot_q] <= read_odd_q ? modifier_a_q[63:32] : modifier_a_q[31:0];
+  end
 
   // WRAP COMPARE
-  // A counter block is compared as it comes in, a cycle behind its slot
-  // writes: each current lane against the last lane n words before it, read
-  // from the slot banks. The two words of a pair find their last lanes in
-  // different banks. The last value is written modulo 2^w, as the engine
-  // writes the current one, so whole words are compared.
-  logic        compare_valid, compare_first, compare_slot, compare_swap;
+  // A counter block is compared a cycle behind its slot writes, because the
+  // RAM output is too slow to compare on: each current lane against the last
+  // lane n words before it, read from the slot banks. The two words of a
+  // pair find their last lanes in different banks. The slot is complete
+  // before the decision, and the lane unit takes the decision a stage after
+  // its first step.
+  logic        compare_valid, compare_first, compare_final, compare_swap, compare_counter, compare_odd;
+  logic        compare_slot;
   logic [63:0] compare_pair;
-  logic [1:0]  slot_equal;                     // current value equals last value, per slot
-  logic [3:0]  read_place [2], read_last [2];
-  logic [1:0]  read_current;
-  logic [2:0]  compare_even_row, compare_odd_row;
-  logic [31:0] compare_even_word, compare_odd_word, compare_word [2];
+  logic [2:0]  compare_row, compare_lanes;
   logic [1:0]  compare_current, compare_match;
+  logic [3:0]  compare_place [2], compare_last [2];
+  logic [31:0] compare_even_word, compare_odd_word, compare_word [2];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
       compare_valid <= 1'b0;
     else
-      compare_valid <= read_valid && read_kind_q == READ_BLOCK && !read_list_q;
-
-  // places of the arriving pair's words in the slot, and of their last lanes
-  always_comb
-    for (int half = 0; half < 2; half++) begin
-      read_place[half]   = {read_row_q, 1'(half)};
-      read_last[half]    = read_place[half] - 4'(read_lanes_q);
-      read_current[half] = (read_place[half] > 4'(read_odd_q) + 4'(read_lanes_q))
-                        && (read_place[half] <= 4'(read_odd_q) + {read_lanes_q, 1'b0});
-    end
+      compare_valid <= read_valid;
 
   always_ff @(posedge clk) begin
-    compare_pair     <= modifier_a_q;
-    compare_slot     <= read_slot_q;
-    compare_swap     <= read_lanes_q[0];
-    compare_first    <= (read_first_q != 2'b00);
-    compare_current  <= read_current;
-    compare_even_row <= read_lanes_q[0] ? read_last[1][3:1] : read_last[0][3:1];
-    compare_odd_row  <= read_lanes_q[0] ? read_last[0][3:1] : read_last[1][3:1];
+    compare_pair    <= modifier_a_q;
+    compare_row     <= read_row_q;
+    compare_slot    <= read_slot_q;
+    compare_first   <= (read_row_q == 3'd0);
+    compare_final   <= read_final_q;
+    compare_swap    <= !read_lanes_m1_q[0];    // n odd
+    compare_counter <= (read_kind_q == READ_BLOCK);
+    compare_odd     <= read_odd_q;
+    compare_lanes   <= 3'(read_lanes_m1_q) + 3'd1;
   end
 
+  // places of the pair's words in the block, and of their last lanes
+  always_comb
+    for (int half = 0; half < 2; half++) begin
+      compare_place[half]   = {compare_row, 1'(half)};
+      compare_last[half]    = compare_place[half] - 4'(compare_lanes);
+      compare_current[half] = compare_counter
+                            && (compare_place[half] > 4'(compare_odd) + 4'(compare_lanes))
+                            && (compare_place[half] <= 4'(compare_odd) + {compare_lanes, 1'b0});
+    end
+
   always_comb begin
-    compare_even_word = slot_even[{compare_slot, compare_even_row}];
-    compare_odd_word  = slot_odd[{compare_slot, compare_odd_row}];
+    compare_even_word = slot_even[slot_row(compare_slot, compare_swap ? compare_last[1][3:1] : compare_last[0][3:1])];
+    compare_odd_word  = slot_odd[slot_row(compare_slot, compare_swap ? compare_last[0][3:1] : compare_last[1][3:1])];
     compare_word[0]   = compare_swap ? compare_odd_word : compare_even_word;
     compare_word[1]   = compare_swap ? compare_even_word : compare_odd_word;
     for (int half = 0; half < 2; half++)
@@ -766,102 +795,36 @@ module modifier_engine #(
     if (compare_valid)
       slot_equal[compare_slot] <= (compare_first || slot_equal[compare_slot]) && (&compare_match);
 
+  // A slot is freed as the lane unit issues the last step of its field.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fetch_state     <= FETCH_IDLE;
-      fetch_field     <= '0;
-      fetch_place     <= '0;
-      fetch_slot      <= 1'b0;
-      fetch_odd       <= 1'b0;
-      fetch_second    <= 1'b0;
-      fetch_entries   <= 1'b0;
-      fetch_lanes     <= 3'd1;
-      fetch_list      <= 1'b0;
-      fetch_pair      <= '0;
-      fetch_pair_last <= '0;
-    end else
-      case (fetch_state)
-        FETCH_IDLE:
-          if (accept) begin
-            fetch_field <= '0;
-            fetch_place <= 4'(ctrl_ahead[11]);
-            fetch_slot  <= 1'b0;
-            if (ctrl_ahead[10:7] != 4'd0)
-              fetch_state <= FETCH_FIELD;
-          end
+      slot_valid   <= '0;
+      slot_busy    <= '0;
+      slot_settled <= '0;
+    end else begin
+      if (slot_release) begin
+        slot_valid[lane_slot]   <= 1'b0;
+        slot_busy[lane_slot]    <= 1'b0;
+        slot_settled[lane_slot] <= 1'b0;
+      end
+      if (seq_start)
+        slot_busy[seq_slot] <= 1'b1;
+      if (read_valid && read_final_q)
+        slot_valid[read_slot_q] <= 1'b1;
+      if (compare_valid && compare_final)
+        slot_settled[compare_slot] <= 1'b1;
+    end
 
-        FETCH_FIELD:
-          if (fetch_field == modifier_count)
-            fetch_state <= FETCH_IDLE;
-          else if (field_known) begin
-            if (field_random) begin
-              fetch_field <= fetch_field + 4'd1;
-              fetch_place <= fetch_place + 4'd1;
-            end else if (!slot_valid[fetch_slot]) begin
-              fetch_lanes     <= field_fetch_lanes;
-              fetch_list      <= (field_kind == MOD_LIST);
-              fetch_entries   <= 1'b0;
-              fetch_odd       <= field_pointer[0];
-              fetch_second    <= 1'b1;
-              fetch_pair      <= field_pointer[11:1] + 11'd1;
-              fetch_pair_last <= field_last_pair;
-              if (!field_single)
-                fetch_state <= FETCH_BLOCK;
-              else if (field_kind == MOD_LIST)
-                fetch_state <= FETCH_LIST_WAIT;
-              else begin
-                fetch_field <= fetch_field + 4'd1;
-                fetch_place <= fetch_place + 4'd1;
-                fetch_slot  <= !fetch_slot;
-              end
-            end
-          end
-
-        FETCH_BLOCK: begin
-          fetch_pair   <= fetch_pair + 11'd1;
-          fetch_second <= 1'b0;
-          if (fetch_pair == fetch_pair_last) begin
-            if (fetch_list && !fetch_entries)
-              fetch_state <= FETCH_LIST_WAIT;
-            else begin
-              fetch_field <= fetch_field + 4'd1;
-              fetch_place <= fetch_place + 4'd1;
-              fetch_slot  <= !fetch_slot;
-              fetch_state <= FETCH_FIELD;
-            end
-          end
-        end
-
-        FETCH_LIST_WAIT:
-          fetch_state <= FETCH_ENTRY;
-
-        FETCH_ENTRY: begin
-          fetch_entries   <= 1'b1;
-          fetch_second    <= 1'b0;
-          fetch_pair      <= list_entry_base[11:1] + 11'd1;
-          fetch_pair_last <= list_entry_base[11:1] + 11'(list_entry_pairs_m1);
-          if (list_entry_pairs_m1 == 2'd0) begin
-            fetch_field <= fetch_field + 4'd1;
-            fetch_place <= fetch_place + 4'd1;
-            fetch_slot  <= !fetch_slot;
-            fetch_state <= FETCH_FIELD;
-          end else
-            fetch_state <= FETCH_BLOCK;
-        end
-
-        default:
-          fetch_state <= FETCH_IDLE;
-      endcase
-
-  // DRAWS
-  // Random fields are drawn in field order, after the random length, by their
-  // own sequencer, which reads R - 1 on port B. A job register between the
-  // read and the generator lets the next read overlap the draws of the last
-  // job. Results wait in a queue for the lane pipeline.
-  typedef enum logic [2:0] {DRAW_IDLE, DRAW_FIELD, DRAW_LOW, DRAW_READ_HIGH, DRAW_WAIT} draw_state_t;
-
-  // draws a ranged job needs, less one, from the top bits of R - 1
-  function automatic logic [1:0] range_digits_m1(input logic [47:0] range_top);   // bits 63:16
+  // FETCH AHEAD
+  // Random and list fields are noted as their descriptors arrive, in field
+  // order. This unit reads their block words on port A in the cycles that
+  // the sequencer leaves: R - 1 for a ranged field, which becomes a job for
+  // the generator after the random length, and the control and index of a
+  // list, which become the list's entry pointer and next index for the
+  // sequencer. A job register between the read and the generator lets the
+  // next read overlap the draws of the last job. Results wait in a queue for
+  // the lane unit.
+  function automatic logic [1:0] range_digits_m1(input logic [47:0] range_top);   // bits 63:16 of R - 1
     if (range_top[47:32] != '0)
       return 2'd2;
     else if (range_top != '0)
@@ -870,152 +833,213 @@ module modifier_engine #(
       return 2'd0;
   endfunction
 
-  draw_state_t  draw_state;
-  logic [3:0]   draw_field;
-  /* verilator lint_off UNUSEDSIGNAL */        // a descriptor is used in part here
-  logic [31:0]  draw_descriptor;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0]   draw_kind, draw_lanes_m1;
-  logic [11:0]  draw_pointer;
-  logic         draw_known, draw_step;         // draw_known: the descriptor at draw_place stands in the registers
-  logic [31:0]  draw_range_low;
-  logic         draw_odd;                      // R - 1 starts in an odd word
-  logic [10:0]  draw_high_pair;
-  logic [63:0]  draw_range;
-  logic         draw_load;
-  logic [10:0]  draw_read_pair;
-  logic [2:0]   draw_reserved;                 // queue entries taken or promised
+  function automatic logic [11:0] entry_offset(input logic [11:0] index, input logic [1:0] lanes_m1);
+    logic [11:0] twice;
+    twice = index << 1;
+    return (lanes_m1[0] ? twice : index) + (lanes_m1 == 2'd2 ? index : lanes_m1 == 2'd3 ? twice : 12'd0);
+  endfunction
 
-  logic         job_valid, job_whole, job_taken, length_start;
+  // Random fields and lists are noted in two lists. Draws go first on the
+  // port, because the lane unit waits longest for them. A field read in two
+  // pairs takes both before the other list may read, so one register holds
+  // the low word of either.
+  logic [14:0]  draw_list [8];                 // {whole, lanes less one, block pointer} of each random field
+  logic [13:0]  control_list [8];              // {lanes less one, block pointer} of each list
+  logic [2:0]   draw_head, draw_tail, control_head, control_tail;
+  logic [3:0]   draw_count, control_count;
+  logic         draw_note, control_note, draw_high, control_high;
+  logic         draw_final, control_final, low_pending;
+  logic [14:0]  draw_front;
+  logic [13:0]  control_front;
+  logic [31:0]  group_low, group_first, group_second;
+  logic         group_odd;
+  logic [23:0]  list_control;
+  logic [11:0]  list_index, list_start, list_base;
+  logic         finish_valid, finish_list, list_push;   // the last pair of a field stands at port B
+  logic [1:0]   finish_lanes_m1, list_lanes_m1;
+
+  logic         job_valid, job_whole, job_length, job_taken, draw_load, job_load;
   logic [63:0]  job_range;
   logic [1:0]   job_lanes_m1;
+  logic [4:0]   draw_reserved;                 // queue rows taken or promised
 
-  // Results are kept as 32-bit lanes, even and odd lanes apart, so a ranged
-  // result writes its two lanes at once.
-  logic         queue_pop;
-  logic [31:0]  queue_even [8], queue_odd [8];
-  logic [1:0]   queue_head, queue_tail;
-  logic [2:0]   queue_count;
+  // Places beside the stream's descriptors hold other words of the pair.
+  logic note_place;
 
-  logic [3:0]   draw_place, draw_place_next;   // draw_field + pointer[0]
-
-  // The descriptor is looked up at the next place and registered, so the
-  // read of R - 1 starts from flops. A descriptor that has just arrived is
-  // seen a cycle later.
-  assign draw_step = (draw_state == DRAW_FIELD) ? (draw_field != modifier_count) && draw_known
-                                                  && ((draw_kind == MOD_WHOLE) ? draw_load : (draw_kind != MOD_RANDOM))
-                   : (draw_state == DRAW_WAIT);
-  // An idle sequencer follows the first place of the waiting release, so
-  // the release itself stays off the lookup path.
-  assign draw_place_next = (draw_state == DRAW_IDLE) ? 4'(ctrl_ahead[11]) : draw_place + 4'(draw_step);
-  assign draw_descriptor = descriptor_of(descriptors[draw_place_next]);
+  assign note_place    = descriptor_write && (descriptor_write_place >= 4'(descriptor_pointer_odd))
+                       && (descriptor_write_place < 4'(descriptor_pointer_odd) + modifier_count);
+  assign draw_note     = note_place && (descriptor_write_data[18:17] == MOD_RANDOM
+                                        || descriptor_write_data[18:17] == MOD_WHOLE);
+  assign control_note  = note_place && (descriptor_write_data[18:17] == MOD_LIST);
+  assign draw_front    = draw_list[draw_head];
+  assign control_front = control_list[control_head];
 
   always_ff @(posedge clk) begin
-    draw_kind     <= draw_descriptor[18:17];
-    draw_pointer  <= draw_descriptor[30:19];
-    draw_lanes_m1 <= draw_descriptor[16:15];
+    if (draw_note)
+      draw_list[draw_tail] <= {descriptor_write_data[18:17] == MOD_WHOLE, descriptor_write_data[16:15],
+                               descriptor_write_data[30:19]};
+    if (control_note)
+      control_list[control_tail] <= {descriptor_write_data[16:15], descriptor_write_data[30:19]};
   end
+
+  // A field leaves its list with its last read, and the data are taken a
+  // cycle later while the next field is read. A range is read only once the
+  // job register will be free when it comes, because port B moves on in the
+  // next cycle, and a list only while the list queue has room.
+  logic port_free, locked, range_pending, draw_ready, whole_load;
+
+  assign port_free     = (seq_state != SEQ_READ) && !seq_early;
+  assign ahead_pair    = draw_go ? draw_front[11:1] + 11'(draw_high) : control_front[11:1] + 11'(control_high);
+  assign locked        = draw_high || control_high;
+  assign range_pending = finish_valid && !finish_list;
+  assign draw_ready    = (draw_count != 4'd0) && !draw_front[14] && draw_load && !range_pending;
+  assign draw_go       = port_free && (draw_high || (!locked && draw_ready));
+  assign control_go    = port_free && (control_high || (!locked && !draw_ready && control_count != 4'd0
+                                                       && list_count < 5'd13));
+  assign draw_final    = draw_go && (draw_high || !draw_front[0]);
+  assign control_final = control_go && (control_high || !control_front[0]);
+  assign whole_load    = !draw_high && (draw_count != 4'd0) && draw_front[14] && draw_load && !range_pending;
+  assign job_load      = whole_load || range_pending;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      draw_known <= 1'b0;
-    else
-      draw_known <= store_valid[draw_place_next] && !accept;
-  assign draw_range      = draw_odd ? {modifier_b_q[31:0], draw_range_low} : modifier_b_q;
+    if (!rst_n) begin
+      draw_head     <= '0;
+      draw_tail     <= '0;
+      draw_count    <= '0;
+      control_head  <= '0;
+      control_tail  <= '0;
+      control_count <= '0;
+      draw_high     <= 1'b0;
+      control_high  <= 1'b0;
+      low_pending   <= 1'b0;
+      finish_valid  <= 1'b0;
+      list_push     <= 1'b0;
+      group_odd     <= 1'b0;
+    end else begin
+      if (accept) begin
+        draw_head     <= '0;
+        draw_tail     <= '0;
+        draw_count    <= '0;
+        control_head  <= '0;
+        control_tail  <= '0;
+        control_count <= '0;
+      end else begin
+        if (draw_note)
+          draw_tail <= draw_tail + 3'd1;
+        if (whole_load || draw_final)
+          draw_head <= draw_head + 3'd1;
+        draw_count <= draw_count + 4'(draw_note) - 4'(whole_load || draw_final);
+        if (control_note)
+          control_tail <= control_tail + 3'd1;
+        if (control_final)
+          control_head <= control_head + 3'd1;
+        control_count <= control_count + 4'(control_note) - 4'(control_final);
+      end
+      low_pending  <= (draw_go && !draw_final) || (control_go && !control_final);
+      finish_valid <= draw_final || control_final;
+      list_push    <= finish_valid && finish_list;
+      if (draw_go || control_go)
+        group_odd <= draw_go ? draw_front[0] : control_front[0];
+      if (draw_go)
+        draw_high <= !draw_final;
+      if (control_go)
+        control_high <= !control_final;
+    end
 
-  always_comb begin
-    draw_read_pair = (draw_state == DRAW_READ_HIGH) ? draw_high_pair : draw_pointer[11:1];
-    draw_read      = 1'b0;
-    if (draw_state == DRAW_FIELD && draw_field != modifier_count && draw_kind == MOD_RANDOM
-        && draw_known && draw_load && !host_modifier_use && !writeback_valid && !descriptor_b_read)
-      draw_read = 1'b1;
-    else if (draw_state == DRAW_READ_HIGH && draw_load && !host_modifier_use && !writeback_valid
-             && !descriptor_b_read)
-      draw_read = 1'b1;
+  always_ff @(posedge clk) begin
+    if (draw_final || control_final) begin
+      finish_list     <= control_final;
+      finish_lanes_m1 <= control_front[13:12];
+    end
+    if (finish_valid)
+      list_lanes_m1 <= finish_lanes_m1;
   end
 
-  assign length_start = accept && rel_len_mode == LEN_RANDOM;
-  // No job waits when a frame is accepted, so the length job never meets one.
-  assign job_taken    = job_valid && random_ready && (draw_reserved != 3'd4);
-  assign draw_load    = !job_valid || job_taken;
+  // The first word of a group of two is word pointer[0] of the first pair,
+  // which comes a cycle ahead when the group starts at an odd word.
+  always_ff @(posedge clk)
+    if (low_pending)
+      group_low <= modifier_a_q[63:32];
+
+  assign group_first  = group_odd ? group_low : modifier_a_q[31:0];
+  assign group_second = group_odd ? modifier_a_q[31:0] : modifier_a_q[63:32];
+
+  // list entry pointer and next index, a cycle after the index read
+  always_ff @(posedge clk)
+    if (finish_valid) begin
+      list_control <= group_first[23:0];
+      list_index   <= group_second[11:0];
+    end
+
+  assign list_start = frame_first ? 12'd0 : list_index;
+  assign list_base  = list_control[23:12] + entry_offset(list_start, list_lanes_m1);
+
+  // LIST QUEUE
+  logic [23:0] list_queue [16];
+  logic [3:0]  list_head, list_tail;
+  logic        list_pop;
+
+  assign list_pop   = seq_start && field_list;
+  assign list_front = list_queue[list_head];
+
+  always_ff @(posedge clk)
+    if (list_push)
+      list_queue[list_tail] <= {(list_start == list_control[11:0]) ? 12'd0 : list_start + 12'd1, list_base};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      list_head  <= '0;
+      list_tail  <= '0;
+      list_count <= '0;
+    end else if (accept) begin
+      list_head  <= '0;
+      list_tail  <= '0;
+      list_count <= '0;
+    end else begin
+      if (list_push)
+        list_tail <= list_tail + 4'd1;
+      if (list_pop)
+        list_head <= list_head + 4'd1;
+      list_count <= list_count + 5'(list_push) - 5'(list_pop);
+    end
+
+  // JOBS
+  // The job register takes the random length at the release, when no job
+  // waits, and then the fields. A ranged result takes one queue row of two
+  // lanes, a whole-field draw one row for every two lanes.
+  logic [4:0] job_rows;
+
+  assign job_rows  = job_whole ? 5'(job_lanes_m1[1]) + 5'd1 : 5'd1;
+  assign job_taken = job_valid && random_ready && (draw_reserved <= 5'd14);
+  assign draw_load = !job_valid || job_taken;
 
   always_comb begin
-    random_start    = length_start || job_taken;
-    random_whole    = !length_start && job_whole;
-    random_range_m1 = length_start ? 64'(rel_len_max - rel_len) : job_range;
-    // counted on the job register, because the EBR output is too slow to count on
-    random_digits_m1 = length_start ? 2'd0 : job_whole ? job_lanes_m1 : range_digits_m1(job_range[63:16]);
+    random_start     = job_taken;
+    random_whole     = job_whole;
+    random_range_m1  = job_range;
+    random_digits_m1 = job_whole ? job_lanes_m1 : range_digits_m1(job_range[63:16]);
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      draw_state      <= DRAW_IDLE;
-      draw_field      <= '0;
-      draw_place      <= '0;
-      job_valid       <= 1'b0;
-      job_whole       <= 1'b0;
-      job_range       <= '0;
-      job_lanes_m1    <= '0;
-      draw_range_low  <= '0;
-      draw_odd        <= 1'b0;
-      draw_high_pair  <= '0;
-    end else begin
-      draw_place <= draw_place_next;
-      if (job_taken)
-        job_valid <= 1'b0;
-
-      case (draw_state)
-        DRAW_IDLE:
-          if (accept) begin
-            draw_field <= '0;
-            draw_state <= DRAW_FIELD;
-          end
-
-        DRAW_FIELD:
-          if (draw_field == modifier_count)
-            draw_state <= DRAW_IDLE;
-          else if (draw_known)
-            case (draw_kind)
-              MOD_RANDOM:
-                if (draw_read) begin
-                  draw_odd       <= draw_pointer[0];
-                  draw_high_pair <= draw_pointer[11:1] + 11'd1;
-                  if (draw_pointer[0])
-                    draw_state <= DRAW_LOW;
-                  else
-                    draw_state <= DRAW_WAIT;
-                end
-              MOD_WHOLE:
-                if (draw_load) begin
-                  job_valid    <= 1'b1;
-                  job_whole    <= 1'b1;
-                  job_range    <= 64'hFFFF_FFFF;
-                  job_lanes_m1 <= draw_lanes_m1;
-                  draw_field   <= draw_field + 4'd1;
-                end
-              default:
-                draw_field <= draw_field + 4'd1;
-            endcase
-
-        DRAW_LOW: begin
-          draw_range_low <= modifier_b_q[63:32];
-          draw_state     <= DRAW_READ_HIGH;
-        end
-
-        DRAW_READ_HIGH:
-          if (draw_read) draw_state <= DRAW_WAIT;
-
-        // The last read of a range waits until the job register will be free
-        // when the range comes, because port B moves on in the next cycle.
-        default: begin
-          job_valid  <= 1'b1;
-          job_whole  <= 1'b0;
-          job_range  <= draw_range;
-          draw_field <= draw_field + 4'd1;
-          draw_state <= DRAW_FIELD;
-        end
-      endcase
-    end
+      job_valid    <= 1'b0;
+      job_whole    <= 1'b0;
+      job_length   <= 1'b0;
+      job_range    <= '0;
+      job_lanes_m1 <= '0;
+    end else if (accept) begin
+      job_valid    <= (rel_len_mode == LEN_RANDOM);
+      job_whole    <= 1'b0;
+      job_length   <= 1'b1;
+      job_range    <= 64'(rel_len_max - rel_len);
+    end else if (job_load) begin
+      job_valid    <= 1'b1;
+      job_length   <= 1'b0;
+      job_whole    <= whole_load;
+      job_range    <= whole_load ? 64'hFFFF_FFFF : {group_second, group_first};
+      job_lanes_m1 <= draw_front[13:12];
+    end else if (job_taken)
+      job_valid <= 1'b0;
 
   engine_random u_random (
     .clk, .rst_n,
@@ -1026,12 +1050,20 @@ module modifier_engine #(
     .ready(random_ready), .done(random_done),
     .result_valid, .result_pair, .result_lane, .result_low, .result_high);
 
+  // Results are kept as rows of two 32-bit lanes, even and odd lanes apart,
+  // so a ranged result writes its two lanes at once.
+  logic         queue_pop;
+  logic [31:0]  queue_even [16], queue_odd [16];
+  logic [3:0]   queue_head, queue_tail;
+  logic [2:0]   queue_count;
+  logic [4:0]   queue_rows_popped;
+
   always_ff @(posedge clk)
     if (result_valid && !length_pending) begin
       if (result_pair || !result_lane[0])
-        queue_even[{queue_tail, result_lane[1]}] <= result_low;
+        queue_even[queue_tail + 4'(result_lane[1])] <= result_low;
       if (result_pair || result_lane[0])
-        queue_odd[{queue_tail, result_lane[1]}] <= result_pair ? result_high : result_low;
+        queue_odd[queue_tail + 4'(result_lane[1])] <= result_pair ? result_high : result_low;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1042,268 +1074,303 @@ module modifier_engine #(
       draw_reserved <= '0;
     end else begin
       if (random_done && !length_pending)
-        queue_tail <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 4'd1 + 4'(!result_pair && result_lane[1]);
       if (queue_pop)
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 4'(queue_rows_popped);
       queue_count   <= queue_count + 3'(random_done && !length_pending) - 3'(queue_pop);
-      draw_reserved <= draw_reserved + 3'(job_taken) - 3'(queue_pop);
+      draw_reserved <= draw_reserved + ((job_taken && !job_length) ? job_rows : 5'd0)
+                     - (queue_pop ? queue_rows_popped : 5'd0);
     end
 
-  // LANE PIPELINE
-  // Each field is walked from its least significant template word kL upwards,
-  // one word a cycle. Token i reads word kL - i; the token after it extracts
-  // lane i - 1 of the field's template bits, forms that lane of the value and
-  // merges the aligned lane into the header buffer two cycles later.
+  // LANE UNIT
+  // One 32-bit lane a cycle for every field of the frame. Step t reads
+  // template word kL - t and lane t of the operand. The lane adder forms the
+  // value lane, the funnel aligns it to the template word and a second adder
+  // adds the template bits of a ranged field there, so F is never shifted
+  // into lanes except when a counter restarts. A restarting counter leaves
+  // the template as it is and runs the funnel the other way to write F back,
+  // one lane behind its template words, which takes n + 1 steps. Value
+  // lanes are not cut to w bits, because the field mask drops the bits above
+  // the field at the merge, and only a counter's write-back is cut.
   typedef struct packed {
-    logic        iterate;
-    logic        prologue_next;                // next field's first word comes on port B
-    logic        lane_first;
-    logic        value_lane;
-    logic        value_last;
-    logic        insert;
-    logic        insert_last;
+    logic        first;
+    logic        header;                       // step writes a template word
+    logic        header_last;
     logic [1:0]  kind;
-    logic        restart;                      // a counter takes F, at the first frame or on a wrap
     logic        wrap;
     logic        slot;
-    logic [4:0]  shift;
+    logic [2:0]  lane;                         // t
+    logic [1:0]  lanes_m1;
+    logic [11:0] pointer;
+    logic [11:0] list_next;
     logic [4:0]  word;
+    logic [4:0]  shift;
+    logic [31:0] width_mask;                   // top lane of a counter cut to w bits
+    logic [31:0] field_mask;
+  } step_t;
+
+  // what the merge and write-back stages need, once the restart is known
+  typedef struct packed {
+    logic        first;
+    logic        header;
+    logic        header_last;
+    logic        restart;
+    logic [1:0]  kind;
+    logic        writeback;
     logic [11:0] writeback_addr;
     logic [11:0] list_next;
-    logic [31:0] a, step, lane_mask, word_mask;
-  } token_t;
+    logic [4:0]  word;
+    logic [31:0] writeback_mask;
+    logic [31:0] field_mask;
+  } merge_t;
 
-  logic [3:0]  lane_field, next_field;
-  logic [2:0]  source_field;
-  logic [3:0]  source_place;
-  logic [2:0]  lane_index;
-  logic        lane_issue, lane_last_token, prologue_read;
-  logic [2:0]  lane_j;
-  token_t      token_issue;
+  logic         lane_active, lane_ready, lane_issue, lane_last, lane_restart, lane_random, lane_known;
+  logic [2:0]   lane_t, lane_steps_m1, lane_count;
+  logic [3:0]   lane_field, lane_field_place, lane_lookup;
+  logic [3:0]   lane_place;
+  logic [31:0]  lane_slot_word, lane_queue_word, lane_width_mask;
+  logic [31:0]  operand_issue, addend_issue;
+  step_t        step_issue;
 
-  // geometry of the field being walked, registered from its descriptor
-  typedef struct packed {
-    logic [1:0]  kind;
-    logic        random;
-    logic        wrap;
-    logic [11:0] pointer;
-    logic [4:0]  offset_bit;                   // o mod 32
-    logic [4:0]  width_bit;                    // (w - 1) mod 32
-    logic [4:0]  low_word;                     // kL
-    logic [4:0]  shift;                        // s
-    logic [2:0]  lanes;                        // n
-    logic [2:0]  words;
-    logic [2:0]  tokens;                       // max(n, words)
-  } geometry_t;
+  // The lane unit looks up its own descriptors, a cycle ahead like the
+  // sequencer, so it never waits for the sequencer to hand a field over.
+  // The lookup address comes from flops only: the next field's place while
+  // the current descriptor stands, and the current place until it arrives.
+  assign lane_lookup = lane_known ? lane_field_place + 4'd1 : lane_field_place;
 
-  geometry_t   geometry, source_geometry;
-  logic        geometry_valid;
-  logic [31:0] source_descriptor;
-  logic [9:0]  source_end;
-
-  assign next_field        = lane_field + 4'd1;
-  assign source_field      = geometry_valid ? next_field[2:0] : lane_field[2:0];
-  assign source_place      = 4'(source_field) + 4'(descriptor_pointer[0]);
-  assign source_descriptor = descriptor_of(descriptors[source_place]);
-  assign source_end        = source_descriptor[9:0] + 10'(source_descriptor[16:10]);   // o + w - 1
-
-  always_comb begin
-    source_geometry.kind       = source_descriptor[18:17];
-    source_geometry.random     = (source_descriptor[18:17] == MOD_RANDOM) || (source_descriptor[18:17] == MOD_WHOLE);
-    source_geometry.wrap       = !source_descriptor[31];
-    source_geometry.pointer    = source_descriptor[30:19];
-    source_geometry.offset_bit = source_descriptor[4:0];
-    source_geometry.width_bit  = source_descriptor[14:10];
-    source_geometry.low_word   = source_end[9:5];
-    source_geometry.shift      = ~source_end[4:0];
-    source_geometry.lanes      = 3'(source_descriptor[16:15]) + 3'd1;
-    source_geometry.words      = 3'(source_end[9:5] - source_descriptor[9:5]) + 3'd1;
-    source_geometry.tokens     = (source_geometry.lanes > source_geometry.words) ? source_geometry.lanes
-                                                                                : source_geometry.words;
-  end
-
-
-  // The first token of a field reads the template only, so it needs no data.
-  // The next one writes the field's highest word, so once that word is clear
-  // of the output the rest of the field is too.
-  assign lane_issue      = (frame_state == FRAME_RUN) && geometry_valid && !host_config_hold
-                         && (lane_index == 3'd0 || (geometry.random ? (queue_count != 3'd0) : slot_valid[slot_read]));
-  assign lane_last_token = (lane_index == geometry.tokens);
-  assign prologue_read   = lane_issue && lane_last_token && (next_field != modifier_count)
-                         && descriptor_valid[next_field[2:0]] && !host_template_use;
+  always_ff @(posedge clk)
+    if (!lane_known || (lane_issue && lane_last))
+      lane <= decode(descriptors[lane_lookup]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
-      geometry_valid <= 1'b0;
+      lane_known <= 1'b0;
     else if (accept)
-      geometry_valid <= 1'b0;
-    else if (!geometry_valid)
-      geometry_valid <= (frame_state == FRAME_RUN) && (lane_field != modifier_count) && descriptor_valid[lane_field[2:0]];
-    else if (lane_issue && lane_last_token)
-      geometry_valid <= (next_field != modifier_count) && descriptor_valid[next_field[2:0]];
+      lane_known <= 1'b0;
+    else if (!lane_known || (lane_issue && lane_last))
+      lane_known <= store_valid[lane_lookup];
 
-  always_ff @(posedge clk)
-    if (!geometry_valid || (lane_issue && lane_last_token))
-      geometry <= source_geometry;
+  assign lane_active  = (frame_state == FRAME_RUN) && (lane_field != modifier_count) && lane_known;
+  assign slot_release = lane_issue && lane_last && !lane_random;
 
-
-  assign lane_j          = lane_index - 3'd1;
-  assign queue_pop       = lane_issue && lane_last_token && geometry.random;
-  assign slot_clear      = {lane_issue && lane_last_token && !geometry.random && slot_read,
-                            lane_issue && lane_last_token && !geometry.random && !slot_read};
-
-  // word of the lane in the slot banks: current value or list entry
-  logic [3:0]  slot_a_place;
-  logic [31:0] slot_a_word, queue_word;
-
-  assign slot_a_place = (geometry.kind == MOD_LIST) ? 4'(slot_entry_odd[slot_read]) + 4'(lane_j)
-                      : 4'(geometry.pointer[0]) + 4'(geometry.lanes) + 4'd1 + 4'(lane_j);
-  assign slot_a_word  = slot_a_place[0] ? slot_odd[{slot_read, slot_a_place[3:1]}] : slot_even[{slot_read, slot_a_place[3:1]}];
-  assign queue_word   = lane_j[0] ? queue_odd[{queue_head, lane_j[1]}] : queue_even[{queue_head, lane_j[1]}];
-
-  always_comb begin
-    token_issue                = '0;
-    token_issue.iterate        = (lane_index != 3'd0);
-    token_issue.prologue_next  = prologue_read;
-    token_issue.lane_first     = (lane_index == 3'd1);
-    token_issue.value_lane     = token_issue.iterate && (lane_j < geometry.lanes);
-    token_issue.value_last     = token_issue.iterate && (lane_j == geometry.lanes - 3'd1);
-    token_issue.insert         = token_issue.iterate && (lane_j < geometry.words);
-    token_issue.insert_last    = token_issue.iterate && (lane_j == geometry.words - 3'd1);
-    token_issue.kind           = geometry.kind;
-    token_issue.restart        = frame_first;
-    token_issue.wrap           = geometry.wrap;
-    token_issue.slot           = slot_read;
-    token_issue.shift          = geometry.shift;
-    token_issue.word           = geometry.low_word - 5'(lane_j);
-    token_issue.writeback_addr = (geometry.kind == MOD_LIST)
-                               ? geometry.pointer + 12'd1
-                               : geometry.pointer + 12'd1 + 12'(geometry.lanes) + 12'(lane_j);
-    token_issue.list_next      = slot_list_next[slot_read];
-    if (token_issue.value_lane) begin
-      token_issue.lane_mask = (lane_j == geometry.lanes - 3'd1) ? 32'hFFFF_FFFF >> ~geometry.width_bit : 32'hFFFF_FFFF;
-      if (geometry.kind != MOD_WHOLE)
-        token_issue.a = slot_a_word;
-    end
-    // A ranged result is added to the field's template bits like a counter
-    // step. Its lanes 2 and 3 are zero and are not stored.
-    case (geometry.kind)
-      MOD_COUNTER: token_issue.step = (lane_j == 3'd0) ? slot_step[slot_read] : {32{slot_step[slot_read][31]}};
-      MOD_RANDOM:  token_issue.step = lane_j[1] ? 32'd0 : queue_word;
-      MOD_WHOLE:   token_issue.step = queue_word;
-      default:     token_issue.step = '0;
-    endcase
-    if (token_issue.insert)
-      token_issue.word_mask = ((lane_j == geometry.words - 3'd1) ? 32'hFFFF_FFFF >> geometry.offset_bit : 32'hFFFF_FFFF)
-                            & ((lane_j == 3'd0) ? 32'hFFFF_FFFF << geometry.shift : 32'hFFFF_FFFF);
-  end
-
-  assign template_a_addr = {frame_stream, geometry.low_word - 5'(lane_index)};
-
-  token_t      token_read, token_extract, token_value;
-  /* verilator lint_off UNUSEDSIGNAL */        // the insert stage needs a few fields of the token
-  token_t      token_insert;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic        valid_read, valid_extract, valid_value, valid_insert;
-  logic [31:0] word_current, word_previous, word_next;
-  logic [31:0] template_bits, base_extract, base_value;
-  logic [31:0] value_lane;
-  logic [30:0] value_previous;                 // bit 0 never reaches the aligned word
-  logic        carry;
+  assign lane_random   = (lane.kind == MOD_RANDOM) || (lane.kind == MOD_WHOLE);
+  // The step count needs the restart only at the last step, which for a
+  // field of more than one word comes after the slot's decision has settled.
+  // A counter of one template word ends at its first step unless it
+  // restarts, so it waits for the decision.
+  assign lane_restart  = (lane.kind == MOD_COUNTER) && (frame_first || (lane.wrap && slot_equal[lane_slot]));
+  assign lane_count    = 3'(lane.lanes_m1) + 3'd1;
+  assign lane_steps_m1 = lane_restart ? lane_count : lane.words_m1;
+  assign lane_ready    = lane_random ? (queue_count != 3'd0)
+                       : slot_valid[lane_slot] && (lane.kind != MOD_COUNTER || lane.words_m1 != 3'd0
+                                                   || slot_settled[lane_slot]);
+  assign lane_issue    = lane_active && lane_ready && !host_config_hold;
+  assign lane_last     = (lane_t == lane_steps_m1);
+  assign queue_pop     = lane_issue && lane_last && lane_random;
+  assign queue_rows_popped = (lane.kind == MOD_WHOLE) ? 5'(lane.lanes_m1[1]) + 5'd1 : 5'd1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      lane_field    <= '0;
-      lane_index    <= '0;
-      slot_read     <= 1'b0;
-      valid_read    <= 1'b0;
-      valid_extract <= 1'b0;
-      valid_value   <= 1'b0;
-      valid_insert  <= 1'b0;
+      lane_field       <= '0;
+      lane_field_place <= '0;
+      lane_t           <= '0;
+      lane_slot        <= '0;
     end else begin
+      if (accept)
+        lane_field_place <= 4'(ctrl_ahead[11]);
+      else if (lane_issue && lane_last)
+        lane_field_place <= lane_field_place + 4'd1;
+      if (accept)
+        lane_slot <= '0;
+      else if (slot_release)
+        lane_slot <= !lane_slot;
       if (accept) begin
         lane_field <= '0;
-        lane_index <= '0;
-        slot_read  <= 1'b0;
+        lane_t     <= '0;
       end else if (lane_issue) begin
-        if (lane_last_token) begin
-          lane_index <= prologue_read ? 3'd1 : 3'd0;
+        if (lane_last) begin
           lane_field <= lane_field + 4'd1;
-          if (!geometry.random)
-            slot_read <= !slot_read;
+          lane_t     <= '0;
         end else
-          lane_index <= lane_index + 3'd1;
+          lane_t <= lane_t + 3'd1;
       end
-      valid_read    <= lane_issue;
-      valid_extract <= valid_read;
-      valid_value   <= valid_extract && token_extract.iterate;
-      valid_insert  <= valid_value;
     end
 
-  // Bits t + 31 down to t of x. The stages run from the widest step down, so
-  // each stage is only as wide as the bits that can still reach the result.
-  function automatic logic [31:0] funnel(input logic [62:0] x, input logic [4:0] t);
+  // operand lane
+  assign lane_place      = (lane.kind == MOD_LIST) ? 4'(slot_entry_odd[lane_slot]) + 4'(lane_t)
+                         : 4'(lane.pointer[0]) + 4'(lane_count) + 4'd1 + 4'(lane_t);
+  assign lane_slot_word  = lane_place[0] ? slot_odd[slot_row(lane_slot, lane_place[3:1])]
+                                         : slot_even[slot_row(lane_slot, lane_place[3:1])];
+  assign lane_queue_word = lane_t[0] ? queue_odd[queue_head + 4'(lane_t[1])] : queue_even[queue_head + 4'(lane_t[1])];
+  assign lane_width_mask = 32'hFFFF_FFFF >> ~lane.width_bit;
+
+  always_comb begin
+    case (lane.kind)
+      MOD_RANDOM:  operand_issue = (lane_t[2:1] != 2'd0) ? 32'd0 : lane_queue_word;
+      MOD_WHOLE:   operand_issue = lane_queue_word;
+      default:     operand_issue = lane_slot_word;
+    endcase
+    addend_issue = '0;
+    if (lane.kind == MOD_COUNTER)
+      addend_issue = (lane_t == 3'd0) ? slot_step[lane_slot] : {32{slot_step[lane_slot][31]}};
+
+    step_issue                = '0;
+    step_issue.first          = (lane_t == 3'd0);
+    step_issue.header         = (lane_t <= lane.words_m1);
+    step_issue.header_last    = (lane_t == lane.words_m1);
+    step_issue.kind           = lane.kind;
+    step_issue.wrap           = lane.wrap;
+    step_issue.slot           = lane_slot;
+    step_issue.lane           = lane_t;
+    step_issue.lanes_m1       = lane.lanes_m1;
+    step_issue.pointer        = lane.pointer;
+    step_issue.word           = lane.low_word - 5'(lane_t);
+    step_issue.shift          = lane.shift;
+    step_issue.list_next      = slot_list_next[lane_slot];
+    step_issue.width_mask     = lane_width_mask;
+    step_issue.field_mask = ((lane_t == 3'd0) ? 32'hFFFF_FFFF << lane.shift : 32'hFFFF_FFFF)
+                          & ((lane_t == lane.words_m1) ? 32'hFFFF_FFFF >> lane.offset_bit : 32'hFFFF_FFFF);
+  end
+
+  assign template_a_addr = {frame_stream, step_issue.word};
+
+  // Bits k + 31 down to k of x, k from 0 to 32.
+  function automatic logic [31:0] funnel(input logic [63:0] x, input logic [5:0] k);
+    logic [62:0] by32;
     logic [46:0] by16;
     logic [38:0] by8;
     logic [34:0] by4;
     logic [32:0] by2;
-    by16 = t[4] ? x[62:16] : x[46:0];
-    by8  = t[3] ? by16[46:8] : by16[38:0];
-    by4  = t[2] ? by8[38:4]  : by8[34:0];
-    by2  = t[1] ? by4[34:2]  : by4[32:0];
-    return t[0] ? by2[32:1] : by2[31:0];
+    by32 = k[5] ? {31'd0, x[63:32]} : x[62:0];
+    by16 = k[4] ? by32[62:16] : by32[46:0];
+    by8  = k[3] ? by16[46:8] : by16[38:0];
+    by4  = k[2] ? by8[38:4]  : by8[34:0];
+    by2  = k[1] ? by4[34:2]  : by4[32:0];
+    return k[0] ? by2[32:1] : by2[31:0];
   endfunction
 
-  // lane arithmetic
-  // One adder serves every kind. It adds the step to the value the counter
-  // held, or a ranged result to the template bits, passes a list entry or a
-  // restarting counter's F with a zero step, and passes a whole-field draw as
-  // the step on a zero operand.
-  logic [31:0] value_sum, lane_operand, lane_step;
-  logic [32:0] lane_add;
-  logic        from_a, counter_restart;
+  // lane adder
+  step_t        step_add;
+  merge_t       step_merge, step_align;
+  logic         add_restart;
+  logic [2:0]   add_lanes;
+  logic [3:0]   writeback_offset;
+  logic         valid_add, valid_align;
+  logic [31:0]  operand_add, addend_add;
+  logic [32:0]  lane_sum;
+  logic         lane_carry;
+  logic [31:0]  lane_value, value, word_align, aligned;
+  logic [5:0]   align_shift;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      valid_add   <= 1'b0;
+      valid_align <= 1'b0;
+    end else begin
+      valid_add   <= lane_issue;
+      valid_align <= valid_add;
+    end
+
+  always_ff @(posedge clk) begin
+    step_add    <= step_issue;
+    operand_add <= operand_issue;
+    addend_add  <= addend_issue;
+  end
+
+  // The restart is taken here, where the slot's decision has settled. The
+  // funnel follows the adder in the same stage, with the lane before still
+  // in the value register. A restart writes lane t - 1 at step t, from the
+  // funnel.
+  always_comb begin
+    add_restart = (step_add.kind == MOD_COUNTER) && (frame_first || (step_add.wrap && slot_equal[step_add.slot]));
+    add_lanes   = 3'(step_add.lanes_m1) + 3'd1;
+    lane_sum    = 33'(operand_add) + 33'(addend_add) + 33'(!step_add.first && lane_carry);
+    lane_value  = add_restart ? template_a_q : lane_sum[31:0];
+    align_shift = add_restart ? {1'b0, step_add.shift} : 6'd32 - {1'b0, step_add.shift};
+
+    step_merge.first       = step_add.first;
+    step_merge.header      = step_add.header;
+    step_merge.header_last = step_add.header_last;
+    step_merge.restart     = add_restart;
+    step_merge.kind        = step_add.kind;
+    step_merge.list_next   = step_add.list_next;
+    step_merge.word        = step_add.word;
+    step_merge.field_mask  = step_add.field_mask;
+    if (add_restart)
+      step_merge.writeback = (step_add.lane != 3'd0);
+    else
+      step_merge.writeback = (step_add.kind == MOD_COUNTER) ? (step_add.lane < add_lanes)
+                           : (step_add.kind == MOD_LIST) && (step_add.lane == 3'd0);
+    writeback_offset          = (step_add.kind == MOD_LIST) ? 4'd1
+                              : 4'd1 + 4'(add_lanes) + 4'(step_add.lane) - 4'(add_restart);
+    step_merge.writeback_addr = step_add.pointer + 12'(writeback_offset);
+    step_merge.writeback_mask = (step_add.lane == (add_restart ? add_lanes : 3'(step_add.lanes_m1)))
+                              ? step_add.width_mask : 32'hFFFF_FFFF;
+  end
+
+  always_ff @(posedge clk)
+    if (valid_add) begin
+      step_align <= step_merge;
+      word_align <= template_a_q;
+      value      <= lane_value;
+      aligned    <= funnel({lane_value, step_add.first ? 32'd0 : value}, align_shift);
+      lane_carry <= lane_sum[32];
+    end
+
+
+  // align and merge
+  logic [31:0] align_addend, merge_base, merge_mask, merged;
+  logic [32:0] align_sum;
+  logic        align_carry;
+
+  // SHARED WORDS
+  // Fields come in ascending order and each is walked downwards, so the only
+  // word of a frame written twice is the first word of a field, which the
+  // next field may end in. That word is kept here instead of being read back.
+  logic        shared_valid;
+  logic [4:0]  shared_word, opening_word;
+  logic [31:0] shared_value, opening_value;
 
   always_comb begin
-    counter_restart = (token_value.kind == MOD_COUNTER) && token_value.restart;
-    from_a          = (token_value.kind == MOD_COUNTER) ? !token_value.restart : (token_value.kind != MOD_RANDOM);
-    lane_operand    = from_a ? (token_value.a & token_value.lane_mask) : template_bits;
-    lane_step       = counter_restart ? 32'd0 : token_value.step;
-    lane_add        = 33'(lane_operand) + 33'(lane_step) + 33'(!token_value.lane_first && carry);
-    value_sum       = lane_add[31:0] & token_value.lane_mask;
+    align_addend = (step_align.kind == MOD_RANDOM) ? (word_align & step_align.field_mask) : 32'd0;
+    align_sum    = 33'(aligned) + 33'(align_addend) + 33'(!step_align.first && align_carry);
+    merge_base   = (shared_valid && step_align.word == shared_word) ? shared_value : word_align;
+    merge_mask   = step_align.restart ? 32'd0 : step_align.field_mask;
+    merged       = (merge_base & ~merge_mask) | (align_sum[31:0] & merge_mask);
   end
 
-  // The wrap decision of a counter stands in its slot once the block is in,
-  // and the slot may be fetched again from the cycle after the last token,
-  // so the decision is taken as the token leaves the read stage.
-  always_ff @(posedge clk) begin
-    token_read    <= token_issue;
-    token_extract <= token_read;
-    token_extract.restart <= token_read.restart || (token_read.wrap && slot_equal[token_read.slot]);
-    word_current  <= template_a_q;
-    word_next     <= template_b_q;
+  always_ff @(posedge clk)
+    if (valid_align)
+      align_carry <= align_sum[32];
 
-    if (valid_extract) begin
-      word_previous <= token_extract.prologue_next ? word_next : word_current;
-      token_value   <= token_extract;
-      template_bits <= funnel({word_current[30:0], word_previous}, token_extract.shift) & token_extract.lane_mask;
-      base_extract  <= word_previous;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      shared_valid <= 1'b0;
+    else if (accept)
+      shared_valid <= 1'b0;
+    else if (valid_align && step_align.header_last)
+      shared_valid <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (valid_align && step_align.header) begin
+      if (step_align.first) begin
+        opening_word  <= step_align.word;
+        opening_value <= merged;
+      end
+      if (step_align.header_last) begin
+        shared_word  <= step_align.first ? step_align.word : opening_word;
+        shared_value <= step_align.first ? merged : opening_value;
+      end
     end
 
-    if (valid_value) begin
-      token_insert <= token_value;
-      value_lane   <= value_sum;
-      base_value   <= base_extract;
-      carry        <= lane_add[32];
-    end
-
-    if (valid_insert)
-      value_previous <= value_lane[31:1];
-  end
+  assign header_write      = valid_align && step_align.header;
+  assign header_write_addr = {1'b0, merge_half, step_align.word, 2'd3};
+  assign header_write_data = merged;
 
   // STATE WRITE-BACK
   // A counter keeps the value its last frame used, so each lane is written
   // as it is formed, and a list writes its next index with its first lane.
-  // The write takes port B in the cycle after the value stage ahead of every
+  // The write takes port B two cycles after the lane adder ahead of every
   // other user, which leaves no queue.
   logic [10:0] writeback_pair;
   logic        writeback_odd;
@@ -1313,13 +1380,13 @@ module modifier_engine #(
     if (!rst_n)
       writeback_valid <= 1'b0;
     else
-      writeback_valid <= valid_value && token_value.value_lane
-                      && (token_value.kind == MOD_COUNTER || (token_value.kind == MOD_LIST && token_value.lane_first));
+      writeback_valid <= valid_align && step_align.writeback;
 
   always_ff @(posedge clk) begin
-    writeback_pair <= token_value.writeback_addr[11:1];
-    writeback_odd  <= token_value.writeback_addr[0];
-    writeback_data <= (token_value.kind == MOD_LIST) ? {20'd0, token_value.list_next} : value_sum;
+    writeback_pair <= step_align.writeback_addr[11:1];
+    writeback_odd  <= step_align.writeback_addr[0];
+    writeback_data <= (step_align.kind == MOD_LIST) ? {20'd0, step_align.list_next}
+                    : (step_align.restart ? aligned : value) & step_align.writeback_mask;
   end
 
   always_comb begin
@@ -1332,10 +1399,8 @@ module modifier_engine #(
       modifier_b_addr  = bus_addr[11:1];
       modifier_b_we    = host_write_ok ? (bus_addr[0] ? 2'b10 : 2'b01) : 2'b00;
       modifier_b_wdata = {bus_wdata, bus_wdata};
-    end else if (descriptor_b_read)
+    end else
       modifier_b_addr  = descriptor_b_address;
-    else
-      modifier_b_addr  = draw_read_pair;
   end
 
   // HEADER BUFFER
@@ -1346,29 +1411,6 @@ module modifier_engine #(
   // again at output time.
   logic [31:0] touched;                        // words written by the frame in progress
   logic [4:0]  output_word_q;
-  logic [31:0] insert_aligned, insert_base, insert_merged;
-
-  // SHARED WORDS
-  // Fields come in ascending order and each is walked downwards, so the only
-  // word of a frame written twice is the first word of a field, which the
-  // next field may end in. That word is kept here instead of being read back.
-  logic        shared_valid;
-  logic [4:0]  shared_word, opening_word;
-  logic [31:0] shared_value, opening_value;
-
-  always_comb begin
-    insert_aligned = funnel({value_lane, token_insert.lane_first ? 31'd0 : value_previous}, ~token_insert.shift);
-    insert_base    = (shared_valid && token_insert.word == shared_word) ? shared_value : base_value;
-    insert_merged  = (insert_base & ~token_insert.word_mask) | (insert_aligned & token_insert.word_mask);
-  end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      shared_valid <= 1'b0;
-    else if (accept)
-      shared_valid <= 1'b0;
-    else if (valid_insert && token_insert.insert_last)
-      shared_valid <= 1'b1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)
@@ -1376,36 +1418,20 @@ module modifier_engine #(
     else if (hand_free)
       merge_half <= !merge_half;
 
-  always_ff @(posedge clk)
-    if (valid_insert && token_insert.insert) begin
-      if (token_insert.lane_first) begin
-        opening_word  <= token_insert.word;
-        opening_value <= insert_merged;
-      end
-      if (token_insert.insert_last) begin
-        shared_word  <= token_insert.lane_first ? token_insert.word : opening_word;
-        shared_value <= token_insert.lane_first ? insert_merged : opening_value;
-      end
-    end
-
-  assign header_write      = valid_insert && token_insert.insert;
-  assign header_write_addr = {1'b0, merge_half, token_insert.word, 2'd3};
-  assign header_write_data = insert_merged;
-
   // The marks are cleared at every release and copied at every hand-off,
   // before any read, so they need no reset.
   always_ff @(posedge clk) begin
     if (accept)
       touched <= '0;
-    else if (valid_insert && token_insert.insert)
-      touched[token_insert.word] <= 1'b1;
+    else if (header_write)
+      touched[step_align.word] <= 1'b1;
     if (hand_free)
       output_touched <= touched;
   end
 
-  assign stage_done = (fetch_state == FETCH_IDLE) && (draw_state == DRAW_IDLE) && (lane_field == modifier_count)
-                    && !valid_read && !valid_extract && !valid_value && !valid_insert
-                    && !writeback_valid && (launch_phase == 2'd3) && (detail_pending == 2'd0) && (detail_q == 2'd0);
+  assign stage_done = (seq_state == SEQ_IDLE) && (lane_field == modifier_count) && (draw_count == 4'd0) && (control_count == 4'd0)
+                    && !valid_add && !valid_align && !writeback_valid
+                    && (launch_phase == 2'd3) && (detail_pending == 2'd0) && (detail_q == 2'd0);
 
   // OUTPUT STAGE
   logic        output_descriptor_done;
@@ -1422,14 +1448,12 @@ module modifier_engine #(
   assign output_half  = !merge_half;
   assign output_pop   = hw_valid && hw_ready;
   logic output_next;                           // the output stage has room for the next word
-  logic output_marked;                         // the word in flight comes from the configuration RAM
 
   assign output_next  = output_busy && output_descriptor_done && !output_all_issued
                       && (2'(output_fifo_count + 2'(output_inflight) - 2'(output_pop)) < 2'd2);
   assign output_wants = output_next && output_touched[output_word];
-  assign output_issue = output_next && (output_touched[output_word] ? config_free : !host_template_use && !prologue_read);
-  assign template_b_addr = host_template_use ? bus_addr[11:0]
-                         : prologue_read ? {frame_stream, source_end[9:5]} : {output_stream, output_word};
+  assign output_issue = output_next && (output_touched[output_word] ? config_free : !host_template_use);
+  assign template_b_addr = host_template_use ? bus_addr[11:0] : {output_stream, output_word};
   assign template_b_we   = host_template_use && host_write_ok;
 
   assign hw_valid = (output_fifo_count != 2'd0);
@@ -1452,7 +1476,6 @@ module modifier_engine #(
       output_stream          <= '0;
       output_word            <= '0;
       output_word_q          <= '0;
-      output_marked          <= 1'b0;
       output_words_m1        <= '0;
       fd_stream              <= '0;
       fd_seq                 <= '0;
@@ -1507,7 +1530,6 @@ module modifier_engine #(
 
       output_inflight <= output_issue;
       output_word_q   <= output_word;
-      output_marked   <= output_touched[output_word];
       if (output_issue) begin
         if (output_word == output_words_m1)
           output_all_issued <= 1'b1;
@@ -1517,7 +1539,7 @@ module modifier_engine #(
 
       if (output_inflight) begin
         output_fifo_data[output_fifo_head ^ output_fifo_count[0]]
-          <= output_marked ? config_q : template_b_q;
+          <= output_touched[output_word_q] ? config_q : template_b_q;
         output_fifo_last[output_fifo_head ^ output_fifo_count[0]] <= (output_word_q == output_words_m1);
       end
       if (output_pop)
