@@ -22,7 +22,7 @@ READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(B
 # because of a timestamp.
 hash = $(shell cat $(1) | sha256sum | cut -c1-12)
 
-.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases faults test simulation implementation seeds picture hold hold-test release clean
+.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top faults test simulation implementation seeds picture hold hold-test release clean
 all: pack
 
 $(BUILD):
@@ -170,6 +170,18 @@ unit-release: | $(BUILD)
 cases: model
 	tb/run_cases.sh
 
+# The reference loop and PHY management have top-level benches of their own.
+TOP_BUILD = $(abspath $(BUILD))/top
+top: | $(BUILD)
+	tb/top/run_top.sh timebase $(TOP_BUILD)/timebase
+	tb/top/run_top.sh phy $(TOP_BUILD)/phy
+
+# Long top-level runs stay out of CI: line rate on every receiver, and the
+# reference loop's retake one second after the 10 MHz returns (about an hour).
+cases-long: model
+	tb/run_cases.sh tb_long_rx_line_rate
+	tb/top/run_top.sh timebase_long $(TOP_BUILD)/timebase_long
+
 faults:
 	python3 scripts/faults/run.py
 
@@ -178,7 +190,7 @@ faults:
 test: simulation implementation faults
 
 simulation:
-	$(MAKE) lint pincheck hold-test model-test unit cases
+	$(MAKE) lint pincheck hold-test model-test unit cases top
 
 implementation:
 	$(MAKE) pack
@@ -191,6 +203,7 @@ clean:
 release:
 	$(MAKE) test
 	$(MAKE) unit-release
+	$(MAKE) cases-long
 	$(MAKE) pnr hold picture bit
 	$(MAKE) seeds
 	$(MAKE) ooc

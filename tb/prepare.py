@@ -2,8 +2,11 @@
 import argparse
 import os
 import re
+import shutil
+import struct
 import subprocess
 import sys
+import zlib
 
 START_LEAD = 8192
 TAIL_CYCLES = 16384          # frames past the window that may still leave after STOP
@@ -33,7 +36,7 @@ def read_case(path):
     case = {
         "start_ns": None, "mask": 0xFF, "run": None, "preset": 0,
         "ifg_extra": [0] * PORTS, "streams": {}, "directives": [],
-        "lines": [],
+        "rx_maps": [], "lines": [],
     }
     port = None
     stream = None
@@ -56,6 +59,8 @@ def read_case(path):
                 case["mask"] = number(words[3], where)
         elif key == "run":
             case["run"] = number(words[1], where)
+        elif key == "rx" and len(words) == 6 and words[2] == "map":
+            case["rx_maps"].append(tuple(number(w, where) for w in (words[1], words[3], words[4], words[5])))
         elif key == "cycle_preset":
             case["preset"] = number(words[1], where)
         elif key == "port":
@@ -66,13 +71,15 @@ def read_case(path):
             case["ifg_extra"][port] = number(words[1], where)
         elif key == "stream":
             stream = {"port": number(words[1], where), "index": number(words[2], where),
-                      "vlan": 0, "ipv6": 0, "l4": 0, "header": 0, "enabled": 1}
+                      "vlan": 0, "ipv6": 0, "l4": 0, "header": 0, "length_min": None, "enabled": 1}
         elif stream is not None and key == "headers":
             stream["ipv6"] = 1 if words[1] == "ipv6" else 0
             stream["vlan"] = number(words[3], where)
             stream["l4"] = {"none": 0, "udp": 1, "tcp": 2}[words[4]]
         elif stream is not None and key == "template":
-            stream["header"] += len(words) - 1
+            stream["header"] += sum(len(token) // 2 for token in words[1:])
+        elif stream is not None and key == "length" and len(words) >= 3:
+            stream["length_min"] = number(words[2], where)
         elif stream is not None and key == "disable":
             stream["enabled"] = 0
         elif stream is not None and key == "end":
@@ -103,7 +110,8 @@ def scratch_copy(case, path, start_ns=None, run=None):
 def read_directives(case):
     settings = {"stall": 0, "bridge_errors": 0, "abandon": 0, "host_reset": 0,
                 "second_start": 0, "reference": 0, "reset_kind": 0,
-                "reset_at": 0, "restart_ns": 0}
+                "reset_at": 0, "restart_ns": 0, "start_reads": 0, "bus_top": 0,
+                "switch": [], "phy": {}, "host": [], "expect": [], "receive": 0}
     for where, words in case["directives"]:
         if not words:
             raise CaseError(f"{where}: empty tb directive")
@@ -112,9 +120,12 @@ def read_directives(case):
             settings["stall"] = number(words[1], where)
             if not 0 < settings["stall"] < 100:
                 raise CaseError(f"{where}: stall percentage out of 1 to 99")
-        elif name in ("bridge_errors", "abandon", "host_reset", "second_start", "reference") \
+        elif name in ("bridge_errors", "abandon", "host_reset", "second_start", "reference",
+                      "start_reads", "bus_top") \
                 and len(words) == 1:
             settings[name] = 1
+        elif receive_directive(settings, where, words):
+            pass
         elif name == "reset" and len(words) == 5 and words[1] in ("core", "tx") \
                 and words[3] == "restart":
             settings["reset_kind"] = 1 if words[1] == "core" else 2
@@ -125,6 +136,190 @@ def read_directives(case):
         else:
             raise CaseError(f"{where}: unknown tb directive: {' '.join(words)}")
     return settings
+
+
+# RECEIVE DIRECTIVES
+# Frames are counted per transmit port from 0 in the order in which they leave its pins.
+
+ACTIONS = {"drop": 0, "fcs": 0, "rx_er": 1, "truncate": 1, "strip_vlan": 0, "reorder": 1,
+           "duplicate": 1}
+INJECTIONS = ("unsigned", "foreign", "unmapped", "future", "runt", "oversize", "no_sfd", "bad_ihl")
+
+
+def check_port(value, where):
+    if not 0 <= value < PORTS:
+        raise CaseError(f"{where}: port {value} out of 0 to 7")
+    return value
+
+
+def receive_directive(settings, where, words):
+    name = words[0]
+    values = words[1:]
+    if name == "route" and len(values) in (2, 4) and (len(values) == 2 or values[2] == "delay"):
+        transmit, receiver = (check_port(number(v, where), where) for v in values[:2])
+        delay = number(values[3], where) if len(values) == 4 else 0
+        settings["switch"].append(f"route {transmit} {receiver} {delay}")
+    elif name in ACTIONS and len(values) == 2 + ACTIONS[name]:
+        transmit = check_port(number(values[0], where), where)
+        frame = number(values[1], where)
+        argument = number(values[2], where) if ACTIONS[name] else 0
+        if name in ("reorder", "duplicate") and argument < frame:
+            raise CaseError(f"{where}: {name} must name a later frame or the same one")
+        settings["switch"].append(f"action {name} {transmit} {frame} {argument}")
+    elif name == "phy" and len(values) == 5 and values[1] == "preamble" and values[3] == "gap":
+        receiver = check_port(number(values[0], where), where)
+        preamble, gap = number(values[2], where), number(values[4], where)
+        if not 0 <= preamble <= 15 or gap < 1:
+            raise CaseError(f"{where}: preamble out of 0 to 15 or gap below 1")
+        settings["phy"][receiver] = (preamble, gap)
+    elif name == "reset" and len(values) == 3 and values[0] == "rx":
+        # The receiver's PHY holds its frames while the reset is requested and released
+        port, at = check_port(number(values[1], where), where), number(values[2], where)
+        settings["host"].append((at, "reset_rx", port, 0, 0))
+        settings["switch"].append(("pause", port, at - 400, at + 1600))
+    elif name == "clear" and len(values) == 2:
+        # Frames reach the receiver well inside the clear or well outside it. The
+        # clear runs about 2,060 cycles from its write, and the testbench sees
+        # its end only at its next status read, so the frames inside it come
+        # early in it.
+        port, at = check_port(number(values[0], where), where), number(values[1], where)
+        settings["host"].append((at, "clear", port, 0, 0))
+        settings["switch"].append(("pause", port, at - 1200, at + 700))
+        settings["switch"].append(("pause", port, at + 1100, at + 4500))
+    elif name == "reset" and len(values) == 2 and values[0] == "host":
+        settings["host"].append((number(values[1], where), "reset_host", 0, 0, 0))
+    elif name == "pause" and len(values) == 3:
+        settings["switch"].append(("pause", check_port(number(values[0], where), where),
+                                   number(values[1], where), number(values[2], where)))
+    elif name == "false_carrier" and len(values) == 2:
+        settings["switch"].append(("carrier", check_port(number(values[0], where), where),
+                                   number(values[1], where)))
+    elif name == "inject" and len(values) >= 3 and values[2] in INJECTIONS:
+        receiver = check_port(number(values[0], where), where)
+        extra = [number(v, where) for v in values[3:]]
+        settings["switch"].append(("inject", receiver, number(values[1], where), values[2], extra, where))
+    elif name == "map" and len(values) == 5:
+        at, port, transmit, stream = (number(v, where) for v in values[:4])
+        check_port(port, where)
+        check_port(transmit, where)
+        entry = 0 if values[4] == "none" else 0x80 | number(values[4], where)
+        settings["host"].append((at, "map", port, 128 * transmit + stream, entry))
+    elif name == "expect" and len(values) in (3, 5) and (len(values) == 3 or values[1] == "set"):
+        check_port(number(values[0], where), where)
+        if values[-1] != "nonzero":
+            number(values[-1], where)
+        settings["expect"].append(" ".join(values))
+    elif name == "snapshot" and len(values) in (3, 4) and (len(values) == 3 or values[3] == "zero"):
+        at, port, counter_set = (number(v, where) for v in values[:3])
+        check_port(port, where)
+        settings["host"].append((at, "snapshot", port, counter_set, 1 if len(values) == 4 else 0))
+    else:
+        return False
+    settings["receive"] = 1
+    return True
+
+
+def fcs_bytes(data):
+    return struct.pack("<I", zlib.crc32(bytes(data)))
+
+
+def ipv4_frame(length, ethertype=0x0800, ihl=5, signature=None):
+    # 14-byte Ethernet header, IPv4 and UDP with zero payload, signature at the end of the IP payload
+    frame = bytearray(length - 4)
+    frame[0:12] = bytes.fromhex("020000000001" "02000000000f")
+    frame[12:14] = ethertype.to_bytes(2, "big")
+    if ethertype == 0x0800:
+        frame[14] = 0x40 | ihl
+        frame[16:18] = (length - 4 - 14).to_bytes(2, "big")
+        frame[22] = 64
+        frame[23] = 17
+        frame[26:30] = bytes([192, 168, 0, 9])
+        frame[30:34] = bytes([192, 168, 0, 10])
+        header = frame[14:34]
+        total = sum(int.from_bytes(header[i:i + 2], "big") for i in range(0, 20, 2))
+        while total >> 16:
+            total = (total & 0xFFFF) + (total >> 16)
+        frame[24:26] = (0xFFFF - total).to_bytes(2, "big")
+        frame[34:36] = (1024).to_bytes(2, "big")
+        frame[36:38] = (1280).to_bytes(2, "big")
+        frame[38:40] = (length - 4 - 34).to_bytes(2, "big")
+    if signature is not None:
+        frame[length - 16:length - 4] = signature
+    return bytes(frame) + fcs_bytes(frame)
+
+
+def injected_frame(kind, extra, at_ns, where):
+    def signature(tag, sequence, stamp):
+        return struct.pack(">HHII", 0x5447, tag, sequence & 0xFFFFFFFF, stamp & 0xFFFFFFFF)
+
+    if kind == "unsigned":
+        return ipv4_frame(64)
+    if kind == "foreign":
+        return ipv4_frame(64, ethertype=0x0806)
+    if kind == "bad_ihl":
+        return ipv4_frame(64, ihl=4, signature=signature(0, 0, at_ns))
+    if kind == "runt":
+        return ipv4_frame(63)
+    if kind == "oversize":
+        return ipv4_frame(1523)
+    if kind == "no_sfd":
+        return ipv4_frame(64)
+    if len(extra) != 3:
+        raise CaseError(f"{where}: inject {kind} takes TX_PORT STREAM SEQ")
+    tag = 128 * extra[0] + extra[1]
+    if kind == "unmapped":
+        return ipv4_frame(64, signature=signature(tag, extra[2], at_ns))
+    # A stamp 1 ms ahead of the receive time gives a latency near 2^32 ns
+    return ipv4_frame(64, signature=signature(tag, extra[2], at_ns + 1000000))
+
+
+def write_switch(directory, case, settings, start_cycle):
+    # Receivers hold their frames around a reset of the core or transmit domain
+    if settings["reset_kind"]:
+        for item in list(settings["switch"]):
+            if isinstance(item, str) and item.startswith("route "):
+                receiver = int(item.split()[2])
+                settings["switch"].append(("pause", receiver, settings["reset_at"] - 1500,
+                                           settings["reset_at"] + 4000))
+    lines = []
+    for receiver in range(PORTS):
+        preamble, gap = settings["phy"].get(receiver, (7, 12))
+        lines.append(f"phy {receiver} {preamble} {gap}")
+    for item in settings["switch"]:
+        if isinstance(item, str):
+            lines.append(item)
+        elif item[0] == "pause":
+            lines.append(f"pause {item[1]} {start_cycle + item[2]} {start_cycle + item[3]}")
+        elif item[0] == "carrier":
+            lines.append(f"carrier {item[1]} {start_cycle + item[2]}")
+        else:
+            _, receiver, at, kind, extra, where = item
+            data = injected_frame(kind, extra, 8 * (start_cycle + at), where)
+            lines.append(f"inject {receiver} {start_cycle + at} {1 if kind == 'no_sfd' else 0} {data.hex()}")
+    with open(os.path.join(directory, "switch.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+    # Counter sets read at the end: every set that a map statement or a map write names
+    if settings["receive"] or case["rx_maps"]:
+        sets = {port: set() for port in range(PORTS)}
+        for port, _, _, counter_set in case["rx_maps"]:
+            sets[port].add(counter_set)
+        for _, kind, port, first, second in settings["host"]:
+            if kind == "map" and second & 0x80:
+                sets[port].add(second & 0x7F)
+            if kind == "snapshot":
+                sets[port].add(first)
+        with open(os.path.join(directory, "rx.txt"), "w") as handle:
+            for port in range(PORTS):
+                handle.write(" ".join(str(v) for v in [port, len(sets[port])] + sorted(sets[port])) + "\n")
+    with open(os.path.join(directory, "expect.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in settings["expect"]))
+    host = sorted(settings["host"])
+    with open(os.path.join(directory, "host.txt"), "w") as handle:
+        handle.write(f"{len(host)}\n")
+        for at, kind, port, first, second in host:
+            code = {"map": 0, "snapshot": 1, "reset_rx": 2, "reset_host": 3, "clear": 4}[kind]
+            handle.write(f"{start_cycle + at} {code} {port} {first} {second}\n")
 
 
 # MODEL
@@ -246,14 +441,20 @@ def probe_words(writes):
 
 
 def engine_bound(case, port):
-    headers = [s["header"] for (p, _), s in case["streams"].items() if p == port and s["enabled"]]
-    if not headers or not (case["mask"] >> port) & 1:
+    # 40 core cycles for headers of 48 bytes or less, else 5% under the shortest frame's time
+    if not (case["mask"] >> port) & 1:
         return 0
-    if max(headers) <= 42:
-        return 37
-    if max(headers) <= 48:
-        return 40
-    return 0
+    bounds = []
+    for (p, index), s in case["streams"].items():
+        if p != port or not s["enabled"]:
+            continue
+        if s["header"] <= 48:
+            bounds.append(40)
+        elif s["length_min"] is None:
+            raise CaseError(f"stream {p} {index}: no length statement for the engine bound")
+        else:
+            bounds.append((19 * (s["length_min"] + 20) + 39) // 40)
+    return max(bounds, default=0)
 
 
 def main():
@@ -331,6 +532,9 @@ def main():
             started = enabled if (case["mask"] >> port) & 1 else 0
             handle.write(f"{port} {case['ifg_extra'][port]} {engine_bound(case, port)} {started}\n")
 
+    write_switch(directory, case, settings, start_cycle)
+    shutil.copyfile(arguments.case, os.path.join(directory, "case.cfg"))
+
     # Simulation arguments
     last_cycle = (restart_cycle if settings["reset_kind"] else start_cycle) + case["run"]
     options = {
@@ -351,13 +555,16 @@ def main():
         "host_reset": settings["host_reset"],
         "second_start": settings["second_start"],
         "reference": settings["reference"],
+        "start_reads": settings["start_reads"],
+        "receive": 1 if settings["receive"] or case["rx_maps"] else 0,
+        "top": "bus" if settings["bus_top"] else "pins",
         "scratch_address": 0x100000 * (SCRATCH_PORT + 1) + 0x20000 + 32 * SCRATCH_STREAM,
         "cycle_limit": last_cycle + 3 * TAIL_CYCLES,
     }
     with open(os.path.join(directory, "plusargs.txt"), "w") as handle:
         for key, value in options.items():
             handle.write(f"+{key}={value}\n")
-    print(case["preset"])
+    print(f"{case['preset']}_bus" if settings["bus_top"] else case["preset"])
 
 
 if __name__ == "__main__":

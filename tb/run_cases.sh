@@ -12,7 +12,7 @@ mkdir -p "$build"
 cases=()
 if [ $# -eq 0 ]; then
   for file in "$root"/tests/cases/*.cfg; do
-    case $(basename "$file") in refuse_*) ;; *) cases+=("$file") ;; esac
+    case $(basename "$file") in refuse_* | tb_long_*) ;; *) cases+=("$file") ;; esac
   done
 else
   for name in "$@"; do
@@ -48,22 +48,28 @@ for file in "${cases[@]}"; do
   fi
 done
 
-# SIMULATORS, ONE PER CYCLE PRESET
-# TB_SIM=icarus runs the same testbench four-state, for the unknown-value checks.
+# SIMULATORS, ONE PER CYCLE PRESET AND TOP
+# TB_SIM=icarus runs the same testbench four-state, for the unknown-value checks. A key
+# that ends in _bus builds the second top, which drives the register bus itself.
 simulator=${TB_SIM:-verilator}
 build_one() {
-  local preset=$1 object="$build/obj_$1"
+  local preset=${1%_bus} object="$build/obj_$1" top=tb_top
+  local sources="$root/tb/top/rgmii_monitor.sv $root/tb/top/rgmii_switch.sv $root/tb/top/tb_top.sv"
+  if [ "$1" != "$preset" ]; then
+    top=tb_reset_bus
+    sources="$root/tb/top/tb_reset_bus.sv"
+  fi
   mkdir -p "$object"
   if [ "$simulator" = icarus ]; then
-    iverilog -g2012 -s tb_top -P tb_top.CYCLE_PRESET="$preset" -o "$object/tb_top.vvp" \
-      $rtl "$root/tb/top/rgmii_monitor.sv" "$root/tb/top/tb_top.sv" &&
+    iverilog -g2012 -s $top -P $top.CYCLE_PRESET="$preset" -o "$object/tb_top.vvp" \
+      $rtl $sources &&
       printf '#!/bin/sh\nexec vvp -n %s "$@"\n' "$object/tb_top.vvp" >"$object/Vtb_top" &&
       chmod +x "$object/Vtb_top"
   else
-    verilator --binary --timing --top-module tb_top -GCYCLE_PRESET="64'd$preset" \
+    verilator --binary --timing --top-module $top -GCYCLE_PRESET="64'd$preset" \
       --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
       -O3 --build-jobs 4 -Mdir "$object" -o Vtb_top \
-      $rtl "$root/tb/top/rgmii_monitor.sv" "$root/tb/top/tb_top.sv"
+      $rtl $sources
   fi
 }
 
@@ -88,8 +94,16 @@ run_one() {
   begin=$(date +%s)
   timeout "${TB_TIMEOUT:-1200}" "$build/obj_$preset/Vtb_top" $(cat "$build/cases/$name/plusargs.txt") \
     >"$build/$name.log" 2>&1
-  end=$(date +%s)
   result=$(grep -m1 '^RESULT ' "$build/$name.log")
+
+  # Receive counters against the model's count of the receive log
+  if [ -f "$build/cases/$name/rx.txt" ]; then
+    python3 "$root/tb/top/rx_compare.py" --model "$build/model/tgen_model" "$build/cases/$name" \
+      >"$build/$name.rx.log" 2>&1
+    receive=$(grep -m1 '^RXCHECK ' "$build/$name.rx.log")
+    [ "$receive" = "${receive#RXCHECK PASS}" ] && result="${result:-no result line} and ${receive:-no receive check line, see $build/$name.rx.log}"
+  fi
+  end=$(date +%s)
   if [ "$result" = "RESULT PASS" ]; then
     echo "PASS $name ($((end - begin)) s)"
   else
@@ -97,14 +111,14 @@ run_one() {
   fi
 }
 export -f run_one
-export build
+export build root
 
 # Longest cases first
 report=$(
   for name in "${!preset_of[@]}"; do
     preset=${preset_of[$name]}
     limit=$(sed -n 's/^+cycle_limit=//p' "$build/cases/$name/plusargs.txt")
-    [ -n "${built[$preset]:-}" ] && echo "$name $preset $((limit - preset))"
+    [ -n "${built[$preset]:-}" ] && echo "$name $preset $((limit - ${preset%_bus}))"
   done | sort -k3 -nr | xargs -r -P "$jobs" -n 3 bash -c 'run_one "$0" "$1"'
 )
 for name in "${failed_early[@]}"; do

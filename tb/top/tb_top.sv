@@ -23,9 +23,9 @@ module tb_top #(
   wire         usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   wire  [7:0]  rgmii_txc, rgmii_tx_ctl;
   wire  [7:0][3:0] rgmii_txd;
-  logic [7:0]  rgmii_rxc = '0;
-  logic [7:0]  rgmii_rx_ctl = '0;
-  logic [7:0][3:0] rgmii_rxd = '0;
+  wire  [7:0]  rgmii_rxc;
+  wire  [7:0]  rgmii_rx_ctl;
+  wire  [7:0][3:0] rgmii_rxd;
   wire  [1:0]  mdc;
   wire  [1:0]  mdio;
   wire  [7:0]  phy_rst_n;
@@ -48,7 +48,7 @@ module tb_top #(
   longint      start_ns, start_cycle, window_end, restart_ns, restart_cycle, restart_window_end;
   longint      reset_at, cycle_limit;
   int          start_mask, reset_kind, stall, scratch_address;
-  int          bridge_errors, abandon, host_reset, second_start, reference;
+  int          bridge_errors, abandon, host_reset, second_start, reference, start_reads, receive;
   int          errors = 0;
   int          engine_bound [8];
   int          started_streams [8];
@@ -81,6 +81,8 @@ module tb_top #(
     host_reset         = int'(plus_long("host_reset"));
     second_start       = int'(plus_long("second_start"));
     reference          = int'(plus_long("reference"));
+    start_reads        = int'(plus_long("start_reads"));
+    receive            = int'(plus_long("receive"));
     scratch_address    = int'(plus_long("scratch_address"));
     cycle_limit        = plus_long("cycle_limit");
     if (plus_long("preset") != longint'(CYCLE_PRESET)) begin
@@ -95,21 +97,6 @@ module tb_top #(
   initial begin
     #3.1;
     forever #8.3333 usb_clk = ~usb_clk;
-  end
-
-  // Receive clocks from -100 to +100 ppm, no traffic. Edges are placed from their
-  // count rather than by a repeated delay, which would round away the offset.
-  for (genvar p = 0; p < 8; p++) begin : g_rxc
-    localparam realtime HALF = 4.0 * (1.0 + (p - 3.5) * 28.57e-6);
-    initial begin
-      longint edges = 0;
-      #(1.7 * p);
-      forever begin
-        edges++;
-        #(1.7 * p + edges * HALF - $realtime);
-        rgmii_rxc[p] = ~rgmii_rxc[p];
-      end
-    end
   end
 
   // Clean 10 MHz and PPS
@@ -228,6 +215,17 @@ module tb_top #(
     );
   end
 
+  // SWITCH AND RECEIVE PHYS
+  logic switch_closing = 1'b0;
+  logic switch_idle;
+  int   switch_errors;
+
+  rgmii_switch u_switch (
+    .txc(rgmii_txc), .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd), .cycle, .active(pins_active),
+    .closing(switch_closing), .rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd),
+    .errors(switch_errors), .idle(switch_idle)
+  );
+
   // REPORTING
   function automatic void fail(string message);
     errors++;
@@ -235,7 +233,7 @@ module tb_top #(
   endfunction
 
   function automatic int total_errors();
-    int sum = errors;
+    int sum = errors + switch_errors;
     for (int p = 0; p < 8; p++) sum += monitor_errors[p];
     return sum;
   endfunction
@@ -691,6 +689,187 @@ module tb_top #(
     window_end = restart_window_end;
   endtask
 
+  // RECEIVE COUNTERS
+  // Raw words go to files that tb/top/rx_compare.py checks against the model. A word that
+  // cannot be read is written as unreadable, so that the comparison fails too.
+  localparam int SET_WORDS = 13;              // SET_FRAMES_LO to SET_SEQ_WINDOW
+  localparam int COUNTER_WORDS = 9;           // RX_FRAMES to RX_OUTSIDE_WINDOW
+
+  task automatic read_burst(logic [23:0] address, int words, output logic ok);
+    logic [7:0] status;
+    access(8'h02, address, words, status);
+    ok = status == 8'h00;
+    if (!ok) fail($sformatf("read of %0d words at %06x: status %02x", words, address, status));
+  endtask
+
+  task automatic snapshot_set(int port, int counter_set, int zero, output logic ok);
+    logic [7:0] status;
+    write_data[0] = 32'(counter_set) | (zero != 0 ? 32'h8000_0000 : 32'h0);
+    access(8'h01, port_address(port, 'h43), 1, status);
+    ok = status == 8'h00;
+    if (!ok) fail($sformatf("RX_SNAPSHOT of port %0d set %0d: status %02x", port, counter_set, status));
+    else     read_burst(port_address(port, 'h48), SET_WORDS, ok);
+  endtask
+
+  function automatic string words_text(int count);
+    string text = "";
+    for (int i = 0; i < count; i++) text = {text, $sformatf(" %08x", read_data[i])};
+    return text;
+  endfunction
+
+  task automatic read_receive();
+    int    handle, output_handle, port, counter_set;
+    logic  ok;
+
+    handle = $fopen({directory, "/rx.txt"}, "r");
+    if (handle == 0) fatal("rx.txt missing");
+    output_handle = $fopen({directory, "/rx_counters.txt"}, "w");
+    if (output_handle == 0) fatal("rx_counters.txt cannot be written");
+    for (int line = 0; line < 8; line++) begin
+      int count, value;
+      int sets [$];
+      if ($fscanf(handle, "%d %d", port, count) != 2) fatal("rx.txt not understood");
+      for (int i = 0; i < count; i++)
+        if ($fscanf(handle, "%d", value) != 1) fatal("rx.txt not understood");
+        else sets.push_back(value);
+      read_burst(port_address(port, 'h60), COUNTER_WORDS, ok);
+      if (ok) $fdisplay(output_handle, "counters %0d%s", port, words_text(COUNTER_WORDS));
+      else    $fdisplay(output_handle, "unreadable counters %0d", port);
+      foreach (sets[i]) begin
+        counter_set = sets[i];
+        snapshot_set(port, counter_set, 0, ok);
+        if (ok) $fdisplay(output_handle, "set %0d %0d%s", port, counter_set, words_text(SET_WORDS));
+        else    $fdisplay(output_handle, "unreadable set %0d %0d", port, counter_set);
+      end
+    end
+    $fclose(handle);
+    $fclose(output_handle);
+  endtask
+
+  // Host actions in traffic: tag map writes, snapshots, clears and resets, at the cycles of the case
+  task automatic host_actions();
+    int          handle, count, kind, port, first, second, map_handle, snapshot_handle, clear_handle;
+    longint      at, sent;
+    logic [7:0]  status;
+    logic        ok;
+
+    handle = $fopen({directory, "/host.txt"}, "r");
+    if (handle == 0) fatal("host.txt missing");
+    if ($fscanf(handle, "%d", count) != 1) fatal("host.txt not understood");
+    map_handle = $fopen({directory, "/map_writes.txt"}, "w");
+    snapshot_handle = $fopen({directory, "/rx_snapshots.txt"}, "w");
+    clear_handle = $fopen({directory, "/clears.txt"}, "w");
+    for (int i = 0; i < count; i++) begin
+      if ($fscanf(handle, "%d %d %d %d %d", at, kind, port, first, second) != 5) fatal("host.txt not understood");
+      if (cycle > 64'(at)) fail($sformatf("host action %0d due at cycle %0d came late", i, at));
+      wait_cycle(at);
+      sent = cycle;
+      if (kind == 0) begin
+        write_data[0] = 32'(second);
+        access(8'h01, port_address(port, 'h40000 + first), 1, status);
+        if (status != 8'h00) fail($sformatf("tag map write of port %0d tag %0d: status %02x", port, first, status));
+        if (status == 8'h00) $fdisplay(map_handle, "%0d %0d %0d %0d %0d done", port, first, second, sent, cycle);
+        else                 $fdisplay(map_handle, "%0d %0d %0d %0d %0d refused", port, first, second, sent, cycle);
+      end else if (kind == 4) begin
+        longint answered, running_seen, idle_answered;
+        logic [31:0] data;
+        longint poll_sent;
+        write_word(port_address(port, 'h41), 32'h3, 8'h00);
+        answered = cycle;
+        running_seen = -1;
+        idle_answered = -1;
+        for (int attempt = 0; attempt < 400 && idle_answered < 0; attempt++) begin
+          poll_sent = cycle;
+          read_word(port_address(port, 'h42), data);
+          if (data[0]) running_seen = poll_sent;
+          else         idle_answered = cycle;
+        end
+        if (running_seen < 0) fail($sformatf("RX_STATUS of port %0d never showed the clear running", port));
+        if (idle_answered < 0) fail($sformatf("the clear of port %0d still runs", port));
+        $fdisplay(clear_handle, "%0d %0d %0d %0d %0d", port, sent, answered, running_seen, idle_answered);
+      end else if (kind == 3) begin
+        run_host_reset();
+        $display("bridge reset sent in cycle %0d, a write and a read of the same words served by cycle %0d", sent, cycle);
+      end else if (kind == 2) begin
+        write_word(24'h000004, 32'h100 << port, 8'h00);
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          logic [31:0] data;
+          read_word(24'h000005, data);
+          if (!data[8 + port]) break;
+          if (attempt == 19) fail($sformatf("rst_rx of port %0d still asserted", port));
+        end
+        $display("rst_rx of port %0d requested in cycle %0d, released by cycle %0d", port, sent, cycle);
+      end else begin
+        snapshot_set(port, first, second, ok);
+        if (ok) $fdisplay(snapshot_handle, "snapshot %0d %0d %0d %0d%s", port, first, second, sent, words_text(SET_WORDS));
+        else    $fdisplay(snapshot_handle, "unreadable snapshot %0d %0d", port, first);
+      end
+    end
+    $fclose(handle);
+    $fclose(map_handle);
+    $fclose(snapshot_handle);
+    $fclose(clear_handle);
+  endtask
+
+  // Stream table read without pause from the START write until the start cycle. The next
+  // read is queued before the answer of the one before arrives, so the bridge meets a new
+  // command as soon as it has answered.
+  logic [31:0] table_reference [3][4][16];
+
+  // Ports 0, 3 and 7 have 128 streams in the case
+  function automatic int built_port(int index);
+    return index == 0 ? 0 : index == 1 ? 3 : 7;
+  endfunction
+
+  task automatic check_table_read(int index, int stream, logic [7:0] status);
+    int port = built_port(index);
+    if (status != 8'h00) fail($sformatf("stream table of port %0d during the start: status %02x", port, status));
+    for (int w = 0; w < 9; w++)
+      if (w != 3 && read_data[w] != table_reference[index][stream][w])
+        fail($sformatf("port %0d stream %0d word %0d reads %08x during the start, %08x before",
+                       port, 32 * stream, w, read_data[w], table_reference[index][stream][w]));
+  endtask
+
+  task automatic reads_during_start();
+    logic [7:0] status;
+    logic [7:0] queued [$];
+    logic [7:0] next [$];
+    int         reads = 0;
+    int         built = 0;
+    int         port, stream;
+
+    for (int i = 0; i < 3; i++)
+      for (int s = 0; s < 4; s++) begin
+        access(8'h02, port_address(built_port(i), 'h10000 + 16 * 32 * s), 16, status);
+        if (status != 8'h00) fail($sformatf("stream table of port %0d: status %02x", built_port(i), status));
+        for (int w = 0; w < 16; w++) table_reference[i][s][w] = read_data[w];
+      end
+    timed_start(start_ns, start_cycle);
+
+    build_command(8'h02, port_address(built_port(0), 'h10000), 16);
+    send_command();
+    queued = command;
+    while (cycle < 64'(start_cycle)) begin
+      port = built_port((reads + 1) % 3);
+      stream = ((reads + 1) / 3) % 4;
+      build_command(8'h02, port_address(port, 'h10000 + 16 * 32 * stream), 16);
+      send_command();
+      next = command;
+      command = queued;
+      receive_response(status);
+      check_table_read(reads % 3, (reads / 3) % 4, status);
+      if (cycle > 64'(start_cycle - START_LEAD) && cycle < 64'(start_cycle - START_LEAD + 4096)) built++;
+      reads++;
+      queued = next;
+    end
+    command = queued;
+    receive_response(status);
+    check_table_read(reads % 3, (reads / 3) % 4, status);
+    $display("%0d stream table reads of 16 words during the start, %0d of them in the 4,096 cycles after its delivery",
+             reads, built);
+    if (built < 4) fail($sformatf("only %0d stream table reads while the heaps were built", built));
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     logic [31:0] data;
@@ -727,17 +906,25 @@ module tb_top #(
     if (host_reset) run_host_reset();
 
     load_configuration();
-    timed_start(start_ns, start_cycle);
+
+    // The PHYs leave reset, and with them every rst_rx
+    if (receive) write_word(24'h000202, 32'h0, 8'h00);
+    if (start_reads) reads_during_start();
+    else             timed_start(start_ns, start_cycle);
     if (second_start) begin
       write_word(24'h00010A, 32'(start_mask), 8'h03);
       expect_word(24'h00010B, 32'h1, 32'h1, "START_STATUS armed");
     end
 
     // Start delivered
-    wait_cycle(start_cycle - START_LEAD + 512);
-    expect_word(24'h00010B, 32'h3, 32'h0, "START_STATUS after delivery");
-    for (int p = 0; p < 8; p++)
-      if (started_streams[p] > 0) expect_word(port_address(p, 0), 32'h1, 32'h1, "PORT_STATUS running after the start");
+    if (!start_reads) begin
+      wait_cycle(start_cycle - START_LEAD + 512);
+      expect_word(24'h00010B, 32'h3, 32'h0, "START_STATUS after delivery");
+      for (int p = 0; p < 8; p++)
+        if (started_streams[p] > 0) expect_word(port_address(p, 0), 32'h1, 32'h1, "PORT_STATUS running after the start");
+    end
+
+    if (receive) host_actions();
 
     if (reset_kind != 0) reset_in_traffic();
 
@@ -747,6 +934,18 @@ module tb_top #(
     wait_cycle(cycle + 2 * LEAD + 4096);
     quiet = 1'b1;
     wait_cycle(cycle + 2048);
+
+    // Receive counters once the switch has delivered everything
+    if (receive) begin
+      longint waited;
+      waited = cycle;
+      while (!switch_idle && cycle < 64'(waited + 16384)) @(posedge usb_clk);
+      if (!switch_idle) fail("the switch still holds frames");
+      wait_cycle(cycle + 4096);
+      read_receive();
+    end
+    switch_closing = 1'b1;
+    #10;
 
     // Final registers
     for (int p = 0; p < 8; p++) begin
@@ -779,6 +978,7 @@ module tb_top #(
         if (first_launch[p] > latest) latest = first_launch[p];
       end
     $display("first frames launched from cycle %0d to %0d", earliest, latest);
+    if (start_reads && earliest != latest) fail("the ports did not start in the same cycle");
     finish_run();
   end
 endmodule
