@@ -354,6 +354,8 @@ The heap is a tournament tree over the 128 streams of the port. Stream ``s`` is 
 
 The scheduler keeps its table in two EBRs, seen as 1,024 words of 36 bits with two ports, eight words a stream. Writes go by 9-bit lanes, so a host word is written without the rest of its word, and the tree's winners live in the free lane of the ``LENGTH`` words.
 
+Host words that share a row are written by their own lanes. Bits of a written lane that no word shows keep whatever the host wrote. The exception is bits 24 to 26 of the interval word, which ``INTERVAL_INT`` shows and which a host write therefore clears.
+
 .. list-table::
    :header-rows: 1
 
@@ -376,7 +378,9 @@ The scheduler keeps its table in two EBRs, seen as 1,024 words of 36 bits with t
    * - length
      - [23:0] ``LENGTH``, and in word ``n`` [33:27] the winner of tree node ``n``
 
-A release changes one leaf, so only the path from that leaf to node 1 is played again, one level a cycle in four stages. Port B reads the winner of the path node's sibling from the tree, port A reads that stream's key word, the key is registered, and the one comparator plays it against the path's winner so far. The winner of each level goes to its parent four cycles later, when port B is free. The 80-bit due advance (64.16) is one carry chain whose cells take the head's due, the start cycle and the step as three inputs, so the same adder places each stream at a start, when the head's due operand is cleared, and advances the due at a release, when the start operand is cleared.
+A release changes one leaf, so only the path from that leaf to node 1 is played again, one level a cycle in four stages. Port B reads the winner of the path node's sibling from the tree, port A reads that stream's key word, the key is registered, and the one comparator plays it against the path's winner so far. The winner of each level goes to its parent four cycles later, when port B is free. The 80-bit due advance (64.16) is one carry chain whose cells take the head's due, the start cycle and the step as three inputs. The same adder places each stream at a start, when the head's due operand is cleared, and advances the due at a release, when the start operand is cleared.
+
+The release compare ``due <= C_core + LEAD`` and the check that a start comes more than ``LEAD`` ahead of ``C_core`` share one 64-bit carry chain. Each cell of the chain picks the head's due or the start cycle by the start strobe, so the pick costs no LUT. In the cycle of a start strobe the chain checks the start, and the registered release compare reads as not reached in the next cycle. A release can therefore come two core cycles late, which does not reach the wire.
 
 The release loop, counted in core cycles from the edge at which the engine takes a release:
 
@@ -420,13 +424,24 @@ A start is built in two passes. The walk visits every stream in order. An enable
 
 This is 1,482 cycles on an idle port, the figure that the unit testbench measures. A path replay under way when the start arrives delays the dispatch by at most 12 cycles (a release taken in the same cycle as the start ends its replay in cycle 15 and dispatches the start in cycle 16, against cycle 1 on an idle port and four cycles of copy). Each write-back during the walk holds the walk one cycle, and at most eight frames are in flight. A build therefore ends within 1,482 + 12 + 8 = 1,502 core cycles of the start's arrival, whatever the host does. A start that arrives during the sweep of the drained bits after a ``STOP`` or a reset waits for its end, at most 128 cycles, and then needs no replay, so its bound is 1,482 + 128 + 8 = 1,618. Both are within the 2,048 cycles that ``K`` assumes.
 
-Host accesses never delay the walk, the tree or a release. The host takes port A in any cycle in which the sequencer leaves it, except that a length word waits while a path replay or a tree node is on the tree's lane and a state word waits in the cycle in which a release writes its state, so that the two ports never meet on a row with a write. The sequencer holds port A for at most nine cycles in a row (the key write, the seven key reads and the sequence write of a release), and a length word can wait from the key write to the end of the fetch's third cycle, so a row access of the host waits at most 18 cycles and is answered 3 cycles later. A ``STREAM_DRAINED`` word is gathered from a copy of the drained bits in 16 cycles. The unit testbench starts 128 streams while its host reads random stream words back to back (322 reads in one build) and checks that the build takes exactly as long as without reads and within 1,502 cycles, that every configuration word reads its value, that ``SEQ`` and ``CUR_LENGTH`` read their value before the start or their start value, and that ``DUE_LO`` and ``DUE_HI`` read 0 or ``S + START_OFFSET``. It repeats this as a restart of a running port with frames in flight, within the same bound.
+Host accesses never delay the walk, the tree or a release. The host takes port A in any cycle in which the sequencer leaves it, with two exceptions. A length word waits while a path replay or a tree node is on the tree's lane, and a state word waits in the cycle in which a release writes its state, so the two ports never meet on a row with a write. The sequencer holds port A for at most nine cycles in a row (the key write, the seven key reads and the sequence write of a release), and a length word can wait from the key write to the end of the fetch's third cycle. A row access of the host therefore waits at most 18 cycles. It is answered 4 cycles later from the key stage's copy of port A, which keeps the block RAM's output delay off the answer's path. A ``STREAM_DRAINED`` word is read from a copy of the drained bits in two cycles. During the sweep after a reset it first waits for the sweep, at most eight cycles. The unit testbench starts 128 streams while its host reads random stream words back to back and checks the following.
+
+- The build takes exactly as long as it does without reads, and within 1,502 cycles.
+- Every configuration word reads its value.
+- ``SEQ`` and ``CUR_LENGTH`` read either their value before the start or their start value.
+- ``DUE_LO`` and ``DUE_HI`` read 0 or ``S + START_OFFSET``.
+
+It repeats this as a restart of a running port with frames in flight, within the same bound. A third build from a stopped port mixes in host writes of configuration words, mostly to the stream that the walk reaches next. The testbench checks that no write is carried out on a stream that is not drained.
 
 For the top-level case of reads during a start, every port starts in the cycle that the start names and its first frame follows the model, because the build of each port takes the same number of cycles with or without host reads, 1,482 to 1,502 of the 4,096 core cycles between the start's arrival and its start cycle.
 
 ``STREAM_ENABLE`` is sampled at a start. Clearing a stream's bit while the port runs removes the stream at its next pop. Setting it while the port runs takes effect at the next start. ``STOP`` empties the heap at once, and frames already released are still sent. The port stops running when its heap is empty, whether through ``STOP``, through removal of its last stream or because no stream was enabled at the start.
 
-A stream is drained when it is not in the heap and every frame released for it has passed the engine's modifier write-back. ``STREAM_DRAINED`` shows this per stream. The scheduler keeps the streams of the frames in flight in a queue of eight in release order, which is also the order of the write-backs, and arms no release while eight are in flight, so the queue never overflows. It covers the engine, which holds at most two frames between release and write-back, and up to seven frames of one stream. A stream that leaves the heap is drained at once if none of its frames is queued, and otherwise its queued frames are marked so that the write-back of the last one drains it.
+A stream is drained when it is not in the heap and every frame released for it has passed the engine's modifier write-back. ``STREAM_DRAINED`` shows this per stream. The scheduler keeps the streams of the frames in flight in a queue of eight in release order, which is also the order of the write-backs. It arms no release while eight are in flight, so the queue never overflows. The queue covers the engine, which holds at most two frames between release and write-back, and up to seven frames of one stream. A stream that leaves the heap is drained at once if none of its frames is queued. Otherwise its queued frames are marked, and the write-back of the last one drains the stream.
+
+The drained bits change one stream at a time, through the write-back, the walk's mark of each stream, the removal of a disabled head and the sweep after a ``STOP``. The bits are written a group of 16 streams at a time, in the cycle after the queue has decided the new bit. The group's other bits come from a copy in distributed RAM, so no bit needs a select of its own. A flag for each group records that all 16 bits are set, and the port's drained bit is the AND of the eight flags. A second copy answers the host. The copies are not reset. The sweep after a reset therefore writes whole groups of ones, one group a cycle for eight cycles, and lookups read every stream as drained until it ends. The sweep after a ``STOP`` visits the 128 streams one a cycle.
+
+A host write to a stream looks up the stream's drained bit in the cycle before it goes. Since the copy is written a cycle after the mark, the bit can be two cycles old. This is safe because a stream joins the heap only by the walk's mark, and the walk holds port A for the two cycles after the mark of an enabled stream. A host write that meets a write-back or a removal in those two cycles may be refused, as if it had come two cycles earlier.
 
 Length generator
 ~~~~~~~~~~~~~~~~
@@ -1356,7 +1371,7 @@ Register bus
      - target to master
      - valid with ``bus_ack``
 
-One request is outstanding at a time. Every target answers within 32 core cycles. A slice takes the request into an input register, decodes its window into a registered select for each unit, and sends its answer through an output register, and the fabric returns the answer through one more register stage, so a slice's answer comes at most 36 cycles after the request. The fabric waits 38 cycles for a slice before it answers ``UNMAPPED``, an answer in the last of them still wins, and an answer after the time-out is dropped. A target in reset answers ``IN_RESET`` from a part that is not in reset. Inside a slice the address is 20 bits. The scheduler is the slowest target. Its host accesses take cycles that the sequencer leaves free on the table's port A, so a row access waits at most 18 cycles, for a length word during a release, and a ``STREAM_DRAINED`` word takes 16 cycles to gather. The acknowledge comes in cycle 21 at the latest, and the unit testbench measures 21.
+One request is outstanding at a time. Every target answers within 32 core cycles. A slice takes the request into an input register, decodes its window into a registered select for each unit, and sends its answer through an output register, and the fabric returns the answer through one more register stage, so a slice's answer comes at most 36 cycles after the request. The fabric waits 38 cycles for a slice before it answers ``UNMAPPED``, an answer in the last of them still wins, and an answer after the time-out is dropped. A target in reset answers ``IN_RESET`` from a part that is not in reset. Inside a slice the address is 20 bits. The scheduler is the slowest target. Its host accesses take cycles that the sequencer leaves free on the table's port A. A row access waits at most 18 cycles, for a length word during a release, and is answered 4 cycles later. A ``STREAM_DRAINED`` word takes two cycles to read, after at most eight cycles of the sweep after a reset. The acknowledge comes in cycle 22 at the latest, and the unit testbench measures 22.
 
 Release (scheduler to engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

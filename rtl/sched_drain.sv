@@ -13,8 +13,9 @@ module sched_drain (
   output logic         mark_ready,
   input  logic         sweep,         // strobe, every stream leaves the heap
   output logic         sweeping,
-  input  logic [3:0]   copy_address,
-  output logic [7:0]   copy_drained,  // streams 16k + copy_address
+  output logic         clearing,      // the sweep after a reset
+  input  logic [2:0]   lookup_group,
+  output logic [15:0]  lookup_word,   // streams 16 x lookup_group + 0 to 15
   output logic         all_drained,
   output logic [127:0] drained
 );
@@ -30,8 +31,8 @@ module sched_drain (
 
   // ONE UPDATE A CYCLE
   // A write-back goes first, because it is a strobe, and a mark waits for it. The
-  // sequencer reads a stream's rows only after its mark, and a host write checks the
-  // drained bit in the cycle it is carried out, so the two never cross.
+  // sequencer reads a stream's rows only after its mark, and the host's writes are held
+  // off for as long as its copy of the bits may lag a mark, so the two never cross.
   logic       sweep_clear;           // the sweep after a reset
   logic [6:0] sweep_index;
   logic       do_mark, do_sweep;
@@ -65,18 +66,68 @@ module sched_drain (
     end
   end
 
-  // Bits are written through a two-level select of the subject
-  logic [15:0] low_select;
-  logic [7:0]  high_select;
+  // GROUP WORDS
+  // The drained bits are written sixteen at a time, the subject's group read from a
+  // copy in distributed RAM with the subject's bit replaced, so no bit needs a select of
+  // its own. The write follows the decision by a cycle, which keeps the queue's compares
+  // and the group's update in separate cycles. The copy is not reset, so the sweep
+  // after a reset writes whole groups of ones, one a cycle.
+  logic        update_bit, update_value, update_clear;
+  logic [6:0]  update_subject;
+  logic [15:0] group_copy [8];
+  logic [15:0] host_copy [8];
+  logic [15:0] group_old, group_new;
+  logic [7:0]  group_drained;   // all sixteen bits of the group set
 
-  assign low_select  = write_bit ? 16'd1 << subject[3:0] : 16'd0;
-  assign high_select = 8'd1 << subject[6:4];
+`ifndef SYNTHESIS
+  initial
+    for (int g = 0; g < 8; g++) begin
+      group_copy[g] = '1;
+      host_copy[g]  = '1;
+    end
+`endif
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) drained <= '1;
-    else
-      for (int s = 0; s < 128; s++)
-        if (low_select[s % 16] && high_select[s / 16]) drained[s] <= write_value;
+    if (!rst_n) begin
+      update_bit     <= 1'b0;
+      update_value   <= 1'b0;
+      update_clear   <= 1'b0;
+      update_subject <= '0;
+    end else begin
+      update_bit     <= write_bit;
+      update_value   <= write_value;
+      update_clear   <= sweep_clear;
+      update_subject <= subject;
+    end
+
+  assign group_old = group_copy[update_subject[6:4]];
+
+  always_comb
+    for (int j = 0; j < 16; j++)
+      group_new[j] = (update_subject[3:0] == 4'(j)) ? update_value : group_old[j] || update_clear;
+
+  always_ff @(posedge clk)
+    if (update_bit) begin
+      group_copy[update_subject[6:4]] <= group_new;
+      host_copy[update_subject[6:4]]  <= group_new;
+    end
+
+  assign lookup_word = host_copy[lookup_group];
+  assign clearing    = sweep_clear || update_clear;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      drained       <= '1;
+      group_drained <= '1;
+    end else begin
+      for (int g = 0; g < 8; g++)
+        if (update_bit && update_subject[6:4] == 3'(g)) begin
+          drained[16*g +: 16] <= group_new;
+          group_drained[g]    <= &group_new;
+        end
+    end
+
+  assign all_drained = &group_drained;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -109,35 +160,13 @@ module sched_drain (
         sweeping    <= 1'b1;
         sweep_index <= '0;
       end else if (do_sweep) begin
-        sweep_index <= sweep_index + 7'd1;
-        if (sweep_index == 7'd127) begin
+        sweep_index <= sweep_index + (sweep_clear ? 7'd16 : 7'd1);
+        if (sweep_index == 7'd127 || sweep_clear && sweep_index[6:4] == 3'd7) begin
           sweeping    <= 1'b0;
           sweep_clear <= 1'b0;
         end
       end
     end
-
-  // COPY FOR LOOKUPS
-  // A copy of the drained bits in distributed RAM, in eight RAMs of sixteen streams,
-  // answers one stream or sixteen pairs of a word without a 128-way select. It is
-  // written in the same cycle as the register. A reset leaves the copy as it was, so
-  // it shows every stream drained until the sweep after the reset has rewritten it.
-  for (genvar k = 0; k < 8; k++) begin : g_copy
-    logic copy [16];
-
-`ifndef SYNTHESIS
-    initial
-      for (int a = 0; a < 16; a++)
-        copy[a] = 1'b1;
-`endif
-
-    always_ff @(posedge clk)
-      if (write_bit && subject[6:4] == 3'(k)) copy[subject[3:0]] <= write_value;
-
-    assign copy_drained[k] = sweep_clear || copy[copy_address];
-  end
-
-  assign all_drained    = &drained;
 
 `ifndef SYNTHESIS
   // Write-backs leave in release order, and the queue never overflows

@@ -1,9 +1,14 @@
-// Due time adder of the stream scheduler, whose first operand is the OR of two registers.
+// Carry chains of the stream scheduler, the due adder and the horizon compare.
 module sched_due_adder (
-  input  logic [79:0] first,    // one of the two is zero at any time
+  input  logic [79:0] first,        // one of the two is zero at any time
   input  logic [79:0] other,
   input  logic [79:0] second,
-  output logic [79:0] sum
+  output logic [79:0] sum,
+  input  logic        pick_start,   // the start cycle, else the head's due
+  input  logic [63:0] due,
+  input  logic [63:0] start,
+  input  logic [63:0] cycle,
+  output logic [63:0] ahead         // the picked value - cycle - 1
 );
 
 `ifdef SYNTHESIS
@@ -36,8 +41,40 @@ module sched_due_adder (
       .COUT(carry[i+1])
     );
   end
+
+  // HORIZON CHAIN
+  // The select sits in each half cell with the two values and the cycle, so the mux
+  // costs no LUT. The cycle bit is input A, and the cell propagates (D ? B : C) ^ ~A.
+  // With C and D low the picked value is 0, so the LUT2 that the cell takes its
+  // generate term from is ~A, which is the carry whenever the cell does not propagate.
+  logic [32:0] borrow;
+
+  assign borrow[0] = 1'b0;
+
+  for (genvar i = 0; i < 32; i++) begin : g_horizon
+    CCU2C #(
+      .INIT0(16'h99A5),
+      .INIT1(16'h99A5),
+      .INJECT1_0("NO"),
+      .INJECT1_1("NO")
+    ) u_carry (
+      .CIN (borrow[i]),
+      .A0  (cycle[2*i]),
+      .B0  (start[2*i]),
+      .C0  (due[2*i]),
+      .D0  (pick_start),
+      .A1  (cycle[2*i+1]),
+      .B1  (start[2*i+1]),
+      .C1  (due[2*i+1]),
+      .D1  (pick_start),
+      .S0  (ahead[2*i]),
+      .S1  (ahead[2*i+1]),
+      .COUT(borrow[i+1])
+    );
+  end
 `else
-  assign sum = (first | other) + second;
+  assign sum   = (first | other) + second;
+  assign ahead = (pick_start ? start : due) + ~cycle;
 `endif
 
 endmodule

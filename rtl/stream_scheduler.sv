@@ -187,34 +187,37 @@ module stream_scheduler #(parameter int PORT = 0) (
   assign running = run_active;
 
   // HORIZON
-  // The release compare is registered, so a release can come one core cycle late.
-  // The release moment does not reach the wire. Each compare is one carry chain of
-  // a + ~b = a - b - 1 with LEAD = 2^12 checked on the result, because due - C <= LEAD
-  // when due - C - 1 is negative or below 2^12, and start - C > LEAD when start - C - 1
-  // is positive and reaches 2^12.
+  // One carry chain of a + ~b = a - b - 1 serves the head's due and, in the cycle of a
+  // start strobe, the start cycle, with LEAD = 2^12 checked on the result, because
+  // due - C <= LEAD when due - C - 1 is negative or below 2^12, and start - C > LEAD
+  // when start - C - 1 is positive and reaches 2^12. The release compare is registered
+  // and reads as not reached after a strobe, so a release can come two core cycles
+  // late, which does not reach the wire.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] due_ahead, start_ahead;   // the low bits fall under LEAD
+  logic [63:0] ahead;   // the low bits fall under LEAD
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        ahead_negative, ahead_near;
   logic        due_reached, start_in_time;
 
-  assign due_ahead     = base_due + ~cycle_core;
-  assign start_ahead   = start_cycle + ~cycle_core;
-  assign start_in_time = !start_ahead[63] && start_ahead[62:LEAD_BITS] != '0;
+  assign ahead_negative = ahead[63];
+  assign ahead_near     = ahead[62:LEAD_BITS] == '0;
+  assign start_in_time  = !ahead_negative && !ahead_near;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) due_reached <= 1'b0;
-    else        due_reached <= due_ahead[63] || due_ahead[62:LEAD_BITS] == '0;
+    else        due_reached <= !start_valid && (ahead_negative || ahead_near);
 
   // DRAIN TRACKING
-  logic       fire;
-  logic       mark_valid, mark_in, mark_ready;
-  logic [6:0] mark_stream;
-  logic       sweep_request, sweeping;
-  logic       flight_full;
-  logic [3:0] copy_address;
-  logic [7:0] copy_drained;
-  logic       lookup_drained;
-  logic [6:0] bus_stream;
+  logic        fire;
+  logic        mark_valid, mark_in, mark_ready;
+  logic [6:0]  mark_stream;
+  logic        sweep_request, sweeping;
+  logic        flight_full;
+  logic        drain_clearing;
+  logic [2:0]  lookup_group;
+  logic [15:0] lookup_word;
+  logic        lookup_drained;
+  logic [6:0]  bus_stream;
 
   assign fire = rel_valid && rel_ready;
 
@@ -232,8 +235,9 @@ module stream_scheduler #(parameter int PORT = 0) (
     .mark_ready    (mark_ready),
     .sweep         (sweep_request),
     .sweeping      (sweeping),
-    .copy_address  (copy_address),
-    .copy_drained  (copy_drained),
+    .clearing      (drain_clearing),
+    .lookup_group  (lookup_group),
+    .lookup_word   (lookup_word),
     .all_drained   (port_drained),
     .drained       (stream_drained)
   );
@@ -250,11 +254,17 @@ module stream_scheduler #(parameter int PORT = 0) (
   assign length_max  = head_length[21:11];
   assign length_mode = head_length[23:22];
 
+  // The horizon compare shares the adder's unit, on a chain of its own
   sched_due_adder u_adder (
-    .first ({base_due, base_fraction}),
-    .other ({walk_base, 16'd0}),
-    .second({32'd0, step_int, step_fraction}),
-    .sum   (due_sum)
+    .first     ({base_due, base_fraction}),
+    .other     ({walk_base, 16'd0}),
+    .second    ({32'd0, step_int, step_fraction}),
+    .sum       (due_sum),
+    .pick_start(start_valid),
+    .due       (base_due),
+    .start     (start_cycle),
+    .cycle     (cycle_core),
+    .ahead     (ahead)
   );
   assign step_sum = {1'b0, head_current_length} + {1'b0, head_step};
 
@@ -327,7 +337,9 @@ module stream_scheduler #(parameter int PORT = 0) (
   assign bus_row_write = bus_stream_area && bus_write && bus_word <= 4'd8;
   assign bus_refuse    = bus_stream_area && bus_write && (bus_word >= 4'd12 || !lookup_drained);
 
-  // Host words sit at bit 0 of their row, and the step at bit 18
+  // Host words sit at bit 0 of their row, and the step at bit 18. Bits of a written
+  // lane that no word shows keep whatever the host wrote, except bits 24 to 26 of an
+  // interval row, which its word shows.
   logic [35:0] bus_row;
   logic [3:0]  bus_lanes;
 
@@ -335,42 +347,47 @@ module stream_scheduler #(parameter int PORT = 0) (
     bus_row   = {4'd0, bus_wdata};
     bus_lanes = 4'b1111;
     case (bus_word)
-      4'd4, 4'd7: begin bus_row[35:24] = '0; bus_lanes = 4'b0111; end
-      4'd5:       begin bus_row[35:16] = '0; bus_lanes = 4'b0011; end
-      4'd8:       begin bus_row = {7'd0, bus_wdata[10:0], 18'd0}; bus_lanes = 4'b1100; end
+      4'd4:    begin bus_row[26:24] = '0; bus_lanes = 4'b0111; end
+      4'd7:    bus_lanes = 4'b0111;
+      4'd5:    bus_lanes = 4'b0011;
+      4'd8:    begin bus_row[28:18] = bus_wdata[10:0]; bus_lanes = 4'b1100; end
       default: ;
     endcase
   end
 
-  // Row answers, with a due shown only for a stream in the heap
+  // Row answers, with a due shown only for a stream in the heap. A row is answered
+  // from the key stage's copy of port A a cycle after it is read, so that the block
+  // RAM's output delay stays off the answer's path.
   logic [31:0] row_answer;
+  logic [33:0] held_row;
   logic [3:0]  answer_word;
-  logic        answer_live;
+  logic        answer_placed, answer_live;
   logic [6:0]  answer_stream;
 
-  assign answer_live = run_active && (!walk_active || answer_stream < walk_index)
-                       && (answer_word == 4'd14 ? a_rdata[33] : a_rdata[32]);
+  assign held_row    = {sibling_live, sibling_due};
+  assign answer_live = answer_placed && (answer_word == 4'd14 ? held_row[33] : held_row[32]);
 
   always_comb
     case (answer_word)
-      4'd5:         row_answer = {16'd0, a_rdata[15:0]};
-      4'd7:         row_answer = {8'd0, a_rdata[23:0]};
-      4'd8:         row_answer = {21'd0, a_rdata[28:18]};
-      4'd13:        row_answer = {21'd0, a_rdata[10:0]};
-      4'd14, 4'd15: row_answer = answer_live ? a_rdata[31:0] : 32'd0;
+      4'd5:         row_answer = {16'd0, held_row[15:0]};
+      4'd7:         row_answer = {8'd0, held_row[23:0]};
+      4'd8:         row_answer = {21'd0, held_row[28:18]};
+      4'd13:        row_answer = {21'd0, held_row[10:0]};
+      4'd14, 4'd15: row_answer = answer_live ? held_row[31:0] : 32'd0;
       4'd9, 4'd10, 4'd11: row_answer = 32'd0;
-      default:      row_answer = a_rdata[31:0];
+      default:      row_answer = held_row[31:0];
     endcase
 
   // PORT A SHARE
   // The host takes port A in every cycle in which the sequencer leaves it. The
-  // sequencer holds it for at most nine cycles in a row, during a release.
+  // sequencer holds it for at most nine cycles in a row, during a release, and the walk
+  // holds it for the two cycles after the mark of an enabled stream.
   logic seq_uses_a;
 
   always_comb
     case (state)
-      S_IDLE, S_FETCH_FRAC, S_FETCH_DONE, S_REMOVE, S_WALK_ROW, S_WALK_LOOK, S_WALK_DATA,
-      S_WALK_NEXT, S_BUILD_TREE, S_BUILD_DATA, S_BUILD_PICK:
+      S_IDLE, S_FETCH_FRAC, S_FETCH_DONE, S_REMOVE, S_WALK_ROW, S_WALK_LOOK, S_WALK_NEXT,
+      S_BUILD_TREE, S_BUILD_DATA, S_BUILD_PICK:
         seq_uses_a = 1'b0;
       S_UPDATE:    seq_uses_a = update_step <= 4'd6 || update_step == 4'd7 && update_release;
       S_WALK:      seq_uses_a = !walk_enabled;
@@ -378,18 +395,24 @@ module stream_scheduler #(parameter int PORT = 0) (
     endcase
 
   // DRAINED WORDS
-  // A STREAM_DRAINED word is gathered from the copy in sixteen cycles, one stream of
-  // each half a cycle, shifting in from the top of each half of the answer register
-  logic       gather_active;
-  logic [3:0] gather_step;
+  // A STREAM_DRAINED word is read from the copy's two groups in two cycles, and waits
+  // while the sweep after a reset rewrites the copy
+  logic gather_active;
 
-  assign copy_address   = gather_active ? gather_step : bus_stream[3:0];
-  assign lookup_drained = copy_drained[bus_stream[6:4]];
+  assign lookup_group = bus_addr[16] ? bus_stream[6:4] : {enable_word, gather_active};
+
+  // The drained bit of a host write is looked up a cycle before the write goes, and the
+  // copy is written a cycle after the mark, so the bit may be two cycles old. This is
+  // safe because a stream joins the heap only by the walk's mark, and the walk holds
+  // port A for the two cycles after it.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) lookup_drained <= 1'b0;
+    else        lookup_drained <= lookup_word[bus_stream[3:0]] || drain_clearing;
 
   // BUS SEQUENCER
   // A request waits in bus_pending, an answer without a row goes out in the cycle
   // after it, and a row access takes the first free cycle of port A.
-  logic bus_pending, bus_reading;
+  logic bus_pending, bus_reading, bus_answering;
   logic bus_enable_port;   // the request reads or writes the enable RAM this cycle
   logic bus_row_go;
   logic bus_meets_b;   // port B may be on the host's row
@@ -408,8 +431,8 @@ module stream_scheduler #(parameter int PORT = 0) (
 
   assign bus_enable_port = bus_pending && bus_enable_area && !enable_busy && state != S_WALK_ROW
                            && !(bus_write && start_valid);
-  assign bus_row_go      = bus_pending && !bus_reading && (bus_row_read || bus_row_write) && !bus_refuse
-                           && !seq_uses_a && !bus_meets_b;
+  assign bus_row_go      = bus_pending && !bus_reading && !bus_answering && (bus_row_read || bus_row_write)
+                           && !bus_refuse && !seq_uses_a && !bus_meets_b;
   assign stop_write      = bus_pending && bus_write && bus_stop_reg;
 
   logic [1:0]  direct_status;
@@ -429,9 +452,8 @@ module stream_scheduler #(parameter int PORT = 0) (
       direct_ready  = bus_enable_port;
     end else if (bus_drained_area) begin
       direct_status = bus_write ? BUS_REFUSED : BUS_OK;
-      direct_data   = bus_write ? 32'd0 : {copy_drained[{enable_word, 1'b1}], bus_rdata[31:17],
-                                               copy_drained[{enable_word, 1'b0}], bus_rdata[15:1]};
-      direct_ready  = bus_write || gather_active && gather_step == 4'd15;
+      direct_data   = bus_write ? 32'd0 : {lookup_word, bus_rdata[15:0]};
+      direct_ready  = bus_write || gather_active;
     end else if (bus_stop_reg) begin
       direct_status = BUS_OK;
     end else if (bus_stream_area) begin
@@ -444,32 +466,35 @@ module stream_scheduler #(parameter int PORT = 0) (
     if (!rst_n) begin
       bus_pending   <= 1'b0;
       bus_reading   <= 1'b0;
+      bus_answering <= 1'b0;
+      answer_placed <= 1'b0;
       bus_ack       <= 1'b0;
       bus_status    <= BUS_OK;
       bus_rdata     <= '0;
       answer_word   <= '0;
       answer_stream <= '0;
       gather_active <= 1'b0;
-      gather_step   <= '0;
     end else begin
       bus_ack <= 1'b0;
       if (bus_req) bus_pending <= 1'b1;
 
-      if (bus_pending && bus_drained_area && !bus_write) begin
-        gather_active   <= !(gather_active && gather_step == 4'd15);
-        gather_step     <= gather_active ? gather_step + 4'd1 : 4'd0;
-        if (gather_active) begin
-          bus_rdata[15:0]  <= {copy_drained[{enable_word, 1'b0}], bus_rdata[15:1]};
-          bus_rdata[31:16] <= {copy_drained[{enable_word, 1'b1}], bus_rdata[31:17]};
-        end
+      if (bus_pending && bus_drained_area && !bus_write && !drain_clearing) begin
+        gather_active <= !gather_active;
+        if (!gather_active) bus_rdata[15:0] <= lookup_word;
       end
 
       if (bus_reading) begin
-        bus_reading <= 1'b0;
-        bus_pending <= 1'b0;
-        bus_ack     <= 1'b1;
-        bus_status  <= BUS_OK;
-        bus_rdata   <= row_answer;
+        bus_reading   <= 1'b0;
+        bus_answering <= 1'b1;
+        answer_placed <= run_active && (!walk_active || answer_stream < walk_index);
+      end
+
+      if (bus_answering) begin
+        bus_answering <= 1'b0;
+        bus_pending   <= 1'b0;
+        bus_ack       <= 1'b1;
+        bus_status    <= BUS_OK;
+        bus_rdata     <= row_answer;
       end else if (bus_row_go) begin
         answer_word   <= bus_word;
         answer_stream <= bus_stream;
@@ -600,19 +625,17 @@ module stream_scheduler #(parameter int PORT = 0) (
       // A disabled head leaves the heap before its path is replayed
       S_REMOVE: mark_valid = 1'b1;
 
-      S_FETCH_KEY: begin
-        a_addr = {F_KEY, head_stream};
-        b_addr = {F_HIGH, head_stream};
-      end
+      // The fetch finds the head in update_stream, which follows it outside a replay
+      S_FETCH_KEY: a_addr = {F_KEY, update_stream};
       S_FETCH_SEQ: begin
-        a_addr = {F_SEQ, head_stream};
-        b_addr = {F_STATE, head_stream};
+        a_addr = {F_SEQ, update_stream};
+        b_addr = {F_STATE, update_stream};
       end
       S_FETCH_INT: begin
-        a_addr = {F_INT, head_stream};
-        b_addr = {F_LENGTH, head_stream};
+        a_addr = {F_INT, update_stream};
+        b_addr = {F_LENGTH, update_stream};
       end
-      S_FETCH_FRAC: b_addr = {F_FRAC, head_stream};
+      S_FETCH_FRAC: b_addr = {F_FRAC, update_stream};
 
       // The key and high rows of the released or removed stream
       S_RELEASE: begin
@@ -813,6 +836,10 @@ module stream_scheduler #(parameter int PORT = 0) (
         tree_delay_stream[i] <= tree_delay_stream[i-1];
       end
 
+      // The replay's stream is the head's outside a replay and from its last step on
+      if (state != S_RELEASE && (state != S_UPDATE || update_step == 4'd13))
+        update_stream <= head_stream;
+
       // The head follows node 1, and a new head is fetched before it is armed
       if (tree_we && tree_waddr == 7'd1) begin
         head_stream <= tree_wdata;
@@ -834,7 +861,6 @@ module stream_scheduler #(parameter int PORT = 0) (
             // The released stream's new key starts the replay from its leaf
             state          <= S_RELEASE;
             update_step    <= '0;
-            update_stream  <= head_stream;
             update_release <= 1'b1;
             run_first      <= 1'b0;
             winner_due     <= due_sum[48:16];
@@ -916,7 +942,6 @@ module stream_scheduler #(parameter int PORT = 0) (
           if (mark_ready) begin
             state          <= S_RELEASE;
             update_step    <= '0;
-            update_stream  <= head_stream;
             update_release <= 1'b0;
             winner_stream  <= head_stream;
             winner_live    <= 1'b0;

@@ -307,11 +307,32 @@ module tb_stream_scheduler;
     if (wb_done) outstanding[wb_stream]--;
   end
 
+  // Both copies of the drained bits in distributed RAM hold the bits, except while the
+  // sweep after a reset rewrites them, when lookups read every stream as drained
+  always @(posedge clk)
+    if (rst_n && !dut.drain_clearing)
+      for (int g = 0; g < 8; g++)
+        if (dut.u_drain.host_copy[g] !== stream_drained[16*g +: 16] ||
+            dut.u_drain.group_copy[g] !== stream_drained[16*g +: 16])
+          fail($sformatf("drained copies of group %0d %h %h, bits %h", g, dut.u_drain.host_copy[g],
+                         dut.u_drain.group_copy[g], stream_drained[16*g +: 16]));
+
   // The two table ports never share a row in a cycle with a write, because the block
   // RAM returns no defined data then
   always @(posedge clk)
     if (rst_n && dut.a_addr == dut.b_addr && (dut.a_we != 4'd0 || dut.b_we != 4'd0))
       fail($sformatf("both table ports on row %0d with a write", dut.a_addr));
+
+  // A host write is carried out only on a drained stream, whose rows the sequencer
+  // leaves alone
+  int host_writes_done = 0;
+
+  always @(posedge clk)
+    if (rst_n && dut.bus_row_go && bus_write) begin
+      host_writes_done++;
+      if (!stream_drained[bus_addr[10:4]])
+        fail($sformatf("host write carried out on stream %0d, which is not drained", bus_addr[10:4]));
+    end
 
   // Ready cycles that found no release waiting
   int missed_ready = 0;
@@ -326,6 +347,15 @@ module tb_stream_scheduler;
     start_valid = 1'b1;
     start_cycle = cycle_core + 64'(ahead);
     reference_start(start_cycle, mask);
+    @(negedge clk);
+    start_valid = 1'b0;
+  endtask
+
+  // A start strobe that the scheduler must refuse, so the reference stays as it is
+  task automatic refused_start(input longint ahead);
+    @(negedge clk);
+    start_valid = 1'b1;
+    start_cycle = cycle_core + 64'(ahead);
     @(negedge clk);
     start_valid = 1'b0;
   endtask
@@ -358,7 +388,7 @@ module tb_stream_scheduler;
 
   // Start every stream while the host reads random state and configuration words
   // back to back, and count the cycles until the first release is offered
-  task automatic build_with_reads(output int cycles);
+  task automatic build_with_reads(output int cycles, input bit writes = 1'b0);
     logic [1:0]  read_status;
     logic [31:0] read_data;
     longint      begun;
@@ -381,9 +411,27 @@ module tb_stream_scheduler;
         while (!build_over) begin
           int          s, w;
           logic [63:0] placed;
+          logic [31:0] held;
           s = $urandom_range(127);
           w = $urandom_range(8);
           w = (w < 5) ? 4 + w : 7 + w;
+          if (writes && w <= 8 && $urandom_range(1) == 0) begin
+            // The value that the word holds, so that the run is the same whether the
+            // write is carried out or refused, mostly to the stream that the walk
+            // reaches next
+            if ($urandom_range(3) != 0) s = int'(dut.walk_index);
+            case (w)
+              4:       held = {8'd0, cfg_int[s]};
+              5:       held = {16'd0, cfg_frac[s]};
+              6:       held = cfg_offset[s];
+              7:       held = {8'd0, cfg_mode[s], cfg_max[s], cfg_min[s]};
+              default: held = {21'd0, cfg_step[s]};
+            endcase
+            bus_access(1'b1, word_address(s, w), held, read_status, read_data);
+            if (read_status !== BUS_OK && read_status !== BUS_REFUSED)
+              fail($sformatf("write during the build, status %0d", read_status));
+            continue;
+          end
           bus_access(1'b0, word_address(s, w), 32'd0, read_status, read_data);
           reads_done++;
           placed = start_cycle + {32'd0, cfg_offset[s]};
@@ -446,6 +494,22 @@ module tb_stream_scheduler;
     bus_read_expect(word_address(9, 7), {8'd0, 2'd1, 11'd100, 11'd64}, BUS_OK);
     bus_read_expect(word_address(9, 8), 32'd10, BUS_OK);
     bus_read_expect(word_address(9, 9), 32'd0, BUS_OK);
+
+    // Words written with every bit set show only their fields, and the words that share
+    // a row keep each other's bits
+    for (int w = 4; w < 9; w++) bus_write_expect(word_address(10, w), 32'hFFFF_FFFF, BUS_OK);
+    bus_read_expect(word_address(10, 4), 32'h00FF_FFFF, BUS_OK);
+    bus_read_expect(word_address(10, 5), 32'h0000_FFFF, BUS_OK);
+    bus_read_expect(word_address(10, 6), 32'hFFFF_FFFF, BUS_OK);
+    bus_read_expect(word_address(10, 7), 32'h00FF_FFFF, BUS_OK);
+    bus_read_expect(word_address(10, 8), 32'h0000_07FF, BUS_OK);
+    bus_write_expect(word_address(10, 8), 32'h0000_0005, BUS_OK);
+    bus_read_expect(word_address(10, 5), 32'h0000_FFFF, BUS_OK);
+    bus_write_expect(word_address(10, 5), 32'hFFFF_0003, BUS_OK);
+    bus_read_expect(word_address(10, 8), 32'h0000_0005, BUS_OK);
+    bus_read_expect(word_address(10, 5), 32'h0000_0003, BUS_OK);
+    bus_write_expect(word_address(10, 4), 32'hFF00_0000, BUS_OK);
+    bus_read_expect(word_address(10, 4), 32'h0000_0000, BUS_OK);
 
     // ORDER WITH TIES
     $display("test: ties and fractions");
@@ -527,6 +591,23 @@ module tb_stream_scheduler;
     wait_cycles(4);
     if (!running) fail("start at C_core + LEAD + 1 was ignored");
     wait_cycles(2500);
+    stop_strobe();
+    wait_drained(400);
+
+    // Late starts while a head waits for its due must neither restart the port nor
+    // release the head early, since they share the horizon compare
+    $display("test: late starts while running");
+    configure(0, 20000, 0, 100, LEN_FIXED, 64, 64, 0);
+    t0 = released_total;
+    timed_start(LEAD + 2, 128'd1);
+    wait_cycles(2200);
+    if (released_total - t0 != 1) fail($sformatf("%0d releases before the late starts", released_total - t0));
+    for (int i = 0; i < 2000; i++) begin
+      refused_start((i % 2 == 0) ? LEAD : -64'sd5000);
+      wait_cycles(i % 5);
+    end
+    if (released_total - t0 < 2) fail($sformatf("%0d releases during the late starts", released_total - t0));
+    if (!running) fail("late starts stopped the port");
     stop_strobe();
     wait_drained(400);
 
@@ -642,6 +723,21 @@ module tb_stream_scheduler;
     engine_hold = 1'b0;
     wait_cycles(3000);
 
+    // A build from a stopped port while the host also rewrites configuration words,
+    // which are refused once the walk has marked their stream
+    $display("test: build under host reads and writes");
+    stop_strobe();
+    wait_drained(400);
+    t0 = host_writes_done;
+    wait_before = bus_wait_worst;
+    build_with_reads(build_reads_cycles, 1'b1);
+    if (bus_wait_worst < wait_before) bus_wait_worst = wait_before;
+    $display("build under %0d host reads and %0d carried-out writes: %0d core cycles", reads_done,
+             host_writes_done - t0, build_reads_cycles);
+    if (build_reads_cycles != build_cycles) fail("host writes changed the build time");
+    if (host_writes_done - t0 < 4) fail("too few host writes carried out during the build");
+    wait_cycles(3000);
+
     // OVERSUBSCRIPTION
     $display("test: oversubscription");
     stop_strobe();
@@ -664,6 +760,38 @@ module tb_stream_scheduler;
     ready_period = 1;
     wait_drained(400);
     if (running) fail("running after the STOP register");
+
+    // RESET WHILE RUNNING
+    // The drained copies in distributed RAM keep their contents through a reset, with
+    // streams 120 to 125 shown busy in the last group, which the sweep after the reset
+    // rewrites last. Words read at once and the bits after the sweep must show every
+    // stream drained, and a later run must not bring the old contents back.
+    $display("test: reset while running");
+    set_enables(128'h3F << 120);
+    t0 = released_total;
+    timed_start(LEAD + 2, 128'h3F << 120);
+    wait_cycles(3000);
+    if (released_total - t0 < 6) fail($sformatf("%0d releases before the reset", released_total - t0));
+    if (stream_drained[125:120] != 6'd0) fail("running streams shown drained before the reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    wb_head = wb_tail;
+    for (int s = 0; s < 128; s++) outstanding[s] = 0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    bus_write_expect(word_address(122, 4), {8'd0, cfg_int[122]}, BUS_OK);
+    for (int i = 3; i >= 0; i--) bus_read_expect(20'h00014 + 20'(i), 32'hFFFF_FFFF, BUS_OK);
+    wait_cycles(10);
+    if (stream_drained !== all_streams || !port_drained) fail("drained bits after the reset");
+    for (int i = 0; i < 4; i++) bus_read_expect(20'h00014 + 20'(i), 32'hFFFF_FFFF, BUS_OK);
+    set_enables(128'h3 << 120);
+    timed_start(LEAD + 2, 128'h3 << 120);
+    wait_cycles(3000);
+    if (stream_drained !== ~(128'h3 << 120)) fail("drained bits of a run after the reset");
+    bus_read_expect(20'h00017, 32'hFCFF_FFFF, BUS_OK);
+    bus_write_expect(20'h00018, 32'd0, BUS_OK);
+    wait_drained(400);
+    if (stream_drained !== all_streams) fail("drained bits after the last stop");
 
     $display("releases checked: %0d", released_total);
     $display("longest register answer: %0d core cycles", bus_wait_worst);
