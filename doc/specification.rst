@@ -284,6 +284,10 @@ The frame stage writes each frame, without its FCS, into a ring of 1,024 words (
 
 Bytes 0 to L-17 fill the first words of a frame, and the rest of the last of these words is zero. The signature follows as three whole words, and the MAC skips the zero bytes. A frame of ``L`` bytes therefore takes ``(L - 1) / 4`` words, 380 at 1,522 bytes. The frame stage admits a frame only while at most 644 words (1,024 - 380) of the ring are in use, so the longest frame always fits.
 
+The frame stage writes one 16-bit half of a ring word per core cycle, the high half first, and adds each half to its checksums in the next cycle. A frame of ``L`` bytes takes ``2 x floor((L - 1) / 4)`` cycles of halves and six more for the two patches, the commit and the next accept. This is 36 core cycles at 64 bytes and 766 at 1,522 bytes, against 42 and 771 on the wire, so the stage keeps up at line rate with at least four cycles a frame to spare. It takes a header word with the word's low half, which is at most every second cycle.
+
+Both checksums are 16-bit ones' complement sums on one carry chain, each with its carry added back in the next cycle. The IPv4 checksum is patched in the cycle after the last half, long after its header has settled. The L4 checksum is patched two cycles later, after its last carry has gone round once. A carry left at that point can only come from 0xFFFF plus that carry, which left the sum at zero, so it only sets bit 0.
+
 The commit queue between the two clocks holds 16 descriptors (length and launch cycle) in distributed RAM, and its pointers cross in Gray code.
 
 Streams
@@ -574,6 +578,8 @@ With the L3 header at ``l3 = 14 + 4 * vlan`` and the L4 header at ``l4`` (``ENGI
 
 Protocol and next-header values, IHL and the TCP data offset are not computed. The pseudo-header takes the protocol or next header, and the IPv4 header checksum takes its length from IHL, as they stand in the header after the modifiers.
 
+One subtractor forms these values from ``L`` in the first three halves of a frame. It gives the last word before the signature, ``(L - 17) / 4``, at half 0, the L3 length at half 1 and the L4 length at half 2, which starts the L4 sum. The UDP length replaces the L3 length in the same field register once the L3 length has been written. The L4 sum takes the IPv4 protocol byte alone from the low byte of its half, and the IPv6 next header from the high byte of its half by a byte swap. When ``L`` is odd the signature bytes sit one byte off their place on the wire, so their halves are added byte-swapped, which gives the same sum modulo 0xFFFF.
+
 Payload
 ~~~~~~~
 
@@ -589,7 +595,7 @@ Payload
    * - PRBS-31
      - taken from the port's PRBS-31 word sequence
 
-The PRBS-31 generator (x^31 + x^28 + 1) keeps 31 bits ``s``. Each bit is ``s[30] ^ s[27]``, which is shifted in at ``s[0]`` and is the output. A word is 32 output bits, the first in bit 31. The state is all ones at every start, and the sequence runs on across the port's PRBS-31 frames in release order. Frames in the other payload modes take no words. One word is taken for each frame word ``k`` with ``[4k, 4k+4)`` overlapping ``[H, L-16)``, and only its payload bytes are used.
+The PRBS-31 generator (x^31 + x^28 + 1) keeps 31 bits ``s``. Each bit is ``s[30] ^ s[27]``, which is shifted in at ``s[0]`` and is the output. A word is 32 output bits, the first in bit 31. The state is all ones at every start, and the sequence runs on across the port's PRBS-31 frames in release order. Frames in the other payload modes take no words. One word is taken for each frame word ``k`` with ``[4k, 4k+4)`` overlapping ``[H, L-16)``, and only its payload bytes are used. The generator gives each word as two halves and steps 16 bits at a time. It has no reset, because the first frame of every start restarts it.
 
 Signature
 ~~~~~~~~~
@@ -1386,7 +1392,7 @@ Write-back (engine to scheduler)
 Frame (engine to frame stage)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor ``fd_*`` followed by ``ceil(H / 4)`` header words ``hw_*``. Bytes of the last word beyond ``H`` are undefined.
+A descriptor ``fd_*`` followed by ``ceil(H / 4)`` header words ``hw_*``. Bytes of the last word beyond ``H`` are undefined. The frame stage reads the high half of a word while ``hw_valid`` is high and takes the word with its low half, so ``hw_data`` and ``hw_last`` must hold until ``hw_ready``, as the engine's output queue does.
 
 .. list-table::
    :header-rows: 1
@@ -1594,7 +1600,7 @@ Margins
      - A 64-byte frame lasts 42 core cycles. We take 5% less, 39.9 rounded up to 40, so that a stall of a few cycles is recovered. The header limit is the frame length less the signature and FCS (64 - 16 = 48 bytes). A stream with a longer header keeps the same 5% under the frame time of its minimum length, ``(L_min + 20) / 2`` core cycles.
    * - ``LEAD``
      - 4,096 cycles
-     - A release can wait behind a 1,522-byte frame in the frame stage (381 core cycles), then take the engine's budget, at most 78 core cycles for a 128-byte header, and write its own 381 words. With patching, the commit crossing and the lag of ``C_core`` this stays below 1,800 transmit cycles, a margin of 2.2. ``LEAD`` plus 12 is far below an epoch, so every launch lies in an epoch that the table holds.
+     - A release can wait behind a 1,522-byte frame in the frame stage (766 core cycles), then take the engine's budget, at most 78 core cycles for a 128-byte header, and write its own frame in 766 cycles, patches included. With the commit crossing and the lag of ``C_core`` this stays below 3,300 transmit cycles, a margin of 1.24. ``LEAD`` plus 12 is far below an epoch, so every launch lies in an epoch that the table holds.
    * - ``K``
      - 8,192 cycles
      - The start reaches the slices within 64 cycles of the trigger, the heap is built within 2,048 core cycles (4,096 transmit cycles), and the first frame then commits within 1,800 cycles. This is 5,960 cycles, a margin of 2,232. Because ``K`` exceeds ``LEAD`` plus the delivery time, a start that arrives in time is never ignored.

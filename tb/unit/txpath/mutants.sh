@@ -4,6 +4,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=${BUILD:-$root/build/tb_txpath}/mutants
+rtl=${RTL:-$root/rtl}
 cases=$root/tests/cases
 b2b=$cases/txpath/back_to_back.cfg
 
@@ -13,15 +14,23 @@ mutants=(
   "rgmii_tx_mac.sv@crc <= '1;@crc <= '0;@--config $b2b --frames 3"
   "rgmii_tx_mac.sv@late_pending  <= overdue;@late_pending  <= 1'b0;@--config $cases/shortest.cfg --frames 8 --late 7"
   "rgmii_tx_mac.sv@if (flush_request || start) begin@if (start) begin@--config $b2b --frames 6 --reset core --reset-frame 2"
-  "frame_stage.sv@fd_length - 11'({l4_next_word@fd_length + 11'd1 - 11'({l4_next_word@--config $b2b --frames 3"
-  "frame_stage.sv@l3_plus(fd_vlan, 10)@l3_plus(fd_vlan, 9)@--config $cases/mixed_sizes.cfg --frames 6"
-  "frame_stage.sv@udp && l4_sum[15:0] == 16'hFFFF@1'b0 && l4_sum[15:0] == 16'hFFFF@--config $cases/txpath/udp_zero.cfg --frames 2"
+  "frame_stage.sv@add(11'(fd_l4_offset), 11'd4)@add(11'(fd_l4_offset), 11'd5)@--config $b2b --frames 3"
+  "frame_stage.sv@ipv4 ? 6'd9 : 6'd19@ipv4 ? 6'd9 : 6'd18@--config $cases/mixed_sizes.cfg --frames 6"
+  "frame_stage.sv@udp && l4_total == 16'hFFFF@1'b0 && l4_total == 16'hFFFF@--config $cases/txpath/udp_zero.cfg --frames 2"
   "tx_stamp_converter.sv@19'(STAMP_OFFSET)@19'(STAMP_OFFSET + 1)@--config $b2b --frames 3"
   "tx_prbs31.sv@bits[k - 31] ^ bits[k - 28]@bits[k - 31] ^ bits[k - 27]@--config $b2b --frames 3"
   "frame_stage.sv@.restart (accept && fd_run_first)@.restart (1'b0)@--config $b2b --frames 6 --restart 4"
   "tx_path.sv@.SCLK (clk_tx), .RST (!rst_tx_n), .Q (rgmii_tx_ctl)@.SCLK (clk_tx), .RST (1'b0), .Q (rgmii_tx_ctl)@--config $b2b --frames 6 --reset tx --reset-frame 2"
   "frame_stage.sv@at_most(ring_used, 11'(RING_LIMIT))@at_most(ring_used, 11'(16))@--config $cases/line_rate_64_short_header.cfg --frames 12 --stall 0 --eager"
   "tx_stamp_converter.sv@entry[99:36] + 64'(product)@{entry[99:68], 32'd0} + 64'(product)@--config $cases/mixed_sizes.cfg --frames 30 --steered"
+  "frame_stage.sv@      state      <= SETTLE;@      state      <= PATCH_L4;@--config $cases/mixed_sizes.cfg --frames 30 --steered"
+  "frame_stage.sv@l3_step == (ipv4 ? 6'd2 : 6'd3)@l3_step == (ipv4 ? 6'd1 : 6'd3)@--config $b2b --frames 3"
+  "frame_stage.sv@half == 10'd2) {l4_carry@half == 10'd14) {l4_carry@--config $cases/headers_ipv4.cfg --frames 6"
+  "frame_stage.sv@protocol ? !ipv4 :@protocol ? 1'b0 :@--config $cases/headers_ipv6.cfg --frames 6"
+  "frame_stage.sv@: signature && length[0];@: 1'b0;@--config $cases/mixed_sizes.cfg --frames 30"
+  "frame_stage.sv@udp ? 4'd3 : 4'd8@udp ? 4'd3 : 4'd7@--config $cases/mixed_sizes.cfg --frames 6"
+  "frame_stage.sv@assign ip_half     = ipv4 && (@assign ip_half     = ipv4 && (signature || @--config $b2b --frames 3"
+  "frame_stage.sv@{ip_carry, ip_sum} <= sums_next[16:0];@{ip_carry, ip_sum} <= {1'b1, sums_next[15:0]};@--config $b2b --frames 3"
 )
 
 status=0
@@ -35,7 +44,7 @@ for mutant in "${mutants[@]}"; do
   copy=$build/$index
   rm -rf "$copy"
   mkdir -p "$copy/rtl"
-  cp "$root"/rtl/*.sv "$copy/rtl/"
+  cp "$rtl"/*.sv "$copy/rtl/"
   ORIGINAL=$original PLANTED=$planted python3 - "$copy/rtl/$file" <<'PY' || { status=1; continue; }
 import os, sys
 path = sys.argv[1]
@@ -47,8 +56,8 @@ if text.count(original) < 1:
 open(path, "w").write(text.replace(original, planted))
 PY
   BUILD=$copy RTL=$copy/rtl "$here/run.sh" --only $arguments > "$copy/log" 2>&1 && result=passed || result=failed
-  if [ "$result" = failed ] && grep -q "^FAIL" "$copy/log"; then
-    echo "mutant $index ($file: $planted) caught: $(grep -m1 '^FAIL' "$copy/log")"
+  if [ "$result" = failed ] && grep -qE "^FAIL|%Error: .*Assertion failed.*frame_stage: " "$copy/log"; then
+    echo "mutant $index ($file: $planted) caught: $(grep -m1 -E "^FAIL|%Error: .*Assertion failed.*frame_stage: " "$copy/log")"
   else
     echo "mutant $index ($file: $planted) NOT caught, see $copy/log"
     status=1
