@@ -22,7 +22,7 @@ READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(B
 # because of a timestamp.
 hash = $(shell cat $(1) | sha256sum | cut -c1-12)
 
-.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top faults test simulation implementation seeds picture hold hold-test release clean
+.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top cdc-test faults test simulation implementation seeds picture hold hold-test release clean
 all: pack
 
 $(BUILD):
@@ -118,6 +118,10 @@ hold: $(PNR_DIR)/tgen.config
 hold-test:
 	scripts/hold_check_test.sh
 
+# The crossing check on its planted cases, each of which must pass or fail as its case.txt says.
+cdc-test: | $(BUILD)
+	python3 scripts/cdc_check.py --self-test tests/cases/cdc_* --work $(abspath $(BUILD))/cdc-test
+
 picture: $(PNR_DIR)/tgen.config
 	python3 scripts/placement_picture.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 
@@ -190,7 +194,7 @@ faults:
 test: simulation implementation faults
 
 simulation:
-	$(MAKE) lint pincheck hold-test model-test unit cases top
+	$(MAKE) lint pincheck hold-test cdc-test model-test unit cases top
 
 implementation:
 	$(MAKE) pack

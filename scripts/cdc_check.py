@@ -21,6 +21,12 @@ def parameter(cell, name, default=""):
     return value.strip() if isinstance(value, str) else value
 
 
+def integer(value):
+    """A parameter as yosys writes it, a string of 32 binary digits, or a plain number."""
+    text = str(value).strip()
+    return int(text, 2) if len(text) == 32 and set(text) <= {"0", "1"} else int(text)
+
+
 def true_attribute(value):
     if isinstance(value, str):
         return value.strip().lower() in ("true", "1", "yes") or (set(value) <= {"0", "1"} and "1" in value)
@@ -33,12 +39,19 @@ def ebr_groups(cell):
     """Clock, inputs and outputs of each port of a block RAM."""
     kind = cell["type"]
     groups = defaultdict(lambda: {"clock": None, "data": [], "out": [], "writes": False})
+    # At 36 bits a DP16KD is a pseudo dual port: port A writes through the
+    # data inputs of both ports and port B reads through both data outputs.
+    wide = kind == "DP16KD" and integer(parameter(cell, "DATA_WIDTH_A", 18)) == 36
     for port, direction in cell["port_directions"].items():
         if kind == "DP16KD":
             match = re.fullmatch(r"(DI|AD|DO|CS)([AB])\d+", port) or re.fullmatch(r"(CE|OCE|WE|RST|CLK)([AB])", port)
             if not match:
                 continue
             group, role = match.group(2), match.group(1)
+            if wide and role == "DI":
+                group = "A"
+            elif wide and role == "DO":
+                group = "B"
         else:
             if re.fullmatch(r"DI\d+|ADW\d+|BE\d+|CSW\d+|CEW|CLKW", port):
                 group = "W"
