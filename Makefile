@@ -171,8 +171,9 @@ unit: | $(BUILD)
 unit-release: | $(BUILD)
 	tb/unit/timebase/run.sh $(UNIT_BUILD)/timebase all
 
+# The top-level cases run six at a time, beside the other two groups of make test.
 cases: model
-	tb/run_cases.sh
+	TB_JOBS=$${TB_JOBS:-6} tb/run_cases.sh
 
 # The reference loop and PHY management have top-level benches of their own.
 TOP_BUILD = $(abspath $(BUILD))/top
@@ -194,7 +195,8 @@ faults:
 test: simulation implementation faults
 
 simulation:
-	$(MAKE) lint pincheck hold-test cdc-test model-test unit cases top
+	$(MAKE) lint pincheck hold-test cdc-test model-test unit
+	$(MAKE) -j2 cases top
 
 implementation:
 	$(MAKE) pack

@@ -36,7 +36,7 @@ Findings on the architecture
      - Ports 0 and 1 both send stream 3 to port 2. Indexed by stream number, both land in set 3 and their sequences interleave as loss and duplicates.
      - high
      - A host-written tag map per receiver from (transmit port, stream) to one of 128 counter sets, and a per-port count of unmapped tags.
-     - Receive path, not built yet. No test.
+     - ``tests/cases/tb_rx_impairments.cfg``, where ports 2 and 3 both send stream 0 to port 4 into sets 4 and 5, and an unmapped tag is injected; ``tb/unit/rx`` and the model's receive tests (merged ports, unmapped tags).
    * - DR-5
      - A 64-byte IPv4/UDP frame with one VLAN tag has 46 header bytes, so a 16-byte signature overlaps the UDP checksum and is overwritten by the patch. IPv6/UDP would need 82 bytes.
      - high
@@ -51,7 +51,7 @@ Findings on the architecture
      - A tagged 66-byte frame passes an access port, loses its tag and is padded to 64 bytes. Counting back from the FCS then reads pad bytes, and the stream shows total loss.
      - medium
      - The checker takes the signature from the end of the IP payload, found from the IP length after up to two VLAN tags.
-     - Receive path, not built yet. No test.
+     - ``tests/cases/tb_rx_impairments.cfg``, where the switch strips the VLAN tag of frames and pads them to 64 bytes and the set shows no loss; the checker and model tests with padding after the IP payload.
    * - DR-8
      - At ``C = 2^48 - 2,000`` a stream due at ``2^48 - 1,000`` is never released because ``C + LEAD`` wraps, and it stays silent for 26 days.
      - medium
@@ -96,7 +96,7 @@ Findings on the architecture
      - Unsigned 64-byte frames at line rate pass a 16-bit magic about 23 times a second, and each one puts a random sequence and latency into the counters.
      - medium
      - A frame counts as signed only when the magic matches, the upper tag bits are zero, the tag is mapped and the latency lies inside ``LATENCY_WINDOW``. The specification works out the remaining rate.
-     - Receive path, not built yet. No test.
+     - ``tests/cases/tb_rx_impairments.cfg`` (unsigned, foreign, unmapped and future-stamped frames injected, counted in ``RX_UNSIGNED``, ``RX_UNMAPPED`` and ``RX_OUTSIDE_WINDOW``); ``tb/unit/rx`` and the model's receive tests (bad magic, nonzero tag bits, the window).
    * - DR-17
      - Scanning 128 due times from one EBR takes at least 171 cycles against a frame time of 42.
      - low
@@ -166,8 +166,8 @@ A second review of the fixed interfaces found the following. "Fixed in the speci
    * - SR-3
      - Receive counters that keep only the highest sequence cannot tell a late frame from a duplicate. A receives 1, 2, 4, 5, 3 and B receives 1, 3, 4, 5, 3, and both show one loss and one out-of-order frame.
      - medium
-     - Fixed in the specification. Each counter set keeps a bitmap of the 32 sequence numbers below the highest seen. A frame that fills a gap reduces the loss, and a frame seen twice counts as a duplicate. The receive path is not built yet.
-     - No test.
+     - Fixed. Each counter set keeps a bitmap of the 32 sequence numbers below the highest seen. A frame that fills a gap reduces the loss, and a frame seen twice counts as a duplicate. From a cleared set the sequences 0, 1, 2, 4, 5, 3 end with no loss and one late frame, and 0, 1, 3, 4, 5, 3 with one loss and one duplicate.
+     - ``tests/cases/tb_rx_review.cfg`` (both sequences on the wire through the switch model's reorder and duplicate actions), the model's receive tests (both sequences, with and without the leading 0) and ``tb/unit/rx``.
    * - SR-4
      - A time step published while every port is stopped takes effect at the next epoch. A start armed in between runs across the step, and its frames see it as latency.
      - medium
@@ -176,8 +176,8 @@ A second review of the fixed interfaces found the following. "Fixed in the speci
    * - SR-5
      - A counter wider than 32 bits read in two accesses tears when the low word wraps between them.
      - medium
-     - Fixed in the specification for the time (``TIME_SNAPSHOT``), for the counter sets (``RX_SNAPSHOT``), which is not built yet, and for ``TX_FRAMES``, where a read of ``TX_FRAMES_LO`` copies both words and ``TX_FRAMES_HI`` returns the high word of that copy.
-     - Snapshot in ``tb/unit/timebase``. ``TX_FRAMES`` read low word first in ``tb/unit/txpath``, with counts below 2^32, so a carry into the high word is not exercised. No test for the counter sets.
+     - Fixed for the time (``TIME_SNAPSHOT``), for the counter sets (``RX_SNAPSHOT``, which copies a whole set between two of its updates) and for ``TX_FRAMES``, where a read of ``TX_FRAMES_LO`` copies both words and ``TX_FRAMES_HI`` returns the high word of that copy.
+     - Snapshot in ``tb/unit/timebase``. ``TX_FRAMES`` read low word first in ``tb/unit/txpath``, with counts below 2^32, so a carry into the high word is not exercised. Counter set snapshots under traffic in ``tb/unit/rx`` and ``tests/cases/tb_rx_map_writes.cfg``; a carry between the words of a set is exercised only in the counter unit's own debug bench, not in a committed test.
 
 Findings while building the units
 ---------------------------------
