@@ -73,9 +73,10 @@ $(PACK_DIR)/pack.log: $(SYNTH_JSON) | pincheck
 # does not finish. `make pnr PLACER=heap FLOORPLAN=scripts/floorplan.py`
 PLACER    ?= static
 FLOORPLAN ?=
+PLACER_OPTIONS ?=
 # Router2 lowered the overuse for ten iterations at 91% and then let it rise
 # again on every run, so the image is routed with router1.
-PNR_FLAGS := --placer $(PLACER) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --router router1
+PNR_FLAGS := --placer $(PLACER) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(PLACER_OPTIONS) --router router1
 PNR_HASH  := $(call hash,$(LPF) $(FLOORPLAN) <(echo '$(PNR_FLAGS)'))
 PNR_DIR   := $(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$(SEED)
 
