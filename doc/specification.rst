@@ -155,6 +155,10 @@ Memory ports
      - write
      - header merges, host (a host write waits while the lane unit holds back its steps)
 
+The output stage and the host read the configuration and template RAMs through one 32-bit select, so the output stage reads no header word in a cycle in which the host holds either RAM. A host access holds them for one cycle, or for as long as a configuration write waits for the write port. It delays the output by as many cycles and leaves every frame as it was. Host reads of the modifier RAM use port B alone and do not hold the output stage. Template words pass through the mask of the stream words with every bit set.
+
+The release counts the pairs that hold the stream's descriptors, ``(pointer[0] + count + 1) / 2``, and port B reads until the count runs out, so no last address is formed. The engine forms ``i * n`` as ``i`` or ``2i`` plus ``0``, ``i`` or ``2i``, which covers entries of three lanes (65 to 96 bits) as well.
+
 Lane steps
 ^^^^^^^^^^
 
@@ -255,27 +259,53 @@ The worst 40-cycle case we found takes 37 cycles, three under the budget. The bo
 Engine resources
 ^^^^^^^^^^^^^^^^
 
-Out of context (``scripts/ooc.sh modifier_engine 83``) the engine packs to 4,231 COMB cells and 3,055 flip-flops, with 17 EBRs and 8 multipliers, as before, and routes at 86.4 and 88.2 MHz on seeds 1 and 2. This is 91 cells fewer than the present engine by the same command (4,322) and 1,031 cells above the budget of 3,200.
+Out of context (``scripts/ooc.sh modifier_engine 83``) the engine packs to 4,095 COMB cells and 3,048 flip-flops, with 17 EBRs and 8 multipliers, and routes at 85.7 and 87.7 MHz on seeds 1 and 2. The engine before these changes packs to 4,231 cells, and to 4,244 with the fix for three-lane list entries, so the changes save 149 cells. The engine stays 895 cells above the budget of 3,200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - LUT4 + 2 x CCU2C in synthesis
+   * - host and output stage share the select between the configuration and template RAM outputs
+     - -43
+   * - job range cleared synchronously, descriptor reads counted in pairs instead of compared with the last address
+     - -86
+   * - engine interval without reset, loaded synchronously at the release
+     - -15
+   * - funnel step of 32 taken with the restart select
+     - -1
+
+The rest is structure that the cycle budget or the interface fixes. We estimated each part by tying it off and synthesizing the engine again, or by giving each LUT to the registers it feeds, so the figures are approximate.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - COMB cells, about
-   * - random unit (generator, pre-shift, product and accumulator)
-     - 770
-   * - lane adder, funnel, template adder, merge, shared word, write-back
-     - 510
-   * - distributed RAM (descriptors 12, slots 32, result queue 16, field and list queues 14, in 16 x 4 blocks of 6 cells)
+   * - random unit, of which 340 are the carry chains of the product and the accumulator, 190 the pre-shift funnel and 190 the generator with its seed load
+     - 840
+   * - distributed RAM, 75 blocks of 16 x 4 at about 6 cells each (descriptors 12, slots 32, result queue 16, field and list queues 14, one more)
      - 450
-   * - lane issue stage (operand selects, masks, addresses)
-     - 330
-   * - host bus, configuration and modifier RAM ports, output stage
-     - 720
-   * - wrap compare, sequencer, fetch-ahead, jobs, launch, control
-     - 1,450
+   * - lane funnel, 64 to 32 bits by 0 to 32 places
+     - 250
+   * - launch, one 64-bit adder for the compare, the launch and the new ``wire_free``
+     - 200
+   * - wrap compare, its second read port on the slots (16 blocks) with the two word compares
+     - 215
+   * - host selection of ``STREAM_DRAINED`` for the write check, 128 to 1
+     - 120
+   * - host read select, now shared with the output stage
+     - 100
+   * - field and width masks of the issue stage
+     - 100
+   * - ``ENGINE_MAX_CYCLES`` interval, compare and read
+     - 90
 
-The random unit keeps one digit a cycle for the budget, and the slots keep a second read port for the wrap compare. These two are where a further cut would have to come from.
+The random unit keeps one digit a cycle for the budget, the slots keep their second read port for the wrap compare, and the lane funnel sits on the path from the template RAM that sets the clock. We tried three further cuts and left them out.
+
+- A launch formed 16 bits a cycle on one adder saves about 20 cells, because the digit selects of the due time and ``wire_free`` cost nearly what the wide adder does, and the engine then routes about 2 MHz slower on average over four seeds.
+- A wrap compare on the last two pairs held in registers, with each word compared against all four places its last lane may stand, frees the second read port but costs 114 cells more than it saves.
+- A single output register in place of the two-word queue would make the frame stage wait a third cycle for every header word, which breaks line rate at 64 bytes.
 
 Frame ring
 ~~~~~~~~~~

@@ -218,6 +218,8 @@ module modifier_engine #(
     if (host_state == HOST_IDLE)
       if (reg_hit)
         host_config_used <= bus_addr[2] ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+      else if (region != REG_STREAM)
+        host_config_used <= 32'hFFFF_FFFF;
       else
         case (bus_addr[1:0])
           2'd0:    host_config_used <= 32'h3FFF_FFFF;
@@ -226,12 +228,25 @@ module modifier_engine #(
           default: host_config_used <= 32'h0000_0000;
         endcase
 
+  // The host and the output stage share one select between the
+  // configuration and template RAM outputs, so the output stage issues no
+  // read while the host holds a port.
+  logic        store_config;                   // the word at the RAM outputs is from the configuration RAM
+  logic [31:0] store_word;
+
+  assign store_word = store_config ? config_q : template_b_q;
+
+  always_ff @(posedge clk)
+    if (host_state == HOST_ACCESS && host_target != TARGET_MODIFIER)
+      store_config <= (host_target == TARGET_CONFIG);
+    else
+      store_config <= output_touched[output_word];
+
   always_comb
-    case (host_target)
-      TARGET_CONFIG:   ram_word = (config_q ^ host_config_flip) & host_config_used;
-      TARGET_TEMPLATE: ram_word = template_b_q;
-      default:         ram_word = bus_addr[0] ? modifier_b_q[63:32] : modifier_b_q[31:0];
-    endcase
+    if (host_target == TARGET_MODIFIER)
+      ram_word = bus_addr[0] ? modifier_b_q[63:32] : modifier_b_q[31:0];
+    else
+      ram_word = (store_word ^ host_config_flip) & host_config_used;
 
   always_ff @(posedge clk)
     if (host_state == HOST_IDLE && bus_req)
@@ -441,7 +456,8 @@ module modifier_engine #(
   // The first pair is read in the cycle of the release, and the next read
   // waits until the odd word of a pair is written.
   logic        descriptor_start, descriptor_b_active, descriptor_b_read, descriptor_b_valid;
-  logic [10:0] descriptor_b_pair, descriptor_b_last, descriptor_b_address, descriptor_b_pair_q;
+  logic [10:0] descriptor_b_pair, descriptor_b_address, descriptor_b_pair_q;
+  logic [2:0]  descriptor_b_pairs, descriptor_b_left;   // pairs of the frame's descriptors, and those still to read
   logic [2:0]  descriptor_b_index, descriptor_hold_index;
   logic        descriptor_hold_valid;
   logic [31:0] descriptor_hold;
@@ -451,24 +467,24 @@ module modifier_engine #(
   assign descriptor_b_read    = (descriptor_start || descriptor_b_active) && !host_modifier_use
                               && !descriptor_b_valid && !writeback_valid;
   assign descriptor_b_index   = 3'(descriptor_b_pair_q - descriptor_pair);
+  assign descriptor_b_pairs   = 3'((4'(ctrl_ahead[11]) + 4'(ctrl_ahead[10:7]) + 4'd1) >> 1);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       descriptor_b_active <= 1'b0;
       descriptor_b_valid  <= 1'b0;
       descriptor_b_pair   <= '0;
-      descriptor_b_last   <= '0;
+      descriptor_b_left   <= '0;
     end else begin
       descriptor_b_valid <= descriptor_b_read;
       if (accept) begin
         descriptor_b_pair   <= ctrl_ahead[22:12] + 11'(descriptor_b_read);
-        descriptor_b_last   <= 11'((ctrl_ahead[22:11] + 12'(ctrl_ahead[10:7]) - 12'd1) >> 1);
-        descriptor_b_active <= descriptor_start
-                            && (!descriptor_b_read
-                                || ctrl_ahead[22:12] != 11'((ctrl_ahead[22:11] + 12'(ctrl_ahead[10:7]) - 12'd1) >> 1));
+        descriptor_b_left   <= descriptor_b_pairs - 3'(descriptor_b_read);
+        descriptor_b_active <= descriptor_start && (!descriptor_b_read || descriptor_b_pairs != 3'd1);
       end else if (descriptor_b_read) begin
         descriptor_b_pair <= descriptor_b_pair + 11'd1;
-        if (descriptor_b_pair == descriptor_b_last)
+        descriptor_b_left <= descriptor_b_left - 3'd1;
+        if (descriptor_b_left == 3'd1)
           descriptor_b_active <= 1'b0;
       end
     end
@@ -836,7 +852,7 @@ module modifier_engine #(
   function automatic logic [11:0] entry_offset(input logic [11:0] index, input logic [1:0] lanes_m1);
     logic [11:0] twice;
     twice = index << 1;
-    return (lanes_m1[0] ? twice : index) + (lanes_m1 == 2'd2 ? index : lanes_m1 == 2'd3 ? twice : 12'd0);
+    return (lanes_m1 == 2'd0 ? index : twice) + (lanes_m1 == 2'd2 ? index : lanes_m1 == 2'd3 ? twice : 12'd0);
   endfunction
 
   // Random fields and lists are noted in two lists. Draws go first on the
@@ -1025,21 +1041,34 @@ module modifier_engine #(
       job_valid    <= 1'b0;
       job_whole    <= 1'b0;
       job_length   <= 1'b0;
-      job_range    <= '0;
       job_lanes_m1 <= '0;
     end else if (accept) begin
       job_valid    <= (rel_len_mode == LEN_RANDOM);
       job_whole    <= 1'b0;
       job_length   <= 1'b1;
-      job_range    <= 64'(rel_len_max - rel_len);
     end else if (job_load) begin
       job_valid    <= 1'b1;
       job_length   <= 1'b0;
       job_whole    <= whole_load;
-      job_range    <= whole_load ? 64'hFFFF_FFFF : {group_second, group_first};
       job_lanes_m1 <= draw_front[13:12];
     end else if (job_taken)
       job_valid <= 1'b0;
+
+  // The range has no reset, so that its zero bits can be a synchronous clear.
+  always_ff @(posedge clk) begin
+    if (accept || whole_load)
+      job_range[63:32] <= '0;
+    else if (job_load)
+      job_range[63:32] <= group_second;
+    if (accept)
+      job_range[31:11] <= '0;
+    else if (job_load)
+      job_range[31:11] <= group_first[31:11] | {21{whole_load}};
+    if (accept)
+      job_range[10:0] <= rel_len_max - rel_len;
+    else if (job_load)
+      job_range[10:0] <= group_first[10:0] | {11{whole_load}};
+  end
 
   engine_random u_random (
     .clk, .rst_n,
@@ -1234,15 +1263,13 @@ module modifier_engine #(
 
   assign template_a_addr = {frame_stream, step_issue.word};
 
-  // Bits k + 31 down to k of x, k from 0 to 32.
-  function automatic logic [31:0] funnel(input logic [63:0] x, input logic [5:0] k);
-    logic [62:0] by32;
+  // Bits k + 31 down to k of x, k from 0 to 31.
+  function automatic logic [31:0] funnel(input logic [62:0] x, input logic [4:0] k);
     logic [46:0] by16;
     logic [38:0] by8;
     logic [34:0] by4;
     logic [32:0] by2;
-    by32 = k[5] ? {31'd0, x[63:32]} : x[62:0];
-    by16 = k[4] ? by32[62:16] : by32[46:0];
+    by16 = k[4] ? x[62:16] : x[46:0];
     by8  = k[3] ? by16[46:8] : by16[38:0];
     by4  = k[2] ? by8[38:4]  : by8[34:0];
     by2  = k[1] ? by4[34:2]  : by4[32:0];
@@ -1260,7 +1287,9 @@ module modifier_engine #(
   logic [32:0]  lane_sum;
   logic         lane_carry;
   logic [31:0]  lane_value, value, word_align, aligned;
-  logic [5:0]   align_shift;
+  logic [4:0]   align_shift;
+  logic         wide_shift;                    // a shift of 32
+  logic [62:0]  align_input;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1286,7 +1315,14 @@ module modifier_engine #(
     add_lanes   = 3'(step_add.lanes_m1) + 3'd1;
     lane_sum    = 33'(operand_add) + 33'(addend_add) + 33'(!step_add.first && lane_carry);
     lane_value  = add_restart ? template_a_q : lane_sum[31:0];
-    align_shift = add_restart ? {1'b0, step_add.shift} : 6'd32 - {1'b0, step_add.shift};
+    align_shift = add_restart ? step_add.shift : 5'd0 - step_add.shift;
+
+    // A shift of 32 comes only without a restart. Its step is taken ahead of
+    // the others and in the same level as the restart select, which keeps one
+    // level off the path from the template RAM.
+    wide_shift         = !add_restart && step_add.shift == 5'd0;
+    align_input[62:32] = wide_shift ? 31'd0 : add_restart ? template_a_q[30:0] : lane_sum[30:0];
+    align_input[31:0]  = wide_shift ? lane_sum[31:0] : step_add.first ? 32'd0 : value;
 
     step_merge.first       = step_add.first;
     step_merge.header      = step_add.header;
@@ -1313,7 +1349,7 @@ module modifier_engine #(
       step_align <= step_merge;
       word_align <= template_a_q;
       value      <= lane_value;
-      aligned    <= funnel({lane_value, step_add.first ? 32'd0 : value}, align_shift);
+      aligned    <= funnel(align_input, align_shift);
       lane_carry <= lane_sum[32];
     end
 
@@ -1443,8 +1479,8 @@ module modifier_engine #(
   logic [1:0]  output_fifo_count;
   logic [6:0]  output_stream;
 
-  // A touched word waits only for the read port of the configuration RAM,
-  // an untouched one only for port B of the template RAM.
+  // A touched word waits for the read port of the configuration RAM, and no
+  // word is read while the host holds the configuration or template RAM.
   assign output_half  = !merge_half;
   assign output_pop   = hw_valid && hw_ready;
   logic output_next;                           // the output stage has room for the next word
@@ -1452,7 +1488,8 @@ module modifier_engine #(
   assign output_next  = output_busy && output_descriptor_done && !output_all_issued
                       && (2'(output_fifo_count + 2'(output_inflight) - 2'(output_pop)) < 2'd2);
   assign output_wants = output_next && output_touched[output_word];
-  assign output_issue = output_next && (output_touched[output_word] ? config_free : !host_template_use);
+  assign output_issue = output_next && !(host_state == HOST_ACCESS && host_target != TARGET_MODIFIER)
+                      && (!output_touched[output_word] || config_free);
   assign template_b_addr = host_template_use ? bus_addr[11:0] : {output_stream, output_word};
   assign template_b_we   = host_template_use && host_write_ok;
 
@@ -1539,7 +1576,7 @@ module modifier_engine #(
 
       if (output_inflight) begin
         output_fifo_data[output_fifo_head ^ output_fifo_count[0]]
-          <= output_touched[output_word_q] ? config_q : template_b_q;
+          <= store_word;
         output_fifo_last[output_fifo_head ^ output_fifo_count[0]] <= (output_word_q == output_words_m1);
       end
       if (output_pop)
@@ -1564,17 +1601,19 @@ module modifier_engine #(
 
   assign output_held = (fd_valid && !fd_ready) || (hw_valid && !hw_ready);
 
+  // The interval is read only at a release that follows a hand-off, so it
+  // needs no reset, and the release sets it as a synchronous load.
+  always_ff @(posedge clk)
+    if (accept)
+      interval <= 16'd1;
+    else if (!output_held && interval != 16'hFFFF)
+      interval <= interval + 16'd1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      interval        <= '0;
       release_waiting <= 1'b0;
       max_cycles      <= '0;
     end else begin
-      if (accept)
-        interval <= 16'd1;
-      else if (!output_held && interval != 16'hFFFF)
-        interval <= interval + 16'd1;
-
       if (accept)
         release_waiting <= 1'b0;
       else if (hand_free)
