@@ -2,7 +2,7 @@
 
 veering-tgen is the FPGA image of an eight-port gigabit Ethernet traffic generator for the verification teams of switch and router makers. It runs on one LFE5U-85F (ECP5-85F, speed grade 7, CABGA554) with eight RGMII PHYs. Each port sends up to 128 streams of IPv4 or IPv6 frames built from header templates, with counter, random and list fields at any bit offset and width, fixed, stepped or random lengths and a signature that carries the stream, a sequence number and the transmit time.
 
-Every frame's launch cycle is fixed before the frame is built, so what the wire carries depends only on the configuration and the start time. A bit-exact C++ model predicts every frame and gap to the cycle, and the testbench checks the RTL against it. Starts are timed to one 8 ns cycle across all ports, and stamps are referred to the first octet after the SFD at the pins. A host programs the generator through a register bus behind a USB FIFO bridge.
+Every frame's launch cycle is fixed before the frame is built, so what the wire carries depends only on the configuration and the start time. A bit-exact C++ model predicts every frame and gap to the cycle, and the testbench checks the RTL against it. Starts are timed to one 8 ns cycle across all ports, and stamps are referred to the first octet after the SFD at the pins. Each port also receives: it checks the FCS, finds the signature at the end of the IP payload and counts frames, bytes, loss, late and duplicate frames and latency for up to 128 counter sets, selected by a tag map of the 1,024 transmit streams. A host programs the generator through a register bus behind a USB FIFO bridge.
 
 ## Documents
 
@@ -10,7 +10,8 @@ Every frame's launch cycle is fixed before the frame is built, so what the wire 
 |---|---|
 | `doc/specification.rst` | units, frame timing, every bit-exact rule, time base, receive path, resets, clock crossings, budgets |
 | `doc/interface.rst` | pins, host protocol, register map, refused writes, requests that meet |
-| `doc/configuration.rst` | stream configuration file read by the model and the testbench |
+| `doc/configuration.rst` | stream configuration file read by the model and the testbench, expected frames and counters |
+| `doc/area_plan.rst` | the COMB budget of each unit and the structures that serve it |
 | `doc/design_review.rst` | review findings with their failing cases, fixes and tests |
 | `doc/pin_plan.rst` | pin and bank plan, generated from the constraints |
 | `doc/io_timing.rst` | timing budgets of the external interfaces |
@@ -21,7 +22,7 @@ The tools are yosys 0.69 with `read_slang`, Verilator 5, Icarus Verilog 13, next
 
 ```
 make -j3 test   # lint, model and unit tests, top-level cases, synthesis and pack, planted faults
-make release    # make test, place and route on four seeds with their hold checks, placement picture, bitstream, unit timing, crossing and pin-plan checks
+make release    # make test, long runs, place and route on four seeds with their hold checks, placement picture, bitstream, unit timing, crossing and pin-plan checks
 .ci/run         # what CI runs: checks the tools, then make -j3 test
 ```
 
@@ -31,52 +32,60 @@ The planted-fault check applies each row of `scripts/faults/faults.tsv` to a scr
 
 ## Status
 
-Every figure names the commit and the run it comes from. Runs of the top-level cases and the unit testbenches are Verilator runs unless stated.
+Every figure names the commit and the run it comes from. Runs of the top-level cases and the unit testbenches are Verilator runs unless stated. The CI run is `.ci/run` on a clean clone of 2b8f749, which passed in 22 minutes on a machine that was also placing the image (`make -j3 test`).
 
 | Target | Required | Result | Commit and run |
 |---|---|---|---|
-| Top-level cases, every byte, launch, gap and stamp against the model | all pass | 26 passed, 0 failed | 63e0abb, `.ci/run` (11 min) |
-| Line rate, 64-byte frames, one stream back to back on all eight ports | 1,488,095 frames/s per port, no late frame | 596 frames per port in a 50,000-cycle window, one every 84 cycles, `LATE_FRAMES` 0 (short run) | 63e0abb, `line_rate_64` case |
-| Mixed sizes up to 1,522 bytes | every frame and gap as the model | passes (short run) | 63e0abb, `mixed_sizes` case |
-| Full-length line-rate runs (one second of traffic) | all eight ports at line rate | not run | |
-| Timed start | first frames of all ports in one transmit cycle | all eight in cycle 375,000 | 63e0abb, `line_rate_64` case |
-| Transmit stamps | first octet after the SFD, same cycle | every stamp of every case checked at the pins | 63e0abb, `.ci/run` |
-| Engine interval, worst 64-byte case | 40 core cycles or fewer (37 for headers up to 42 bytes) | 26 at the top level; 36 in the worst unit budget case | 63e0abb, `line_rate_64` and `tb/unit/engine/run.sh` |
-| Epoch tables after a reset of either domain | complete before a new start | within 2,623 cycles of rst_core and of rst_tx | 63e0abb, `tb_reset_core` and `tb_reset_tx` cases |
-| Unit testbenches | all pass | bridge 2, engine 109, scheduler, frame path 19 runs and the time base's basic and stamp runs pass | 63e0abb, `.ci/run` |
-| Unit timing out of context | a third above each clock | every unit met; engine 87.5 / 89.6 MHz, scheduler 93.3 / 91.2 MHz at 83 MHz; time base clk_tx 182.0 MHz and MAC 188.5 MHz at 167 MHz | engine and scheduler: `runs/2026-12-21-area-cut-and-routing.md`; time base bbbd93b and MAC c8f12fa: `runs/2026-12-21-timing-driven-routes.md` |
-| LUTs | estimate 50,300, and the image must fit 83,640 | 77,099 COMB cells (92%) | 63e0abb, `make pack` in `.ci/run` |
-| EBRs | 192 planned with the receive path, estimate 146 | 168 (transmit only) | 63e0abb, `make pack` in `.ci/run` |
-| Multipliers | estimate 80 | 80 (transmit only) | 63e0abb, `make pack` in `.ci/run` |
-| Full-device place and route, every clock, hold included | met on the committed seed and one of three others | seed 1 routed at 92%: clk_tx 110.85 MHz against 125 MHz, not met; clk_core 63.24 MHz and usb_clk 97.80 MHz, met; hold met on every clock, worst slack 394 ps (63e0abb). For 37c08b7, seeds 1 to 4: clk_tx 106.58, 92.76, 109.10 and 119.57 MHz, clk_core 67.04, 65.45, 62.36 (fail) and 66.88 MHz, hold met on each | 63e0abb and 37c08b7, `make pnr hold picture bit` (88 and 63 min) and `make seeds`, `runs/2026-12-21-timing-driven-routes.md` |
-| Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean | 63e0abb, `.ci/run` |
-| Clock crossings | every crossing listed and synchronized, bus skew below one source period | 2,180 crossing sinks, all listed and synchronized; routed skew of the synchronized buses at most 0.893 ns | the crossing table of 52246ab on the synthesized netlists of 37c08b7 and 63e0abb, `scripts/cdc_check.py --netlist`, and `--routed` on the report of `make pnr` of 37c08b7 |
-| Four-state run (Icarus) | no unknown control output after reset | `tb_short` passes, no unknown pin | 8e0984f, `TB_SIM=icarus tb/run_cases.sh tb_short` |
+| Top-level cases, every byte, launch, gap and stamp against the model | all pass | 36 passed, 0 failed | 2b8f749, `.ci/run` |
+| Receive counters at the top level, every per-port counter and counter set compared exactly with the model's receive accounting | all pass | every receive case passes; line rate on all eight receivers at -100 to +100 ppm (2,072 frames), impairments, the review sequences, tag map writes with snapshots and a clear, resets of each domain with receive traffic | 2b8f749, `tb_rx_*` cases in `.ci/run` |
+| Line rate, 64-byte frames, one stream back to back on all eight ports | 1,488,095 frames/s per port, no late frame | 596 frames per port in a 50,000-cycle window, one every 84 cycles, `LATE_FRAMES` 0 (short run) | 2b8f749, `line_rate_64` case |
+| Mixed sizes up to 1,522 bytes | every frame and gap as the model | passes (short run) | 2b8f749, `mixed_sizes` case |
+| Full-length line-rate runs (one second of traffic) | all eight ports at line rate | not run; the long receive case `tb_long_rx_line_rate` (95,400 frames) ran before the receive path was in the image and failed then only on its receive readings | `make cases-long` |
+| Timed start | first frames of all ports in one transmit cycle | all eight in cycle 375,000, also with the stream table read without pause during the heap build | 2b8f749, `line_rate_64` and `tb_start_reads` cases |
+| Transmit stamps | first octet after the SFD, same cycle | every stamp of every case checked at the pins | 2b8f749, `.ci/run` |
+| Engine interval, worst 64-byte case | 40 core cycles or fewer | 15 at the top level; 37 in the worst unit budget case | 2b8f749, `line_rate_64` and `tb/unit/engine/run.sh` |
+| Heap build under host reads | within 2,048 core cycles, which K assumes | 1,482 core cycles with and without back-to-back reads, bound 1,502 | 2b8f749, `tb/unit/sched/run.sh` |
+| Epoch tables after a reset of either domain | complete before a new start | every reset case passes | 2b8f749, `tb_reset_core` and `tb_reset_tx` cases |
+| First access after each reset | served, at every bus target | passes, with the register bus driven from the testbench | 2b8f749, `tb_reset_bus` case |
+| Unit testbenches | all pass | bridge 2, engine 177, scheduler, frame path 19 runs, time base basic and stamp runs, receive MAC and FIFO, checker and counter unit | 2b8f749, `.ci/run` |
+| Reference loop at the top level | loss within 1 ms, stamps follow the reference, no step back in holdover, retake without a reset | the CI run at +10 ppm passes; the one-second retake at +50 ppm passed in a long run (3,547 s), with stamps within 31.2 ns of the reference and the loss flag 2.9 us after the last 10 MHz edge | 2b8f749 (CI run); the long run on 407c496, before the time base was reworked for area, and not repeated since, `tb/top/run_top.sh timebase_long` |
+| PHY management at the top level | MDIO frames, PHY resets, LEDs | passes | 2b8f749, `tb/top/run_top.sh phy` in `.ci/run` |
+| Unit timing out of context | a third above each clock | engine 85.7 / 87.7 MHz on seeds 1 and 2 and 82.4 MHz on seed 3 (fail); scheduler 92.8 / 95.7, frame stage 110.1 / 117.9, checker 170.9 / 170.5, counter unit 108.3 / 107.7 MHz at 83 MHz; time base clk_tx 189.3 / 190.4 MHz and receive MAC 205.9 MHz at 167 MHz | `runs/2026-12-22-area-redesign-and-receive-path.md` |
+| Whole image in 85% of the device | 71,000 COMB cells | 74,118 COMB cells (88%), 65,300 FF (78%), not met | 2b8f749, `make pack` in `.ci/run` |
+| LUTs | estimate 50,300 | 74,118 COMB cells | 2b8f749, `make pack` in `.ci/run` |
+| EBRs | estimate 146 | 200 of 208 | 2b8f749, `make pack` in `.ci/run` |
+| Multipliers | estimate 80 | 80 | 2b8f749, `make pack` in `.ci/run` |
+| Full-device place and route, every clock, hold included | met on the committed seed and one of three others | not placed: the static placer's strict legalisation of the image with every unit ran for over 45 minutes on seeds 1 and 2 without finishing, and the heap placer found no legal location for a flop | `runs/2026-12-22-area-redesign-and-receive-path.md` |
+| Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean; the bridge's 13 pins and the 40 receive inputs packed in their I/O cells | 2b8f749, `.ci/run` and `make pack` |
+| Clock crossings | every crossing listed and synchronized, bus skew below one source period | 2,193 crossing sinks, all listed and synchronized; routed skew not measured for this image | the crossing table of 1c5b4df on the netlist of 66975c2, `scripts/cdc_check.py --netlist`; the check's 12 planted cases pass in `.ci/run` |
+| Four-state run (Icarus) | no unknown control output after reset | `tb_short` passes, no unknown pin | 1c5b4df, `TB_SIM=icarus tb/run_cases.sh tb_short` |
 | Line coverage of the RTL | 90% | not run | |
 | Netlist smoke test | passes | not run | |
-| Bitstream | packs | packs, 1,897,690 bytes, with one warning that `DRIVE` is not applied on the 2.5 V banks | 37c08b7, `make bit` after `make pnr` |
-| Model unit tests | all pass | 194 passed, 0 failed | 63e0abb, `.ci/run` |
+| Bitstream | packs | not packed for this image, which did not place | |
+| Model unit tests | all pass | 222 passed, and 100 checks of the receive accounting | 2b8f749, `.ci/run` |
 | Random spread, five ranges at 10^8 and 10^9 draws | chi-square p inside 10^-4 to 1 - 10^-4 | p from 0.063 to 0.878 | 6cf8d08, `runs/random_spread.md` |
-| Reference loop | loss within 1 ms, rate within 200 ppm, retake without a reset | lock, PPS and loss runs pass | 3f3aa98, `tb/unit/timebase/run.sh BUILD all` |
-| Planted faults | every active fault caught | 4 of 4 active faults caught | 63e0abb, `.ci/run` |
+| Reference loop, unit | loss within 1 ms, rate within 200 ppm, retake without a reset | lock, PPS and loss runs pass | 813d02a, `tb/unit/timebase/run.sh BUILD all` |
+| Planted faults | every active fault caught | 7 of 7 active faults caught | 2b8f749, `.ci/run` |
 
 ## Known issues
 
-- The full-device image does not meet clk_tx. The route of 37c08b7 (`make pnr`, seed 1) reaches 106.58 MHz against 125 MHz. Its limit is the commit queue's valid flag of port 5, a Gray compare that ran into the MAC's pop and the enables of its 59 head registers across 26 rows. With that flag registered (63e0abb) seed 1 reaches 110.85 MHz, limited by the power-on reset of clk_tx, which reaches the time base's registers through one net and a LUT on the far side of the die, and clk_core meets at 63.24 MHz. On seeds 2 to 4 the limit is the MAC's load decision, whose LUTs synthesis shares with the prefetch queue that sits towards the ring RAM (92.76 to 119.57 MHz). A register between the ring and the prefetch queue and a load flag registered a cycle ahead are not built. clk_core met on three of the four timing-driven routes, at 37c08b7 with 7% of margin, and missed at fa8393c (60.48 MHz). Its limits are all host register paths: the slice's bus decode, which runs in the same cycle as each unit's own and crossed the whole of port 3 at fa8393c, and the host access to the scheduler's table and enable bits. Registering the unit selects in each slice is not built. Each timing-driven route so far has moved the limit to a new path (`runs/2026-12-21-timing-driven-routes.md`).
-- Hold is checked by `scripts/hold_check.py` on the SDF that nextpnr writes, not by nextpnr. The SDF gives the global clock nets zero delay, so clock skew is zero in the check. It has no arc through a distributed RAM from its write clock to its read output, takes launch and capture edges as coincident (clk_tx and clk_core as aligned PLL outputs) and applies conditional checks as if their condition held. The Trellis timing database gives slice register DI, M and CE a setup of 0 and a hold of 0.13 to 0.27 ns, and LSR the reverse. The check uses the values as written and takes the largest value of each hold triple.
-- Router2 does not converge on this image. On six runs at 88% and 91% it lowered the overuse for about ten iterations and then let it rise, so `make pnr` uses router1, which took 44 to 102 minutes on the timing-driven routes.
-- Trellis does not apply `DRIVE=8` to the RGMII outputs on the 2.5 V banks, so they leave with the default drive strength.
-- The image is far above the requirement's LUT estimate: 77,099 COMB cells (92%) at 63e0abb against an estimate of 50,300 for the whole image with its receive path. Per copy the engine is 4,764 cells against 2,400 and the scheduler 2,467 against 1,000, and the time base is 2,718 against 800. Four attempts on the engine (two passes in place, an unfinished lane-serial rewrite and a pass on its RAM ports and write-back) and three on the scheduler and the time base missed the estimates. The engine is limited by its frame time: its worst budget case takes 36 of 37 cycles, so its lanes and its multiplier cannot be shared further. The scheduler is limited by its 71-bit node path and adders, and the time base by its register muxes, per-cycle time accumulators and Gray code.
-- The quadrant floorplan does not place: the static placer's legaliser does not finish with regions, and the heap placer finds no legal location for some cells at 88% to 97%. `make pnr` runs without it.
-- The receive path (receive MAC with IDDRX1F and DELAYG inputs, signature checker, tag map, counter sets with the sequence bitmap and the snapshot) is specified but not built. Its registers return `UNMAPPED`, and the review findings DR-4, DR-7, DR-16 and SR-3 have no test. With it the image needs 192 EBRs and about 9,000 more LUTs, which do not fit until the transmit slices shrink.
-- The release runs are not done: the full-length line-rate runs in Verilator, line coverage, the netlist smoke test and `make release` from a clean checkout. Seeds 2 to 4 were routed for 37c08b7, and their summary was run by hand because the recipe then lost nextpnr's exit code. `make pnr hold picture bit` has run in one process from clean clones of four commits, not from `make release`.
-- The I/O timing budgets still use the figures of a small routed probe. The routed image's report has not been read for them.
-- The bridge's I/O timing budget fails on its assumed figures with fabric registers. The fix, registers in the I/O cells with a DELAYG on the inputs, is not built (UB-2 in the review table).
-- Stamps are checked at the nominal rate only at the top level. Steered rates are covered by the time base's unit testbench and by steered tables in the frame path's unit testbench, not by a top-level case.
-- The scheduler's heap build takes 1,160 core cycles without register traffic. A host that reads the stream table without pause during a build slows it, and no bound is derived for that case. The unit testbench checks the status and answer time of those reads, not their values.
-- The scheduler counts at most seven frames in flight per stream, which relies on the engine holding at most two. Only the scheduler's unit testbench model checks this.
-- A PPS pulse closer than about 135 transmit cycles to the previous one restarts the time base's bit-serial pulse arithmetic, so a glitching PPS input could keep it from finishing, and the 10 MHz phase of the 1.1 us after a pulse is dropped (at most 0.21 ns at 200 ppm).
+- The image does not fit in 85% of the device. `make pack` gives 74,118 COMB cells (88%) at 2b8f749 against the limit of 71,000. Three structural passes were made on the largest units, with the figures in `runs/2026-12-22-area-redesign-and-receive-path.md`. The engine went from 4,764 cells to 4,322 with its state moved into block RAM, to 4,231 as a lane-serial design and to 4,095 with a shared host and output path, against a budget of 3,200. Its random unit must draw a 32-bit digit every cycle to fit the 22 draws of a 64-byte frame in 40 cycles (about 840 cells on 8 multipliers), and its 75 distributed RAMs take about 450. The scheduler met its budget (1,465), the time base is at 1,985 against 1,500 (its loop steering takes about 960), the counter unit at 986 against 450 (about 450 of control before any counter) and the frame stage at 889 with its converter.
+- The image with every unit was not placed. The static placer's strict legalisation of about 94,000 cells ran for over 45 minutes on seeds 1 and 2 at 89% COMB and 78% FF without finishing, at 91% for over an hour, and at 95% for 34 minutes before it was stopped. The heap placer stopped on a flop of the scheduler with no legal location after 10,001 attempts, and a heap run without that limit had not finished when the work was handed over. The transmit-only image of 63e0abb placed in under 35 minutes at 92% COMB with 55,715 flops, so the 10,000 more flops of the receive path and their control sets are the likely cause. Fewer flops (the counter unit's per-port counters and snapshot copy in distributed RAM, about 600 a port) are the next fix and are not built. No clock, hold or bus-skew figure exists for this image, and the fixes for the limits of the last route (the time base's own retimed reset, the MAC's registered load decision, the registered unit selects, the bridge's I/O cell registers) are built but not timed in place.
+- The engine misses 83 MHz out of context on seed 3 (82.4 MHz). Its path runs from the template RAM through the lane funnel.
+- Open review findings (`doc/design_review.rst`): the hardware accepts `LENGTH` writes that the tools refuse (RR-2), a launch more than an epoch ahead on a port with a very large `IFG_EXTRA` is stamped from a stale epoch entry (RR-3), a restart of a running port gives no valid loss, late and duplicate counts (RR-4), the engine budget formula allows up to 733 cycles for a long header (RR-11), the seed load on a restart with frames in the engine is not checked (RR-19), and frames lost whole at the end of traffic are never counted (RR-20).
+- The frame stage writes a 16-bit half per cycle, which lowers the LEAD margin from 2.2 to 1.24 and leaves 5 core cycles per 1,522-byte frame against the wire.
+- The scheduler's table layout leaves no 32-bit lane for the burst count that the burst mode release needs, so that release needs a new arrangement or another EBR.
+- The receive path holds frames back while the host writes `RX_SNAPSHOT` back to back, and the FIFO then drops frames into `RX_DROPPED`. Frames in the FIFO when rst_core or rst_rx asserts are counted nowhere. FIFO overflow is not exercised at the top level.
+- The receive FIFO, the tag map and the counter sets take 4 EBRs per port, so the image uses 200 of 208.
+- Hold is checked by `scripts/hold_check.py` on the SDF that nextpnr writes, not by nextpnr. The SDF gives the global clock nets zero delay, so clock skew is zero in the check. It has no arc through a distributed RAM from its write clock to its read output, takes launch and capture edges as coincident (clk_tx and clk_core as aligned PLL outputs) and applies conditional checks as if their condition held. No hold figure exists for this image.
+- Router2 does not converge on this design at 88% to 91%, so `make pnr` uses router1.
+- Trellis does not apply `DRIVE=8` to the RGMII outputs on the 2.5 V banks.
+- The quadrant floorplan does not place: the static placer's legaliser does not finish with regions, and the heap placer finds no legal location for some cells.
+- The release runs are not done: the full-length line-rate runs in Verilator, line coverage, the netlist smoke test, seeds 2 to 4 and `make release` from a clean checkout. `make cases-long` has not run on the image with the receive path.
+- The I/O timing budgets use the figures of a small routed probe. The bridge's and the receive inputs' I/O cell figures are assumed, because nextpnr gives the IOLOGIC, DELAYG and IDDRX1F no delay.
+- The time base's upper bits of `C_core` rely on both clock domains leaving por within 2^18 cycles of each other. A PPS pulse closer than about 135 transmit cycles to the previous one restarts the time base's bit-serial pulse arithmetic.
+- The time base's one-second retake at the top level ran as a long run on 407c496, before the time base was reworked for area, and was not repeated on the reworked time base. The CI run of the same bench, with loss and holdover but without the retake, passes on 2b8f749.
+- The top-level time base bench checks some expected values that the specification does not give (a stamp bound of 100 ns against the reference, the rate tolerances and the lock time), and several of its long-run checks were not seen to fail, because each planted run takes about an hour.
 - Unsigned traffic is falsely accepted at a small rate, worked out in the specification. It is a limit of a 12-byte signature and is not fixed.
-- A busy port whose due time falls 2^47 cycles behind `C` would take 14.5 days to reach. It is covered by the 64-bit width and not by a run.
-- The testbench reaches the first register access after a reset only as soon as the host can send it, and a second START is written while the first is armed, not while it is being delivered, which cannot be timed from the pins.
-- Some unit testbenches keep their planted-fault lists in their own scripts (`tb/unit/txpath/mutants.sh`), and the faults planted while the engine, scheduler and time base were reduced were run from scratch copies that are not in the repository. Only `scripts/faults/faults.tsv` runs in CI.
+- The bus-driven reset case drives the register bus from the testbench, because the host cannot time an access to the first cycle after a reset from the pins.
+- Some unit testbenches keep their planted-fault lists in their own scripts (`tb/unit/txpath/mutants.sh`, `tb/unit/rx/mutants.sh`, `model/tests/receive_faults.py`), which do not run in CI. Only `scripts/faults/faults.tsv` runs in CI.
