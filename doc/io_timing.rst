@@ -187,7 +187,7 @@ Launch is each RXC edge at the PHY. Capture is the same RXC edge at the IDDRX1F.
      - **0.50**
      -
 
-Note that the capture only closes with the DELAYG on every RXD and RX_CTL input. Without it, the clock insertion delay (A6) moves the sampling point 2.5 to 4.0 ns after the RXC edge at the pin, which is past the end of the 1.10 ns hold window, so the IDDRX1F would sample during or after the next data transition. The receive MAC must therefore place a DELAYG in SCLK_CENTERED mode in front of each IDDRX1F data input. The receive path is not built yet, so this budget has not been checked against a routed netlist.
+Note that the capture only closes with the DELAYG on every RXD and RX_CTL input. Without it, the clock insertion delay (A6) moves the sampling point 2.5 to 4.0 ns after the RXC edge at the pin, which is past the end of the 1.10 ns hold window, so the IDDRX1F would sample during or after the next data transition. The receive MAC therefore places a DELAYG in SCLK_CENTERED mode, with ``DEL_VALUE = "DELAY0"`` so that nextpnr keeps the mode's 39 taps, in front of each IDDRX1F data input, and the packer places all 40 of them in the I/O cells of their pins. nextpnr gives the DELAYG and IDDRX1F no delay of their own, and the image has not been routed, so this budget rests on the assumed figures.
 
 USB FIFO bridge
 ---------------
@@ -393,6 +393,6 @@ The LEDs, the PHY resets and SIWU# are driven from clk_core or usb_clk registers
 What was not run
 ----------------
 
-- The whole image has not been routed, so no T figure is from the final placement.
-- The receive path, with its IDDRX1F and DELAYG inputs, is not built, so its budget is a plan.
+- The whole image has not been routed since the receive path went in, so no T figure is from the final placement.
+- The receive path's IDDRX1F and DELAYG inputs are built and packed in their I/O cells, but nextpnr gives them no delay and the image has not been routed, so their budget rests on assumed figures.
 - nextpnr gives the IOLOGIC registers and the DELAYG no delay of their own, so the bridge's IOLOGIC columns rest on the assumed figures A14 and A15 alone.
