@@ -104,3 +104,8 @@ Slice
 - The slice decodes the port window once and registers one select per unit, so each unit's own decode sees a registered select and the low address bits.
 
 The structure of each unit as built, with its cycle budget, is in the specification.
+
+Outcome
+-------
+
+As built, the image packs to 74,118 COMB cells (88%) at commit 2b8f749, above the limit of 71,000. The scheduler (1,465), the receive MAC and FIFO (217) and the signature checker (330) are within their budgets. The engine (4,095), the time base (1,985), the counter unit (986) and the frame stage with its converter (889) are not. The lane-serial engine gained less than planned, because its random unit must still draw one 32-bit digit a cycle to fit the 22 draws of a 64-byte frame in 40 cycles, and the receive FIFO moved into an EBR instead of distributed RAM. ``runs/2026-12-22-area-redesign-and-receive-path.md`` gives every figure with its command.
