@@ -55,7 +55,7 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 | LUTs | estimate 50,300 | 74,118 COMB cells | 2b8f749, `make pack` in `.ci/run` |
 | EBRs | estimate 146 | 200 of 208 | 2b8f749, `make pack` in `.ci/run` |
 | Multipliers | estimate 80 | 80 | 2b8f749, `make pack` in `.ci/run` |
-| Full-device place and route, every clock, hold included | met on the committed seed and one of three others | not placed: the static placer's strict legalisation of the image with every unit ran for over 45 minutes on seeds 1 and 2 without finishing, and the heap placer found no legal location for a flop | `runs/2026-12-22-area-redesign-and-receive-path.md` |
+| Full-device place and route, every clock, hold included | met on the committed seed and one of three others | not placed: the static placer's strict legalisation of the image with every unit ran for 115 and 75 minutes on seeds 1 and 2 without finishing, and the heap placer found no legal location for a flop | `runs/2026-12-22-area-redesign-and-receive-path.md` |
 | Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean; the bridge's 13 pins and the 40 receive inputs packed in their I/O cells | 2b8f749, `.ci/run` and `make pack` |
 | Clock crossings | every crossing listed and synchronized, bus skew below one source period | 2,193 crossing sinks, all listed and synchronized; routed skew not measured for this image | the crossing table of 1c5b4df on the netlist of 66975c2, `scripts/cdc_check.py --netlist`; the check's 12 planted cases pass in `.ci/run` |
 | Four-state run (Icarus) | no unknown control output after reset | `tb_short` passes, no unknown pin | 1c5b4df, `TB_SIM=icarus tb/run_cases.sh tb_short` |
@@ -70,7 +70,7 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 ## Known issues
 
 - The image does not fit in 85% of the device. `make pack` gives 74,118 COMB cells (88%) at 2b8f749 against the limit of 71,000. Three structural passes were made on the largest units, with the figures in `runs/2026-12-22-area-redesign-and-receive-path.md`. The engine went from 4,764 cells to 4,322 with its state moved into block RAM, to 4,231 as a lane-serial design and to 4,095 with a shared host and output path, against a budget of 3,200. Its random unit must draw a 32-bit digit every cycle to fit the 22 draws of a 64-byte frame in 40 cycles (about 840 cells on 8 multipliers), and its 75 distributed RAMs take about 450. The scheduler met its budget (1,465), the time base is at 1,985 against 1,500 (its loop steering takes about 960), the counter unit at 986 against 450 (about 450 of control before any counter) and the frame stage at 889 with its converter.
-- The image with every unit was not placed. The static placer's strict legalisation of about 94,000 cells ran for over 45 minutes on seeds 1 and 2 at 89% COMB and 78% FF without finishing, at 91% for over an hour, and at 95% for 34 minutes before it was stopped. The heap placer stopped on a flop of the scheduler with no legal location after 10,001 attempts, and a heap run without that limit had not finished when the work was handed over. The transmit-only image of 63e0abb placed in under 35 minutes at 92% COMB with 55,715 flops, so the 10,000 more flops of the receive path and their control sets are the likely cause. Fewer flops (the counter unit's per-port counters and snapshot copy in distributed RAM, about 600 a port) are the next fix and are not built. No clock, hold or bus-skew figure exists for this image, and the fixes for the limits of the last route (the time base's own retimed reset, the MAC's registered load decision, the registered unit selects, the bridge's I/O cell registers) are built but not timed in place.
+- The image with every unit was not placed. The static placer's strict legalisation of about 94,000 cells ran for 115 and 75 minutes on seeds 1 and 2 at 89% COMB and 78% FF without finishing, at 91% for over an hour, and at 95% for 34 minutes before it was stopped. The heap placer stopped on a flop of the scheduler with no legal location after 10,001 attempts, and a heap run without that limit had not finished when the work was handed over. The transmit-only image of 63e0abb placed in under 35 minutes at 92% COMB with 55,715 flops, so the 10,000 more flops of the receive path and their control sets are the likely cause. A variant with the counter unit of every port stubbed (66,279 COMB cells, 55,684 flops) legalised within minutes, and routed completely with clk_core at 70.18 MHz (met), usb_clk at 78.33 MHz (met), clk_tx at 92.71 MHz and the receive clocks at 73.80 to 104.88 MHz (not met). The receive clocks are limited by the MAC's one-cycle ripple decode of its Gray copy of `C`, and clk_tx by the MAC's flush logic into the commit queue's read pointer (`runs/2026-12-22-area-redesign-and-receive-path.md`). Neither fix is built. Fewer flops (the counter unit's per-port counters and snapshot copy in distributed RAM, about 600 a port) are the next fix and are not built. No clock, hold or bus-skew figure exists for this image, and the fixes for the limits of the last route (the time base's own retimed reset, the MAC's registered load decision, the registered unit selects, the bridge's I/O cell registers) are built but not timed in place.
 - The engine misses 83 MHz out of context on seed 3 (82.4 MHz). Its path runs from the template RAM through the lane funnel.
 - Open review findings (`doc/design_review.rst`): the hardware accepts `LENGTH` writes that the tools refuse (RR-2), a launch more than an epoch ahead on a port with a very large `IFG_EXTRA` is stamped from a stale epoch entry (RR-3), a restart of a running port gives no valid loss, late and duplicate counts (RR-4), the engine budget formula allows up to 733 cycles for a long header (RR-11), the seed load on a restart with frames in the engine is not checked (RR-19), and frames lost whole at the end of traffic are never counted (RR-20).
 - The frame stage writes a 16-bit half per cycle, which lowers the LEAD margin from 2.2 to 1.24 and leaves 5 core cycles per 1,522-byte frame against the wire.

@@ -51,8 +51,8 @@ The 7211a44 figure is from a snapshot taken a few minutes before that commit, wi
 |---|---|---|---|---|
 | 575b49d | 79,900 (95%) | 65,852 | static, seed 1 | strict legalisation of 97,343 cells had not finished after 34 minutes; stopped |
 | 66975c2 | 76,856 (91%) | 65,988 | static, seed 1 | strict legalisation of 94,793 cells had not finished after about 60 minutes; stopped |
-| 4529b56 | 75,225 (89%) | 65,356 | static, seed 1 | strict legalisation of 93,819 cells had not finished after 50 minutes |
-| 4529b56 | 75,225 (89%) | 65,356 | static, seed 2 (`make pnr SEED=2`) | strict legalisation had not finished after 8 minutes |
+| 4529b56 | 75,225 (89%) | 65,356 | static, seed 1 | strict legalisation of 93,819 cells had not finished after 115 minutes; stopped at hand-over |
+| 4529b56 | 75,225 (89%) | 65,356 | static, seed 2 (`make pnr SEED=2`) | strict legalisation had not finished after 75 minutes; stopped at hand-over |
 | 4529b56 | 75,225 (89%) | 65,356 | heap (`make pnr PLACER=heap`) | `Unable to find legal placement for cell 'g_port[5].u_slice.u_scheduler.base_due_TRELLIS_FF_Q_52' of type 'TRELLIS_FF' after 10001 attempts` |
 | 4529b56 | 75,225 (89%) | 65,356 | heap without the attempt limit (`PLACER_OPTIONS="--placer-heap-cell-placement-timeout 0"`) | still in the analytical placer when the work was handed over |
 
@@ -67,7 +67,34 @@ Info: Strict legalising 93819 cells...
 
 The block RAMs and multipliers legalise at once. The logic does not. The transmit-only image of 63e0abb had 77,099 COMB cells (92%) but 55,715 flops, and the static placer legalised it in well under the 18 to 35 minutes of its whole placement. With the receive path the image has 10,000 more flops (the counter unit alone holds 1,142 a port, the engine 3,048). The static placer's legaliser rips up and retries cells whose slice has no room for their clock, reset and enable, and the likely cause is that it finds too few slices with room for these flops at 78%. The heap placer's own legaliser stopped on a flop, which points the same way. The next fixes are fewer flops: the counter unit's per-port counters and snapshot copy in distributed RAM (about 600 flops a port for about 90 cells), and the engine's wide holding registers.
 
-No clock, hold or bus-skew figure exists for this image, and no bitstream. The placement picture in `runs/` is still that of 37c08b7. The pipelining that the last routes asked for is built: the time base retimes its own resets, the MAC registers its load decision a cycle ahead with a register after the ring, the slice registers one select per unit, and the bridge's pins sit in their I/O cells. None of it has been timed in place.
+To test the cause we placed a variant of aba70cb in which the counter unit of every port is replaced by a stub that answers the bus and takes every event, which takes out 9,600 flops and 7,800 COMB cells (`make pnr` on a scratch tree, static placer, seed 1). It packed to 66,279 COMB cells (79%) and 55,684 flops (66%), and its legalisation finished within minutes. The placer's estimate after placement was:
+
+```
+Info: Max frequency for clock '$glbnet$clk_tx': 79.13 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$clk_core': 60.77 MHz (FAIL at 62.50 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN': 70.27 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock '$glbnet$rgmii_rxc[5]$TRELLIS_IO_IN': 111.41 MHz (FAIL at 125.00 MHz)
+```
+
+The receive clocks, which met 206 MHz out of context, are estimated at 70 to 111 MHz in the device. The placer's estimate names no path, so which receive paths are long is not known yet. 
+
+Router1 then routed the variant completely in 2,824 s:
+
+```
+$glbnet$clk_core: 70.18 MHz against 62.50 MHz, PASS
+$glbnet$clk_tx: 92.71 MHz against 125.00 MHz, FAIL
+$glbnet$rgmii_rxc[0]$TRELLIS_IO_IN: 73.80 MHz against 125.00 MHz, FAIL
+$glbnet$rgmii_rxc[5]$TRELLIS_IO_IN: 104.88 MHz against 125.00 MHz, FAIL
+$glbnet$usb_clk$TRELLIS_IO_IN: 78.33 MHz against 60.00 MHz, PASS
+```
+
+- Every receive clock misses (73.80 to 104.88 MHz). The path of port 0 runs from `u_rx_mac.stamp_gray` through a chain of 16 LUTs, one a bit, into `stamp`: the MAC decodes the Gray copy of `C` in one cycle as a ripple of XORs. The fix is the decode over two cycles or as a prefix XOR, as the time base does for `C`, and it is not built.
+- clk_tx runs from the MAC's load flag registers of port 2 through the flush logic to the clock enable of the commit queue's read pointer, 8.88 of 10.79 ns in routing across 16 columns.
+- clk_core meets with 12% to spare. Its path runs from a slice's registered bus address through the window decode into the registered select of the receive unit.
+- The variant is not the product, since its counter units count nothing. Hold was not checked on it and no bitstream was packed.
+
+
+No clock, hold or bus-skew figure exists for the image itself, and no bitstream. The placement picture in `runs/` is still that of 37c08b7. The pipelining that the last routes asked for is built: the time base retimes its own resets, the MAC registers its load decision a cycle ahead with a register after the ring, the slice registers one select per unit, and the bridge's pins sit in their I/O cells. None of it has been timed in place.
 
 ## Not met or not checked
 
