@@ -132,7 +132,7 @@ Command
    * - last
      - CRC-8 of bytes 1 to the byte before it
 
-The CRC-8 has polynomial 0x07, initial value 0, no reflection and no final XOR, so the CRC of the ASCII string ``123456789`` is 0xF4. A multi-word command accesses consecutive addresses. Only a write carries data words, so a read, a bridge reset and an unknown operation are all 8-byte commands.
+The CRC-8 has polynomial 0x07, initial value 0, no reflection and no final XOR, so the CRC of the ASCII string ``123456789`` is 0xF4. A multi-word command accesses consecutive addresses, and the address wraps from 0xFFFFFF to 0. Only a write carries data words, so a read, a bridge reset and an unknown operation are all 8-byte commands.
 
 Response
 ~~~~~~~~
@@ -210,11 +210,11 @@ Global control (0x000000)
      - ``RESET_REQUEST``
      - W
      - 0
-     - [0] rst_core, [1] rst_tx, [15:8] rst_rx of each port; a written 1 asserts the reset after the response has been sent and holds it for 16 cycles of its domain, and its release then takes 3 more cycles
+     - [0] rst_core, [1] rst_tx, [15:8] rst_rx of each port; a written 1 asserts the reset once the write has been carried out, which can be before its response has been sent, and holds it for 16 cycles of its domain, and its release then takes 3 more cycles; the bridge and the global registers are reset by por alone, so the response is never lost
    * - 0x000005
      - ``RESET_STATUS``
      - R
-     - 0
+     - 0x0000FF00
      - [0] core, [1] tx, [15:8] rx domains in reset
    * - 0x000008
      - ``BRIDGE_CRC_ERRORS``
@@ -272,7 +272,7 @@ Time base (0x000100)
      - ``START_TIME_LO``, ``START_TIME_HI``
      - RW
      - 0
-     - start time ``S`` in ns
+     - start time ``S`` in ns; an armed start is compared with ``START_TIME`` as it stands, so a write moves it, and both words are written only while no start is armed
    * - 0x00010A
      - ``START``
      - W
@@ -287,7 +287,7 @@ Time base (0x000100)
      - ``STOP``
      - W
      - 
-     - [7:0] ports that stop at once; an armed start for them is cancelled
+     - [7:0] ports that stop at once; an armed start for them is cancelled, and a ``STOP`` that cancels every port of an armed start disarms it
    * - 0x000110
      - ``RATE``
      - R
@@ -368,7 +368,7 @@ Port windows (0x100000 + 0x100000 x p)
      - ``STOP``
      - W
      - 
-     - any write stops this port at once
+     - any write stops this port at once; it cancels no armed start, which runs when it arrives
    * - 0x00020 to 0x00023
      - ``SEED0`` to ``SEED3``
      - RW
@@ -410,7 +410,7 @@ Port windows (0x100000 + 0x100000 x p)
      - 0
      - word ``a`` (0 to 4,095)
 
-The port registers fare as follows across the resets of the core and transmit domains. The RAMs, seeds and extra gap are configuration and take their reset values only when the device is configured, while the scheduler's registers are cleared, so the host writes ``STREAM_ENABLE`` again before the next start.
+The port registers fare as follows across the resets of the core and transmit domains. The RAMs, seeds and extra gap are configuration and take their reset values only when the device is configured, while the scheduler's registers are cleared, so the host writes ``STREAM_ENABLE`` again before the next start. por resets everything except the stream table, template and modifier RAMs, the seeds, ``IFG_EXTRA`` and the tag map, which take their values only at configuration, and ``LATENCY_WINDOW`` returns to 1 s.
 
 .. list-table::
    :header-rows: 1
@@ -472,47 +472,47 @@ Every frame is counted in exactly one of ``RX_ER_FRAMES``, ``RX_OVERSIZE``, ``RX
    * - 0x00048, 0x00049
      - ``SET_FRAMES_LO``, ``SET_FRAMES_HI``
      - R
-     - 0
+     - undefined
      - frames, [39:0] over the two words
    * - 0x0004A, 0x0004B
      - ``SET_BYTES_LO``, ``SET_BYTES_HI``
      - R
-     - 0
+     - undefined
      - bytes, [47:0] over the two words
    * - 0x0004C
      - ``SET_LOST``
      - R
-     - 0
+     - undefined
      - lost frames, two's complement
    * - 0x0004D
      - ``SET_LATE``
      - R
-     - 0
+     - undefined
      - late frames
    * - 0x0004E
      - ``SET_DUPLICATES``
      - R
-     - 0
+     - undefined
      - [23:0] duplicate frames
    * - 0x0004F, 0x00050
      - ``SET_LATENCY_MIN``, ``SET_LATENCY_MAX``
      - R
-     - 0
+     - undefined
      - ns
    * - 0x00051, 0x00052
      - ``SET_LATENCY_SUM_LO``, ``SET_LATENCY_SUM_HI``
      - R
-     - 0
+     - undefined
      - ns, [55:0] over the two words
    * - 0x00053
      - ``SET_NEXT_SEQ``
      - R
-     - 0
+     - undefined
      - ``E``, one above the highest sequence seen
    * - 0x00054
      - ``SET_SEQ_WINDOW``
      - R
-     - 0
+     - undefined
      - bit ``i`` set when sequence ``E - 1 - i`` has been seen
    * - 0x00060
      - ``RX_FRAMES``
@@ -565,7 +565,7 @@ Every frame is counted in exactly one of ``RX_ER_FRAMES``, ``RX_OVERSIZE``, ``RX
      - 0
      - entry for tag ``t`` = 128 x transmit port + stream: [6:0] counter set, [7] mapped
 
-The ``SET_*`` words read the last copy made by ``RX_SNAPSHOT``. The counter sets, the per-port counters and the tag map keep their contents across rst_rx and rst_core. The per-port counters and the counter sets are cleared by ``RX_CLEAR`` and by por, and the tag map holds 0 after configuration.
+The ``SET_*`` words read the last copy made by ``RX_SNAPSHOT`` and are undefined until the first ``RX_SNAPSHOT`` after por. The counter sets, the per-port counters and the tag map keep their contents across rst_rx and rst_core. The per-port counters and the counter sets are cleared by ``RX_CLEAR`` and by por, and the tag map holds 0 after configuration.
 
 Writes that are refused
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,7 +599,7 @@ Requests that meet
    * - a write to a stream that is being disabled
      - refused until ``STREAM_DRAINED`` shows the stream; the first write after that bit is seen is accepted
    * - start against stop against a pending start
-     - ``STOP`` cancels an armed start for the ports it names; a start already delivered to a port is stopped by a later ``STOP``; a start written while one is armed or being delivered is refused. A ``STOP`` written while a start is being delivered is answered only after the start has arrived, so the stop reaches the slices after it
+     - the global ``STOP`` cancels an armed start for the ports it names, and a port's own ``STOP`` stops the port at once but cancels no armed start, which runs when it arrives; a start already delivered to a port is stopped by a later ``STOP``; a start written while one is armed or being delivered is refused. A global ``STOP`` written while a start is being delivered is answered only after the start has arrived, so the stop reaches the slices after it
    * - a start delivered to a running port
      - the port restarts: the heap is rebuilt and every stream returns to its start state, and frames already released are sent first because ``wire_free`` carries over
    * - any access to a target in reset

@@ -469,7 +469,7 @@ It repeats this as a restart of a running port with frames in flight, within the
 
 For the top-level case of reads during a start, every port starts in the cycle that the start names and its first frame follows the model, because the build of each port takes the same number of cycles with or without host reads, 1,482 to 1,502 of the 4,096 core cycles between the start's arrival and its start cycle.
 
-``STREAM_ENABLE`` is sampled at a start. Clearing a stream's bit while the port runs removes the stream at its next pop. Setting it while the port runs takes effect at the next start. ``STOP`` empties the heap at once, and frames already released are still sent. The port stops running when its heap is empty, whether through ``STOP``, through removal of its last stream or because no stream was enabled at the start.
+``STREAM_ENABLE`` is sampled at a start. Clearing a stream's bit while the port runs removes the stream at its next pop if its bit is still clear then. Setting it while the port runs takes effect at the next start. ``STOP`` empties the heap at once, and frames already released are still sent. The port stops running when its heap is empty, whether through ``STOP``, through removal of its last stream or because no stream was enabled at the start.
 
 A stream is drained when it is not in the heap and every frame released for it has passed the engine's modifier write-back. ``STREAM_DRAINED`` shows this per stream. The scheduler keeps the streams of the frames in flight in a queue of eight in release order, which is also the order of the write-backs. It arms no release while eight are in flight, so the queue never overflows. The queue covers the engine, which holds at most two frames between release and write-back, and up to seven frames of one stream. A stream that leaves the heap is drained at once if none of its frames is queued. Otherwise its queued frames are marked, and the write-back of the last one drains the stream.
 
@@ -534,7 +534,7 @@ A value of ``n = ceil(w / 32)`` lanes is held lane 0 first, lane 0 being the lea
    * - whole-field random
      - none
    * - list
-     - [11:0] entry count minus 1 and [23:12] entry pointer, then the current index (written by the engine). Entry ``i`` is ``n`` lanes at ``entry pointer + i * n``
+     - [11:0] entry count minus 1 and [23:12] entry pointer, then the index of the entry that the next frame uses, i mod count (written by the engine). Entry ``i`` is ``n`` lanes at ``entry pointer + i * n``
 
 Eight 32-bit counters take 8 + 8 x 3 = 32 words, so all 128 streams can have eight counters at once in the 4,096 words.
 
@@ -681,9 +681,9 @@ After each window a PI loop computes the rate word bit-serially in 115 transmit 
 Loss and holdover
 ~~~~~~~~~~~~~~~~~
 
-The 10 MHz input is lost when no edge has been seen for 250 cycles (2 us). PPS is lost when no pulse has arrived 0.5 ms after it was due, which is 125,062,500 cycles after the previous pulse. Both losses are flagged in ``REF_STATUS`` within 1 ms of the missing edge.
+The 10 MHz input is lost when no edge has been seen for 250 cycles (2 us). PPS is lost when no pulse has arrived 0.5 ms after it was due, which is 125,062,500 cycles after the previous pulse. Both losses are flagged in ``REF_STATUS`` within 1 ms of the missing edge. After por both inputs count as if an edge had arrived when ``C`` started, so without any input the 10 MHz is lost 250 cycles and PPS 125,062,500 cycles after por.
 
-While the 10 MHz input is lost with ``REF_CONTROL`` bit 0 set, the loop is in holdover, and ``REF_STATUS`` bit 3 shows it once the loop has been locked. ``R`` holds the locked average, which moves by one sixteenth of the difference to the new rate in every locked epoch. Stamps carry on from the oscillator at that rate. The 10 MHz is taken up again after one second (125,000,000 cycles) without loss. The loop restarts from the average, with the integral preset to the average less 8 ns so that the rate does not jump, and traffic is not disturbed. A lost PPS only suspends the pulse corrections, which resume with the next pulse.
+While the 10 MHz input is lost with ``REF_CONTROL`` bit 0 set, the loop is in holdover, and ``REF_STATUS`` bit 3 shows it once a locked window has moved the rate average at an epoch end. Until then the loop holds 8 ns, and a loss shows no holdover (0x02 with PPS present). ``R`` holds the locked average, which moves by one sixteenth of the difference to the new rate in every locked epoch. Stamps carry on from the oscillator at that rate. The 10 MHz is taken up again after one second (125,000,000 cycles) without loss. The loop restarts from the average, with the integral preset to the average less 8 ns so that the rate does not jump, and traffic is not disturbed. A lost PPS only suspends the pulse corrections, which resume with the next pulse.
 
 Phase steps
 ~~~~~~~~~~~
@@ -773,7 +773,7 @@ The MAC takes one byte in every rx cycle and needs no cycles of its own between 
 - After RX_DV rises the MAC skips bytes of 0x55, any number of them, because a shortened preamble is normal. The first other byte must be the SFD, 0xD5.
 - A frame whose first byte other than 0x55 is not 0xD5, or in which RX_DV falls before such a byte, has no SFD. The MAC ignores the rest of it and writes a status word alone, with ``L = 0`` and bit 27 set.
 - The frame is every byte from the one after the SFD up to the fall of RX_DV, FCS included, and ``L`` is their number.
-- RX_ER while RX_DV is high marks the frame. RX_ER while RX_DV is low (false carrier, carrier extension) is ignored.
+- RX_ER anywhere while RX_DV is high marks the frame, in the preamble and after a byte that is no SFD too. RX_ER while RX_DV is low (false carrier, carrier extension) is ignored.
 - The FCS is bad when the CRC-32 of bytes 0 to L-5 differs from bytes L-4 to L-1 taken least significant byte first, and in every frame shorter than 4 bytes.
 
 Frame classes
@@ -1294,7 +1294,7 @@ Resets
    * - por
      - all
      - power-up, PLL lock, reset button
-     - everything, the time base and ``C`` included
+     - everything, the time base and ``C`` included, except the stream table, template and modifier RAMs, the seeds, ``IFG_EXTRA`` and the tag map, which take their values only at configuration; ``LATENCY_WINDOW`` returns to 1 s
    * - rst_core
      - clk_core
      - ``RESET_REQUEST`` bit 0, por
@@ -1517,7 +1517,7 @@ Every bridge pin is registered in its I/O cell. RXF#, TXE# and the data pass a D
 
 The bridge checks the CRC after the last byte and only then executes the words, one at a time. A word takes at most 42 core cycles and 5 ``usb_clk`` cycles (755 ns): the request crossing, the fabric's register stage each way, the slice's input and output registers, the target's answer within 32 core cycles and the response crossing. A 16-word write is therefore answered at most 13 us after its last byte, and typical registers, which answer in two cycles, take about a third of that.
 
-The 10 ms time-out runs from the sync byte whether or not the host is stalled. The response to a ``RESET_REQUEST`` write is sent before the reset asserts.
+The 10 ms time-out runs from the sync byte whether or not the host is stalled. A ``RESET_REQUEST`` write asserts its reset once the write has been carried out, which can be before its response has been sent. The bridge and the global registers are reset by por alone, so the response is never lost.
 
 Budgets
 -------
