@@ -22,7 +22,7 @@ READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(B
 # because of a timestamp.
 hash = $(shell cat $(1) | sha256sum | cut -c1-12)
 
-.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top cdc-test faults test simulation implementation seeds picture hold hold-test release clean
+.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top cdc-test flow-test faults test simulation implementation seeds picture hold hold-test release clean
 all: pack
 
 $(BUILD):
@@ -80,33 +80,43 @@ PNR_FLAGS := --placer $(PLACER) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) $(PL
 PNR_HASH  := $(call hash,$(LPF) $(FLOORPLAN) <(echo '$(PNR_FLAGS)'))
 PNR_DIR   := $(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$(SEED)
 
-pnr: $(PNR_DIR)/tgen.config
-	@cat $(PNR_DIR)/status
+# A missed clock fails the pnr and bit targets. A run that only explores
+# records it and goes on: `make pnr EXPLORE=1`
+STATUS_FLAGS := $(if $(EXPLORE),--explore)
 
-# nextpnr exits with 1 when a clock misses; scripts/pnr_status.py keeps such a
-# run, which is recorded like any other, and fails on every other error.
+pnr: $(PNR_DIR)/tgen.config
+	python3 scripts/pnr_status.py $$(cat $(PNR_DIR)/exit) $(PNR_DIR)/pnr.log $(PNR_DIR)/status $(STATUS_FLAGS)
+
+# nextpnr exits with 1 when a clock misses. Such a route is kept, so that the
+# verdict is read again without a rerun, and every other error fails here.
 $(PNR_DIR)/tgen.config: $(SYNTH_JSON) | pincheck
 	mkdir -p $(PNR_DIR)
 	code=0; nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $(SEED) \
 	  --report $(PNR_DIR)/report.json --detailed-timing-report --write $(PNR_DIR)/routed.json \
 	  --sdf $(PNR_DIR)/tgen.sdf --textcfg $@.part -l $(PNR_DIR)/pnr.log > /dev/null 2>&1 || code=$$?; \
-	python3 scripts/pnr_status.py $$code $(PNR_DIR)/pnr.log $(PNR_DIR)/status
+	echo $$code > $(PNR_DIR)/exit; \
+	python3 scripts/pnr_status.py $$code $(PNR_DIR)/pnr.log $(PNR_DIR)/status --explore
 	mv $@.part $@
 
-# The other three seeds of the release run side by side, each on its own core.
-SEEDS := $(SEED) 2 3 4
-seeds: $(SYNTH_JSON) | pincheck
-	for seed in $(filter-out $(SEED),$(SEEDS)); do \
+# The three further seeds run side by side, each on its own core. Only one of
+# them has to meet, so every seed's timing and hold verdicts are recorded for
+# the release gate, and only a run that cannot be judged fails here.
+FURTHER   := $(wordlist 1,3,$(filter-out $(SEED),2 3 4 5))
+SEED_DIRS := $(foreach seed,$(SEED) $(FURTHER),$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$(seed))
+
+seeds: $(PNR_DIR)/tgen.config | pincheck
+	for seed in $(FURTHER); do \
 	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; mkdir -p $$dir; \
 	  ( code=0; nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(SYNTH_JSON) $(PNR_FLAGS) --seed $$seed \
-	      --report $$dir/report.json --sdf $$dir/tgen.sdf --textcfg $$dir/tgen.config -l $$dir/pnr.log > /dev/null 2>&1 || code=$$?; \
+	      --report $$dir/report.json --detailed-timing-report --sdf $$dir/tgen.sdf --textcfg $$dir/tgen.config \
+	      -l $$dir/pnr.log > /dev/null 2>&1 || code=$$?; \
 	    echo $$code > $$dir/exit ) & \
 	done; wait
-	for seed in $(filter-out $(SEED),$(SEEDS)); do \
-	  dir=$(BUILD)/pnr/$(SYNTH_HASH)-$(PNR_HASH)-seed$$seed; echo "seed $$seed:"; \
-	  python3 scripts/pnr_status.py $$(cat $$dir/exit) $$dir/pnr.log $$dir/status || exit 1; \
-	  python3 scripts/hold_check.py $$dir/tgen.sdf --report $$dir/hold.txt $(HOLD_FLAGS) || exit 1; \
-	done
+	failed=0; for dir in $(SEED_DIRS); do \
+	  echo "$$dir:"; \
+	  python3 scripts/pnr_status.py $$(cat $$dir/exit) $$dir/pnr.log $$dir/status --explore || failed=1; \
+	  python3 scripts/hold_check.py $$dir/tgen.sdf --report $$dir/hold.txt $(HOLD_FLAGS) || [ $$? -eq 1 ] || failed=1; \
+	done; exit $$failed
 
 # HOLD
 # nextpnr times setup only, so hold is checked on the SDF of the routed image.
@@ -123,12 +133,16 @@ hold-test:
 cdc-test: | $(BUILD)
 	python3 scripts/cdc_check.py --self-test tests/cases/cdc_* --work $(abspath $(BUILD))/cdc-test
 
+# The release gate on recorded seed folders, in the same way.
+flow-test: | $(BUILD)
+	python3 scripts/release_gate.py --self-test tests/cases/flow_* --work $(abspath $(BUILD))/flow-test
+
 picture: $(PNR_DIR)/tgen.config
 	python3 scripts/placement_picture.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png
 
 bit: $(PNR_DIR)/tgen.bit
 
-$(PNR_DIR)/tgen.bit: $(PNR_DIR)/tgen.config
+$(PNR_DIR)/tgen.bit: $(PNR_DIR)/tgen.config | pnr
 	ecppack --compress $< $@.part
 	mv $@.part $@
 
@@ -196,7 +210,7 @@ faults:
 test: simulation implementation faults
 
 simulation:
-	$(MAKE) lint pincheck hold-test cdc-test model-test unit
+	$(MAKE) lint pincheck hold-test cdc-test flow-test model-test unit
 	$(MAKE) -j2 cases top
 
 implementation:
@@ -207,12 +221,21 @@ clean:
 
 # RELEASE
 # Full-size runs outside CI: every result below is rebuilt from committed files.
+# The committed seed is routed in explore mode, so that all four seeds are
+# reported before the gate judges them and the bitstream is packed. The
+# crossing check runs on every seed and leaves its verdict in the seed's
+# cdc.txt, where the gate reads it.
 release:
 	$(MAKE) test
 	$(MAKE) unit-release
 	$(MAKE) cases-long
-	$(MAKE) pnr hold picture bit
+	$(MAKE) pnr picture EXPLORE=1
 	$(MAKE) seeds
+	for dir in $(SEED_DIRS); do \
+	  python3 scripts/cdc_check.py --netlist $(SYNTH_JSON) --routed $$dir/report.json > $$dir/cdc.txt 2>&1 || true; \
+	  echo "$$dir: $$(tail -n 1 $$dir/cdc.txt)"; \
+	done
+	python3 scripts/release_gate.py $(SEED_DIRS)
+	$(MAKE) bit
 	$(MAKE) ooc
-	python3 scripts/cdc_check.py --netlist $(SYNTH_JSON)
 	python3 scripts/pinplan.py --check

@@ -7,6 +7,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from pnr_status import REQUIRED as IMAGE_CLOCKS
+
 SOURCE_PERIOD_NS = 8.0
 PLL_CLOCKS = ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
 METHODS = ("dual-clock RAM", "held word", "synchronous input")
@@ -516,6 +518,7 @@ def check(netlist, entries):
     groups = defaultdict(set)     # (from, to, method, signal) -> sink names
     errors = []
     synchronizers = []            # (first stage, its foreign sources)
+    held = []                     # (source bit, its domain, sink cell, its domain, qualifiers)
 
     def sink_label(cell_name, group):
         if cell_name in design.flops:
@@ -574,6 +577,8 @@ def check(netlist, entries):
                 elif method == "held word" and source_cell in design.flops and not netlist.bits(source_cell, ["CE"]):
                     errors.append(f"held word {netlist.name(bit)} has no clock enable, so it changes in every "
                                   f"cycle of {source_domain} and is not held")
+                if method == "held word" and entry and qualifiers and kind == "flop":
+                    held.append((bit, source_domain, cell_name, domain, qualifiers))
         if reset:
             reset_marks = cones.union(reset)
             if any(mark[0] != domain and mark[1] != "synchronizer" for mark in reset_marks):
@@ -604,6 +609,9 @@ def check(netlist, entries):
     for entry in entries:
         if entry["found"] == 0:
             errors.append(f"{entry['where']}: listed crossing not found in the netlist: {entry['text']}")
+    design.held_words = held
+    design.toggles = {design.chain_root[design.flops[cell_name][1]]: (cell_name, sources)
+                      for cell_name, sources in synchronizers}
     return groups, errors, design, cones
 
 
@@ -616,6 +624,54 @@ def report(groups):
         print(f"{source} -> {sink}")
         for (method, signal), count in sorted(by_pair[(source, sink)].items()):
             print(f"  {method:20s} {signal}  ({count} {'sink' if count == 1 else 'sinks'})")
+
+
+# ROUTED REPORT
+
+# nextpnr packs a carry cell and a distributed RAM into parts named after the cell.
+PACKED_PART = re.compile(r"\$(CCU2_COMB[01]|DPRAM_COMB[0-3]|RAMW_SLICE)$")
+
+
+class Routed:
+    """Arrival times of a nextpnr report written with --detailed-timing-report.
+
+    Every endpoint of a net is a register input, and its delay is the fastest
+    and slowest arrival after the launching clock edge, clock to output, logic
+    and routing included. An input reached from two clocks is listed twice, and
+    the report does not say which entry belongs to which clock.
+    """
+
+    def __init__(self, path):
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            timings = report["detailed_net_timings"]
+            paths = report["critical_paths"]
+            self.fmax = report["fmax"]
+            self.delay = {}       # (driver cell, sink cell) -> (fast, slow)
+            self.arrival = {}     # sink cell -> (fast, slow) over its inputs
+            for net in timings:
+                driver = PACKED_PART.sub("", net["driver"])
+                for endpoint in net.get("endpoints", []):
+                    sink = PACKED_PART.sub("", endpoint["cell"])
+                    value = endpoint["delay"]
+                    fast, slow = (float(value[0]), float(value[-1])) if isinstance(value, list) else (float(value),) * 2
+                    for table, key in ((self.delay, (driver, sink)), (self.arrival, sink)):
+                        old_fast, old_slow = table.get(key, (fast, slow))
+                        table[key] = (min(fast, old_fast), max(slow, old_slow))
+            steps = [step for critical in paths for step in critical["path"]]
+            self.setup = max((float(step["delay"]) for step in steps if step["type"] == "setup"), default=0.0)
+        except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
+            raise CheckError(f"cannot read routed report {path}: {error}; "
+                             "it must come from nextpnr --report with --detailed-timing-report")
+
+    def period(self, domain):
+        """Constrained period in ns of the clock that nextpnr names after the domain."""
+        found = [name for name in self.fmax if name == domain or domain in name.split("$")]
+        if len(found) != 1:
+            raise CheckError(f"routed report has {len(found)} clocks named like {domain}"
+                             + (f": {', '.join(found)}" if found else ""))
+        return 1000.0 / float(self.fmax[found[0]]["constraint"])
 
 
 # ROUTED SKEW
@@ -634,28 +690,15 @@ def gray_buses(netlist, design, cones):
     return {name: bits for name, bits in buses.items() if len(bits) > 1}
 
 
-def check_skew(report_path, netlist, design, cones):
-    try:
-        with open(report_path) as handle:
-            timings = json.load(handle)["detailed_net_timings"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        raise CheckError(f"cannot read routed report {report_path}: {error}; "
-                         "it must come from nextpnr --report with --detailed-timing-report")
-    # Each endpoint gives the fastest and slowest corner of its route delay.
-    delay = {}
-    for net in timings:
-        for endpoint in net.get("endpoints", []):
-            value = endpoint["delay"]
-            fast, slow = (float(value[0]), float(value[-1])) if isinstance(value, list) else (float(value),) * 2
-            delay[(net["driver"], endpoint["cell"])] = (fast, slow)
+def check_skew(routed, netlist, design, cones):
     errors, rows = [], []
     for name, bits in sorted(gray_buses(netlist, design, cones).items()):
         delays = []
         for label, sink, source_bit, source_cell in bits:
-            if (source_cell, sink) not in delay:
+            if (source_cell, sink) not in routed.delay:
                 errors.append(f"routed report has no direct net from {source_cell} to {sink} ({label})")
                 continue
-            delays.append(delay[(source_cell, sink)])
+            delays.append(routed.delay[(source_cell, sink)])
         if not delays:
             continue
         low = min(fast for fast, _ in delays)
@@ -672,21 +715,78 @@ def check_skew(report_path, netlist, design, cones):
     return errors
 
 
+# ROUTED HELD WORDS
+
+def check_held(routed, netlist, design):
+    errors = []
+    rows = {}                     # toggle -> [sinks, slowest word, its bound]
+    for source_bit, source_domain, sink_cell, domain, qualifiers in design.held_words:
+        name = netlist.name(source_bit)
+        firsts = sorted({design.toggles[qualifier][0] for qualifier in qualifiers if qualifier in design.toggles
+                         and any(item[1] == source_domain and item[2] == "flop"
+                                 for item in design.toggles[qualifier][1])})
+        if not firsts:
+            errors.append(f"held word {name} into {sink_cell} has no toggle synchronizer from {source_domain}")
+            continue
+        missing = [cell for cell in [sink_cell] + firsts if cell not in routed.arrival]
+        if missing:
+            errors.append(f"held word {name} into {sink_cell} cannot be bounded: the routed report has no "
+                          f"arrival at {', '.join(missing)}")
+            continue
+
+        # The word and its toggle leave their registers on one source edge. The first stage takes
+        # the toggle at the earliest on the first destination edge after the toggle's arrival, the
+        # second stage one period later, and the edge detect loads the word one period after that.
+        # So the word's slowest arrival must lie below the toggle's fastest arrival plus two
+        # destination periods, less the largest setup time of the report's critical paths. Clock to
+        # output is in both arrivals and cancels. The report does not tell the clocks of an input
+        # apart, so the slowest arrival at any input of the word's register is taken.
+        toggle = min(routed.arrival[cell][0] for cell in firsts)
+        word = routed.arrival[sink_cell][1]
+        bound = toggle + 2 * routed.period(domain) - routed.setup
+
+        row = rows.setdefault(" ".join(netlist.name(design.flops[cell][1]) for cell in firsts), [0, None, None])
+        row[0] += 1
+        if row[1] is None or word - bound > row[1] - row[2]:
+            row[1], row[2] = word, bound
+        if word >= bound:
+            errors.append(f"held word {name} arrives at {sink_cell} after {word:.3f} ns, not below {bound:.3f} ns "
+                          f"(toggle {toggle:.3f} ns plus two {domain} periods less {routed.setup:.3f} ns setup)")
+    print("routed arrival of the held words against their toggles (ns)")
+    for toggle, (count, word, bound) in sorted(rows.items()):
+        print(f"  {toggle:60s} {count:4d} sinks  slowest {word:7.3f}  bound {bound:7.3f}")
+    if not rows:
+        print("  none")
+    return errors
+
+
 def run(args):
     netlist = Netlist(args.netlist, args.top)
     entries = read_table(args.crossings)
     groups, errors, design, cones = check(netlist, entries)
     report(groups)
     if args.routed:
-        errors += check_skew(args.routed, netlist, design, cones)
+        routed = Routed(args.routed)
+        errors += check_skew(routed, netlist, design, cones)
+        errors += check_held(routed, netlist, design)
     else:
-        print("routed skew: not run, no routed report given")
+        print("routed delays: not checked, no routed report given")
     errors = list(dict.fromkeys(errors))
+    sys.stdout.flush()
     for error in errors:
-        print(f"cdc_check: {error}", file=sys.stderr)
+        print(f"cdc_check: {error}", file=sys.stderr, flush=True)
     print(f"cdc_check: {sum(len(sinks) for sinks in groups.values())} crossing sinks, "
           f"{len(entries)} table entries, {len(errors)} errors")
-    return 1 if errors else 0
+    return verdict(len(errors), bool(args.routed))
+
+
+def verdict(errors, routed):
+    """The last line of every run, which the release gate reads."""
+    if errors:
+        print(f"cdc_check: failed, {errors} {'error' if errors == 1 else 'errors'}", flush=True)
+        return 1
+    print(f"cdc_check: {'passed with routed delays' if routed else 'passed on the netlist only'}", flush=True)
+    return 0
 
 
 # SELF-TEST
@@ -718,8 +818,14 @@ def self_test(folders, work):
         command = [sys.executable, __file__, "--netlist", netlist, "--crossings", settings["crossings"][0]]
         if settings["route"]:
             routed = os.path.join(out, "report.json")
+            # A case clock named like a clock of the image is timed at its constraint, and any other at 125 MHz.
+            clocks = os.path.join(out, "clocks.py")
+            with open(clocks, "w") as handle:
+                for clock, frequency in IMAGE_CLOCKS.items():
+                    handle.write(f"if {clock!r} in ctx.nets:\n    ctx.addClock({clock!r}, {frequency})\n")
             subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "7", "--out-of-context",
-                            "--placer", "heap", "--seed", "1", "--json", netlist, "--report", routed,
+                            "--placer", "heap", "--seed", "1", "--freq", "125", "--pre-pack", clocks,
+                            "--json", netlist, "--report", routed,
                             "--detailed-timing-report", "-l", os.path.join(out, "pnr.log"), "--quiet"],
                            check=False)
             if settings["route"][0] == "delay":
@@ -741,7 +847,7 @@ def self_test(folders, work):
 
 
 def delay_one_bit(routed, extra, net_name, out):
-    """A copy of the report with one synchronizer input net made slower, the bad input of the skew check."""
+    """A copy of the report with one net arriving later at its first endpoint, the bad input of the routed checks."""
     report = json.load(open(routed))
     nets = [net for net in report["detailed_net_timings"] if net_name in net["net"]]
     if not nets:
@@ -768,8 +874,9 @@ def main():
             raise CheckError("no netlist given")
         return run(args)
     except CheckError as error:
-        print(f"cdc_check: {error}", file=sys.stderr)
-        return 1
+        sys.stdout.flush()
+        print(f"cdc_check: {error}", file=sys.stderr, flush=True)
+        return verdict(1, bool(args.routed))
 
 
 if __name__ == "__main__":

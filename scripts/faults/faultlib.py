@@ -22,10 +22,18 @@ TOKEN = re.compile(r"""
 """, re.X)
 
 
+PYTHON_STRING = re.compile(r"""[rRbBfFuU]{0,2}(?:'(?:[^'\\]|\\.)*'|"(?:[^"\\]|\\.)*")""")
+LOGIC_FILES = (".sv", ".v", ".svh", ".py")
+
+
 def code_part(text, path):
     if path.endswith((".sv", ".v", ".svh")):
         text = re.sub(r"/\*.*?\*/", lambda m: " " * len(m.group(0)), text)
         cut = text.find("//")
+    elif path.endswith(".py"):
+        # Strings are blanked, so no site falls inside a message or a pattern.
+        text = PYTHON_STRING.sub(lambda m: " " * len(m.group(0)), text)
+        cut = text.find("#")
     else:
         cut = text.find("#")
     return text if cut < 0 else text[:cut]
@@ -305,7 +313,7 @@ def sites(operator, line, path, other_sites=()):
     code = code_part(line, path)
     if operator == "constraint_setting":
         return sites_constraint_setting(code, path, other_sites)
-    if not path.endswith((".sv", ".v", ".svh")):
+    if not path.endswith(LOGIC_FILES):
         return []
     return {
         "invert_condition": sites_invert_condition,
