@@ -110,7 +110,7 @@ def scratch_copy(case, path, start_ns=None, run=None):
 def read_directives(case):
     settings = {"stall": 0, "bridge_errors": 0, "abandon": 0, "host_reset": 0,
                 "second_start": 0, "reference": 0, "reset_kind": 0,
-                "reset_at": 0, "restart_ns": 0, "start_reads": 0, "bus_top": 0,
+                "reset_at": 0, "restart_ns": 0, "start_reads": 0, "bus_top": 0, "tag_map_reads": 0, "drain": 0,
                 "switch": [], "phy": {}, "host": [], "expect": [], "receive": 0}
     for where, words in case["directives"]:
         if not words:
@@ -121,9 +121,11 @@ def read_directives(case):
             if not 0 < settings["stall"] < 100:
                 raise CaseError(f"{where}: stall percentage out of 1 to 99")
         elif name in ("bridge_errors", "abandon", "host_reset", "second_start", "reference",
-                      "start_reads", "bus_top") \
+                      "start_reads", "bus_top", "tag_map_reads") \
                 and len(words) == 1:
             settings[name] = 1
+        elif name == "drain" and len(words) == 2:
+            settings["drain"] = number(words[1], where)
         elif receive_directive(settings, where, words):
             pass
         elif name == "reset" and len(words) == 5 and words[1] in ("core", "tx") \
@@ -361,13 +363,13 @@ def parse_frames(text):
     return frames
 
 
-def model_frames(model, case, directory, name, start_ns, run):
+def model_frames(model, case, directory, name, start_ns, run, tail):
     base = os.path.join(directory, f"{name}.cfg")
     scratch_copy(case, base, start_ns=start_ns, run=run)
     window = parse_frames(run_model(model, "frames", base))
 
     longer = os.path.join(directory, f"{name}_tail.cfg")
-    scratch_copy(case, longer, start_ns=start_ns, run=run + TAIL_CYCLES)
+    scratch_copy(case, longer, start_ns=start_ns, run=run + tail)
     extended = parse_frames(run_model(model, "frames", longer))
 
     for port in range(PORTS):
@@ -505,8 +507,11 @@ def main():
             handle.write(f"{address:06x} {data:08x}\n")
 
     # Expected frames
+    # Released frames still leave after STOP, for longer than TAIL_CYCLES where
+    # a large IFG_EXTRA spaces them, so a case can name its own drain time.
+    tail = max(TAIL_CYCLES, settings["drain"])
     window, extended = model_frames(arguments.model, case, directory, "phase_1",
-                                    case["start_ns"], case["run"])
+                                    case["start_ns"], case["run"], tail)
     plain = parse_frames(run_model(arguments.model, "frames", arguments.case))
     if plain != window:
         raise CaseError("model frames of the case and of its scratch copy differ")
@@ -517,7 +522,7 @@ def main():
                      start_cycle + settings["reset_at"] - 4)
         restart_cycle = (settings["restart_ns"] + 7) // 8
         window, extended = model_frames(arguments.model, case, directory, "phase_2",
-                                        settings["restart_ns"], case["run"])
+                                        settings["restart_ns"], case["run"], tail)
         write_expect(directory, 2, window, extended, None)
     else:
         write_expect(directory, 1, window, extended, None)
@@ -556,10 +561,12 @@ def main():
         "second_start": settings["second_start"],
         "reference": settings["reference"],
         "start_reads": settings["start_reads"],
+        "tag_map_reads": settings["tag_map_reads"],
+        "drain": settings["drain"],
         "receive": 1 if settings["receive"] or case["rx_maps"] else 0,
         "top": "bus" if settings["bus_top"] else "pins",
         "scratch_address": 0x100000 * (SCRATCH_PORT + 1) + 0x20000 + 32 * SCRATCH_STREAM,
-        "cycle_limit": last_cycle + 3 * TAIL_CYCLES,
+        "cycle_limit": last_cycle + 3 * TAIL_CYCLES + settings["drain"],
     }
     with open(os.path.join(directory, "plusargs.txt"), "w") as handle:
         for key, value in options.items():

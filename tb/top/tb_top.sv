@@ -46,9 +46,10 @@ module tb_top #(
   // SETTINGS
   string       directory;
   longint      start_ns, start_cycle, window_end, restart_ns, restart_cycle, restart_window_end;
-  longint      reset_at, cycle_limit;
+  longint      reset_at, cycle_limit, drain;
   int          start_mask, reset_kind, stall, scratch_address;
   int          bridge_errors, abandon, host_reset, second_start, reference, start_reads, receive;
+  int          tag_map_reads;
   int          errors = 0;
   int          engine_bound [8];
   int          started_streams [8];
@@ -83,6 +84,8 @@ module tb_top #(
     reference          = int'(plus_long("reference"));
     start_reads        = int'(plus_long("start_reads"));
     receive            = int'(plus_long("receive"));
+    tag_map_reads      = int'(plus_long("tag_map_reads"));
+    drain              = plus_long("drain");
     scratch_address    = int'(plus_long("scratch_address"));
     cycle_limit        = plus_long("cycle_limit");
     if (plus_long("preset") != longint'(CYCLE_PRESET)) begin
@@ -702,6 +705,30 @@ module tb_top #(
     if (!ok) fail($sformatf("read of %0d words at %06x: status %02x", words, address, status));
   endtask
 
+  // Tag map before the load: the whole map of port 0 and four bursts spread over each
+  // other port, at an offset of its own
+  task automatic read_tag_maps();
+    logic ok;
+    int   entries = 0, nonzero = 0;
+    for (int p = 0; p < 8; p++)
+      for (int burst = 0; burst < 64; burst++)
+        if (p == 0 || burst % 16 == (3 * p) % 16) begin
+          read_burst(port_address(p, 'h40000 + 16 * burst), 16, ok);
+          if (ok)
+            for (int i = 0; i < 16; i++) begin
+              entries++;
+              if (read_data[i] !== 32'h0) begin
+                nonzero++;
+                if (nonzero <= 8)
+                  fail($sformatf("tag map of port %0d entry %0d reads %08x before any write, expected 0",
+                                 p, 16 * burst + i, read_data[i]));
+              end
+            end
+        end
+    $display("tag map: %0d entries read at power-up, %0d nonzero, by cycle %0d", entries, nonzero, cycle);
+    if (nonzero > 8) fail($sformatf("%0d more tag map entries nonzero before any write", nonzero - 8));
+  endtask
+
   task automatic snapshot_set(int port, int counter_set, int zero, output logic ok);
     logic [7:0] status;
     write_data[0] = 32'(counter_set) | (zero != 0 ? 32'h8000_0000 : 32'h0);
@@ -901,6 +928,8 @@ module tb_top #(
     pins_active = 1'b1;
     $display("out of reset at cycle %0d", cycle);
 
+    if (tag_map_reads) read_tag_maps();
+
     if (bridge_errors) run_bridge_errors();
     if (abandon) run_abandon();
     if (host_reset) run_host_reset();
@@ -931,7 +960,7 @@ module tb_top #(
     // Window, then stop and drain
     wait_cycle(window_end + 64);
     write_word(24'h00010C, 32'hFF, 8'h00);
-    wait_cycle(cycle + 2 * LEAD + 4096);
+    wait_cycle(cycle + (drain > 2 * LEAD + 4096 ? drain : 2 * LEAD + 4096));
     quiet = 1'b1;
     wait_cycle(cycle + 2048);
 

@@ -91,6 +91,8 @@ A `tb` line in a case is ignored by the model. The cases that use them are `test
 | `tb reference` | a clean 10 MHz and one PPS pulse (the reference is not steered to) |
 | `tb reset core CYCLES restart NS` | rst_core requested `CYCLES` after the start cycle, then a new start at `NS` compared with a fresh model run |
 | `tb reset tx CYCLES restart NS` | the same for rst_tx |
+| `tb drain CYCLES` | after `STOP`, wait `CYCLES` transmit cycles for the released frames to leave before the quiet period, and take the longer model run that long past the window (for ports whose `IFG_EXTRA` spaces the released frames wider than 16,384 cycles) |
+| `tb tag_map_reads` | before the load, read the whole tag map of port 0 and four bursts of 16 entries of every other port, each of which must read 0 |
 
 The receive directives count transmit frames from 0 in the order they leave the pins, and cycles from the start cycle.
 
