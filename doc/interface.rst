@@ -292,12 +292,12 @@ Time base (0x000100)
      - ``RATE``
      - R
      - 0x00000008
-     - [3:0] integer ns of the current rate word
+     - [3:0] integer ns of the current rate word; a read copies the whole word
    * - 0x000111
      - ``RATE_FRAC``
      - R
      - 0
-     - [31:0] fraction of the current rate word
+     - [31:0] fraction of the word copied by the last read of ``RATE``, so ``RATE`` is read first, in the same command or before it
    * - 0x000114
      - ``REF_CONTROL``
      - RW

@@ -666,7 +666,7 @@ The parameters of epoch ``k + 1`` are fixed and published at the start of epoch 
 
 A timed start is a time ``S`` (64-bit ns) and a port mask. The time base raises the start in the first cycle ``c`` with ``time(c + K) >= S``, ``K = 8,192``, and sends ``start_cycle = c + K`` to the selected slices. At the nominal rate this is the first cycle whose time is at least ``S``, ``ceil(S / 8)``, provided that ``S`` is written at least ``K + 64`` cycles ahead. A slice ignores a start cycle that is not later than its ``C_core + LEAD``. A start written while another is armed or being delivered is refused.
 
-Registers that span more than one word are read from a snapshot: writing ``TIME_SNAPSHOT`` copies ``C`` and ``time(C)`` in one cycle, one or two transmit cycles after the write is carried out, and the words are read from the copy. The high half of the time keeps a carry for one cycle once every 8,192 cycles, and the copy waits for it. A read reaches the transmit side at least four transmit cycles after the write's answer, so it always returns the new copy.
+Registers that span more than one word are read from a snapshot: writing ``TIME_SNAPSHOT`` copies ``C`` and ``time(C)`` in one cycle, one or two transmit cycles after the write is carried out, and the words are read from the copy. The high half of the time keeps a carry for one cycle once every 8,192 cycles, and the copy waits for it. A read reaches the transmit side at least four transmit cycles after the write's answer, so it always returns the new copy. The rate word is copied by a read of ``RATE``, and ``RATE_FRAC`` returns the fraction of that copy.
 
 Reference loop
 ~~~~~~~~~~~~~~

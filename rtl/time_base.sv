@@ -504,6 +504,8 @@ module time_base #(
   logic [1:0]  ref_control;
   logic        ref_lost, pps_lost;
   logic        locked, holdover, step_pending;
+  logic        locked_shown;                 // locked, clear from the cycle of a loss
+  logic [35:0] rate_read;                    // rate word taken by a read of RATE
   logic        armed_seen, start_busy_seen;          // one cycle late, for the answers
 
   // A request waits three cycles while its offset is decoded, its read word is taken
@@ -578,6 +580,10 @@ module time_base #(
       stop_empties  <= (armed_mask & ~request_data[7:0]) == 8'd0;
     end
 
+  // The steering clears locked a cycle or two after a loss or a write of
+  // REF_CONTROL, so the status word masks it in the same cycle.
+  assign locked_shown = locked && !ref_lost && ref_control[0];
+
   // Read words
   // Each source passes through a register whose synchronous reset holds it at zero
   // unless its offset is hit, so no select stands in front of the registers and the
@@ -590,11 +596,11 @@ module time_base #(
     read_part[4] <= hit[REG_SNAP_FRAC]   ? snap_time[31:0]   : '0;
     read_part[5] <= hit[REG_START_TIME]  ? start_time[31:0]  : '0;
     read_part[6] <= hit[REG_START_TIME1] ? start_time[63:32] : '0;
-    read_part[7] <= hit[REG_RATE_FRAC]   ? rate_current[31:0] : '0;
+    read_part[7] <= hit[REG_RATE_FRAC]   ? rate_read[31:0] : '0;
     read_part[8] <= ({32{hit[REG_START_STATE]}} & {29'd0, held_seen, start_busy_seen, armed_seen})
-                  | ({32{hit[REG_RATE]}}        & {28'd0, rate_current[35:32]})
+                  | ({32{hit[REG_RATE]}}        & {28'd0, rate_read[35:32]})
                   | ({32{hit[REG_REF_CONTROL]}} & {30'd0, ref_control})
-                  | ({32{hit[REG_REF_STATUS]}}  & {28'd0, holdover, pps_lost, ref_lost, locked});
+                  | ({32{hit[REG_REF_STATUS]}}  & {28'd0, holdover, pps_lost, ref_lost, locked_shown});
 
     if (request_write || !request_in_window) read_word <= '0;
     else read_word <= read_part[0] | read_part[1] | read_part[2] | read_part[3] | read_part[4]
@@ -618,6 +624,7 @@ module time_base #(
       snap_time         <= '0;
       snap_pending      <= 1'b0;
       ref_control       <= '0;
+      rate_read         <= RATE_NOMINAL;
     end else begin
       if (request_valid) begin
         request_pending <= 1'b1;
@@ -625,6 +632,11 @@ module time_base #(
         request_data <= request_word[31:0];
         hit <= (request_word[39:32] < 8'(OFFSETS)) ? OFFSETS'(1) << request_word[39:32] : '0;
       end
+
+      // A read of RATE takes the whole word, so that RATE_FRAC read after it
+      // belongs to the same epoch even across an epoch end.
+      if (request_valid && request_word[41:40] == 2'b10 && request_word[39:32] == 8'(REG_RATE))
+        rate_read <= rate_current;
 
       if (start_send) armed <= 1'b0;
 

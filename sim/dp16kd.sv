@@ -43,6 +43,16 @@ module DP16KD #(
       $fatal(1, "DP16KD: arrangement not modelled");
   end
 
+  // Configuration leaves every word and output register at zero
+  initial begin
+    for (int i = 0; i < 1024; i++)
+      words[i] = '0;
+    array_a = '0;
+    array_b = '0;
+    out_a   = '0;
+    out_b   = '0;
+  end
+
   assign in_a      = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   assign in_b      = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
   assign address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};

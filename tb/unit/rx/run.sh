@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Usage: [TB_RTL_DIR=DIR] [RX_LINT=0] tb/unit/rx/run.sh BUILD_DIR [mac|checker|all]
+# Usage: [TB_RTL_DIR=DIR] [RX_LINT=0] tb/unit/rx/run.sh BUILD_DIR [mac|checker|tag_map|all]
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${1:?usage: run.sh BUILD_DIR [mac|checker|all]}
+out=${1:?usage: run.sh BUILD_DIR [mac|checker|tag_map|all]}
 selection=${2:-all}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -56,10 +56,19 @@ checker() {
     --scratch="$out/checker" --steered
 }
 
+# The RAM model's start value shows only in a four-state simulator.
+tag_map() {
+  iverilog -g2012 -o "$out/tb_tag_map_start.vvp" "$source/tgen_pkg.sv" "$source/rx_counters.sv" \
+    "$root/sim/dp16kd.sv" "$here/tb_tag_map_start.sv" > "$out/tb_tag_map_start.build.log" 2>&1 \
+    || { tail -20 "$out/tb_tag_map_start.build.log"; failed+=("build of tb_tag_map_start"); return; }
+  check "$out/tag_map_start.log" timeout 60 vvp -n "$out/tb_tag_map_start.vvp"
+}
+
 case $selection in
   mac) mac ;;
   checker) checker ;;
-  all) mac; checker ;;
+  tag_map) tag_map ;;
+  all) mac; checker; tag_map ;;
   *) echo "unknown selection $selection" >&2; exit 2 ;;
 esac
 

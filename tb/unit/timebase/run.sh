@@ -27,7 +27,10 @@ case $selection in
   basic|all) build tb_time_base
              check "$out/basic.log" "$out/tb_time_base/tb_time_base"
              build tb_timebase_stamp
-             check "$out/stamp.log" "$out/tb_timebase_stamp/tb_timebase_stamp" ;;&
+             check "$out/stamp.log" "$out/tb_timebase_stamp/tb_timebase_stamp"
+             build tb_time_base_reads
+             check "$out/loss.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=loss
+             check "$out/rate.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=rate ;;&
   lock|all)  build tb_time_base_steer
              check "$out/lock.log" "$out/tb_time_base_steer/tb_time_base_steer" +mode=lock ;;&
   pps|all)   build tb_time_base_steer
