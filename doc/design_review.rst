@@ -239,8 +239,8 @@ The redesign for area, the 64-byte minimum and the receive path went through the
    * - RR-3
      - A launch can lie beyond the epochs that the table holds. With ``IFG_EXTRA`` = 65,535 and 64-byte frames every 1,000 cycles, each frame occupies 65,619 cycles, and the frame four places behind the one on the wire launches 262,476 cycles ahead of ``C``, past epoch ``k + 1``. Its stamp is converted with the stale entry of epoch ``k - 2`` and comes out 4.19 ms early. Any ``IFG_EXTRA`` above about 6,800 can do this near an epoch end.
      - medium
-     - Open. The fix is to hold a release while ``launch > C_core + LEAD``, which changes no launch or gap. It is not built, and the README lists it.
-     - No test.
+     - Fixed. The frame stage takes a descriptor only when the epoch of ``launch + 12`` has begun or the table holds its entry, so a frame epochs ahead waits up to one epoch in the engine and no launch or gap changes.
+     - ``stamp_epochs_ahead`` and ``stamp_epochs_ahead_wrap48`` (``IFG_EXTRA`` 65,535 and 49,771, ``C`` from 0 and from 2^48 - 400,000), and eight transmit-path unit runs with launches ahead and late.
    * - RR-4
      - On a restart of a running port, frames released earlier reach the receiver just before the new run's sequence 0, so clearing a set before the start cannot separate them, and no register shows when the ring is empty after ``STOP``. A set then counts every frame of the new run as late.
      - medium

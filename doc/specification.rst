@@ -85,6 +85,8 @@ Cycle ``c`` is the transmit cycle in which the time base's counter register hold
 
     stamp = floor(time(launch + 8 + P)) mod 2^32        (ns)
 
+The stamp is converted with the table entry of the epoch of ``launch + 8 + P``. The frame stage compares that epoch with the epoch of ``C_core`` on all 64 bits, and with the tags of the table, in the core cycle before it takes a descriptor. It takes the descriptor when the epoch has begun or when the table holds its entry, and otherwise the descriptor waits in the engine. With a large ``IFG_EXTRA`` a launch can lie up to two epochs ahead of ``C_core`` when it is offered, and its entry arrives about one epoch before the launch, so no launch or gap changes. A wait lasts at most one epoch (65,536 core cycles), and ``ENGINE_MAX_CYCLES`` does not count it. A late frame whose entry has left the table, which needs a launch in epoch ``k - 3`` or earlier, is stamped with ``floor(T_c) mod 2^32``, where ``c`` is the epoch of ``C_core`` when its descriptor is taken.
+
 Release and lead
 ~~~~~~~~~~~~~~~~
 
@@ -662,7 +664,7 @@ Time base
 
 ``R_k`` is the rate word, ns per cycle in 2^-32 ns (36 bits, 8 ns nominal). At power-up ``C`` takes the value of the top level's ``CYCLE_PRESET`` parameter (0 in the image) and ``time(c) = 8c ns`` at the nominal rate, so ``T_k = k * 2^52``. While the reference is not used, the rate stays nominal and stamps follow ``8c`` exactly.
 
-The parameters of epoch ``k + 1`` are fixed and published at the start of epoch ``k``. Each slice keeps entries for four epochs, indexed by the low two bits of the epoch number, and converts a cycle with a 17 x 36 bit multiply. An entry is tagged with bits [5:2] of its epoch number and keeps only ``T_k[63:0]`` and ``R_k``, which is all a 32-bit stamp needs. Because every entry is rewritten each fourth epoch, a stale entry could pass for current only after 64 epochs without publication. Whenever rst_core ends, the time base sends the table again. A slice releases no frame until it holds the entries for the current and the next epoch. This condition can drop for a few core cycles at an epoch boundary, until the entry of the new next epoch has arrived, which only delays a release.
+The parameters of epoch ``k + 1`` are fixed and published at the start of epoch ``k``. Each slice keeps entries for four epochs, indexed by the low two bits of the epoch number, and converts a cycle with a 17 x 36 bit multiply. An entry is tagged with bits [5:2] of its epoch number and keeps only ``T_k[63:0]`` and ``R_k``, which is all a 32-bit stamp needs. In epoch ``k`` the table holds the entries of ``k - 3`` to ``k`` until the entry of ``k + 1`` arrives, and those of ``k - 2`` to ``k + 1`` after it, so the tag identifies an entry exactly for any cycle within 60 epochs of ``C_core``. Whenever the slices leave rst_core or rst_tx, the time base sends the entries of ``k - 1``, ``k`` and ``k + 1`` again. A slice releases no frame until it holds the entries for the current and the next epoch. This condition can drop for a few core cycles at an epoch boundary, until the entry of the new next epoch has arrived, which only delays a release.
 
 A timed start is a time ``S`` (64-bit ns) and a port mask. The time base raises the start in the first cycle ``c`` with ``time(c + K) >= S``, ``K = 8,192``, and sends ``start_cycle = c + K`` to the selected slices. At the nominal rate this is the first cycle whose time is at least ``S``, ``ceil(S / 8)``, provided that ``S`` is written at least ``K + 64`` cycles ahead. A slice ignores a start cycle that is not later than its ``C_core + LEAD``. A start written while another is armed or being delivered is refused.
 
@@ -903,7 +905,7 @@ The checker asks the slice's stamp converter, which holds the epoch table, for t
      - converter to checker
      - ``floor(time(ext)) mod 2^32`` ns, valid with ``time_ack``
 
-The receive cycle lies in the epoch of ``C_core`` or in the one before, and the table holds both, so the epoch number's low two bits in ``time_cycle`` select the entry. The latency of a frame is ``(time_ns - stamp) mod 2^32`` ns.
+The extended receive cycle lies less than 2^16 cycles before ``C_core`` when the frame is classified, so in the epoch of ``C_core`` or the one before, and its entry is read at most 10 core cycles later, while the table still holds both. The epoch number's low two bits in ``time_cycle`` therefore select the entry. The latency of a frame is ``(time_ns - stamp) mod 2^32`` ns.
 
 Signature checker
 ~~~~~~~~~~~~~~~~~
@@ -1422,7 +1424,7 @@ Write-back (engine to scheduler)
 Frame (engine to frame stage)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A descriptor ``fd_*`` followed by ``ceil(H / 4)`` header words ``hw_*``. Bytes of the last word beyond ``H`` are undefined. The frame stage reads the high half of a word while ``hw_valid`` is high and takes the word with its low half, so ``hw_data`` and ``hw_last`` must hold until ``hw_ready``, as the engine's output queue does.
+A descriptor ``fd_*`` followed by ``ceil(H / 4)`` header words ``hw_*``. The descriptor must hold while ``fd_valid`` is high until ``fd_ready``, because the frame stage judges ``fd_launch`` in the cycle before it takes it. Bytes of the last word beyond ``H`` are undefined. The frame stage reads the high half of a word while ``hw_valid`` is high and takes the word with its low half, so ``hw_data`` and ``hw_last`` must hold until ``hw_ready``, as the engine's output queue does.
 
 .. list-table::
    :header-rows: 1
@@ -1630,7 +1632,7 @@ Margins
      - A 64-byte frame lasts 42 core cycles. We take 5% less, 39.9 rounded up to 40, so that a stall of a few cycles is recovered. The header limit is the frame length less the signature and FCS (64 - 16 = 48 bytes). A stream with a longer header keeps the same 5% under the frame time of its minimum length, ``(L_min + 20) / 2`` core cycles.
    * - ``LEAD``
      - 4,096 cycles
-     - A release can wait behind a 1,522-byte frame in the frame stage (766 core cycles), then take the engine's budget, at most 78 core cycles for a 128-byte header, and write its own frame in 766 cycles, patches included. With the commit crossing and the lag of ``C_core`` this stays below 3,300 transmit cycles, a margin of 1.24. ``LEAD`` plus 12 is far below an epoch, so every launch lies in an epoch that the table holds.
+     - A release can wait behind a 1,522-byte frame in the frame stage (766 core cycles), then take the engine's budget, at most 78 core cycles for a 128-byte header, and write its own frame in 766 cycles, patches included. With the commit crossing and the lag of ``C_core`` this stays below 3,300 transmit cycles, a margin of 1.24. ``LEAD`` plus 12 is far below an epoch, so a frame launched at its due time never waits for its entry.
    * - ``K``
      - 8,192 cycles
      - The start reaches the slices within 64 cycles of the trigger, the heap is built within 2,048 core cycles (4,096 transmit cycles), and the first frame then commits within 1,800 cycles. This is 5,960 cycles, a margin of 2,232. Because ``K`` exceeds ``LEAD`` plus the delivery time, a start that arrives in time is never ignored.

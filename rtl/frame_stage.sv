@@ -107,17 +107,24 @@ module frame_stage #(
   logic [6:0]  ip_bias, l4_bias;
 
   // DESCRIPTOR ACCEPT
+  // The converter judges the launch a cycle late, so a descriptor is taken
+  // only once it has been offered for a whole cycle.
   logic [10:0] write_pointer;
   logic [10:0] ring_used;
-  logic        accept;
+  logic        accept, offered, stamp_open;
   logic [5:0]  fd_l4_half;
   logic        fd_tcp;
 
   assign ring_used  = write_pointer - ring_read_pointer;
-  assign fd_ready   = enable && state == IDLE && !commit_valid && !commit_full && at_most(ring_used, 11'(RING_LIMIT));
+  assign fd_ready   = enable && state == IDLE && !commit_valid && !commit_full && at_most(ring_used, 11'(RING_LIMIT))
+                   && offered && stamp_open;
   assign accept     = fd_valid && fd_ready;
   assign fd_l4_half = fd_l4_offset[6:1];
   assign fd_tcp     = fd_l4 == L4_TCP;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) offered <= 1'b0;
+    else        offered <= fd_valid && !accept;
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -154,6 +161,7 @@ module frame_stage #(
     .epoch_wr, .epoch_index, .epoch_base, .epoch_rate,
     .cycle_core,
     .table_ready (converter_ready),
+    .stamp_open,
     .convert     (accept),
     .launch      (fd_launch),
     .stamp_valid,

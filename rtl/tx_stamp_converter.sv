@@ -7,6 +7,7 @@ module tx_stamp_converter (
   input  logic [35:0]  epoch_rate,
   input  logic [63:0]  cycle_core,
   output logic         table_ready,
+  output logic         stamp_open,       // launch may be converted, registered from launch
   input  logic         convert,          // strobe
   input  logic [63:0]  launch,
   output logic         stamp_valid,      // strobe, five to seven cycles after convert
@@ -73,6 +74,73 @@ module tx_stamp_converter (
       table_ready     <= holds_current && holds_following;
     end
 
+  // LAUNCH EPOCH
+  // The compare with a constant and the increment are built from gates,
+  // because the placer adds four cells to every carry chain.
+  function automatic logic at_least(logic [EPOCH_BITS-1:0] value, logic [EPOCH_BITS-1:0] limit);
+    logic decided, result;
+    decided = 1'b0;
+    result  = 1'b1;
+    for (int i = EPOCH_BITS - 1; i >= 0; i--)
+      if (!decided && value[i] != limit[i]) begin
+        decided = 1'b1;
+        result  = value[i];
+      end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] increment(logic [5:0] value, logic carry_in);
+    logic carry;
+    carry = carry_in;
+    for (int i = 0; i < 6; i++) begin
+      increment[i] = value[i] ^ carry;
+      carry        = carry && value[i];
+    end
+  endfunction
+
+  // The chain forms behind = epoch(C_core) - epoch(launch + STAMP_OFFSET) on
+  // all 64 bits, so a launch of any age is told from one ahead. Its extra
+  // low bit takes the carry of the offset into the epoch.
+  localparam int EPOCH_WIDTH = 64 - EPOCH_BITS;
+
+  logic                   offset_carry;
+  logic [EPOCH_WIDTH:0]   behind_sum;
+  logic [EPOCH_WIDTH-1:0] behind;
+  logic [5:0]             launch_epoch;
+  logic                   launch_held, far_behind;
+  logic                   stamp_late;    // entry gone, stamp from the start of the current epoch
+  logic [5:0]             late_epoch;
+
+  assign offset_carry = at_least(launch[EPOCH_BITS-1:0], EPOCH_BITS'(2**EPOCH_BITS - STAMP_OFFSET));
+  assign behind_sum   = {cycle_core[63:EPOCH_BITS], 1'b0} - {launch[63:EPOCH_BITS], offset_carry};
+  assign behind       = behind_sum[EPOCH_WIDTH:1];
+  assign launch_epoch = increment(launch[EPOCH_BITS+5:EPOCH_BITS], offset_carry);
+  assign launch_held  = present[launch_epoch[1:0]] && tag[launch_epoch[1:0]] == launch_epoch[5:2];
+  assign far_behind   = !behind[EPOCH_WIDTH-1] && behind[EPOCH_WIDTH-2:2] != '0;
+
+  // The table holds epochs k - 3 to k + 1 at most, so the 6-bit match is
+  // exact for a launch up to 60 epochs either side of C_core. No offered
+  // launch lies more than two epochs ahead, and one four or more behind is
+  // not matched at all. A launch ahead waits for its entry, and a launch
+  // whose entry is not in the table is stamped with T_k of the current epoch.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stamp_open <= 1'b0;
+      stamp_late <= 1'b0;
+    end else begin
+      stamp_open <= !behind[EPOCH_WIDTH-1] || launch_held;
+      stamp_late <= !behind[EPOCH_WIDTH-1] && (far_behind || !launch_held);
+    end
+
+  always_ff @(posedge clk)
+    late_epoch <= cycle_core[EPOCH_BITS+5:EPOCH_BITS];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if ($signed(behind) < -60)
+      $error("tx_stamp_converter: launch %0d epochs ahead of C_core", -$signed(behind));
+`endif
+
   // REQUESTS
   // A conversion holds its offset for two cycles and its entry for four, so
   // a new one starts at most every third cycle. The stamp goes first and
@@ -83,7 +151,7 @@ module tx_stamp_converter (
   logic        stamp_pending, time_busy;
   logic [18:0] stamp_cycle, stamp_held;
 
-  assign stamp_cycle = launch[18:0] + 19'(STAMP_OFFSET);
+  assign stamp_cycle = stamp_late ? {late_epoch[1:0], 17'd0} : launch[18:0] + 19'(STAMP_OFFSET);
   assign free        = !stage_valid[0] && !stage_valid[1];
   assign start_stamp = free && (convert || stamp_pending);
   assign start_time  = free && !start_stamp && time_req && !time_busy;
@@ -145,9 +213,30 @@ module tx_stamp_converter (
   assign stamp_valid = stage_valid[4] && stage_stamp[4];
   assign time_ack    = stage_valid[4] && !stage_stamp[4];
 
-  // The stamp needs only T_k[63:0], a few bits of the epoch and launch[18:0],
-  // and the low half of the time only for its carry.
+`ifndef SYNTHESIS
+  // Every entry taken must carry the epoch of the cycle it converts. A
+  // receive cycle is taken to lie in the epoch of C_core or up to two
+  // before, and is checked only against an entry that is present.
+  logic [5:0] stamp_epoch, receive_epoch;
+
+  always_ff @(posedge clk)
+    if (convert) stamp_epoch <= stamp_late ? late_epoch : launch_epoch;
+
+  assign receive_epoch = current - 6'(2'(current[1:0] - index));
+
+  always_ff @(posedge clk)
+    if (stage_valid[0]) begin
+      if (stage_stamp[0] && !(present[index] && tag[index] == stamp_epoch[5:2] && index == stamp_epoch[1:0]))
+        $error("tx_stamp_converter: stamp of epoch %0d (mod 64) converted without its entry", stamp_epoch);
+      if (!stage_stamp[0] && present[index] && tag[index] != receive_epoch[5:2])
+        $error("tx_stamp_converter: receive cycle of epoch %0d (mod 64) converted with the entry of another",
+               receive_epoch);
+    end
+`endif
+
+  // The stamp needs only T_k[63:0] and a few bits of the epoch, and the low
+  // half of the time only for its carry.
   logic unused_inputs;
-  assign unused_inputs = ^{epoch_base[95:64], epoch_index[46:TAG_BITS+2], cycle_core[63:TAG_BITS+19],
-                           cycle_core[16:0], launch[63:19], time_now[31:0]};
+  assign unused_inputs = ^{epoch_base[95:64], epoch_index[46:TAG_BITS+2], cycle_core[EPOCH_BITS-1:0], behind_sum[0],
+                           time_now[31:0]};
 endmodule

@@ -7,6 +7,9 @@ build=${BUILD:-$root/build/tb_txpath}/mutants
 rtl=${RTL:-$root/rtl}
 cases=$root/tests/cases
 b2b=$cases/txpath/back_to_back.cfg
+ahead="--config $cases/line_rate_64_short_header.cfg --frames 16 --early --ifg-extra 49771 --start-ns 213432 --run 1000000"
+edge="--config $cases/line_rate_64_short_header.cfg --frames 3 --early --ifg-extra 65485 --start-ns 1048000 --run 200000"
+late="--config $cases/line_rate_64_short_header.cfg --frames 6 --late 5 --steered"
 
 # file @ original text @ planted text @ testbench arguments
 mutants=(
@@ -31,6 +34,13 @@ mutants=(
   "frame_stage.sv@udp ? 4'd3 : 4'd8@udp ? 4'd3 : 4'd7@--config $cases/mixed_sizes.cfg --frames 6"
   "frame_stage.sv@assign ip_half     = ipv4 && (@assign ip_half     = ipv4 && (signature || @--config $b2b --frames 3"
   "frame_stage.sv@{ip_carry, ip_sum} <= sums_next[16:0];@{ip_carry, ip_sum} <= {1'b1, sums_next[15:0]};@--config $b2b --frames 3"
+  "tx_stamp_converter.sv@stamp_open <= !behind[EPOCH_WIDTH-1] || launch_held;@stamp_open <= 1'b1;@$ahead"
+  "frame_stage.sv@&& offered && stamp_open;@&& stamp_open;@$ahead"
+  "tx_stamp_converter.sv@EPOCH_BITS'(2**EPOCH_BITS - STAMP_OFFSET))@EPOCH_BITS'(2**EPOCH_BITS - 1))@$edge"
+  "tx_stamp_converter.sv@launch[EPOCH_BITS+5:EPOCH_BITS], offset_carry)@launch[EPOCH_BITS+5:EPOCH_BITS], 1'b0)@$edge"
+  "tx_stamp_converter.sv@(far_behind || !launch_held)@(!launch_held)@$late --late-by 8340000"
+  "tx_stamp_converter.sv@{late_epoch[1:0], 17'd0}@{late_epoch[1:0] + 2'd1, 17'd0}@$late --late-by 600000"
+  "tx_stamp_converter.sv@stamp_open <= !behind[EPOCH_WIDTH-1] || launch_held;@stamp_open <= !behind[EPOCH_WIDTH-1];@$ahead"
 )
 
 status=0
@@ -56,8 +66,8 @@ if text.count(original) < 1:
 open(path, "w").write(text.replace(original, planted))
 PY
   BUILD=$copy RTL=$copy/rtl "$here/run.sh" --only $arguments > "$copy/log" 2>&1 && result=passed || result=failed
-  if [ "$result" = failed ] && grep -qE "^FAIL|%Error: .*Assertion failed.*frame_stage: " "$copy/log"; then
-    echo "mutant $index ($file: $planted) caught: $(grep -m1 -E "^FAIL|%Error: .*Assertion failed.*frame_stage: " "$copy/log")"
+  if [ "$result" = failed ] && grep -qE "^FAIL|%Error: .*Assertion failed.*(frame_stage|tx_stamp_converter): " "$copy/log"; then
+    echo "mutant $index ($file: $planted) caught: $(grep -m1 -E "^FAIL|%Error: .*Assertion failed.*(frame_stage|tx_stamp_converter): " "$copy/log")"
   else
     echo "mutant $index ($file: $planted) NOT caught, see $copy/log"
     status=1

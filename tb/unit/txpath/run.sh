@@ -52,4 +52,20 @@ run --config "$cases/txpath/back_to_back.cfg" --frames 12 --reset core --reset-f
 run --config "$cases/txpath/back_to_back.cfg" --frames 12 --reset tx --reset-frame 3
 run --config "$cases/txpath/back_to_back.cfg" --frames 12 --reset tx --reset-frame 4
 
+# launches epochs ahead of their entries, from cycle 0 and across the 48-bit wrap
+ahead=(--config "$cases/line_rate_64_short_header.cfg" --frames 16 --early)
+run "${ahead[@]}" --ifg-extra 49771 --start-ns 213432 --run 1000000
+run "${ahead[@]}" --ifg-extra 65535 --start-ns 213432 --run 1200000 --steered
+run "${ahead[@]}" --ifg-extra 49771 --start-ns 2251799810698680 --run 1000000
+run "${ahead[@]}" --ifg-extra 65535 --start-ns 2251799810698680 --run 1200000 --steered
+
+# a launch 6 cycles before an epoch end, whose stamp cycle lies in the next epoch
+run --config "$cases/line_rate_64_short_header.cfg" --frames 3 --early --ifg-extra 65485 --start-ns 1048000 --run 200000
+
+# late frames two epochs behind, past the table, and 64 epochs behind
+late=(--config "$cases/line_rate_64_short_header.cfg" --frames 6 --late 5 --steered)
+run "${late[@]}" --late-by 200000
+run "${late[@]}" --late-by 600000
+run "${late[@]}" --late-by 8340000
+
 exit $status

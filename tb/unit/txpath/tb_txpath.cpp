@@ -1,4 +1,7 @@
+#include <algorithm>
+#include <array>
 #include <cstdarg>
+#include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -54,7 +57,12 @@ struct Options {
   size_t frames = 40;        // per run
   int stall = 25;            // percent of cycles without a header word
   long late = -1;            // frame of the first run held back past its launch
+  uint64_t late_by = 64;     // cycles past its launch before the late frame is offered
   bool eager = false;        // release every frame at once, not LEAD ahead
+  bool early = false;        // the same, as a scheduler releasing by due ahead of the wire
+  long ifg_extra = -1;       // IFG_EXTRA of the port in place of the configured one
+  uint64_t start_ns = 0;     // start time in place of the configured one
+  uint64_t run = 0;          // run length in place of the configured one
   long restart = -1;         // frames of the first run before a new start without a reset
   std::string reset;         // core or tx
   long reset_frame = -1;     // frame on the wire when the reset is asserted
@@ -122,20 +130,20 @@ std::string read_text(const std::string& path) {
   return text.str();
 }
 
-// A later run of the same configuration, so that a restart after a reset
-// is compared with frames of its own start.
-std::string with_start(const std::string& text, uint64_t start_ns) {
+// The configuration with a new value for its start or run statement, so
+// that a restart after a reset is compared with frames of its own start.
+std::string with_setting(const std::string& text, const std::string& keyword, uint64_t value) {
   std::istringstream in(text);
   std::ostringstream out;
   std::string line;
   while (std::getline(in, line)) {
     std::istringstream words(line);
-    std::string first, time;
-    words >> first >> time;
-    if (first == "start") {
+    std::string first, old_value;
+    words >> first >> old_value;
+    if (first == keyword) {
       std::string rest;
       std::getline(words, rest);
-      out << "start " << start_ns << rest << "\n";
+      out << keyword << " " << value << rest << "\n";
     } else {
       out << line << "\n";
     }
@@ -228,6 +236,10 @@ class Bench {
   explicit Bench(const Options& options) : options_(options), random_(options.seed) {
     top_ = std::make_unique<Vtx_path>();
     text_ = read_text(options.config);
+    if (options.start_ns) text_ = with_setting(text_, "start", options.start_ns);
+    if (options.run) text_ = with_setting(text_, "run", options.run);
+    if (options.ifg_extra >= 0)
+      text_ += "port " + std::to_string(options.port) + "\nifg_extra " + std::to_string(options.ifg_extra) + "\n";
     config_ = tgen::parse_config_text(text_, options.config);
     uint64_t start = tgen::start_cycle(config_);
     cycle_ = start > 6000 ? start - 6000 : 0;
@@ -254,6 +266,9 @@ class Bench {
   void sample(bool rising);
   void frame_ended(bool truncated);
   void publish_table();
+  enum class Rule { hold, exact, epoch_start };
+  Rule stamp_rule(uint64_t launch) const;
+  void judge_accept();
   uint32_t bus_access(bool write, uint32_t address, int expected_status);
   void restart_run();
   void wait_cycles(uint64_t cycles) {
@@ -284,6 +299,7 @@ class Bench {
   std::vector<uint32_t> words_;
   size_t word_index_ = 0;
   bool in_header_ = false;
+  uint64_t next_offer_ = 0;      // core cycle, early mode only
 
   // frame stage throughput: core cycles between descriptors taken back to back
   uint64_t core_cycles_ = 0;
@@ -299,9 +315,24 @@ class Bench {
   uint64_t next_time_request_ = 0;
   uint64_t times_checked_ = 0;
 
-  // epoch table publisher
+  // epoch table publisher, and the epoch that each entry holds as the
+  // converter saw it after each core edge, newest first
   std::deque<uint64_t> epochs_to_send_;
   int64_t last_epoch_ = -1;
+  std::array<int64_t, 4> slot_{{-1, -1, -1, -1}};
+  std::deque<std::array<int64_t, 4>> slot_history_;
+  uint64_t previous_core_ = 0;
+
+  // descriptors held for the table
+  size_t offered_index_ = SIZE_MAX;
+  uint64_t offered_at_ = 0;
+  bool held_for_table_ = false;
+  bool available_ = false;
+  uint64_t available_at_ = 0;
+  uint64_t accepted_ = 0;
+  uint64_t held_frames_ = 0;
+  uint64_t longest_hold_ = 0;
+  uint64_t epoch_start_stamps_ = 0;
 
   // pin monitor
   bool enable_previous_ = false;
@@ -332,12 +363,52 @@ void Bench::publish_table() {
     epochs_to_send_.pop_front();
     Epoch entry = epoch_entry(k, options_.steered);
     top_->epoch_wr = 1;
+    slot_[k & 3] = int64_t(k);
     top_->epoch_index = k & ((uint64_t(1) << 47) - 1);
     top_->epoch_base[0] = uint32_t(entry.base_low);
     top_->epoch_base[1] = uint32_t(entry.base_low >> 32);
     top_->epoch_base[2] = entry.base_high;
     top_->epoch_rate = entry.rate;
   }
+}
+
+// The converter judges a launch from C_core and the table of one core cycle
+// before the decision, which saw the entries written up to two edges before.
+Bench::Rule Bench::stamp_rule(uint64_t launch) const {
+  const auto& slots = slot_history_.size() > 2 ? slot_history_[2] : slot_;
+  int64_t epoch = int64_t((launch + 8 + PIPE_DEPTH) >> EPOCH_BITS);
+  int64_t current = int64_t(previous_core_ >> EPOCH_BITS);
+  bool held = slots[epoch & 3] == epoch;
+  if (epoch > current) return epoch == current + 1 && held ? Rule::exact : Rule::hold;
+  return epoch >= current - 3 && held ? Rule::exact : Rule::epoch_start;
+}
+
+// A descriptor must wait while its launch lies ahead of the table and be
+// taken at once otherwise. A frame whose entry has left the table carries
+// the time at the start of the epoch of C_core.
+void Bench::judge_accept() {
+  Work& work = run_[feed_index_];
+  uint64_t previous_accept = last_accept_;
+  ++accepted_;
+  Rule rule = stamp_rule(work.frame.launch);
+  if (rule == Rule::hold)
+    fail("seq %u taken at C_core %llu with its launch %llu ahead of the table", work.frame.seq,
+         (unsigned long long)previous_core_, (unsigned long long)work.frame.launch);
+  if (rule == Rule::epoch_start) {
+    uint64_t epoch_start = previous_core_ >> EPOCH_BITS << EPOCH_BITS;
+    restamp(work.frame, work.stream, time_of(epoch_start, options_.steered));
+    ++epoch_start_stamps_;
+  }
+  if (held_for_table_) {
+    ++held_frames_;
+    longest_hold_ = std::max(longest_hold_, core_cycles_ - offered_at_);
+  }
+  // Once the stage has finished the frame before and the queue has room, the
+  // hold must end in the cycle in which the launch becomes acceptable.
+  uint64_t allowed = std::max(available_at_, previous_accept + 1600);
+  if (options_.early && available_ && accepted_ < frames_seen_ + 12 && core_cycles_ > allowed + 1)
+    fail("seq %u held %llu core cycles after the table allowed it", work.frame.seq,
+         (unsigned long long)(core_cycles_ - allowed));
 }
 
 void Bench::core_edge_before() {
@@ -354,7 +425,20 @@ void Bench::core_edge_before() {
     time_pending_ = false;
   }
   if (!top_->rst_core_n) return;
+  if (top_->fd_valid && feed_index_ < run_.size()) {
+    if (offered_index_ != feed_index_) {
+      offered_index_ = feed_index_;
+      offered_at_ = core_cycles_;
+      available_ = false;
+      held_for_table_ = stamp_rule(run_[feed_index_].frame.launch) == Rule::hold;
+    }
+    if (!available_ && stamp_rule(run_[feed_index_].frame.launch) != Rule::hold) {
+      available_ = true;
+      available_at_ = core_cycles_;
+    }
+  }
   if (top_->fd_valid && top_->fd_ready) {
+    judge_accept();
     if (waiting_since_accept_) {
       uint64_t interval = core_cycles_ - last_accept_;
       if (interval > longest_interval_[last_length_]) longest_interval_[last_length_] = interval;
@@ -369,14 +453,20 @@ void Bench::core_edge_before() {
     if (++word_index_ == words_.size()) {
       in_header_ = false;
       ++feed_index_;
+      // a pause before the next descriptor, so that some arrive at an idle stage
+      if (options_.early) next_offer_ = core_cycles_ + random_() % 64;
     }
   }
 }
 
 void Bench::core_edge_after() {
+  previous_core_ = cycle_core_;
   cycle_core_ = cycle_ >= 4 ? cycle_ - 4 : 0;
   top_->cycle_core = cycle_core_;
+  if (!top_->rst_core_n) slot_.fill(-1);
   publish_table();
+  slot_history_.push_front(slot_);
+  if (slot_history_.size() > 3) slot_history_.pop_back();
 
   // A receive conversion is asked every 5 to 60 core cycles for a cycle up
   // to 60,000 cycles behind C_core, inside the epochs that the table holds.
@@ -406,10 +496,11 @@ void Bench::core_edge_after() {
       top_->hw_data = words_[word_index_];
       top_->hw_last = word_index_ + 1 == words_.size();
     }
-  } else if (feed_index_ < run_.size() && top_->table_ready) {
+  } else if (feed_index_ < run_.size() && top_->table_ready && core_cycles_ >= next_offer_) {
     const Work& work = run_[feed_index_];
     int64_t ahead = int64_t(work.frame.launch - cycle_core_);
-    bool release = work.late ? ahead < -64 : options_.eager || ahead <= int64_t(LEAD);
+    bool release = work.late ? ahead < -int64_t(options_.late_by)
+                             : options_.eager || options_.early || ahead <= int64_t(LEAD);
     if (!release) waiting_since_accept_ = false;
     if (release) {
       const auto& stream = work.stream;
@@ -580,7 +671,7 @@ uint32_t Bench::bus_access(bool write, uint32_t address, int expected_status) {
 
 void Bench::restart_run() {
   uint64_t start = cycle_ + LEAD + 3000;
-  tgen::Config later = tgen::parse_config_text(with_start(text_, start * 8), options_.config);
+  tgen::Config later = tgen::parse_config_text(with_setting(text_, "start", start * 8), options_.config);
   run_ = build_run(later, options_, false);
   feed_index_ = 0;
   checked_index_ = 0;
@@ -654,8 +745,10 @@ int Bench::run() {
       progress = checked_index_;
       idle_limit = 0;
     }
-    if (++idle_limit > 800000) {
-      fail("no frame for 200,000 transmit cycles, %zu of %zu checked", checked_index_, run_.size());
+    uint64_t quiet_cycles = 200000 + (options_.late >= 0 ? options_.late_by : 0);
+    if (++idle_limit > 4 * quiet_cycles) {
+      fail("no frame for %llu transmit cycles, %zu of %zu checked", (unsigned long long)quiet_cycles, checked_index_,
+           run_.size());
       break;
     }
     if (checked_index_ == run_.size() && !enable_previous_ && (options_.reset.empty() || restarted_) &&
@@ -686,6 +779,11 @@ int Bench::run() {
       if (interval > limit) fail("a %zu-byte frame took %llu core cycles", length, (unsigned long long)interval);
     }
   }
+  if (options_.early && held_frames_ == 0) fail("no descriptor waited for the table");
+  std::printf("stamp rule: %llu descriptors waited for the table, the longest %llu core cycles; %llu stamps from the "
+              "start of the epoch\n",
+              (unsigned long long)held_frames_, (unsigned long long)longest_hold_,
+              (unsigned long long)epoch_start_stamps_);
   if (times_checked_ == 0) fail("no receive time was converted");
   std::printf("receive times: %llu checked\n", (unsigned long long)times_checked_);
   std::printf("launches %llu to %llu\n", (unsigned long long)run_.front().frame.launch,
@@ -715,7 +813,12 @@ int main(int argc, char** argv) {
     else if (argument == "--frames") options.frames = std::stoul(value());
     else if (argument == "--stall") options.stall = std::stoi(value());
     else if (argument == "--late") options.late = std::stol(value());
+    else if (argument == "--late-by") options.late_by = std::stoull(value());
     else if (argument == "--eager") options.eager = true;
+    else if (argument == "--early") options.early = true;
+    else if (argument == "--ifg-extra") options.ifg_extra = std::stol(value());
+    else if (argument == "--start-ns") options.start_ns = std::stoull(value());
+    else if (argument == "--run") options.run = std::stoull(value());
     else if (argument == "--restart") options.restart = std::stol(value());
     else if (argument == "--reset") options.reset = value();
     else if (argument == "--reset-frame") options.reset_frame = std::stol(value());
@@ -727,7 +830,8 @@ int main(int argc, char** argv) {
     }
   }
   if (options.config.empty()) {
-    std::fprintf(stderr, "usage: tb_txpath --config FILE [--port P] [--frames N] [--stall PERCENT] [--late K] [--eager] [--restart K] "
+    std::fprintf(stderr, "usage: tb_txpath --config FILE [--port P] [--frames N] [--stall PERCENT] [--late K [--late-by CYCLES]] "
+                         "[--eager | --early] [--ifg-extra N] [--start-ns NS] [--run CYCLES] [--restart K] "
                          "[--reset core|tx --reset-frame K] [--seed S] [--steered]\n");
     return 2;
   }
