@@ -22,7 +22,7 @@ READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(B
 # because of a timestamp.
 hash = $(shell cat $(1) | sha256sum | cut -c1-12)
 
-.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top cdc-test flow-test faults test simulation implementation seeds picture hold hold-test release clean
+.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top top-timebase top-phy cdc-test flow-test faults test simulation implementation seeds picture hold hold-test release clean
 all: pack
 
 $(BUILD):
@@ -192,8 +192,12 @@ cases: model
 
 # The reference loop and PHY management have top-level benches of their own.
 TOP_BUILD = $(abspath $(BUILD))/top
-top: | $(BUILD)
+top: top-timebase top-phy
+
+top-timebase: | $(BUILD)
 	tb/top/run_top.sh timebase $(TOP_BUILD)/timebase
+
+top-phy: | $(BUILD)
 	tb/top/run_top.sh phy $(TOP_BUILD)/phy
 
 # Long top-level runs stay out of CI: line rate on every receiver, and the
@@ -211,7 +215,7 @@ test: simulation implementation faults
 
 simulation:
 	$(MAKE) lint pincheck hold-test cdc-test flow-test model-test unit
-	$(MAKE) -j2 cases top
+	$(MAKE) -j3 cases top-timebase top-phy
 
 implementation:
 	$(MAKE) pack
