@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import os
 import shutil
 import signal
@@ -63,6 +64,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, os.environ.get("BUILD", "build"), "faults"))
     parser.add_argument("--timeout", type=int, default=900, help="seconds per check run")
     parser.add_argument("--only", nargs="*", help="row ids to run; the table rules are still checked")
+    parser.add_argument("--jobs", type=int, default=3, help="checks run side by side")
     args = parser.parse_args()
 
     passed = failed = 0
@@ -109,14 +111,21 @@ def main():
         planned.append((row, path, index, new))
 
     # BASELINE ON THE CLEAN TREE
-    clean = os.path.join(args.work, "clean")
     baseline = {}
-    if planned:
-        copy_tree(source, files, clean)
     steps = [BUILD_STEP.get(os.path.splitext(path)[1]) for _, path, _, _ in planned]
-    for command in dict.fromkeys([s for s in steps if s] + [row["check"] for row, _, _, _ in planned]):
-        log = os.path.join(args.work, "clean-%d.log" % len(baseline))
-        code, seconds = run_check(command, clean, log, args.timeout)
+    commands = list(dict.fromkeys([s for s in steps if s] + [row["check"] for row, _, _, _ in planned]))
+
+    # Each check gets a clean tree of its own, because checks that run side by
+    # side would otherwise build into the same folders.
+    def run_clean(number, command):
+        clean = os.path.join(args.work, "clean-%d" % number)
+        copy_tree(source, files, clean)
+        log = os.path.join(args.work, "clean-%d.log" % number)
+        return (command, log) + run_check(command, clean, log, args.timeout)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(run_clean, range(len(commands)), commands))
+    for command, log, code, seconds in results:
         baseline[command] = code == 0
         reason = "exit 127, the check cannot run: command not found" if code == 127 else "exit %s" % code
         report(code == 0, "clean tree passes `%s` (%s, %.0f s, log %s)" % (command, reason, seconds, log))
@@ -124,14 +133,13 @@ def main():
             print(tail(log), end="")
 
     # EACH FAULT
-    for row, path, index, new in planned:
+    def run_fault(row, path, index, new):
+        """Runs one fault in a tree of its own and returns what report() and print() are to say."""
         build = BUILD_STEP.get(os.path.splitext(path)[1])
         if build and not baseline[build]:
-            report(False, "%s not run: the clean tree does not build" % row["id"])
-            continue
+            return [(False, "%s not run: the clean tree does not build" % row["id"], "")]
         if not baseline[row["check"]]:
-            report(False, "%s not caught: `%s` already fails on the clean tree" % (row["id"], row["check"]))
-            continue
+            return [(False, "%s not caught: `%s` already fails on the clean tree" % (row["id"], row["check"]), "")]
         tree = os.path.join(args.work, row["id"])
         copy_tree(source, files, tree)
         lines = faultlib.read_lines(os.path.join(tree, path))
@@ -142,15 +150,13 @@ def main():
             log = os.path.join(args.work, row["id"] + "-build.log")
             code, seconds = run_check(build, tree, log, args.timeout)
             if code != 0:
-                report(False, "%s does not build, so the row must leave the table (log %s)" % (row["id"], log))
-                print(tail(log, 5), end="")
-                continue
+                return [(False, "%s does not build, so the row must leave the table (log %s)" % (row["id"], log),
+                         tail(log, 5))]
         log = os.path.join(args.work, row["id"] + ".log")
         code, seconds = run_check(row["check"], tree, log, args.timeout)
         caught = code != 0
-        report(caught, "%s %s by `%s` (exit %s, %.0f s, log %s)"
-               % (row["id"], "caught" if caught else "NOT caught", row["check"], code, seconds, log))
-        print(tail(log, 3), end="")
+        said = [(caught, "%s %s by `%s` (exit %s, %.0f s, log %s)"
+                 % (row["id"], "caught" if caught else "NOT caught", row["check"], code, seconds, log), tail(log, 3))]
         if caught:
             keep = os.path.join(args.work, row["id"] + "-logs")
             shutil.rmtree(keep, ignore_errors=True)
@@ -160,6 +166,14 @@ def main():
                         os.makedirs(keep, exist_ok=True)
                         shutil.copy2(os.path.join(base, name), keep)
             shutil.rmtree(tree)
+        return said
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda plan: run_fault(*plan), planned))
+    for said in outcomes:
+        for ok, message, text in said:
+            report(ok, message)
+            print(text, end="")
 
     print("%d passed, %d failed" % (passed, failed))
     sys.exit(1 if failed else 0)
