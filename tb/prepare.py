@@ -111,6 +111,7 @@ def read_directives(case):
     settings = {"stall": 0, "bridge_errors": 0, "abandon": 0, "host_reset": 0,
                 "second_start": 0, "reference": 0, "reset_kind": 0,
                 "reset_at": 0, "restart_ns": 0, "start_reads": 0, "bus_top": 0, "tag_map_reads": 0, "drain": 0,
+                "chain_from": None, "chain_to": 0,
                 "switch": [], "phy": {}, "host": [], "expect": [], "receive": 0}
     for where, words in case["directives"]:
         if not words:
@@ -126,6 +127,17 @@ def read_directives(case):
             settings[name] = 1
         elif name == "drain" and len(words) == 2:
             settings["drain"] = number(words[1], where)
+        elif name == "reset" and len(words) == 4 and words[1] == "tx_chain":
+            first, last = number(words[2], where), number(words[3], where)
+            if not 0 <= first < last:
+                raise CaseError(f"{where}: rst_tx chain needs 0 <= FROM < TO")
+            if first >= case["run"]:
+                raise CaseError(f"{where}: rst_tx chain after the end of the run")
+            if settings["chain_from"] is not None:
+                raise CaseError(f"{where}: second rst_tx chain")
+            settings["chain_from"], settings["chain_to"] = first, last
+            settings["host"].append((first, "tx_chain", 0, last - first, 0))
+            settings["receive"] = 1
         elif receive_directive(settings, where, words):
             pass
         elif name == "reset" and len(words) == 5 and words[1] in ("core", "tx") \
@@ -137,6 +149,8 @@ def read_directives(case):
                 raise CaseError(f"{where}: reset after the end of the run")
         else:
             raise CaseError(f"{where}: unknown tb directive: {' '.join(words)}")
+    if settings["reset_kind"] and settings["chain_from"] is not None:
+        raise CaseError("a case takes either a reset with restart or an rst_tx chain")
     return settings
 
 
@@ -196,6 +210,15 @@ def receive_directive(settings, where, words):
     elif name == "false_carrier" and len(values) == 2:
         settings["switch"].append(("carrier", check_port(number(values[0], where), where),
                                    number(values[1], where)))
+    elif name == "signed" and len(values) in (6, 8) and (len(values) == 6 or values[6] == "every"):
+        receiver = check_port(number(values[0], where), where)
+        first, last, transmit, stream, latency = (number(v, where) for v in values[1:6])
+        check_port(transmit, where)
+        spacing = number(values[7], where) if len(values) == 8 else 0
+        if not first < last or not 0 <= stream < 128 or not 0 <= latency < 2 ** 32:
+            raise CaseError(f"{where}: signed needs FROM < TO, a stream of 0 to 127 and a latency of 32 bits")
+        settings["switch"].append(("signed", receiver, first, last, 128 * transmit + stream, latency, spacing,
+                                   where))
     elif name == "inject" and len(values) >= 3 and values[2] in INJECTIONS:
         receiver = check_port(number(values[0], where), where)
         extra = [number(v, where) for v in values[3:]]
@@ -250,10 +273,11 @@ def ipv4_frame(length, ethertype=0x0800, ihl=5, signature=None):
     return bytes(frame) + fcs_bytes(frame)
 
 
-def injected_frame(kind, extra, at_ns, where):
-    def signature(tag, sequence, stamp):
-        return struct.pack(">HHII", 0x5447, tag, sequence & 0xFFFFFFFF, stamp & 0xFFFFFFFF)
+def signature(tag, sequence, stamp):
+    return struct.pack(">HHII", 0x5447, tag, sequence & 0xFFFFFFFF, stamp & 0xFFFFFFFF)
 
+
+def injected_frame(kind, extra, at_ns, where):
     if kind == "unsigned":
         return ipv4_frame(64)
     if kind == "foreign":
@@ -287,9 +311,26 @@ def write_switch(directory, case, settings, start_cycle):
     for receiver in range(PORTS):
         preamble, gap = settings["phy"].get(receiver, (7, 12))
         lines.append(f"phy {receiver} {preamble} {gap}")
+    sequences = {}
     for item in settings["switch"]:
         if isinstance(item, str):
             lines.append(item)
+        elif item[0] == "signed":
+            # 64-byte frames due back to back or every `spacing` cycles. A frame that waits
+            # behind another, or meets a slow receive clock, shows a longer latency than
+            # the one given, which the model takes from the log.
+            _, receiver, first, last, tag, latency, spacing, where = item
+            preamble, gap = settings["phy"].get(receiver, (7, 12))
+            period = 64 + preamble + 1 + gap
+            if spacing and spacing < period:
+                raise CaseError(f"{where}: frames every {spacing} cycles overlap, {period} at the least")
+            sequence = sequences.get((receiver, tag), 0)
+            for at in range(start_cycle + first, start_cycle + last, spacing or period):
+                stamp = 8 * (at + preamble + 1) - latency
+                data = ipv4_frame(64, signature=signature(tag, sequence, stamp))
+                lines.append(f"inject {receiver} {at} 0 {data.hex()}")
+                sequence += 1
+            sequences[(receiver, tag)] = sequence
         elif item[0] == "pause":
             lines.append(f"pause {item[1]} {start_cycle + item[2]} {start_cycle + item[3]}")
         elif item[0] == "carrier":
@@ -320,7 +361,7 @@ def write_switch(directory, case, settings, start_cycle):
     with open(os.path.join(directory, "host.txt"), "w") as handle:
         handle.write(f"{len(host)}\n")
         for at, kind, port, first, second in host:
-            code = {"map": 0, "snapshot": 1, "reset_rx": 2, "reset_host": 3, "clear": 4}[kind]
+            code = {"map": 0, "snapshot": 1, "reset_rx": 2, "reset_host": 3, "clear": 4, "tx_chain": 5}[kind]
             handle.write(f"{start_cycle + at} {code} {port} {first} {second}\n")
 
 
@@ -524,6 +565,9 @@ def main():
         window, extended = model_frames(arguments.model, case, directory, "phase_2",
                                         settings["restart_ns"], case["run"], tail)
         write_expect(directory, 2, window, extended, None)
+    elif settings["chain_from"] is not None:
+        # The chain stops every port, so no frame follows the window
+        write_expect(directory, 1, window, window, start_cycle + settings["chain_from"] - 4)
     else:
         write_expect(directory, 1, window, extended, None)
 
@@ -541,7 +585,7 @@ def main():
     shutil.copyfile(arguments.case, os.path.join(directory, "case.cfg"))
 
     # Simulation arguments
-    last_cycle = (restart_cycle if settings["reset_kind"] else start_cycle) + case["run"]
+    last_cycle = (restart_cycle if settings["reset_kind"] else start_cycle) + max(case["run"], settings["chain_to"])
     options = {
         "dir": directory,
         "preset": case["preset"],

@@ -692,6 +692,62 @@ module tb_top #(
     window_end = restart_window_end;
   endtask
 
+  // RST_TX CHAIN
+  // RESET_REQUEST = 0x2 is written again as soon as the answer before arrives, so that each
+  // rst_tx ends while the epoch table resend that the one before asked for is under way.
+  localparam int RESEND_CYCLES = 240;
+
+  task automatic reset_tx_chain(longint chain_end);
+    logic [31:0] data;
+    logic [7:0]  status;
+    longint      first_answer, previous, widest;
+    int          writes, in_reset;
+
+    writes = 0;
+    in_reset = 0;
+    widest = 0;
+    allow_cut = 1'b1;
+    while (cycle < 64'(chain_end)) begin
+      write_data[0] = 32'h2;
+      access(8'h01, 24'h000004, 1, status);
+      if (status == 8'h02) in_reset++;
+      else if (status != 8'h00) fail($sformatf("RESET_REQUEST write %0d of the rst_tx chain: status %02x", writes, status));
+      if (writes == 0) begin
+        first_answer = cycle;
+        fork
+          begin
+            wait_cycle(first_answer + 64);
+            quiet = 1'b1;
+          end
+        join_none
+      end else if (cycle - previous > widest) begin
+        widest = cycle - previous;
+      end
+      previous = cycle;
+      writes++;
+    end
+    $display("rst_tx chain: %0d writes answered from cycle %0d to %0d, at most %0d cycles apart, %0d of them IN_RESET",
+             writes, first_answer, previous, widest, in_reset);
+    if (writes < 2 || widest >= RESEND_CYCLES)
+      fail($sformatf("rst_tx chain of %0d writes, answers up to %0d cycles apart, which must stay below %0d",
+                     writes, widest, RESEND_CYCLES));
+
+    // Every port stopped, its epoch table whole again and no frame since
+    wait_cycle(previous + 2048);
+    allow_cut = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      read_word(port_address(p, 0), data);
+      if (data[0]) fail($sformatf("port %0d running after the rst_tx chain", p));
+      for (int attempt = 0; attempt < 100 && !data[1]; attempt++) begin
+        repeat (200) @(posedge usb_clk);
+        read_word(port_address(p, 0), data);
+      end
+      if (!data[1]) fail($sformatf("port %0d: epoch table incomplete after the rst_tx chain", p));
+      if (cut_frames[p] > 0) $display("port %0d: %0d frame cut by the rst_tx chain", p, cut_frames[p]);
+      frame_base[p] = complete_frames[p];
+    end
+  endtask
+
   // RECEIVE COUNTERS
   // Raw words go to files that tb/top/rx_compare.py checks against the model. A word that
   // cannot be read is written as unreadable, so that the comparison fails too.
@@ -814,6 +870,8 @@ module tb_top #(
         if (running_seen < 0) fail($sformatf("RX_STATUS of port %0d never showed the clear running", port));
         if (idle_answered < 0) fail($sformatf("the clear of port %0d still runs", port));
         $fdisplay(clear_handle, "%0d %0d %0d %0d %0d", port, sent, answered, running_seen, idle_answered);
+      end else if (kind == 5) begin
+        reset_tx_chain(at + first);
       end else if (kind == 3) begin
         run_host_reset();
         $display("bridge reset sent in cycle %0d, a write and a read of the same words served by cycle %0d", sent, cycle);

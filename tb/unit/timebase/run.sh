@@ -30,6 +30,7 @@ case $selection in
              check "$out/stamp.log" "$out/tb_timebase_stamp/tb_timebase_stamp"
              build tb_time_base_reads
              check "$out/loss.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=loss
+             check "$out/holdover.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=holdover
              check "$out/rate.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=rate ;;&
   lock|all)  build tb_time_base_steer
              check "$out/lock.log" "$out/tb_time_base_steer/tb_time_base_steer" +mode=lock ;;&

@@ -3,8 +3,9 @@
 module tb_time_base_reads;
   import tgen_pkg::*;
 
-  // +case=loss reads REF_STATUS around a loss of the 10 MHz, +case=rate reads the
-  // rate word across epoch ends at which its integer ns changes.
+  // +case=loss reads REF_STATUS around a loss of the 10 MHz, +case=holdover around
+  // losses after the loop has locked and tracks again, and +case=rate reads the rate
+  // word across epoch ends at which its integer ns changes.
   string test_case = "loss";
 
   // CLOCKS
@@ -208,10 +209,9 @@ module tb_time_base_reads;
     if (value !== 32'hA) fail($sformatf("REF_STATUS %02h after the loss in trial %0d, expected lost and holdover", value, shift));
   endtask
 
-  task automatic loss_case();
+  // Placement over all trials
+  task automatic placement_check();
     int missed = 0;
-    for (int shift = 0; shift < TRIALS; shift++) loss_trial(shift);
-
     $display("%0d trials, %0d status reads, %0d showing the loss", TRIALS, status_reads, lost_reads);
     $display("last read without the loss from %0d cycles after the last edge, first with it from %0d",
              clear_last, lost_first);
@@ -222,6 +222,114 @@ module tb_time_base_reads;
     if (missed != 0)
       fail($sformatf("%0d of the cycles from %0d to %0d after the last edge were read by no trial",
                      missed, lost_first - AROUND, lost_first + AROUND));
+  endtask
+
+  task automatic loss_case();
+    for (int shift = 0; shift < TRIALS; shift++) loss_trial(shift);
+    placement_check();
+  endtask
+
+  // ======================================================================
+  // REF_STATUS AROUND A LOSS IN HOLDOVER
+  // ======================================================================
+  // One power-up locks to a clean 10 MHz and lets the locked window move the rate
+  // average at the next epoch end. Each trial then sends a short burst of 10 MHz,
+  // writes REF_CONTROL to 0 and back to 1 during it, so that the loop tracks again,
+  // and lets the burst end. As in the loss case the bursts move one transmit cycle
+  // later in each trial against reads that keep their place. Every read that shows
+  // the loss must show holdover as well. No PPS is connected, and PPS counts as
+  // present for the first second after por.
+  localparam int  BURST_EDGES = 40;            // 4 us of 10 MHz per trial
+  localparam real WRITE_NS    = 1100.0;        // REF_CONTROL writes, after every first edge
+
+  task automatic holdover_lock();
+    realtime     last_edge;
+    logic [31:0] value;
+    logic [63:0] boundary;
+    int          polls = 0;
+
+    power_up();
+    write_ok(REF_CONTROL, 32'd1);
+    last_edge = $realtime + LEAD_NS + (EDGES - 1) * 100.0;
+    fork
+      send_reference($realtime + LEAD_NS, 100.0, EDGES);
+    join_none
+
+    // Lock after the first window
+    #800us;
+    read_word(REF_STATUS, value);
+    while (value !== 32'h1 && polls < 40) begin
+      #5us;
+      read_word(REF_STATUS, value);
+      polls++;
+    end
+    if (value !== 32'h1) fail($sformatf("REF_STATUS %02h at cycle %0d, expected locked", value, cycle_tx));
+
+    // Epoch end with the locked window, before the 10 MHz stops
+    boundary = {cycle_tx[63:EPOCH_BITS] + 47'd1, 17'd0};
+    wait_cycle(boundary + 64'd256);
+    read_word(REF_STATUS, value);
+    if (value !== 32'h1)
+      fail($sformatf("REF_STATUS %02h after the epoch end at cycle %0d, expected locked", value, boundary));
+
+    #(last_edge + 3us - $realtime);
+    read_word(REF_STATUS, value);
+    if (value !== 32'hA)
+      fail($sformatf("REF_STATUS %02h once the lock has moved the average and the 10 MHz stopped, expected lost and holdover",
+                     value));
+  endtask
+
+  task automatic holdover_trial(input int shift);
+    realtime     base, unshifted, first_edge;
+    logic [31:0] value;
+    int          offset, clear_count = 0, lost_count = 0;
+
+    // Every trial starts on a core clock edge, so that its reads fall on the same
+    // cycles while the burst moves
+    @(posedge clk_core);
+    base       = $realtime;
+    unshifted  = base + LEAD_NS + (BURST_EDGES - 1) * 100.0;
+    first_edge = base + LEAD_NS + 8.0 * shift;
+    fork
+      send_reference(first_edge, 100.0, BURST_EDGES);
+    join_none
+
+    // Track again
+    #(base + WRITE_NS - $realtime);
+    write_ok(REF_CONTROL, 32'd0);
+    write_ok(REF_CONTROL, 32'd1);
+    if ($realtime > unshifted - 1us) fail($sformatf("trial %0d: REF_CONTROL was written too close to the loss", shift));
+
+    // Back-to-back reads through the loss
+    #(unshifted + 1.7us - $realtime);
+    while ($realtime < unshifted + 2.5us + 8.0 * TRIALS) begin
+      status_read(shift, value);
+      offset = int'($signed(issued - edge_cycle));
+      if (value[1]) begin
+        lost_count++;
+        if (value !== 32'hA)
+          fail($sformatf("REF_STATUS %02h in trial %0d, read from %0d cycles after the last edge: lost without holdover, expected 0a",
+                         value, shift, offset));
+      end else begin
+        clear_count++;
+        if (value !== 32'h0 && value !== 32'h1)
+          fail($sformatf("REF_STATUS %02h in trial %0d, read from %0d cycles after the last edge: expected 00 or 01 before the loss",
+                         value, shift, offset));
+      end
+    end
+    if (clear_count == 0 || lost_count == 0)
+      fail($sformatf("trial %0d: %0d reads before the loss and %0d with it, expected some of each", shift,
+                     clear_count, lost_count));
+
+    #2us;
+    read_word(REF_STATUS, value);
+    if (value !== 32'hA) fail($sformatf("REF_STATUS %02h after the loss in trial %0d, expected lost and holdover", value, shift));
+  endtask
+
+  task automatic holdover_case();
+    holdover_lock();
+    for (int shift = 0; shift < TRIALS; shift++) holdover_trial(shift);
+    placement_check();
   endtask
 
   // ======================================================================
@@ -352,8 +460,9 @@ module tb_time_base_reads;
   // TESTS
   initial begin
     if (!$value$plusargs("case=%s", test_case)) test_case = "loss";
-    if (test_case == "loss")      loss_case();
-    else if (test_case == "rate") rate_case();
+    if (test_case == "loss")          loss_case();
+    else if (test_case == "holdover") holdover_case();
+    else if (test_case == "rate")     rate_case();
     else fail($sformatf("unknown case %s", test_case));
 
     if (errors == 0) $display("PASS");

@@ -68,4 +68,29 @@ run "${late[@]}" --late-by 200000
 run "${late[@]}" --late-by 600000
 run "${late[@]}" --late-by 8340000
 
+# stamp converter against its own model, in a four-state simulator
+# (CONVERTER_DEFINES=-DONE_RESET builds it for a converter with one reset)
+echo "--- tb_stamp_converter"
+converter=$build/converter
+mkdir -p "$converter"
+if iverilog -g2012 ${CONVERTER_DEFINES:-} -o "$converter/tb_stamp_converter.vvp" "$rtl/tgen_pkg.sv" \
+    "$rtl/tx_stamp_converter.sv" "$here/tb_stamp_converter.sv" > "$converter/build.log" 2>&1; then
+  code=0
+  timeout 600 vvp -n "$converter/tb_stamp_converter.vvp" > "$converter/run.log" 2>&1 || code=$?
+  grep "^case \|^FAIL" "$converter/run.log" || true
+  if [ $code -eq 124 ]; then
+    echo "FAIL tb_stamp_converter timed out after 600 s"
+    status=1
+  elif [ $code -ne 0 ] || ! grep -qx PASS "$converter/run.log"; then
+    echo "FAIL tb_stamp_converter (exit $code)"
+    status=1
+  else
+    echo "PASS tb_stamp_converter"
+  fi
+else
+  tail -20 "$converter/build.log"
+  echo "FAIL tb_stamp_converter build"
+  status=1
+fi
+
 exit $status

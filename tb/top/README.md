@@ -76,6 +76,7 @@ The testbench writes `PHY_RESET` to 0 after the load of a receive case, because 
 | snapshots in traffic | whole copies, and zeroed counts carried into the comparison |
 | case expectations | values named by `tb expect`, for the model and the reading alike |
 | stream table during a start | unchanged words and answered reads, and the same first launch cycle on every port |
+| rst_tx chain | every answer 0x00 or `IN_RESET` and within 240 cycles of the one before, and 2,048 cycles after the last every port stopped with its epoch table complete |
 
 ## Directives
 
@@ -109,19 +110,23 @@ The receive directives count transmit frames from 0 in the order they leave the 
 | `tb reorder TX FRAME AFTER` | the frame is held and sent after frame `AFTER` |
 | `tb duplicate TX FRAME AFTER` | a copy of the frame is sent after frame `AFTER` (the same frame for an adjacent copy) |
 | `tb inject RX CYCLE KIND [TX STREAM SEQ]` | a frame built by `prepare.py`: `unsigned` (IPv4 without a signature), `foreign` (ARP), `bad_ihl`, `runt` (63 bytes), `oversize` (1,523 bytes), `no_sfd`, `unmapped` or `future` (signed, with a stamp 1 ms ahead) |
+| `tb signed RX FROM TO TX STREAM LATENCY [every CYCLES]` | signed 64-byte frames of tag (`TX`, `STREAM`) reach receiver `RX` from `FROM` up to `TO`, back to back or every `CYCLES`. Each is stamped `LATENCY` ns before the nominal time (8 ns a cycle) at which its first octet after the SFD is due at the pins. The sequence numbers of a receiver and tag count on from 0 |
 | `tb false_carrier RX CYCLE` | one byte with RX_ER and without RX_DV |
 | `tb map CYCLE P TX STREAM SET\|none` | the host writes the tag map entry of receiver `P` in traffic |
 | `tb snapshot CYCLE P SET [zero]` | the host copies a counter set in traffic |
 | `tb reset rx P CYCLE` | the host requests rst_rx of receiver `P`, and its PHY holds its frames from 400 cycles before to 1,600 cycles after |
 | `tb clear P CYCLE` | the host writes `RX_CLEAR` with both bits and polls `RX_STATUS` until the clear ends, while the PHY of receiver `P` holds its frames from 1,200 cycles before to 300 cycles after the write and from 1,200 to 4,000 cycles after it |
 | `tb reset host CYCLE` | the `tb host_reset` sequence in traffic: a burst write and a bridge reset back to back, then a write and a read |
+| `tb reset tx_chain FROM TO` | the host writes `RESET_REQUEST` = 0x2 from `FROM` until `TO`, each write as soon as the answer before arrives, so that every rst_tx ends while the epoch table resend of the one before is under way. The receivers do not hold their frames |
 | `tb expect P NAME VALUE\|nonzero`, `tb expect P set S FIELD VALUE\|nonzero` | a value of the case, checked in the model's count and in the reading |
 | `tb start_reads` | the stream tables of ports 0, 3 and 7 are read without pause from the `START` write to the start cycle |
 | `tb bus_top` | the case runs in the second top (see Resets from the bus) |
 
-Each action moves its own counters: `drop` the set's `lost`, `fcs` and a `truncate` above 64 bytes `RX_FCS_ERRORS`, `rx_er` `RX_ER_FRAMES`, a `truncate` below 64 bytes `RX_RUNTS`, `reorder` `late`, `duplicate` `duplicates`, a `delay` beyond `LATENCY_WINDOW` `RX_OUTSIDE_WINDOW`, and `strip_vlan` nothing, because the signature sits at the end of the IP payload and not of the frame. The injected kinds move `RX_UNSIGNED`, `RX_RUNTS`, `RX_OVERSIZE`, `RX_FCS_ERRORS` (`no_sfd`), `RX_UNMAPPED` and `RX_OUTSIDE_WINDOW`, and a false carrier moves nothing. `tests/cases/tb_rx_impairments.cfg` names each of these values with `tb expect`.
+Each action moves its own counters: `drop` the set's `lost`, `fcs` and a `truncate` above 64 bytes `RX_FCS_ERRORS`, `rx_er` `RX_ER_FRAMES`, a `truncate` below 64 bytes `RX_RUNTS`, `reorder` `late`, `duplicate` `duplicates`, a `delay` beyond `LATENCY_WINDOW` `RX_OUTSIDE_WINDOW`, and `strip_vlan` nothing, because the signature sits at the end of the IP payload and not of the frame. The injected kinds move `RX_UNSIGNED`, `RX_RUNTS`, `RX_OVERSIZE`, `RX_FCS_ERRORS` (`no_sfd`), `RX_UNMAPPED` and `RX_OUTSIDE_WINDOW`, and a false carrier moves nothing. A `signed` frame of a mapped tag updates its set, and counts in `RX_OUTSIDE_WINDOW` only when its latency exceeds `LATENCY_WINDOW`. The model takes the latency from the receive log, so it stays exact when a frame waits behind another. `tests/cases/tb_rx_impairments.cfg` names each of these values with `tb expect`.
 
 Around a reset the frames before it must be an exact prefix of the model's, including every frame launched before the request. Under rst_core the frame on the wire must finish. Under rst_tx it may be cut, and the cut part must match its expected frame. No frame may start from 64 cycles after the reset's response until the new start. From the response of the reset write on, the probe words are read in bursts. A word may read zero only while its target is in reset (status 0x02), and from the first word that is served every word must hold its value. The port registers are written again before the new start, because the specification keeps only RAM contents across these resets.
+
+A `tb reset tx_chain` must start inside the window. The frames before its first request are checked as before a reset, and the window's frames after it are not required. No frame may start from 64 cycles after the first answer to the end of the case, nothing is restarted, and `TX_FRAMES` must read 0 at the end.
 
 ## Resets from the bus
 
@@ -129,7 +134,7 @@ A host at the pins cannot place an access in the first cycle after a reset ends,
 
 It writes a word into the port registers, stream table, template RAM and modifier RAM of every slice, values that both resets keep. For rst_core it then walks the time base and all 32 slice targets, and for rst_tx the 32 slice targets, one reset for each target. Each time it requests the reset through `RESET_REQUEST`, places a read while the target is in reset, which must answer `IN_RESET`, and places a read in the first core cycle in which the fabric sees the target out of reset, which must be served with the value written before. For each rst_rx it reads `RX_FRAMES` during the reset and `LATENCY_WINDOW` right after it, both core registers that must stay served.
 
-rst_core and rst_tx in traffic stay with the pin-level cases `tb_reset_core` and `tb_reset_tx`, and with receive traffic in `tb_rx_reset_core` and `tb_rx_reset_tx`, where every receiver with a route holds its frames from 1,500 cycles before the reset request to 4,000 cycles after it, so that the counters and sets must come through the reset whole. Each rst_rx and rst_host in traffic are in `tb_rx_reset`. rst_host has no bus target.
+rst_core and rst_tx in traffic stay with the pin-level cases `tb_reset_core` and `tb_reset_tx`, and with receive traffic in `tb_rx_reset_core` and `tb_rx_reset_tx`, where every receiver with a route holds its frames from 1,500 cycles before the reset request to 4,000 cycles after it, so that the counters and sets must come through the reset whole. Each rst_rx and rst_host in traffic are in `tb_rx_reset`. rst_tx requested back to back over two epoch ends, with receive traffic that does not pause, is in `tb_rx_reset_tx_chain` (`C` from 0) and `tb_rx_reset_tx_chain_wrap48` (`C` from 2^48 - 400,000). The chain runs from 4,134 cycles before one epoch end to 30,060 cycles after the next, and every receiver gets signed frames of its mapped tag every 5,000 cycles and back to back from 3,000 cycles before to 3,000 cycles after the later end, which is the first epoch whose entry could not reach the slices during the chain. rst_host has no bus target.
 
 ## Running
 
@@ -157,6 +162,7 @@ The receive PHYs are planted with `+plant_phy=KIND,PORT`: `skew` moves RXD 0.9 n
 - rst_rx is requested while the receiver's PHY holds its frames, so a frame cut by rst_rx or by rst_core is not exercised at the receive pins, and frames reach a clearing receiver only well inside the clear.
 - The bound of 1,024 cycles from the end of a frame on the pins to its tag lookup is an assumption of the testbench, not a figure of the specification.
 - The receive cycle is checked against the receive MAC only through the counters, and the offset is a copy of the MAC's constant rather than read from it.
+- The frames of `tb signed` are built by `prepare.py`, so in the rst_tx chain cases the transmit stamps come from the bench and only the receive conversion is the design's. The chain's pace is that of the host model, about 100 cycles a write, and a chain slower than 240 cycles a write fails rather than passing without restarting the resend.
 - The receive cases write the tag map, `LATENCY_WINDOW` and `PHY_RESET` through the image and the host, so until the receive path is in the design their loads and every receive reading fail.
 
 ## Time base and PHY management benches
