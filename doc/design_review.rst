@@ -194,8 +194,8 @@ Findings while building the units
    * - UB-1
      - rst_tx clears the slices' epoch tables along with their core side, but the time base sends the table again only when rst_core ends. After rst_tx alone, a slice gets one new entry per epoch, so a start written right after rst_tx waits up to two epochs (2.1 ms) for a complete table, and its first frames go late.
      - medium
-     - Fixed. The time base sends the table again whenever the slices' core side leaves reset, after rst_core or rst_tx.
-     - ``tests/cases/tb_reset_tx.cfg`` and ``tb_reset_core.cfg``, which fail when the tables are not complete within 16,384 cycles of the reset.
+     - Fixed. rst_tx no longer clears the tables, which take their entries through it because the receive path converts with them, and the time base sends the table again whenever rst_core ends.
+     - ``tests/cases/tb_reset_tx.cfg`` and ``tb_reset_core.cfg``, which fail when the tables are not complete within 16,384 cycles of the reset, and ``tb_rx_reset_tx_chain.cfg``, which requests rst_tx back to back across an epoch end.
    * - UB-2
      - With the bridge's pins in fabric registers, the assumed bridge output delay and setup together with the routed fabric-register path leave a negative input hold and a negative output setup margin (I/O timing, section USB FIFO bridge).
      - high

@@ -85,7 +85,7 @@ Cycle ``c`` is the transmit cycle in which the time base's counter register hold
 
     stamp = floor(time(launch + 8 + P)) mod 2^32        (ns)
 
-The stamp is converted with the table entry of the epoch of ``launch + 8 + P``. The frame stage compares that epoch with the epoch of ``C_core`` on all 64 bits, and with the tags of the table, in the core cycle before it takes a descriptor. It takes the descriptor when the epoch has begun or when the table holds its entry, and otherwise the descriptor waits in the engine. With a large ``IFG_EXTRA`` a launch can lie up to two epochs ahead of ``C_core`` when it is offered, and its entry arrives about one epoch before the launch, so no launch or gap changes. A wait lasts at most one epoch (65,536 core cycles), and ``ENGINE_MAX_CYCLES`` does not count it. A late frame whose entry has left the table, which needs a launch in epoch ``k - 3`` or earlier, is stamped with ``floor(T_c) mod 2^32``, where ``c`` is the epoch of ``C_core`` when its descriptor is taken.
+The stamp is converted with the table entry of the epoch of ``launch + 8 + P``. The frame stage compares that epoch with the epoch of ``C_core`` on all 64 bits, and with the tags of the table, in the core cycle before it takes a descriptor. It takes the descriptor when the epoch has begun or when the table holds its entry, and otherwise the descriptor waits in the engine. With a large ``IFG_EXTRA`` a launch can lie up to two epochs ahead of ``C_core`` when it is offered, and its entry arrives about one epoch before the launch, so no launch or gap changes. A wait lasts at most one epoch (65,536 core cycles), and ``ENGINE_MAX_CYCLES`` does not count it. A late frame whose launch epoch lies three or more epochs behind that of ``C_core``, or whose entry is not in the table, is stamped with ``floor(T_c) mod 2^32``, where ``c`` is the epoch of ``C_core`` when its descriptor is taken, and waits until the table holds the entry of ``c``. The entry of ``k - 3`` is not used even while it is still in the table, because the entry of ``k + 1`` can replace it before the conversion reads it.
 
 Release and lead
 ~~~~~~~~~~~~~~~~
@@ -664,7 +664,7 @@ Time base
 
 ``R_k`` is the rate word, ns per cycle in 2^-32 ns (36 bits, 8 ns nominal). At power-up ``C`` takes the value of the top level's ``CYCLE_PRESET`` parameter (0 in the image) and ``time(c) = 8c ns`` at the nominal rate, so ``T_k = k * 2^52``. While the reference is not used, the rate stays nominal and stamps follow ``8c`` exactly.
 
-The parameters of epoch ``k + 1`` are fixed and published at the start of epoch ``k``. Each slice keeps entries for four epochs, indexed by the low two bits of the epoch number, and converts a cycle with a 17 x 36 bit multiply. An entry is tagged with bits [5:2] of its epoch number and keeps only ``T_k[63:0]`` and ``R_k``, which is all a 32-bit stamp needs. In epoch ``k`` the table holds the entries of ``k - 3`` to ``k`` until the entry of ``k + 1`` arrives, and those of ``k - 2`` to ``k + 1`` after it, so the tag identifies an entry exactly for any cycle within 60 epochs of ``C_core``. Whenever the slices leave rst_core or rst_tx, the time base sends the entries of ``k - 1``, ``k`` and ``k + 1`` again. A slice releases no frame until it holds the entries for the current and the next epoch. This condition can drop for a few core cycles at an epoch boundary, until the entry of the new next epoch has arrived, which only delays a release.
+The parameters of epoch ``k + 1`` are fixed and published at the start of epoch ``k``. Each slice keeps entries for four epochs, indexed by the low two bits of the epoch number, and converts a cycle with a 17 x 36 bit multiply. An entry is tagged with bits [5:2] of its epoch number and keeps only ``T_k[63:0]`` and ``R_k``, which is all a 32-bit stamp needs. In epoch ``k`` the table holds the entries of ``k - 3`` to ``k`` until the entry of ``k + 1`` arrives, and those of ``k - 2`` to ``k + 1`` after it, so the tag identifies an entry exactly for any cycle within 60 epochs of ``C_core``. The table is cleared by rst_core alone and takes its entries through rst_tx, because the receive path converts with it. Whenever the slices leave rst_core, the time base sends the entries of ``k - 1``, ``k`` and ``k + 1`` again. A slice releases no frame until it holds the entries for the current and the next epoch. This condition can drop for a few core cycles at an epoch boundary, until the entry of the new next epoch has arrived, which only delays a release.
 
 A timed start is a time ``S`` (64-bit ns) and a port mask. The time base raises the start in the first cycle ``c`` with ``time(c + K) >= S``, ``K = 8,192``, and sends ``start_cycle = c + K`` to the selected slices. At the nominal rate this is the first cycle whose time is at least ``S``, ``ceil(S / 8)``, provided that ``S`` is written at least ``K + 64`` cycles ahead. A slice ignores a start cycle that is not later than its ``C_core + LEAD``. A start written while another is armed or being delivered is refused.
 
@@ -685,7 +685,7 @@ Loss and holdover
 
 The 10 MHz input is lost when no edge has been seen for 250 cycles (2 us). PPS is lost when no pulse has arrived 0.5 ms after it was due, which is 125,062,500 cycles after the previous pulse. Both losses are flagged in ``REF_STATUS`` within 1 ms of the missing edge. After por both inputs count as if an edge had arrived when ``C`` started, so without any input the 10 MHz is lost 250 cycles and PPS 125,062,500 cycles after por.
 
-While the 10 MHz input is lost with ``REF_CONTROL`` bit 0 set, the loop is in holdover, and ``REF_STATUS`` bit 3 shows it once a locked window has moved the rate average at an epoch end. Until then the loop holds 8 ns, and a loss shows no holdover (0x02 with PPS present). ``R`` holds the locked average, which moves by one sixteenth of the difference to the new rate in every locked epoch. Stamps carry on from the oscillator at that rate. The 10 MHz is taken up again after one second (125,000,000 cycles) without loss. The loop restarts from the average, with the integral preset to the average less 8 ns so that the rate does not jump, and traffic is not disturbed. A lost PPS only suspends the pulse corrections, which resume with the next pulse.
+While the 10 MHz input is lost with ``REF_CONTROL`` bit 0 set, the loop is in holdover, and ``REF_STATUS`` bit 3 shows it once a locked window has moved the rate average at an epoch end, from the same cycle as bit 1. Until then the loop holds 8 ns, and a loss shows no holdover (0x02 with PPS present). ``R`` holds the locked average, which moves by one sixteenth of the difference to the new rate in every locked epoch. Stamps carry on from the oscillator at that rate. The 10 MHz is taken up again after one second (125,000,000 cycles) without loss. The loop restarts from the average, with the integral preset to the average less 8 ns so that the rate does not jump, and traffic is not disturbed. A lost PPS only suspends the pulse corrections, which resume with the next pulse.
 
 Phase steps
 ~~~~~~~~~~~
@@ -740,7 +740,7 @@ Time base cycle budget
      - from the start of the epoch
      - 53, or up to 259 while a resend is under way
    * - Resend of three entries
-     - after the slices leave reset
+     - after the slices leave rst_core
      - three send passes and their crossings, within 240
    * - High word of a time plus one
      - after each wrap of its low word
@@ -905,7 +905,7 @@ The checker asks the slice's stamp converter, which holds the epoch table, for t
      - converter to checker
      - ``floor(time(ext)) mod 2^32`` ns, valid with ``time_ack``
 
-The extended receive cycle lies less than 2^16 cycles before ``C_core`` when the frame is classified, so in the epoch of ``C_core`` or the one before, and its entry is read at most 10 core cycles later, while the table still holds both. The epoch number's low two bits in ``time_cycle`` therefore select the entry. The latency of a frame is ``(time_ns - stamp) mod 2^32`` ns.
+The extended receive cycle lies less than 2^16 cycles before ``C_core`` when the frame is classified, so in the epoch of ``C_core`` or the one before, and its entry is read at most 10 core cycles later, while the table still holds both. The epoch number's low two bits in ``time_cycle`` therefore select the entry. The conversion starts only once the entry is present with the tag of that epoch, which is the latest epoch up to ``C_core`` with those low bits. In operation it always is, and after rst_core the wait lasts until the resend has brought the entry. The latency of a frame is ``(time_ns - stamp) mod 2^32`` ns.
 
 Signature checker
 ~~~~~~~~~~~~~~~~~
@@ -1304,7 +1304,7 @@ Resets
    * - rst_tx
      - clk_tx
      - ``RESET_REQUEST`` bit 1, por
-     - MACs drop TX_EN at once, the ring flushes, every port stops, the time base and ``C`` keep running
+     - MACs drop TX_EN at once, the ring flushes, every port stops, the time base, ``C`` and the receive path keep running
    * - rst_rx[p]
      - rx_clk[p]
      - ``RESET_REQUEST`` bit 8+p, ``PHY_RESET`` bit p while it is set, por

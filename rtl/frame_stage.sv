@@ -3,6 +3,7 @@ module frame_stage #(
   parameter int PORT = 0
 ) (
   input  logic         clk, rst_n,
+  input  logic         rst_receive_n,    // epoch table and receive conversion, rst_core only
   input  logic         enable,           // ring flushed on both sides
 
   input  logic         fd_valid,
@@ -108,23 +109,29 @@ module frame_stage #(
 
   // DESCRIPTOR ACCEPT
   // The converter judges the launch a cycle late, so a descriptor is taken
-  // only once it has been offered for a whole cycle.
+  // only once it has been offered for a whole cycle. The ring's room is
+  // registered too. The write pointer last moves four cycles before IDLE,
+  // and a stale read pointer only understates the room.
   logic [10:0] write_pointer;
   logic [10:0] ring_used;
-  logic        accept, offered, stamp_open;
+  logic        accept, offered, stamp_open, ring_room;
   logic [5:0]  fd_l4_half;
   logic        fd_tcp;
 
   assign ring_used  = write_pointer - ring_read_pointer;
-  assign fd_ready   = enable && state == IDLE && !commit_valid && !commit_full && at_most(ring_used, 11'(RING_LIMIT))
-                   && offered && stamp_open;
+  assign fd_ready   = enable && state == IDLE && !commit_valid && !commit_full && ring_room && offered && stamp_open;
   assign accept     = fd_valid && fd_ready;
   assign fd_l4_half = fd_l4_offset[6:1];
   assign fd_tcp     = fd_l4 == L4_TCP;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) offered <= 1'b0;
-    else        offered <= fd_valid && !accept;
+    if (!rst_n) begin
+      offered   <= 1'b0;
+      ring_room <= 1'b0;
+    end else begin
+      offered   <= fd_valid && !accept;
+      ring_room <= at_most(ring_used, 11'(RING_LIMIT));
+    end
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -157,7 +164,9 @@ module frame_stage #(
   logic [15:0] prbs_half;
 
   tx_stamp_converter u_converter (
-    .clk, .rst_n,
+    .clk,
+    .rst_n       (rst_receive_n),
+    .rst_stamp_n (rst_n),
     .epoch_wr, .epoch_index, .epoch_base, .epoch_rate,
     .cycle_core,
     .table_ready (converter_ready),

@@ -62,8 +62,8 @@ module port_slice
     if (!rst_tx_in_n) tx_release <= '0;
     else              tx_release <= {tx_release[0], 1'b1};
 
-  // The receive path is reset by rst_core alone, because rst_tx stops the
-  // transmit side only.
+  // The receive path and the epoch table are reset by rst_core alone,
+  // because rst_tx stops the transmit side only.
   (* keep *)
   always_ff @(posedge clk_core or negedge rst_receive_in_n)
     if (!rst_receive_in_n) receive_release <= '0;
@@ -118,15 +118,20 @@ module port_slice
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       bus_req     <= 1'b0;
-      epoch_wr    <= 1'b0;
       start_valid <= 1'b0;
       stop        <= 1'b0;
     end else begin
       bus_req     <= bus_req_in;
-      epoch_wr    <= epoch_wr_in;
       start_valid <= start_valid_in;
       stop        <= stop_in;
     end
+
+  // The epoch table takes its entries through rst_tx, because the receive
+  // path converts with it.
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_receive_n)
+    if (!rst_receive_n) epoch_wr <= 1'b0;
+    else                epoch_wr <= epoch_wr_in;
 
   (* keep *)
   always_ff @(posedge clk_core) begin
@@ -301,6 +306,7 @@ module port_slice
   tx_path #(.PORT(PORT)) u_tx (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .rst_receive_n(rst_receive_n),
     .clk_tx(clk_tx),
     .rst_tx_n(rst_tx_n),
     .clk_txc(clk_txc),

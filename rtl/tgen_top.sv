@@ -133,6 +133,18 @@ module tgen_top #(
 
   assign slice_ready = slice_release[1];
 
+  // The slices' epoch tables leave rst_core through the same two stages, and
+  // the time base sends their entries again once they have.
+  logic [1:0] table_release;
+  logic       tables_ready;
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) table_release <= '0;
+    else             table_release <= {table_release[0], 1'b1};
+
+  assign tables_ready = table_release[1];
+
   bus_fabric u_fabric (
     .clk(clk_core),
     .rst_n(por_core_n),
@@ -210,7 +222,7 @@ module tgen_top #(
     .clk_core(clk_core),
     .por_core_n(por_core_n),
     .rst_core_n(rst_core_n),
-    .slices_ready(slice_ready),
+    .slices_ready(tables_ready),
     .bus_req(timebase_req),
     .bus_write(global_write),
     .bus_addr(global_addr),

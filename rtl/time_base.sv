@@ -8,7 +8,7 @@ module time_base #(
   input  logic         clk_core,
   input  logic         por_core_n,
   input  logic         rst_core_n,
-  input  logic         slices_ready,        // clk_core, the slices' core side out of reset
+  input  logic         slices_ready,        // clk_core, the slices' epoch tables out of rst_core
   input  logic         bus_req,
   input  logic         bus_write,
   input  logic [23:0]  bus_addr,
@@ -875,8 +875,8 @@ module time_base #(
     else             running_any_core <= |port_running;
 
   // TABLE RESEND
-  // The slices clear their tables while rst_core or rst_tx holds them, so the
-  // table is sent again whenever they become ready, after either reset.
+  // The slices clear their tables while rst_core holds them, so the table is
+  // sent again whenever they become ready. rst_tx keeps the tables.
   logic slices_in_reset;
 
   always_ff @(posedge clk_core or negedge core_por_n)

@@ -860,7 +860,9 @@ module timebase_steer #(
     if (mode != HOLD || ref_lost) stable_count <= '0;
     else                          stable_count <= stable_count + 27'd1;
 
-  assign holdover = mode == HOLD && ever_locked;
+  // The mode enters HOLD a cycle after the loss and leaves it a cycle after a
+  // write of REF_CONTROL, so the status bit follows both in the same cycle.
+  assign holdover = ever_locked && ref_control[0] && (mode == HOLD || (mode == TRACK && ref_lost));
   assign rate_new = {!rate_offset[LOOP_BITS-1], {(36 - LOOP_BITS - 1){rate_offset[LOOP_BITS-1]}}, rate_offset};
 
   // ======================================================================

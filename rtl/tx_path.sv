@@ -3,6 +3,7 @@ module tx_path #(
   parameter int PORT = 0
 ) (
   input  logic         clk_core, rst_core_n,
+  input  logic         rst_receive_n,    // clk_core, low while rst_core only
   input  logic         clk_tx, rst_tx_n,
   input  logic         clk_txc,
   input  logic         bus_req, bus_write,
@@ -93,7 +94,7 @@ module tx_path #(
   logic [47:0] commit_launch;
 
   frame_stage #(.PORT(PORT)) u_frame_stage (
-    .clk (clk_core), .rst_n (rst_core_n),
+    .clk (clk_core), .rst_n (rst_core_n), .rst_receive_n,
     .enable (flush_state == RUNNING),
     .fd_valid, .fd_ready, .fd_stream, .fd_seq, .fd_launch, .fd_length, .fd_hdr_len,
     .fd_vlan, .fd_ipv6, .fd_l4, .fd_l4_offset, .fd_payload, .fd_pattern, .fd_run_first,

@@ -34,13 +34,13 @@ mutants=(
   "frame_stage.sv@udp ? 4'd3 : 4'd8@udp ? 4'd3 : 4'd7@--config $cases/mixed_sizes.cfg --frames 6"
   "frame_stage.sv@assign ip_half     = ipv4 && (@assign ip_half     = ipv4 && (signature || @--config $b2b --frames 3"
   "frame_stage.sv@{ip_carry, ip_sum} <= sums_next[16:0];@{ip_carry, ip_sum} <= {1'b1, sums_next[15:0]};@--config $b2b --frames 3"
-  "tx_stamp_converter.sv@stamp_open <= !behind[EPOCH_WIDTH-1] || launch_held;@stamp_open <= 1'b1;@$ahead"
+  "tx_stamp_converter.sv@stamp_open <= ahead ? launch_held : !late_now || core_held;@stamp_open <= 1'b1;@$ahead"
   "frame_stage.sv@&& offered && stamp_open;@&& stamp_open;@$ahead"
   "tx_stamp_converter.sv@EPOCH_BITS'(2**EPOCH_BITS - STAMP_OFFSET))@EPOCH_BITS'(2**EPOCH_BITS - 1))@$edge"
   "tx_stamp_converter.sv@launch[EPOCH_BITS+5:EPOCH_BITS], offset_carry)@launch[EPOCH_BITS+5:EPOCH_BITS], 1'b0)@$edge"
   "tx_stamp_converter.sv@(far_behind || !launch_held)@(!launch_held)@$late --late-by 8340000"
   "tx_stamp_converter.sv@{late_epoch[1:0], 17'd0}@{late_epoch[1:0] + 2'd1, 17'd0}@$late --late-by 600000"
-  "tx_stamp_converter.sv@stamp_open <= !behind[EPOCH_WIDTH-1] || launch_held;@stamp_open <= !behind[EPOCH_WIDTH-1];@$ahead"
+  "tx_stamp_converter.sv@stamp_open <= ahead ? launch_held : !late_now || core_held;@stamp_open <= ahead ? 1'b1 : !late_now || core_held;@$ahead"
 )
 
 status=0

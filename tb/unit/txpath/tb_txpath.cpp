@@ -250,6 +250,7 @@ class Bench {
       std::exit(2);
     }
     top_->rst_core_n = 0;
+    top_->rst_receive_n = 0;
     top_->rst_tx_n = 0;
     top_->cycle_tx = cycle_;
     top_->cycle_core = cycle_;
@@ -358,7 +359,7 @@ void Bench::publish_table() {
     last_epoch_ = epoch;
   }
   top_->epoch_wr = 0;
-  if (!epochs_to_send_.empty() && top_->rst_core_n) {
+  if (!epochs_to_send_.empty() && top_->rst_receive_n) {
     uint64_t k = epochs_to_send_.front();
     epochs_to_send_.pop_front();
     Epoch entry = epoch_entry(k, options_.steered);
@@ -380,12 +381,12 @@ Bench::Rule Bench::stamp_rule(uint64_t launch) const {
   int64_t current = int64_t(previous_core_ >> EPOCH_BITS);
   bool held = slots[epoch & 3] == epoch;
   if (epoch > current) return epoch == current + 1 && held ? Rule::exact : Rule::hold;
-  return epoch >= current - 3 && held ? Rule::exact : Rule::epoch_start;
+  return epoch >= current - 2 && held ? Rule::exact : Rule::epoch_start;
 }
 
 // A descriptor must wait while its launch lies ahead of the table and be
-// taken at once otherwise. A frame whose entry has left the table carries
-// the time at the start of the epoch of C_core.
+// taken at once otherwise. A frame three or more epochs late, or whose entry
+// has left the table, carries the time at the start of the epoch of C_core.
 void Bench::judge_accept() {
   Work& work = run_[feed_index_];
   uint64_t previous_accept = last_accept_;
@@ -463,14 +464,14 @@ void Bench::core_edge_after() {
   previous_core_ = cycle_core_;
   cycle_core_ = cycle_ >= 4 ? cycle_ - 4 : 0;
   top_->cycle_core = cycle_core_;
-  if (!top_->rst_core_n) slot_.fill(-1);
+  if (!top_->rst_receive_n) slot_.fill(-1);
   publish_table();
   slot_history_.push_front(slot_);
   if (slot_history_.size() > 3) slot_history_.pop_back();
 
   // A receive conversion is asked every 5 to 60 core cycles for a cycle up
   // to 60,000 cycles behind C_core, inside the epochs that the table holds.
-  if (!top_->rst_core_n) time_pending_ = false;
+  if (!top_->rst_receive_n) time_pending_ = false;
   if (!time_pending_ && top_->rst_core_n && top_->table_ready && core_cycles_ >= next_time_request_) {
     uint64_t floor = ((cycle_core_ >> EPOCH_BITS) > 0 ? (cycle_core_ >> EPOCH_BITS) - 1 : 0) << EPOCH_BITS;
     uint64_t back = time_random_() % 60000;
@@ -621,7 +622,10 @@ void Bench::step() {
       tx_edge_after();
       if (core_edge) {
         core_edge_after();
-        if (core_reset_hold_ > 0 && --core_reset_hold_ == 0) top_->rst_core_n = 1;
+        if (core_reset_hold_ > 0 && --core_reset_hold_ == 0) {
+          top_->rst_core_n = 1;
+          top_->rst_receive_n = 1;
+        }
       }
       if (tx_reset_hold_ > 0 && --tx_reset_hold_ == 0) top_->rst_tx_n = 1;
       top_->eval();
@@ -703,6 +707,8 @@ int Bench::run() {
                   (unsigned long long)cycle_);
       top_->rst_core_n = 0;
       core_reset_hold_ = 16;
+      // rst_tx holds the slice's core side but not its receive side
+      if (options_.reset == "core") top_->rst_receive_n = 0;
       if (options_.reset == "tx") {
         top_->rst_tx_n = 0;
         tx_reset_hold_ = 16;
