@@ -200,10 +200,12 @@ top-timebase: | $(BUILD)
 top-phy: | $(BUILD)
 	tb/top/run_top.sh phy $(TOP_BUILD)/phy
 
-# Long top-level runs stay out of CI: line rate on every receiver, and the
-# reference loop's retake one second after the 10 MHz returns (about an hour).
+# Long top-level runs stay out of CI: line rate on every receiver, the reference
+# loop with C preset near bit 48, and its retake one second after the 10 MHz
+# returns (about an hour).
 cases-long: model
 	tb/run_cases.sh tb_long_rx_line_rate
+	tb/top/run_top.sh timebase_preset $(TOP_BUILD)/timebase_preset
 	tb/top/run_top.sh timebase_long $(TOP_BUILD)/timebase_long
 
 faults:

@@ -211,6 +211,11 @@ Findings while building the units
      - high
      - Every slice takes these broadcasts into its own registers before any logic, which delays them by the same core cycle in every slice, and retimes the release of its resets through two flops of its own. The fabric sees the slices ready through the same two stages. The MACs get ``C + 3`` from a second counter in the time base and pass it through three registers in each slice, so only wires lie between the flops on the way. Each slice's bus answer leaves through a register of its own. Synthesis is told to keep the eight copies, which then no longer share their decoders and adders.
      - All top-level cases, which compare every launch and stamp. The timing gain is read from the routed image.
+   * - UB-5
+     - While the 10 MHz is lost after a locked window has moved the average, ``REF_CONTROL`` written 0 and then 1 left the loop free at 8 ns with ``REF_STATUS`` 0x02 until the 10 MHz returned, and the loop then tracked at once from 8 ns. The free state left only for tracking, and only with the 10 MHz present.
+     - medium
+     - Fixed. Bit 0 set during a loss enters holdover at the average, as a loss while tracking does, and holdover shows as soon as the write takes effect. The 10 MHz is then taken up again after one second without loss.
+     - ``tb/unit/timebase`` (``tb_time_base_reads`` cases ``rewrite`` and ``unlocked``) and the rewrite stage of ``tb/top/tb_timebase_top.sv``, both of which fail on the old loop.
 
 Review of the area redesign and the receive path
 ------------------------------------------------

@@ -685,7 +685,7 @@ Loss and holdover
 
 The 10 MHz input is lost when no edge has been seen for 250 cycles (2 us). PPS is lost when no pulse has arrived 0.5 ms after it was due, which is 125,062,500 cycles after the previous pulse. Both losses are flagged in ``REF_STATUS`` within 1 ms of the missing edge. After por both inputs count as if an edge had arrived when ``C`` started, so without any input the 10 MHz is lost 250 cycles and PPS 125,062,500 cycles after por.
 
-While the 10 MHz input is lost with ``REF_CONTROL`` bit 0 set, the loop is in holdover, and ``REF_STATUS`` bit 3 shows it once a locked window has moved the rate average at an epoch end, from the same cycle as bit 1. Until then the loop holds 8 ns, and a loss shows no holdover (0x02 with PPS present). ``R`` holds the locked average, which moves by one sixteenth of the difference to the new rate in every locked epoch. Stamps carry on from the oscillator at that rate. The 10 MHz is taken up again after one second (125,000,000 cycles) without loss. The loop restarts from the average, with the integral preset to the average less 8 ns so that the rate does not jump, and traffic is not disturbed. A lost PPS only suspends the pulse corrections, which resume with the next pulse.
+While the 10 MHz input is lost with ``REF_CONTROL`` bit 0 set, the loop is in holdover, whether the bit was set before the loss or written during it, and ``REF_STATUS`` bit 3 shows it once a locked window has moved the rate average at an epoch end, from the same cycle as bit 1. Until then the loop holds 8 ns, and a loss shows no holdover (0x02 with PPS present). ``R`` holds the locked average, which moves by one sixteenth of the difference to the new rate in every locked epoch. Stamps carry on from the oscillator at that rate. The 10 MHz is taken up again after one second (125,000,000 cycles) without loss. The loop restarts from the average, with the integral preset to the average less 8 ns so that the rate does not jump, and traffic is not disturbed. A lost PPS only suspends the pulse corrections, which resume with the next pulse.
 
 Phase steps
 ~~~~~~~~~~~

@@ -818,7 +818,10 @@ module timebase_steer #(
 
       if (epoch_end) rate_from_window <= 1'b0;
       case (mode)
-        FREE: if (ref_control[0] && !ref_lost) mode <= TRACK;
+        // Bit 0 written during a loss enters holdover, as a loss while tracking does
+        FREE:
+          if (ref_control[0] && ref_lost) mode <= HOLD;
+          else if (ref_control[0])        mode <= TRACK;
 
         TRACK: begin
           if (window_fresh && !epoch_end) begin
@@ -860,9 +863,10 @@ module timebase_steer #(
     if (mode != HOLD || ref_lost) stable_count <= '0;
     else                          stable_count <= stable_count + 27'd1;
 
-  // The mode enters HOLD a cycle after the loss and leaves it a cycle after a
-  // write of REF_CONTROL, so the status bit follows both in the same cycle.
-  assign holdover = ever_locked && ref_control[0] && (mode == HOLD || (mode == TRACK && ref_lost));
+  // The mode enters HOLD a cycle after the loss or after a write of bit 0 during
+  // one, and leaves it a cycle after a write of 0, so the status bit takes the loss
+  // and REF_CONTROL directly and follows both in the same cycle.
+  assign holdover = ever_locked && ref_control[0] && (mode == HOLD || ref_lost);
   assign rate_new = {!rate_offset[LOOP_BITS-1], {(36 - LOOP_BITS - 1){rate_offset[LOOP_BITS-1]}}, rate_offset};
 
   // ======================================================================

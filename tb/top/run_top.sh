@@ -1,20 +1,22 @@
 #!/usr/bin/env bash
-# Usage: [TOP_SOURCE=DIR] tb/top/run_top.sh timebase|timebase_long|phy BUILD_DIR [+PLUSARG...]
+# Usage: [TOP_SOURCE=DIR] tb/top/run_top.sh timebase|timebase_preset|timebase_long|phy BUILD_DIR [+PLUSARG...]
 set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-name=${1:?usage: run_top.sh timebase|timebase_long|phy BUILD_DIR [+PLUSARG...]}
-out=${2:?usage: run_top.sh timebase|timebase_long|phy BUILD_DIR [+PLUSARG...]}
+name=${1:?usage: run_top.sh timebase|timebase_preset|timebase_long|phy BUILD_DIR [+PLUSARG...]}
+out=${2:?usage: run_top.sh timebase|timebase_preset|timebase_long|phy BUILD_DIR [+PLUSARG...]}
 shift 2
 source=${TOP_SOURCE:-$root}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
+parameters=()
 case $name in
-  timebase)      top=tb_timebase_top; arguments=(+ppm=10) ;;
-  timebase_long) top=tb_timebase_top; arguments=(+ppm=50 +long=1) ;;
-  phy)           top=tb_phy_top; arguments=() ;;
+  timebase)        top=tb_timebase_top; arguments=(+ppm=10) ;;
+  timebase_preset) top=tb_timebase_top; arguments=(+ppm=10); parameters=(-GCYCLE_PRESET="64'd281474976310656") ;;
+  timebase_long)   top=tb_timebase_top; arguments=(+ppm=50 +long=1) ;;
+  phy)             top=tb_phy_top; arguments=() ;;
   *) echo "run_top: unknown bench $name" >&2; exit 2 ;;
 esac
 
@@ -37,7 +39,7 @@ make -s -C "$source/model" BUILD="$out/model" >"$out/model.log" 2>&1 || failed "
 
 # SIMULATOR
 verilator --binary --timing --top-module $top --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -O3 --build-jobs 3 -Mdir "$out/obj_$top" -o V$top \
+  -Wno-TIMESCALEMOD -O3 --build-jobs 3 -Mdir "$out/obj_$top" -o V$top "${parameters[@]}" \
   "${rtl[@]}" "$here/$top.sv" >"$out/build_$top.log" 2>&1 || failed "simulator build, see $out/build_$top.log"
 
 # RUN

@@ -1,5 +1,7 @@
 // Top-level testbench of the time base loop, with the oscillator off a station reference.
-module tb_timebase_top;
+module tb_timebase_top #(
+  parameter logic [63:0] CYCLE_PRESET = 64'd0
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -32,7 +34,7 @@ module tb_timebase_top;
   pullup (mdio[0]);
   pullup (mdio[1]);
 
-  tgen_top dut (
+  tgen_top #(.CYCLE_PRESET(CYCLE_PRESET)) dut (
     .clk_25m, .ref_10m, .pps_in, .rst_btn_n, .led,
     .usb_clk, .usb_data, .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
@@ -55,6 +57,7 @@ module tb_timebase_top;
   // Faults of the reference, for the planted-fault runs
   real    plant_offset_ns = 0.0;  // reference time moved
   real    plant_rate_ppm = 0.0;   // expected rate moved
+  real    plant_phase_ns = 0.0;   // phase measured across the rewrite moved
   int     plant_stamp = -1;       // this frame of port 0 in holdover has its stamp 20 us back
   int     plant_stamp_step = -1;  // and this one 50 ns ahead
   int     plant_sequence = -1;    // this frame of port 0 has bit 0 of its sequence number flipped
@@ -79,6 +82,7 @@ module tb_timebase_top;
     if (!$value$plusargs("image=%s", image)) image = "image.txt";
     void'($value$plusargs("plant_offset_ns=%f", plant_offset_ns));
     void'($value$plusargs("plant_rate_ppm=%f", plant_rate_ppm));
+    void'($value$plusargs("plant_phase_ns=%f", plant_phase_ns));
     void'($value$plusargs("plant_stamp=%d", plant_stamp));
     void'($value$plusargs("plant_stamp_step=%d", plant_stamp_step));
     void'($value$plusargs("plant_sequence=%d", plant_sequence));
@@ -300,6 +304,10 @@ module tb_timebase_top;
   logic [31:0] last_stamp [8];
   longint      last_stamp_cycle [8];
   logic        stamp_seen [8];
+  real         shift_low = 0.0;        // ns, the reference may be moved by any amount in between
+  real         shift_high = 0.0;
+  logic        drifting = 1'b0;        // time runs at 8 ns, off the reference
+  realtime     drift_from = 0.0;
   real         error_worst = 0.0;
   real         error_sum = 0.0;
   int          frames_reported = 0;
@@ -336,7 +344,7 @@ module tb_timebase_top;
     logic [31:0] fcs, sequence_number, stamp;
     logic [15:0] signature_tag;
     longint      launch, expected_ns, delta_cycles;
-    real         error, delta_ns;
+    real         error, delta_ns, low, high, drift;
 
     frames_seen[port]++;
     size = frame_length[port] - 8;
@@ -405,8 +413,16 @@ module tb_timebase_top;
     expected_ns = longint'($floor(reference_ns(octet_time[port]))) + second_offset_ns;
     error = real'($signed(stamp - 32'(expected_ns))) + ($floor(reference_ns(octet_time[port]))
             - reference_ns(octet_time[port]));
-    if (error > real'(STAMP_BOUND) || error < -real'(STAMP_BOUND))
-      fail($sformatf("port %0d: stamp %08x is %0.1f ns off the reference", port, stamp, error));
+    low  = shift_low - real'(STAMP_BOUND);
+    high = shift_high + real'(STAMP_BOUND);
+    if (drifting) begin
+      drift = ppm * 1.0e-6 * (octet_time[port] - drift_from);
+      if (drift < 0.0) low += drift;
+      else             high += drift;
+    end
+    if (error > high || error < low)
+      fail($sformatf("port %0d: stamp %08x is %0.1f ns off the reference, outside %0.1f to %0.1f ns", port, stamp,
+                     error, low, high));
     if (error > error_worst || -error > error_worst) error_worst = error > 0.0 ? error : -error;
     error_sum += error;
 
@@ -505,6 +521,10 @@ module tb_timebase_top;
     rate_ppm = (rate_ns / 8.0 - 1.0) * 1.0e6;
   endtask
 
+  function automatic logic [35:0] rate_word();
+    return {read_data[0][3:0], read_data[1]};
+  endfunction
+
   task automatic check_rate(string when);
     real rate_ppm, expected_ppm;
     read_rate(rate_ppm);
@@ -514,14 +534,20 @@ module tb_timebase_top;
       fail($sformatf("rate %0.4f ppm %s, expected %0.4f +- %0.2f ppm", rate_ppm, when, expected_ppm, rate_tolerance_ppm));
   endtask
 
-  // Time at the snapshot against the reference at the snapshot's cycle
+  // Time at the snapshot against the reference at the snapshot's cycle, less
+  // second_offset_ns. The whole ns are subtracted as integers first, because a preset
+  // C puts the time near 2^51 ns, where a real resolves only half a ns.
   task automatic snapshot(output longint snap_cycle, output longint snap_ns, output real offset_ns);
+    real    reference;
+    longint whole;
     write_word(TIME_SNAPSHOT, 32'h1);
     read_words(SNAP_CYCLE_LO, 5);
     snap_cycle = longint'({read_data[1], read_data[0]});
     snap_ns    = longint'({read_data[3], read_data[2]});
-    offset_ns  = real'(snap_ns) + real'(read_data[4]) / 4294967296.0
-                 - reference_ns(txc_time - real'(txc_cycle - snap_cycle) * cycle_ns());
+    reference  = reference_ns(txc_time - real'(txc_cycle - snap_cycle) * cycle_ns());
+    whole      = longint'($floor(reference));
+    offset_ns  = real'(snap_ns - whole - second_offset_ns) + real'(read_data[4]) / 4294967296.0
+                 - (reference - real'(whole));
   endtask
 
   // Status polled while traffic runs; the stamps are checked frame by frame meanwhile
@@ -577,7 +603,8 @@ module tb_timebase_top;
     logic [31:0] data;
     logic [7:0]  status;
     longint      snap_cycle, snap_ns, start_ns;
-    real         offset_ns, lock_ms, removed_at, lost_ms, rate_ppm, rate_held_ppm;
+    real         offset_ns, lock_ms, removed_at, lost_ms, rate_ppm, rate_held_ppm, phase_before, phase_after;
+    logic [35:0] rate_held;
     int          locked_polls;
     realtime     returned_at, retaken_at;
 
@@ -659,11 +686,45 @@ module tb_timebase_top;
     report_errors("locked traffic");
     hold_status(3.2, 4'hA, "in holdover");
     read_rate(rate_held_ppm);
+    rate_held = rate_word();
     hold_status(3.0, 4'hA, "in holdover");
     read_rate(rate_ppm);
     if (rate_ppm != rate_held_ppm) fail($sformatf("rate moved in holdover from %0.4f to %0.4f ppm", rate_held_ppm, rate_ppm));
     check_rate("in holdover");
     check_ports("in holdover");
+
+    // REWRITE
+    // REF_CONTROL is cleared and set again while the 10 MHz stays away. Bit 1 only
+    // steers to the PPS, which is away too, so 3 is written back as before. At 8 ns the
+    // time runs off the reference at the oscillator's offset, so the stamps may drift
+    // by that much until the held rate is back, and are then checked against the
+    // reference moved by the phase that the two snapshots measure.
+    stage = "rewrite";
+    report_errors("holdover");
+    snapshot(snap_cycle, snap_ns, phase_before);
+    drift_from = $realtime;
+    drifting = 1'b1;
+    write_word(REF_CONTROL, 32'h0);
+    hold_status(3.2, 4'h2, "with REF_CONTROL at 0 in the loss");
+    read_rate(rate_ppm);
+    if (rate_word() != 36'h8_0000_0000)
+      fail($sformatf("rate %0.4f ppm with REF_CONTROL at 0, expected 8 ns", rate_ppm));
+
+    write_word(REF_CONTROL, 32'h3);
+    for (int n = 0; n < 4; n++) expect_status(4'hA, $sformatf("at read %0d right after REF_CONTROL = 3 in the loss", n));
+    hold_status(3.2, 4'hA, "after REF_CONTROL = 3 in the loss");
+    read_rate(rate_ppm);
+    if (rate_word() != rate_held)
+      fail($sformatf("rate %0.4f ppm after REF_CONTROL = 3 in the loss, %0.4f ppm held before", rate_ppm, rate_held_ppm));
+
+    snapshot(snap_cycle, snap_ns, phase_after);
+    drifting = 1'b0;
+    shift_low = phase_after - phase_before + plant_phase_ns;
+    shift_high = shift_low;
+    $display("phase moved %0.1f ns in %0.3f ms of the rewrite, %0.1f ns allowed for the drift", phase_after - phase_before,
+             ($realtime - drift_from) / 1.0e6, ppm * 1.0e-6 * ($realtime - drift_from));
+    check_ports("after the rewrite");
+    report_errors("the rewrite");
 
     // RETURN
     // The 10 MHz comes back on the grid of the reference. The PPS stays away, so its
@@ -676,10 +737,15 @@ module tb_timebase_top;
     expect_status(4'h8, "after the 10 MHz came back");
     hold_status(5.0, 4'h8, "within a second of the return");
     check_ports("after the return");
-    report_errors("holdover and return");
+    report_errors("the return");
 
     if (long_run) begin
+      // The loop takes out the phase of the rewrite only to the 100 ns grid, because
+      // the PPS stays away, so the stamps may lie anywhere from the moved reference to
+      // the reference itself from now on.
       stage = "retake";
+      if (shift_low > 0.0) shift_low = 0.0;
+      else                 shift_high = 0.0;
       wait_ms((returned_at + 0.998e9 - $realtime) / 1.0e6);
       expect_status(4'hC, "just before one second of 10 MHz");
       while (1) begin

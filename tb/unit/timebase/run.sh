@@ -31,7 +31,9 @@ case $selection in
              build tb_time_base_reads
              check "$out/loss.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=loss
              check "$out/holdover.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=holdover
-             check "$out/rate.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=rate ;;&
+             check "$out/rate.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=rate
+             check "$out/rewrite.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=rewrite
+             check "$out/unlocked.log" "$out/tb_time_base_reads/tb_time_base_reads" +case=unlocked ;;&
   lock|all)  build tb_time_base_steer
              check "$out/lock.log" "$out/tb_time_base_steer/tb_time_base_steer" +mode=lock ;;&
   pps|all)   build tb_time_base_steer

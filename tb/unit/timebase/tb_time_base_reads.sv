@@ -4,8 +4,9 @@ module tb_time_base_reads;
   import tgen_pkg::*;
 
   // +case=loss reads REF_STATUS around a loss of the 10 MHz, +case=holdover around
-  // losses after the loop has locked and tracks again, and +case=rate reads the rate
-  // word across epoch ends at which its integer ns changes.
+  // losses after the loop has locked and tracks again, +case=rate reads the rate
+  // word across epoch ends at which its integer ns changes, and +case=rewrite and
+  // +case=unlocked write REF_CONTROL while the 10 MHz is lost.
   string test_case = "loss";
 
   // CLOCKS
@@ -242,7 +243,7 @@ module tb_time_base_reads;
   localparam int  BURST_EDGES = 40;            // 4 us of 10 MHz per trial
   localparam real WRITE_NS    = 1100.0;        // REF_CONTROL writes, after every first edge
 
-  task automatic holdover_lock();
+  task automatic holdover_lock(input realtime period);
     realtime     last_edge;
     logic [31:0] value;
     logic [63:0] boundary;
@@ -250,9 +251,9 @@ module tb_time_base_reads;
 
     power_up();
     write_ok(REF_CONTROL, 32'd1);
-    last_edge = $realtime + LEAD_NS + (EDGES - 1) * 100.0;
+    last_edge = $realtime + LEAD_NS + (EDGES - 1) * period;
     fork
-      send_reference($realtime + LEAD_NS, 100.0, EDGES);
+      send_reference($realtime + LEAD_NS, period, EDGES);
     join_none
 
     // Lock after the first window
@@ -327,7 +328,7 @@ module tb_time_base_reads;
   endtask
 
   task automatic holdover_case();
-    holdover_lock();
+    holdover_lock(100.0);
     for (int shift = 0; shift < TRIALS; shift++) holdover_trial(shift);
     placement_check();
   endtask
@@ -457,12 +458,116 @@ module tb_time_base_reads;
     if (pairs_across < 3) fail("too few pairs were read across an epoch end");
   endtask
 
+  // ======================================================================
+  // REF_CONTROL WRITTEN DURING A LOSS
+  // ======================================================================
+  // The rewrite case locks as the holdover case does, to a 10 MHz 20 ppm slow, so
+  // that the locked average is off 8 ns, and the 10 MHz then stays away. REF_CONTROL
+  // is written to 0, which gives 8 ns, and back to 1, after which the loop must be in
+  // holdover from the first read on and return to the held average. The unlocked case
+  // sets bit 0 during a loss on a loop that has never locked since por, once with no
+  // 10 MHz at all and once after a 10 MHz that ran with REF_CONTROL at 0.
+  localparam real         OFF_PERIOD   = 100.0 * (1.0 + 20.0e-6);
+  localparam int          STATUS_READS = 8;
+  localparam logic [35:0] NOMINAL_RATE = 36'h8_0000_0000;
+
+  task automatic epoch_ends(input int count);
+    wait_cycle({cycle_tx[63:EPOCH_BITS] + 47'(count), 17'd0} + 64'd256);
+  endtask
+
+  task automatic read_rate_word(output logic [35:0] word);
+    logic [31:0] integer_word, fraction_word;
+    read_word(RATE, integer_word);
+    read_word(RATE_FRAC, fraction_word);
+    if (integer_word[31:4] != '0) fail($sformatf("RATE %08h has bits above [3:0] set", integer_word));
+    word = {integer_word[3:0], fraction_word};
+  endtask
+
+  task automatic expect_rate(input logic [35:0] expected, input string when);
+    logic [35:0] word;
+    read_rate_word(word);
+    if (word !== expected) fail($sformatf("rate word %s %s, expected %s", rate_text(word), when, rate_text(expected)));
+  endtask
+
+  task automatic expect_status(input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    read_word(REF_STATUS, value);
+    if (value !== expected) fail($sformatf("REF_STATUS %02h %s, expected %02h", value, when, expected));
+  endtask
+
+  // Reads back to back from the first cycle after the write's answer
+  task automatic status_after_write(input logic [31:0] control, input logic [31:0] expected, input string when);
+    logic [31:0] value;
+    logic [63:0] written;
+    write_ok(REF_CONTROL, control);
+    written = answered;
+    for (int n = 0; n < STATUS_READS; n++) begin
+      read_word(REF_STATUS, value);
+      if (value !== expected)
+        fail($sformatf("REF_STATUS %02h %s, read %0d placed %0d cycles after the answer to REF_CONTROL = %0d, expected %02h",
+                       value, when, n, $signed(issued - written), control, expected));
+    end
+  endtask
+
+  // Bit 0 set during a loss, then the status and rate three epoch ends later
+  task automatic set_in_loss(input logic [31:0] expected, input logic [35:0] rate, input string when);
+    status_after_write(32'd1, expected, when);
+    epoch_ends(3);
+    expect_rate(rate, {"three epoch ends after REF_CONTROL = 1 ", when});
+    expect_status(expected, {"three epoch ends after REF_CONTROL = 1 ", when});
+  endtask
+
+  task automatic rewrite_case();
+    logic [35:0] held;
+
+    // Locked average held in the loss
+    holdover_lock(OFF_PERIOD);
+    epoch_ends(3);
+    read_rate_word(held);
+    $display("rate word %s three epoch ends into holdover", rate_text(held));
+    if (held == NOMINAL_RATE) fail("the held average is 8 ns, so it cannot be told from the nominal rate");
+    expect_status(32'hA, "three epoch ends into holdover");
+
+    // Bit 0 cleared during the loss
+    write_ok(REF_CONTROL, 32'd0);
+    epoch_ends(3);
+    expect_rate(NOMINAL_RATE, "three epoch ends after REF_CONTROL = 0 in the loss");
+    expect_status(32'h2, "with REF_CONTROL at 0 in the loss");
+
+    // Bit 0 set again with the 10 MHz still lost
+    set_in_loss(32'hA, held, "in the loss");
+  endtask
+
+  task automatic unlocked_case();
+    realtime last_edge;
+
+    // No 10 MHz since por
+    power_up();
+    #3us;
+    expect_status(32'h2, "with no 10 MHz since por");
+    set_in_loss(32'h2, NOMINAL_RATE, "with no 10 MHz since por");
+
+    // A window and an epoch end of 10 MHz with REF_CONTROL at 0, then the loss
+    power_up();
+    last_edge = $realtime + LEAD_NS + (EDGES - 1) * OFF_PERIOD;
+    fork
+      send_reference($realtime + LEAD_NS, OFF_PERIOD, EDGES);
+    join_none
+    epoch_ends(1);
+    expect_status(32'h0, "with a 10 MHz and REF_CONTROL at 0");
+    #(last_edge + 3us - $realtime);
+    expect_status(32'h2, "once the untracked 10 MHz stopped");
+    set_in_loss(32'h2, NOMINAL_RATE, "after an untracked 10 MHz");
+  endtask
+
   // TESTS
   initial begin
     if (!$value$plusargs("case=%s", test_case)) test_case = "loss";
     if (test_case == "loss")          loss_case();
     else if (test_case == "holdover") holdover_case();
     else if (test_case == "rate")     rate_case();
+    else if (test_case == "rewrite")  rewrite_case();
+    else if (test_case == "unlocked") unlocked_case();
     else fail($sformatf("unknown case %s", test_case));
 
     if (errors == 0) $display("PASS");

@@ -83,7 +83,6 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 - Trellis does not apply `DRIVE=8` to the RGMII outputs on the 2.5 V banks.
 - The quadrant floorplan does not place: the static placer's legaliser does not finish with regions, and the heap placer finds no legal location for some cells.
 - `make release` fails, as it must, while the image is not placed: its gate needs the committed seed and one of seeds 2 to 4 routed with every clock, hold and the routed crossing check met. The held-word bound of the crossing check has run only on the check's small routed designs. It reads arrival times from nextpnr's detailed report and expects the names that nextpnr gives packed carry and RAM cells, so another name fails the check rather than passing it.
-- While the 10 MHz is lost, writing `REF_CONTROL` to 0 and then to 1 leaves the loop free at 8 ns with `REF_STATUS` 0x02, although a locked window had moved the average before. The specification (Loss and holdover) gives holdover at the average then. Seen by a probe, not mended.
 - rst_core requested again and again within the 240 cycles of the table resend keeps the slices' tables incomplete, because each request clears them. The receive path is reset with them, and a receive conversion waits for its entry, so no latency is wrong, but a frame received between such requests waits until the resend after the last one.
 - The tag map case at the top level (`tag_map_power_up`) also passes on a block RAM model without a start value under Verilator, which starts unset arrays at zero. Only the four-state unit bench (`tb/unit/rx/run.sh BUILD tag_map`, Icarus) fails on such a model.
 - The release runs are not done: the full-length line-rate runs in Verilator, line coverage, the netlist smoke test, seeds 2 to 4 and `make release` from a clean checkout. `make cases-long` has not run on the image with the receive path.

@@ -173,7 +173,8 @@ Two further tops, `tb/top/tb_timebase_top.sv` and `tb/top/tb_phy_top.sv`, run th
 
 | Name | Bench | Oscillator | Simulated | Use |
 |---|---|---|---|---|
-| `timebase` | time base, short | +10 ppm | 62 ms | CI |
+| `timebase` | time base, short | +10 ppm | 69 ms | CI |
+| `timebase_preset` | the same with `CYCLE_PRESET` = 2^48 - 400,000, so `C` crosses bit 48 during the lock | +10 ppm | 69 ms | outside CI |
 | `timebase_long` | time base with the retake | +50 ppm | about 1.2 s | outside CI |
 | `phy` | MDIO, PHY resets, LEDs | nominal | 62 ms | CI |
 
@@ -183,7 +184,7 @@ Two further tops, `tb/top/tb_timebase_top.sv` and `tb/top/tb_phy_top.sv`, run th
 
 The oscillator's edges are placed from their count at the set offset, so the offset is not rounded away. Reference time is simulated time less 1 ms, the time of the first PPS pulse, plus whole seconds. The 10 MHz rises on every 100 ns of it.
 
-The bench writes `REF_CONTROL = 3` before the first pulse. No port runs, so the pulse steps the time onto the second, and a snapshot 3 ms in must show time within 1 us of the reference plus whole seconds. That number of seconds is then used for every stamp. Once `REF_STATUS` has read locked at 16 polls 1 ms apart, the bench loads the image, starts ports 0 and 6 1 ms after a fresh snapshot, and runs the traffic locked for 30 ms (100 ms in the long run). It then removes the 10 MHz and the PPS, holds over for 6 ms, and brings the 10 MHz back on the reference's grid. The PPS stays away. The long run waits for the retake one second later and runs 10 ms locked again.
+The bench writes `REF_CONTROL = 3` before the first pulse. No port runs, so the pulse steps the time onto the second, and a snapshot 3 ms in must show time within 1 us of the reference plus whole seconds. That number of seconds is then used for every stamp. Once `REF_STATUS` has read locked at 16 polls 1 ms apart, the bench loads the image, starts ports 0 and 6 1 ms after a fresh snapshot, and runs the traffic locked for 30 ms (100 ms in the long run). It then removes the 10 MHz and the PPS and holds over for 6 ms. With both still away it writes `REF_CONTROL` = 0, waits 3.2 ms, writes 3 again and reads `REF_STATUS` four times at once and for 3.2 ms more. Snapshots before the write of 0 and after the held rate is back give the phase that the time drifted at 8 ns. The bench then brings the 10 MHz back on the reference's grid. The PPS stays away. The long run waits for the retake one second later and runs 10 ms locked again.
 
 | Check | Expected |
 |---|---|
@@ -191,7 +192,8 @@ The bench writes `REF_CONTROL = 3` before the first pulse. No port runs, so the 
 | lock | `REF_STATUS` reads 1 at 16 polls in a row within 300 ms, with no other bit set meanwhile |
 | rate while locked, in holdover and 50 ms after the retake | `RATE` and `RATE_FRAC` within 1 ppm (0.2 ppm in the long run) of 8 ns at the reference |
 | rate in holdover | unchanged from the third epoch of holdover on |
-| every stamp | within 100 ns of the reference at the pins, the data edge of the first octet after the SFD |
+| `REF_CONTROL` rewritten in the loss | `REF_STATUS` 0x2 and the rate word exactly 8 ns with 0 written, 0x0A at each of four reads right after 3 is written and for 3.2 ms, then exactly the rate word held before |
+| every stamp | within 100 ns of the reference at the pins, the data edge of the first octet after the SFD. While the rate is 8 ns in the loss, the bound widens on the oscillator's side by its offset times the time since the write of 0. After the rewrite the reference is moved by the measured phase, and from the retake on the stamps may lie anywhere between the moved reference and the reference itself, because without the PPS the loop takes the phase only to the 100 ns grid |
 | stamps of a port | strictly increasing, and each step within 200 ppm (and 1 ns) of 8 ns per cycle |
 | frames | preamble and SFD, FCS, EtherType, IPv4 total length, signature magic, port and a loaded stream |
 | sequence numbers | from 0 and consecutive per stream, through the loss, the holdover and the retake |
@@ -223,11 +225,12 @@ Every receive port gets a 125 MHz RXC. Each management bus has a model of four c
 
 ### Planted faults
 
-The checks were seen to fail on faults planted in a scratch copy of the RTL or in the bench's reference (`+plant_offset_ns`, `+plant_rate_ppm`, `+plant_stamp`, `+plant_stamp_step`, `+plant_sequence`, `+plant_fcs`, `+plant_interval`, `+plant_count`, `+plant_byte=FRAME,BYTE`, `+plant_read=ADDRESS,INDEX,MASK`), with `+first_error` ending the run at the first error. The checks that only the long run reaches, and a few others, have not been seen to fail yet (see the limits below).
+The checks were seen to fail on faults planted in a scratch copy of the RTL or in the bench's reference (`+plant_offset_ns`, `+plant_rate_ppm`, `+plant_phase_ns` (the measured phase of the rewrite moved), `+plant_stamp`, `+plant_stamp_step`, `+plant_sequence`, `+plant_fcs`, `+plant_interval`, `+plant_count`, `+plant_byte=FRAME,BYTE`, `+plant_read=ADDRESS,INDEX,MASK`), with `+first_error` ending the run at the first error. The checks that only the long run reaches, and a few others, have not been seen to fail yet (see the limits below).
 
 ### Limits
 
-- The retake after one second runs only in `timebase_long`, about an hour of wall-clock time, so its checks have no planted-fault run.
+- The retake after one second runs only in `timebase_long`, about an hour of wall-clock time, so its checks have no planted-fault run. That includes the bound from the retake on, which allows the phase of the rewrite.
+- With the preset, `C` crosses bit 48 during the lock, before the traffic starts, so no frame is checked across that crossing.
 - The PPS loss is flagged only after a second, so it is checked in the long run alone, through `REF_STATUS` reading 0xC before the retake and 0x5 after it.
 - An event control on the resolved MDIO line did not fire reliably in an optimised Verilator build, so the PHY model polls the line every 0.5 ns while MDC runs.
 - Verilator resolves two strong drivers of a line as their OR, which is what lets a station that still drives a one be seen. A station that still drives a zero while the PHY sends a one is not seen during the read data, only in the turnaround and after the frame.
