@@ -12,10 +12,11 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 parameters=()
+limit=7200
 case $name in
   timebase)        top=tb_timebase_top; arguments=(+ppm=10) ;;
   timebase_preset) top=tb_timebase_top; arguments=(+ppm=10); parameters=(-GCYCLE_PRESET="64'd281474976310656") ;;
-  timebase_long)   top=tb_timebase_top; arguments=(+ppm=50 +long=1) ;;
+  timebase_long)   top=tb_timebase_top; arguments=(+ppm=50 +long=1); limit=14400 ;;
   phy)             top=tb_phy_top; arguments=() ;;
   *) echo "run_top: unknown bench $name" >&2; exit 2 ;;
 esac
@@ -44,7 +45,7 @@ verilator --binary --timing --top-module $top --timescale 1ns/1ps -Wno-fatal -Wn
 
 # RUN
 begin=$(date +%s)
-timeout "${TOP_TIMEOUT:-7200}" "$out/obj_$top/V$top" +image="$out/image.txt" "${arguments[@]}" "$@" >"$out/$name.log" 2>&1
+timeout "${TOP_TIMEOUT:-$limit}" "$out/obj_$top/V$top" +image="$out/image.txt" "${arguments[@]}" "$@" >"$out/$name.log" 2>&1
 code=$?
 end=$(date +%s)
 result=$(grep -m1 '^RESULT ' "$out/$name.log")

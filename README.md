@@ -32,45 +32,45 @@ The planted-fault check applies each row of `scripts/faults/faults.tsv` to a scr
 
 ## Status
 
-Every figure names the commit and the run it comes from. Runs of the top-level cases and the unit testbenches are Verilator runs unless stated. The CI run is `.ci/run` on a clean clone of 302de9c, which passed in 21 minutes (`make -j3 test`) with an empty HOME. The engine budget figure of 2b8f749 comes from that commit's CI run and was not printed in the later one.
+Every figure names the commit and the run it comes from. Runs of the top-level cases and the unit testbenches are Verilator runs unless stated. The CI run is `.ci/run` on a clean clone of ce94c86, which passed in 27 minutes (`make -j3 test`) with an empty HOME, on a machine that ran a one-hour simulation beside it (302de9c took 21 minutes alone). The engine budget figure of 2b8f749 comes from that commit's CI run and was not printed in the later one.
 
 | Target | Required | Result | Commit and run |
 |---|---|---|---|
-| Top-level cases, every byte, launch, gap and stamp against the model | all pass | 41 passed, 0 failed | 302de9c, `.ci/run` |
-| Receive counters at the top level, every per-port counter and counter set compared exactly with the model's receive accounting | all pass | every receive case passes; line rate on all eight receivers at -100 to +100 ppm (2,072 frames), impairments, the review sequences, tag map writes with snapshots and a clear, resets of each domain with receive traffic, rst_tx requested 1,651 times back to back across an epoch end with signed frames arriving throughout (876 and 884 frames, `C` from 0 and across the 48-bit wrap) | 302de9c, `tb_rx_*` cases in `.ci/run` |
-| Line rate, 64-byte frames, one stream back to back on all eight ports | 1,488,095 frames/s per port, no late frame | 596 frames per port in a 50,000-cycle window, one every 84 cycles, `LATE_FRAMES` 0 (short run) | 302de9c, `line_rate_64` case |
-| Mixed sizes up to 1,522 bytes | every frame and gap as the model | passes (short run) | 302de9c, `mixed_sizes` case |
+| Top-level cases, every byte, launch, gap and stamp against the model | all pass | 41 passed, 0 failed | ce94c86, `.ci/run` |
+| Receive counters at the top level, every per-port counter and counter set compared exactly with the model's receive accounting | all pass | every receive case passes; line rate on all eight receivers at -100 to +100 ppm (2,072 frames), impairments, the review sequences, tag map writes with snapshots and a clear, resets of each domain with receive traffic, rst_tx requested 1,651 times back to back across an epoch end with signed frames arriving throughout (876 and 884 frames, `C` from 0 and across the 48-bit wrap) | ce94c86, `tb_rx_*` cases in `.ci/run` |
+| Line rate, 64-byte frames, one stream back to back on all eight ports | 1,488,095 frames/s per port, no late frame | 596 frames per port in a 50,000-cycle window, one every 84 cycles, `LATE_FRAMES` 0 (short run) | ce94c86, `line_rate_64` case |
+| Mixed sizes up to 1,522 bytes | every frame and gap as the model | passes (short run) | ce94c86, `mixed_sizes` case |
 | Full-length line-rate runs (one second of traffic) | all eight ports at line rate | not run; the long receive case `tb_long_rx_line_rate` (95,400 frames) ran before the receive path was in the image and failed then only on its receive readings | `make cases-long` |
-| Timed start | first frames of all ports in one transmit cycle | all eight in cycle 375,000, also with the stream table read without pause during the heap build | 302de9c, `line_rate_64` and `tb_start_reads` cases |
-| Transmit stamps | first octet after the SFD, same cycle | every stamp of every case checked at the pins, launches up to two epochs ahead of their release included (`IFG_EXTRA` 65,535 and 49,771, `C` from 0 and across the 48-bit wrap) | 302de9c, `.ci/run` |
-| Engine interval, worst 64-byte case | 40 core cycles or fewer | 15 at the top level (302de9c); 37 in the worst unit budget case (2b8f749) | `line_rate_64` and `tb/unit/engine/run.sh` in `.ci/run` |
-| Heap build under host reads | within 2,048 core cycles, which K assumes | 1,482 core cycles with and without back-to-back reads, bound 1,502 | 302de9c, `tb/unit/sched/run.sh` |
-| Epoch tables after a reset of either domain | complete before a new start, and every receive conversion with its own epoch's entry | every reset case passes, and every latency is exact under rst_tx requested back to back | 302de9c, `tb_reset_core`, `tb_reset_tx` and `tb_rx_reset_tx_chain` cases |
-| First access after each reset | served, at every bus target | passes, with the register bus driven from the testbench | 302de9c, `tb_reset_bus` case |
-| Unit testbenches | all pass | bridge 2, engine 189, scheduler, frame path 27 runs and the stamp converter's table use (8 cases, about 17,000 conversions, Icarus), time base basic, stamp and register-read runs (`REF_STATUS` at every cycle around a loss, before and after the average has moved, the rate word across four epoch ends), receive MAC and FIFO, checker, counter unit and the tag map after power-up under Icarus | 302de9c, `.ci/run` |
-| Reference loop at the top level | loss within 1 ms, stamps follow the reference, no step back in holdover, retake without a reset | the CI run at +10 ppm passes; the one-second retake at +50 ppm passed in a long run (3,547 s), with stamps within 31.2 ns of the reference and the loss flag 2.9 us after the last 10 MHz edge | 302de9c (CI run); the long run on 407c496, before the time base was reworked for area, and not repeated since, `tb/top/run_top.sh timebase_long` |
-| PHY management at the top level | MDIO frames, PHY resets, LEDs | passes | 302de9c, `tb/top/run_top.sh phy` in `.ci/run` |
-| Unit timing out of context | a third above each clock | engine 85.7 / 87.7 MHz on seeds 1 and 2 and 82.4 MHz on seed 3 (fail); scheduler 92.8 / 95.7, checker 170.9 / 170.5, counter unit 108.3 / 107.7 MHz at 83 MHz; time base clk_tx 189.3 / 190.4 MHz and receive MAC 205.9 MHz at 167 MHz (`runs/2026-12-22-area-redesign-and-receive-path.md`); frame stage 128.6 / 132.1 / 115.1 MHz on seeds 1 to 3 at 83 MHz, time base clk_tx 190.3 / 195.2 MHz at 167 MHz (302de9c's time base) | `runs/2026-12-23-epoch-tables-through-rst-tx.md` |
-| Whole image in 85% of the device | 71,000 COMB cells | 75,258 COMB cells (89%), 65,640 FF (78%), not met | 302de9c, `make pack` in `.ci/run` |
-| LUTs | estimate 50,300 | 75,258 COMB cells | 302de9c, `make pack` in `.ci/run` |
-| EBRs | estimate 146 | 200 of 208 | 302de9c, `make pack` in `.ci/run` |
-| Multipliers | estimate 80 | 80 | 302de9c, `make pack` in `.ci/run` |
+| Timed start | first frames of all ports in one transmit cycle | all eight in cycle 375,000, also with the stream table read without pause during the heap build | ce94c86, `line_rate_64` and `tb_start_reads` cases |
+| Transmit stamps | first octet after the SFD, same cycle | every stamp of every case checked at the pins, launches up to two epochs ahead of their release included (`IFG_EXTRA` 65,535 and 49,771, `C` from 0 and across the 48-bit wrap) | ce94c86, `.ci/run` |
+| Engine interval, worst 64-byte case | 40 core cycles or fewer | 15 at the top level (ce94c86); 37 in the worst unit budget case (2b8f749) | `line_rate_64` and `tb/unit/engine/run.sh` in `.ci/run` |
+| Heap build under host reads | within 2,048 core cycles, which K assumes | 1,482 core cycles with and without back-to-back reads, bound 1,502 | ce94c86, `tb/unit/sched/run.sh` |
+| Epoch tables after a reset of either domain | complete before a new start, and every receive conversion with its own epoch's entry | every reset case passes, and every latency is exact under rst_tx requested back to back | ce94c86, `tb_reset_core`, `tb_reset_tx` and `tb_rx_reset_tx_chain` cases |
+| First access after each reset | served, at every bus target | passes, with the register bus driven from the testbench | ce94c86, `tb_reset_bus` case |
+| Unit testbenches | all pass | bridge 2, engine 189, scheduler, frame path 27 runs and the stamp converter's table use (8 cases, about 17,000 conversions, Icarus), time base basic, stamp and register-read runs (`REF_STATUS` at every cycle around a loss, before and after the average has moved, the rate word across four epoch ends, `REF_CONTROL` written during a loss on a locked loop and on one that never locked), receive MAC and FIFO, checker, counter unit and the tag map after power-up under Icarus | ce94c86, `.ci/run` |
+| Reference loop at the top level | loss within 1 ms, stamps follow the reference, no step back in holdover, retake without a reset | the CI run at +10 ppm passes with loss, holdover, `REF_CONTROL` written 0 and 3 during the loss (the held rate back, the phase moved 29.6 ns in 7.026 ms against 70.3 allowed) and the return; the one-second retake at +50 ppm passed in a long run (3,547 s) on 407c496, with stamps within 31.2 ns of the reference and the loss flag 2.9 us after the last 10 MHz edge; on ce94c86 the long run stopped at its 7,200 s limit without a result | ce94c86 (CI run, `runs/2026-12-23-holdover-on-rewrite.md`); 407c496 and ce94c86, `tb/top/run_top.sh timebase_long` |
+| PHY management at the top level | MDIO frames, PHY resets, LEDs | passes | ce94c86, `tb/top/run_top.sh phy` in `.ci/run` |
+| Unit timing out of context | a third above each clock | engine 85.7 / 87.7 MHz on seeds 1 and 2 and 82.4 MHz on seed 3 (fail); scheduler 92.8 / 95.7, checker 170.9 / 170.5, counter unit 108.3 / 107.7 MHz at 83 MHz; time base clk_tx 189.3 / 190.4 MHz and receive MAC 205.9 MHz at 167 MHz (`runs/2026-12-22-area-redesign-and-receive-path.md`); frame stage 128.6 / 132.1 / 115.1 MHz on seeds 1 to 3 at 83 MHz (302de9c, `runs/2026-12-23-epoch-tables-through-rst-tx.md`); time base clk_tx 178.5 / 174.0 MHz and clk_core 198.9 / 227.4 MHz on seeds 1 and 2 at 167 MHz (ce94c86) | `runs/2026-12-23-holdover-on-rewrite.md` |
+| Whole image in 85% of the device | 71,000 COMB cells | 75,390 COMB cells (90%), 65,640 FF (78%), not met | ce94c86, `make pack` in `.ci/run` |
+| LUTs | estimate 50,300 | 75,390 COMB cells | ce94c86, `make pack` in `.ci/run` |
+| EBRs | estimate 146 | 200 of 208 | ce94c86, `make pack` in `.ci/run` |
+| Multipliers | estimate 80 | 80 | ce94c86, `make pack` in `.ci/run` |
 | Full-device place and route, every clock, hold included | met on the committed seed and one of three others | not placed: the static placer's strict legalisation of the image with every unit ran for 115 and 75 minutes on seeds 1 and 2 without finishing, and the heap placer found no legal location for a flop | `runs/2026-12-22-area-redesign-and-receive-path.md` |
-| Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean; the bridge's 13 pins and the 40 receive inputs packed in their I/O cells | 302de9c, `.ci/run` and `make pack` |
-| Clock crossings | every crossing listed and synchronized, Gray bus skew below one source period and every held word within two destination cycles of its toggle, in the routed delays | 2,193 crossing sinks, all listed and synchronized; the routed bounds are not measured for this image, which was not placed | the crossing table of 1c5b4df on the netlist of 66975c2, `scripts/cdc_check.py --netlist`; the check's 17 cases, 5 of them routed, pass in 302de9c's `.ci/run` |
-| Release gate | the committed seed and one of seeds 2 to 4 meet every clock, hold and the routed crossing check | `make release` fails until the image is placed and meets them; the gate passes and fails as recorded on 12 seed sets | 302de9c, `make flow-test` in `.ci/run` |
+| Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean; the bridge's 13 pins and the 40 receive inputs packed in their I/O cells | ce94c86, `.ci/run` and `make pack` |
+| Clock crossings | every crossing listed and synchronized, Gray bus skew below one source period and every held word within two destination cycles of its toggle, in the routed delays | 2,193 crossing sinks, all listed and synchronized; the routed bounds are not measured for this image, which was not placed | the crossing table of 1c5b4df on the netlist of 66975c2, `scripts/cdc_check.py --netlist`; the check's 17 cases, 5 of them routed, pass in ce94c86's `.ci/run` |
+| Release gate | the committed seed and one of seeds 2 to 4 meet every clock, hold and the routed crossing check | `make release` fails until the image is placed and meets them; the gate passes and fails as recorded on 12 seed sets | ce94c86, `make flow-test` in `.ci/run` |
 | Four-state run (Icarus) | no unknown control output after reset | `tb_short` passes, no unknown pin | 1c5b4df, `TB_SIM=icarus tb/run_cases.sh tb_short` |
 | Line coverage of the RTL | 90% | not run | |
 | Netlist smoke test | passes | not run | |
 | Bitstream | packs | not packed for this image, which did not place | |
-| Model unit tests | all pass | 232 passed, and 100 checks of the receive accounting | 302de9c, `.ci/run` |
+| Model unit tests | all pass | 232 passed, and 100 checks of the receive accounting | ce94c86, `.ci/run` |
 | Random spread, five ranges at 10^8 and 10^9 draws | chi-square p inside 10^-4 to 1 - 10^-4 | p from 0.063 to 0.878 | 6cf8d08, `runs/random_spread.md` |
-| Reference loop, unit | loss within 1 ms, rate within 200 ppm, retake without a reset | lock, PPS and loss runs pass | 813d02a, `tb/unit/timebase/run.sh BUILD all` |
-| Planted faults | every active fault caught | 8 of 8 active faults caught, one of them in the release gate | 302de9c, `.ci/run` |
+| Reference loop, unit | loss within 1 ms, rate within 200 ppm, retake without a reset | lock, PPS and loss runs pass | ce94c86, `tb/unit/timebase/run.sh BUILD all` (its lock and PPS selections outside CI) |
+| Planted faults | every active fault caught | 8 of 8 active faults caught, one of them in the release gate | ce94c86, `.ci/run` |
 
 ## Known issues
 
-- The image does not fit in 85% of the device. `make pack` gives 75,258 COMB cells (89%) at 302de9c against the limit of 71,000, of which about 750 are the frame stages' epoch compare for stamps of launches epochs ahead (`runs/2026-12-22-stamps-reads-and-release-gates.md`) and about 220 the entry checks of the receive conversion (`runs/2026-12-23-epoch-tables-through-rst-tx.md`); the unit figures below are from 2b8f749. Three structural passes were made on the largest units, with the figures in `runs/2026-12-22-area-redesign-and-receive-path.md`. The engine went from 4,764 cells to 4,322 with its state moved into block RAM, to 4,231 as a lane-serial design and to 4,095 with a shared host and output path, against a budget of 3,200. Its random unit must draw a 32-bit digit every cycle to fit the 22 draws of a 64-byte frame in 40 cycles (about 840 cells on 8 multipliers), and its 75 distributed RAMs take about 450. The scheduler met its budget (1,465), the time base is at 1,985 against 1,500 (its loop steering takes about 960), the counter unit at 986 against 450 (about 450 of control before any counter) and the frame stage at 889 with its converter.
+- The image does not fit in 85% of the device. `make pack` gives 75,390 COMB cells (90%) at ce94c86 against the limit of 71,000, of which about 750 are the frame stages' epoch compare for stamps of launches epochs ahead (`runs/2026-12-22-stamps-reads-and-release-gates.md`) and about 220 the entry checks of the receive conversion (`runs/2026-12-23-epoch-tables-through-rst-tx.md`); the unit figures below are from 2b8f749. Three structural passes were made on the largest units, with the figures in `runs/2026-12-22-area-redesign-and-receive-path.md`. The engine went from 4,764 cells to 4,322 with its state moved into block RAM, to 4,231 as a lane-serial design and to 4,095 with a shared host and output path, against a budget of 3,200. Its random unit must draw a 32-bit digit every cycle to fit the 22 draws of a 64-byte frame in 40 cycles (about 840 cells on 8 multipliers), and its 75 distributed RAMs take about 450. The scheduler met its budget (1,465), the time base is at 1,985 against 1,500 (its loop steering takes about 960), the counter unit at 986 against 450 (about 450 of control before any counter) and the frame stage at 889 with its converter.
 - The image with every unit was not placed. The static placer's strict legalisation of about 94,000 cells ran for 115 and 75 minutes on seeds 1 and 2 at 89% COMB and 78% FF without finishing, at 91% for over an hour, and at 95% for 34 minutes before it was stopped. The heap placer stopped on a flop of the scheduler with no legal location after 10,001 attempts, and a heap run without that limit had not finished when the work was handed over. The transmit-only image of 63e0abb placed in under 35 minutes at 92% COMB with 55,715 flops, so the 10,000 more flops of the receive path and their control sets are the likely cause. A variant with the counter unit of every port stubbed (66,279 COMB cells, 55,684 flops) legalised within minutes, and routed completely with clk_core at 70.18 MHz (met), usb_clk at 78.33 MHz (met), clk_tx at 92.71 MHz and the receive clocks at 73.80 to 104.88 MHz (not met). The receive clocks are limited by the MAC's one-cycle ripple decode of its Gray copy of `C`, and clk_tx by the MAC's flush logic into the commit queue's read pointer (`runs/2026-12-22-area-redesign-and-receive-path.md`). Neither fix is built. Fewer flops (the counter unit's per-port counters and snapshot copy in distributed RAM, about 600 a port) are the next fix and are not built. No clock, hold or bus-skew figure exists for this image, and the fixes for the limits of the last route (the time base's own retimed reset, the MAC's registered load decision, the registered unit selects, the bridge's I/O cell registers) are built but not timed in place.
 - The engine misses 83 MHz out of context on seed 3 (82.4 MHz). Its path runs from the template RAM through the lane funnel.
 - Open review findings (`doc/design_review.rst`): the hardware accepts `LENGTH` writes that the tools refuse (RR-2), a restart of a running port gives no valid loss, late and duplicate counts (RR-4), the engine budget formula allows up to 733 cycles for a long header (RR-11), the seed load on a restart with frames in the engine is not checked (RR-19), and frames lost whole at the end of traffic are never counted (RR-20).
@@ -88,8 +88,8 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 - The release runs are not done: the full-length line-rate runs in Verilator, line coverage, the netlist smoke test, seeds 2 to 4 and `make release` from a clean checkout. `make cases-long` has not run on the image with the receive path.
 - The I/O timing budgets use the figures of a small routed probe. The bridge's and the receive inputs' I/O cell figures are assumed, because nextpnr gives the IOLOGIC, DELAYG and IDDRX1F no delay.
 - The time base's upper bits of `C_core` rely on both clock domains leaving por within 2^18 cycles of each other. A PPS pulse closer than about 135 transmit cycles to the previous one restarts the time base's bit-serial pulse arithmetic.
-- The time base's one-second retake at the top level ran as a long run on 407c496, before the time base was reworked for area, and was not repeated on the reworked time base. The CI run of the same bench, with loss and holdover but without the retake, passes on 302de9c.
-- The top-level time base bench checks some expected values that the specification does not give (a stamp bound of 100 ns against the reference, the rate tolerances and the lock time), and several of its long-run checks were not seen to fail, because each planted run takes about an hour.
+- The time base's one-second retake at the top level passed as a long run on 407c496, before the time base was reworked for area, and has not passed on the reworked time base: on ce94c86 the run stopped at its limit of 7,200 s of wall-clock time without a result, and the bench's limit for it is now 14,400 s. Its stamp bound from the retake on, which allows the phase of the rewrite, has therefore never run. The CI run of the same bench, with loss, holdover, the rewrite and the return but without the retake, passes on ce94c86.
+- The top-level time base bench checks some expected values that the specification does not give (a stamp bound of 100 ns against the reference, the rate tolerances and the lock time), and several of its long-run checks were not seen to fail, because each planted run takes over two hours.
 - Unsigned traffic is falsely accepted at a small rate, worked out in the specification. It is a limit of a 12-byte signature and is not fixed.
 - The bus-driven reset case drives the register bus from the testbench, because the host cannot time an access to the first cycle after a reset from the pins.
 - `tb/selftest.py` reports two of its planted faults (an injected frame and a false carrier that never come) as missed, with the testbench of 89e5ea3 and with the one of 302de9c, both run on 89e5ea3's RTL. Under `+stop_on_error` the run stops at an earlier error (`the switch still holds frames`) than the message the self-test looks for, so the fault is caught but not by the named check. The self-test does not run in CI.

@@ -169,7 +169,7 @@ The receive PHYs are planted with `+plant_phy=KIND,PORT`: `skew` moves RXD 0.9 n
 
 Two further tops, `tb/top/tb_timebase_top.sv` and `tb/top/tb_phy_top.sv`, run the whole of `tgen_top` in Verilator for the reference loop and for PHY management. They read `C` as the main testbench does and touch nothing else inside the design. Each has its own host model of the bridge, without stalls.
 
-`tb/top/run_top.sh NAME BUILD` builds the model, takes the register image of `tests/cases/top_timebase.cfg` without its start writes, builds the bench into `BUILD` and runs it. It prints `PASS NAME` or `FAIL NAME` with the reason and exits non-zero on a failure, on a failed build and on a run without a result line. `TOP_SOURCE` names the tree whose `rtl/`, `sim/` and `model/` are used (this checkout by default), `TOP_TIMEOUT` the wall-clock limit in seconds (7,200). Arguments after the build folder are passed to the simulation.
+`tb/top/run_top.sh NAME BUILD` builds the model, takes the register image of `tests/cases/top_timebase.cfg` without its start writes, builds the bench into `BUILD` and runs it. It prints `PASS NAME` or `FAIL NAME` with the reason and exits non-zero on a failure, on a failed build and on a run without a result line. `TOP_SOURCE` names the tree whose `rtl/`, `sim/` and `model/` are used (this checkout by default), `TOP_TIMEOUT` the wall-clock limit in seconds (7,200, and 14,400 for `timebase_long`). Arguments after the build folder are passed to the simulation.
 
 | Name | Bench | Oscillator | Simulated | Use |
 |---|---|---|---|---|
@@ -229,7 +229,7 @@ The checks were seen to fail on faults planted in a scratch copy of the RTL or i
 
 ### Limits
 
-- The retake after one second runs only in `timebase_long`, about an hour of wall-clock time, so its checks have no planted-fault run. That includes the bound from the retake on, which allows the phase of the rewrite.
+- The retake after one second runs only in `timebase_long`, over two hours of wall-clock time, so its checks have no planted-fault run. That includes the bound from the retake on, which allows the phase of the rewrite.
 - With the preset, `C` crosses bit 48 during the lock, before the traffic starts, so no frame is checked across that crossing.
 - The PPS loss is flagged only after a second, so it is checked in the long run alone, through `REF_STATUS` reading 0xC before the retake and 0x5 after it.
 - An event control on the resolved MDIO line did not fire reliably in an optimised Verilator build, so the PHY model polls the line every 0.5 ns while MDC runs.
