@@ -202,7 +202,7 @@ top-phy: | $(BUILD)
 
 # Long top-level runs stay out of CI: line rate on every receiver, the reference
 # loop with C preset near bit 48, and its retake one second after the 10 MHz
-# returns (over two hours of wall-clock time).
+# returns (over three hours of wall-clock time).
 cases-long: model
 	tb/run_cases.sh tb_long_rx_line_rate
 	tb/top/run_top.sh timebase_preset $(TOP_BUILD)/timebase_preset

@@ -48,7 +48,7 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 | Epoch tables after a reset of either domain | complete before a new start, and every receive conversion with its own epoch's entry | every reset case passes, and every latency is exact under rst_tx requested back to back | ce94c86, `tb_reset_core`, `tb_reset_tx` and `tb_rx_reset_tx_chain` cases |
 | First access after each reset | served, at every bus target | passes, with the register bus driven from the testbench | ce94c86, `tb_reset_bus` case |
 | Unit testbenches | all pass | bridge 2, engine 189, scheduler, frame path 27 runs and the stamp converter's table use (8 cases, about 17,000 conversions, Icarus), time base basic, stamp and register-read runs (`REF_STATUS` at every cycle around a loss, before and after the average has moved, the rate word across four epoch ends, `REF_CONTROL` written during a loss on a locked loop and on one that never locked), receive MAC and FIFO, checker, counter unit and the tag map after power-up under Icarus | ce94c86, `.ci/run` |
-| Reference loop at the top level | loss within 1 ms, stamps follow the reference, no step back in holdover, retake without a reset | the CI run at +10 ppm passes with loss, holdover, `REF_CONTROL` written 0 and 3 during the loss (the held rate back, the phase moved 29.6 ns in 7.026 ms against 70.3 allowed) and the return; the one-second retake at +50 ppm passed in a long run (3,547 s) on 407c496, with stamps within 31.2 ns of the reference and the loss flag 2.9 us after the last 10 MHz edge; on ce94c86 the long run stopped at its 7,200 s limit without a result | ce94c86 (CI run, `runs/2026-12-23-holdover-on-rewrite.md`); 407c496 and ce94c86, `tb/top/run_top.sh timebase_long` |
+| Reference loop at the top level | loss within 1 ms, stamps follow the reference, no step back in holdover, retake without a reset | the CI run at +10 ppm passes with loss, holdover, `REF_CONTROL` written 0 and 3 during the loss (the held rate back, the phase moved 29.6 ns in 7.026 ms against 70.3 allowed) and the return; the long run at +50 ppm passes with the rewrite and the one-second retake (11,415 s, 189,358 frames): holdover ended 1,000.021 ms after the 10 MHz came back, the loop locked again 0.810 ms later, and the stamps stayed within 203.7 ns of the reference from the retake on, where the bound allows the rewrite's 157.4 ns of phase | ce94c86, CI run and `tb/top/run_top.sh timebase_long` (`runs/2026-12-23-holdover-on-rewrite.md`) |
 | PHY management at the top level | MDIO frames, PHY resets, LEDs | passes | ce94c86, `tb/top/run_top.sh phy` in `.ci/run` |
 | Unit timing out of context | a third above each clock | engine 85.7 / 87.7 MHz on seeds 1 and 2 and 82.4 MHz on seed 3 (fail); scheduler 92.8 / 95.7, checker 170.9 / 170.5, counter unit 108.3 / 107.7 MHz at 83 MHz; time base clk_tx 189.3 / 190.4 MHz and receive MAC 205.9 MHz at 167 MHz (`runs/2026-12-22-area-redesign-and-receive-path.md`); frame stage 128.6 / 132.1 / 115.1 MHz on seeds 1 to 3 at 83 MHz (302de9c, `runs/2026-12-23-epoch-tables-through-rst-tx.md`); time base clk_tx 178.5 / 174.0 MHz and clk_core 198.9 / 227.4 MHz on seeds 1 and 2 at 167 MHz (ce94c86) | `runs/2026-12-23-holdover-on-rewrite.md` |
 | Whole image in 85% of the device | 71,000 COMB cells | 75,390 COMB cells (90%), 65,640 FF (78%), not met | ce94c86, `make pack` in `.ci/run` |
@@ -88,8 +88,7 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 - The release runs are not done: the full-length line-rate runs in Verilator, line coverage, the netlist smoke test, seeds 2 to 4 and `make release` from a clean checkout. `make cases-long` has not run on the image with the receive path.
 - The I/O timing budgets use the figures of a small routed probe. The bridge's and the receive inputs' I/O cell figures are assumed, because nextpnr gives the IOLOGIC, DELAYG and IDDRX1F no delay.
 - The time base's upper bits of `C_core` rely on both clock domains leaving por within 2^18 cycles of each other. A PPS pulse closer than about 135 transmit cycles to the previous one restarts the time base's bit-serial pulse arithmetic.
-- The time base's one-second retake at the top level passed as a long run on 407c496, before the time base was reworked for area, and has not passed on the reworked time base: on ce94c86 the run stopped at its limit of 7,200 s of wall-clock time without a result, and the bench's limit for it is now 14,400 s. Its stamp bound from the retake on, which allows the phase of the rewrite, has therefore never run. The CI run of the same bench, with loss, holdover, the rewrite and the return but without the retake, passes on ce94c86.
-- The top-level time base bench checks some expected values that the specification does not give (a stamp bound of 100 ns against the reference, the rate tolerances and the lock time), and several of its long-run checks were not seen to fail, because each planted run takes over two hours.
+- The top-level time base bench checks some expected values that the specification does not give (a stamp bound of 100 ns against the reference, the rate tolerances and the lock time), and several of its long-run checks were not seen to fail, among them the stamp bound from the retake on, which allows the phase of the rewrite, because the long run takes over three hours (11,415 s on ce94c86).
 - Unsigned traffic is falsely accepted at a small rate, worked out in the specification. It is a limit of a 12-byte signature and is not fixed.
 - The bus-driven reset case drives the register bus from the testbench, because the host cannot time an access to the first cycle after a reset from the pins.
 - `tb/selftest.py` reports two of its planted faults (an injected frame and a false carrier that never come) as missed, with the testbench of 89e5ea3 and with the one of 302de9c, both run on 89e5ea3's RTL. Under `+stop_on_error` the run stops at an earlier error (`the switch still holds frames`) than the message the self-test looks for, so the fault is caught but not by the named check. The self-test does not run in CI.

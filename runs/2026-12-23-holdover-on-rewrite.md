@@ -36,12 +36,29 @@ Stamps against the reference in the top runs at ce94c86, worst and mean in ns:
 | rewrite (phase moved 29.6 and 29.9 ns in 7.026 ms, 70.3 allowed) | 27.5 / 12.69 | 27.0 / 11.99 |
 | return | 26.5 / 24.81 | 26.1 / 24.67 |
 
+## Long run with the retake
+
+`tb/top/run_top.sh timebase_long` (+50 ppm, ports 0 and 6, 1 s simulated) at ce94c86 first stopped at its limit of 7,200 s of wall-clock time without a result line, beside other runs on the same machine. `run_top.sh` now gives this bench 14,400 s, and the run alone passed in 11,415 s (106.5 us simulated per second, one thread; a build with two Verilator threads ran the CI bench at 38.4 us/s against 111.2 us/s with one, both beside this run, so the bench stays single-threaded):
+
+```
+phase moved 157.4 ns in 7.026 ms of the rewrite, 351.3 ns allowed for the drift
+stamps up to the rewrite: 1142 frames, worst 157.5 ns, mean 75.36 ns off the reference
+stamps up to the return: 824 frames, worst 157.7 ns, mean 157.04 ns off the reference
+holdover ended 1000.021 ms after the 10 MHz came back, rate -49.9675 ppm
+locked again 0.810 ms after the retake
+rate -50.0518 ppm 50 ms after the retake, the reference needs -49.9975 ppm
+stamps up to retake: 169962 frames, worst 203.7 ns, mean 173.45 ns off the reference
+189358 frames checked
+RESULT PASS
+```
+
+The PPS stays away after the loss, so the loop takes out the rewrite's phase only to the 100 ns grid of the 10 MHz, and the stamps after the retake lie up to 203.7 ns off the reference (mean 173.45 ns), inside the bound that allows the phase of the rewrite (from 100 ns before the reference to 100 ns beyond the reference moved by 157.4 ns). That bound passed here but has not been seen to fail: a planted run takes as long as this one.
+
 ## Timing and area
 
 `scripts/ooc.sh time_base 167` at ce94c86 gives clk_tx 178.5 / 174.0 MHz and clk_core 198.9 / 227.4 MHz on seeds 1 and 2 (190.3 / 195.2 and 201.4 / 202.4 MHz on the time base of 302de9c). Neither critical path passes the new logic: seed 1's runs from the time base's retimed transmit release to the reset of a table ring, seed 2's from the pulse step's decision to the rate read's enable. `make pack` at ce94c86 gives 75,390 COMB cells, 65,640 FF, 200 DP16KD and 80 MULT18X18D, against 75,258 COMB cells at 302de9c.
 
 ## Not run
 
-- The long run with the retake (`timebase_long`) is the only run that reaches the bench's stamp bound from the retake on, which allows the phase of the rewrite. On ce94c86 it stopped at its limit of 7,200 s of wall-clock time without a result line, beside other runs on the same machine, so that bound has neither passed nor been seen to fail. `run_top.sh` now gives this bench 14,400 s.
 - With the preset, `C` crosses bit 48 during the lock, before traffic starts, so no frame is checked across that crossing.
 - The image was not placed and routed in this round.

@@ -229,7 +229,7 @@ The checks were seen to fail on faults planted in a scratch copy of the RTL or i
 
 ### Limits
 
-- The retake after one second runs only in `timebase_long`, over two hours of wall-clock time, so its checks have no planted-fault run. That includes the bound from the retake on, which allows the phase of the rewrite.
+- The retake after one second runs only in `timebase_long`, over three hours of wall-clock time, so its checks have no planted-fault run. That includes the bound from the retake on, which allows the phase of the rewrite.
 - With the preset, `C` crosses bit 48 during the lock, before the traffic starts, so no frame is checked across that crossing.
 - The PPS loss is flagged only after a second, so it is checked in the long run alone, through `REF_STATUS` reading 0xC before the retake and 0x5 after it.
 - An event control on the resolved MDIO line did not fire reliably in an optimised Verilator build, so the PHY model polls the line every 0.5 ns while MDC runs.
