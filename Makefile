@@ -22,7 +22,7 @@ READ   := read_verilog -lib +/lattice/cells_io.vh; read_slang --top tgen_top $(B
 # because of a timestamp.
 hash = $(shell cat $(1) | sha256sum | cut -c1-12)
 
-.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-release cases cases-long top top-timebase top-phy cdc-test flow-test faults test simulation implementation seeds picture hold hold-test release clean
+.PHONY: all lint pincheck synth pack pnr bit ooc model model-test unit unit-bridge unit-engine unit-sched unit-txpath unit-timebase unit-rx unit-release cases cases-long top top-timebase top-phy cdc-test flow-test faults test simulation implementation seeds picture hold hold-test release clean
 all: pack
 
 $(BUILD):
@@ -175,20 +175,34 @@ model-test: | $(BUILD)
 
 # The long steering runs of the time base (lock and pps) are left to the release.
 UNIT_BUILD = $(abspath $(BUILD))/unit
-unit: | $(BUILD)
+# Each unit testbench builds into a folder of its own, so they can run side by side.
+unit: unit-bridge unit-engine unit-sched unit-txpath unit-timebase unit-rx
+
+unit-bridge: | $(BUILD)
 	UNIT_BUILD=$(UNIT_BUILD)/bridge tb/unit/bridge/run.sh
+
+unit-engine: | $(BUILD)
 	BUILD=$(UNIT_BUILD)/engine tb/unit/engine/run.sh
+
+unit-sched: | $(BUILD)
 	tb/unit/sched/run.sh $(UNIT_BUILD)/sched
+
+unit-txpath: | $(BUILD)
 	BUILD=$(UNIT_BUILD)/txpath tb/unit/txpath/run.sh
+
+unit-timebase: | $(BUILD)
 	tb/unit/timebase/run.sh $(UNIT_BUILD)/timebase basic
+
+unit-rx: | $(BUILD)
 	tb/unit/rx/run.sh $(UNIT_BUILD)/rx all
 
 unit-release: | $(BUILD)
 	tb/unit/timebase/run.sh $(UNIT_BUILD)/timebase all
 
-# The top-level cases run six at a time, beside the other two groups of make test.
-cases: model
-	TB_JOBS=$${TB_JOBS:-6} tb/run_cases.sh
+# The top-level cases run eight at a time, beside the other two groups of make
+# test. tb/run_cases.sh builds the model into its own folder.
+cases: | $(BUILD)
+	TB_JOBS=$${TB_JOBS:-8} tb/run_cases.sh
 
 # The reference loop and PHY management have top-level benches of their own.
 TOP_BUILD = $(abspath $(BUILD))/top
@@ -215,9 +229,13 @@ faults:
 # independent, so `make -j3 test` runs the three groups side by side.
 test: simulation implementation faults
 
+# Within the simulations every check, unit testbench, the cases and the two
+# top-level benches use folders of their own, so they run side by side too,
+# the cases first, since they take longest. Each target's output is printed
+# whole when it ends.
 simulation:
-	$(MAKE) lint pincheck hold-test cdc-test flow-test model-test unit
-	$(MAKE) -j3 cases top-timebase top-phy
+	$(MAKE) -j10 --output-sync=target cases top-timebase top-phy lint pincheck hold-test cdc-test flow-test \
+	  model-test unit
 
 implementation:
 	$(MAKE) pack
