@@ -32,41 +32,41 @@ The planted-fault check applies each row of `scripts/faults/faults.tsv` to a scr
 
 ## Status
 
-Every figure names the commit and the run it comes from. Runs of the top-level cases and the unit testbenches are Verilator runs unless stated. The CI run is `.ci/run` on a clean clone of ce94c86, which passed in 27 minutes (`make -j3 test`) with an empty HOME, on a machine that ran a one-hour simulation beside it (302de9c took 21 minutes alone). The engine budget figure of 2b8f749 comes from that commit's CI run and was not printed in the later one.
+Every figure names the commit and the run it comes from. Runs of the top-level cases and the unit testbenches are Verilator runs unless stated. The CI run is `.ci/run` on a clean clone of 16531d3, which passed in 22 minutes (`make -j3 test`) with an empty HOME. 16531d3 runs the checks, unit testbenches, cases and top-level benches side by side; the RTL and testbenches are those of ce94c86, whose CI run with them in series passed in 27 minutes beside a long simulation, and whose second run, alone on a slower machine, stopped at the old 30-minute limit with every finished part passing. The engine budget figure of 2b8f749 comes from that commit's CI run and was not printed in the later one.
 
 | Target | Required | Result | Commit and run |
 |---|---|---|---|
-| Top-level cases, every byte, launch, gap and stamp against the model | all pass | 41 passed, 0 failed | ce94c86, `.ci/run` |
-| Receive counters at the top level, every per-port counter and counter set compared exactly with the model's receive accounting | all pass | every receive case passes; line rate on all eight receivers at -100 to +100 ppm (2,072 frames), impairments, the review sequences, tag map writes with snapshots and a clear, resets of each domain with receive traffic, rst_tx requested 1,651 times back to back across an epoch end with signed frames arriving throughout (876 and 884 frames, `C` from 0 and across the 48-bit wrap) | ce94c86, `tb_rx_*` cases in `.ci/run` |
-| Line rate, 64-byte frames, one stream back to back on all eight ports | 1,488,095 frames/s per port, no late frame | 596 frames per port in a 50,000-cycle window, one every 84 cycles, `LATE_FRAMES` 0 (short run) | ce94c86, `line_rate_64` case |
-| Mixed sizes up to 1,522 bytes | every frame and gap as the model | passes (short run) | ce94c86, `mixed_sizes` case |
+| Top-level cases, every byte, launch, gap and stamp against the model | all pass | 41 passed, 0 failed | 16531d3, `.ci/run` |
+| Receive counters at the top level, every per-port counter and counter set compared exactly with the model's receive accounting | all pass | every receive case passes; line rate on all eight receivers at -100 to +100 ppm (2,072 frames), impairments, the review sequences, tag map writes with snapshots and a clear, resets of each domain with receive traffic, rst_tx requested 1,651 times back to back across an epoch end with signed frames arriving throughout (876 and 884 frames, `C` from 0 and across the 48-bit wrap) | 16531d3, `tb_rx_*` cases in `.ci/run` |
+| Line rate, 64-byte frames, one stream back to back on all eight ports | 1,488,095 frames/s per port, no late frame | 596 frames per port in a 50,000-cycle window, one every 84 cycles, `LATE_FRAMES` 0 (short run) | 16531d3, `line_rate_64` case |
+| Mixed sizes up to 1,522 bytes | every frame and gap as the model | passes (short run) | 16531d3, `mixed_sizes` case |
 | Full-length line-rate runs (one second of traffic) | all eight ports at line rate | not run; the long receive case `tb_long_rx_line_rate` (95,400 frames) ran before the receive path was in the image and failed then only on its receive readings | `make cases-long` |
-| Timed start | first frames of all ports in one transmit cycle | all eight in cycle 375,000, also with the stream table read without pause during the heap build | ce94c86, `line_rate_64` and `tb_start_reads` cases |
-| Transmit stamps | first octet after the SFD, same cycle | every stamp of every case checked at the pins, launches up to two epochs ahead of their release included (`IFG_EXTRA` 65,535 and 49,771, `C` from 0 and across the 48-bit wrap) | ce94c86, `.ci/run` |
-| Engine interval, worst 64-byte case | 40 core cycles or fewer | 15 at the top level (ce94c86); 37 in the worst unit budget case (2b8f749) | `line_rate_64` and `tb/unit/engine/run.sh` in `.ci/run` |
-| Heap build under host reads | within 2,048 core cycles, which K assumes | 1,482 core cycles with and without back-to-back reads, bound 1,502 | ce94c86, `tb/unit/sched/run.sh` |
-| Epoch tables after a reset of either domain | complete before a new start, and every receive conversion with its own epoch's entry | every reset case passes, and every latency is exact under rst_tx requested back to back | ce94c86, `tb_reset_core`, `tb_reset_tx` and `tb_rx_reset_tx_chain` cases |
-| First access after each reset | served, at every bus target | passes, with the register bus driven from the testbench | ce94c86, `tb_reset_bus` case |
-| Unit testbenches | all pass | bridge 2, engine 189, scheduler, frame path 27 runs and the stamp converter's table use (8 cases, about 17,000 conversions, Icarus), time base basic, stamp and register-read runs (`REF_STATUS` at every cycle around a loss, before and after the average has moved, the rate word across four epoch ends, `REF_CONTROL` written during a loss on a locked loop and on one that never locked), receive MAC and FIFO, checker, counter unit and the tag map after power-up under Icarus | ce94c86, `.ci/run` |
+| Timed start | first frames of all ports in one transmit cycle | all eight in cycle 375,000, also with the stream table read without pause during the heap build | 16531d3, `line_rate_64` and `tb_start_reads` cases |
+| Transmit stamps | first octet after the SFD, same cycle | every stamp of every case checked at the pins, launches up to two epochs ahead of their release included (`IFG_EXTRA` 65,535 and 49,771, `C` from 0 and across the 48-bit wrap) | 16531d3, `.ci/run` |
+| Engine interval, worst 64-byte case | 40 core cycles or fewer | 15 at the top level (16531d3); 37 in the worst unit budget case (2b8f749) | `line_rate_64` and `tb/unit/engine/run.sh` in `.ci/run` |
+| Heap build under host reads | within 2,048 core cycles, which K assumes | 1,482 core cycles with and without back-to-back reads, bound 1,502 | 16531d3, `tb/unit/sched/run.sh` |
+| Epoch tables after a reset of either domain | complete before a new start, and every receive conversion with its own epoch's entry | every reset case passes, and every latency is exact under rst_tx requested back to back | 16531d3, `tb_reset_core`, `tb_reset_tx` and `tb_rx_reset_tx_chain` cases |
+| First access after each reset | served, at every bus target | passes, with the register bus driven from the testbench | 16531d3, `tb_reset_bus` case |
+| Unit testbenches | all pass | bridge 2, engine 189, scheduler, frame path 27 runs and the stamp converter's table use (8 cases, about 17,000 conversions, Icarus), time base basic, stamp and register-read runs (`REF_STATUS` at every cycle around a loss, before and after the average has moved, the rate word across four epoch ends, `REF_CONTROL` written during a loss on a locked loop and on one that never locked), receive MAC and FIFO, checker, counter unit and the tag map after power-up under Icarus | 16531d3, `.ci/run` |
 | Reference loop at the top level | loss within 1 ms, stamps follow the reference, no step back in holdover, retake without a reset | the CI run at +10 ppm passes with loss, holdover, `REF_CONTROL` written 0 and 3 during the loss (the held rate back, the phase moved 29.6 ns in 7.026 ms against 70.3 allowed) and the return; the long run at +50 ppm passes with the rewrite and the one-second retake (11,415 s, 189,358 frames): holdover ended 1,000.021 ms after the 10 MHz came back, the loop locked again 0.810 ms later, and the stamps stayed within 203.7 ns of the reference from the retake on, where the bound allows the rewrite's 157.4 ns of phase | ce94c86, CI run and `tb/top/run_top.sh timebase_long` (`runs/2026-12-23-holdover-on-rewrite.md`) |
-| PHY management at the top level | MDIO frames, PHY resets, LEDs | passes | ce94c86, `tb/top/run_top.sh phy` in `.ci/run` |
+| PHY management at the top level | MDIO frames, PHY resets, LEDs | passes | 16531d3, `tb/top/run_top.sh phy` in `.ci/run` |
 | Unit timing out of context | a third above each clock | engine 85.7 / 87.7 MHz on seeds 1 and 2 and 82.4 MHz on seed 3 (fail); scheduler 92.8 / 95.7, checker 170.9 / 170.5, counter unit 108.3 / 107.7 MHz at 83 MHz; time base clk_tx 189.3 / 190.4 MHz and receive MAC 205.9 MHz at 167 MHz (`runs/2026-12-22-area-redesign-and-receive-path.md`); frame stage 128.6 / 132.1 / 115.1 MHz on seeds 1 to 3 at 83 MHz (302de9c, `runs/2026-12-23-epoch-tables-through-rst-tx.md`); time base clk_tx 178.5 / 174.0 MHz and clk_core 198.9 / 227.4 MHz on seeds 1 and 2 at 167 MHz (ce94c86) | `runs/2026-12-23-holdover-on-rewrite.md` |
-| Whole image in 85% of the device | 71,000 COMB cells | 75,390 COMB cells (90%), 65,640 FF (78%), not met | ce94c86, `make pack` in `.ci/run` |
-| LUTs | estimate 50,300 | 75,390 COMB cells | ce94c86, `make pack` in `.ci/run` |
-| EBRs | estimate 146 | 200 of 208 | ce94c86, `make pack` in `.ci/run` |
-| Multipliers | estimate 80 | 80 | ce94c86, `make pack` in `.ci/run` |
+| Whole image in 85% of the device | 71,000 COMB cells | 75,390 COMB cells (90%), 65,640 FF (78%), not met | 16531d3, `make pack` in `.ci/run` |
+| LUTs | estimate 50,300 | 75,390 COMB cells | 16531d3, `make pack` in `.ci/run` |
+| EBRs | estimate 146 | 200 of 208 | 16531d3, `make pack` in `.ci/run` |
+| Multipliers | estimate 80 | 80 | 16531d3, `make pack` in `.ci/run` |
 | Full-device place and route, every clock, hold included | met on the committed seed and one of three others | not placed: the static placer's strict legalisation of the image with every unit ran for 115 and 75 minutes on seeds 1 and 2 without finishing, and the heap placer found no legal location for a flop | `runs/2026-12-22-area-redesign-and-receive-path.md` |
-| Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean; the bridge's 13 pins and the 40 receive inputs packed in their I/O cells | ce94c86, `.ci/run` and `make pack` |
-| Clock crossings | every crossing listed and synchronized, Gray bus skew below one source period and every held word within two destination cycles of its toggle, in the routed delays | 2,193 crossing sinks, all listed and synchronized; the routed bounds are not measured for this image, which was not placed | the crossing table of 1c5b4df on the netlist of 66975c2, `scripts/cdc_check.py --netlist`; the check's 17 cases, 5 of them routed, pass in ce94c86's `.ci/run` |
-| Release gate | the committed seed and one of seeds 2 to 4 meet every clock, hold and the routed crossing check | `make release` fails until the image is placed and meets them; the gate passes and fails as recorded on 12 seed sets | ce94c86, `make flow-test` in `.ci/run` |
+| Pins | 143 of 259, every port with its site and I/O standard | 143, pin check clean; the bridge's 13 pins and the 40 receive inputs packed in their I/O cells | 16531d3, `.ci/run` and `make pack` |
+| Clock crossings | every crossing listed and synchronized, Gray bus skew below one source period and every held word within two destination cycles of its toggle, in the routed delays | 2,193 crossing sinks, all listed and synchronized; the routed bounds are not measured for this image, which was not placed | the crossing table of 1c5b4df on the netlist of 66975c2, `scripts/cdc_check.py --netlist`; the check's 17 cases, 5 of them routed, pass in 16531d3's `.ci/run` |
+| Release gate | the committed seed and one of seeds 2 to 4 meet every clock, hold and the routed crossing check | `make release` fails until the image is placed and meets them; the gate passes and fails as recorded on 12 seed sets | 16531d3, `make flow-test` in `.ci/run` |
 | Four-state run (Icarus) | no unknown control output after reset | `tb_short` passes, no unknown pin | 1c5b4df, `TB_SIM=icarus tb/run_cases.sh tb_short` |
 | Line coverage of the RTL | 90% | not run | |
 | Netlist smoke test | passes | not run | |
 | Bitstream | packs | not packed for this image, which did not place | |
-| Model unit tests | all pass | 232 passed, and 100 checks of the receive accounting | ce94c86, `.ci/run` |
+| Model unit tests | all pass | 232 passed, and 100 checks of the receive accounting | 16531d3, `.ci/run` |
 | Random spread, five ranges at 10^8 and 10^9 draws | chi-square p inside 10^-4 to 1 - 10^-4 | p from 0.063 to 0.878 | 6cf8d08, `runs/random_spread.md` |
 | Reference loop, unit | loss within 1 ms, rate within 200 ppm, retake without a reset | lock, PPS and loss runs pass | ce94c86, `tb/unit/timebase/run.sh BUILD all` (its lock and PPS selections outside CI) |
-| Planted faults | every active fault caught | 8 of 8 active faults caught, one of them in the release gate | ce94c86, `.ci/run` |
+| Planted faults | every active fault caught | 8 of 8 active faults caught, one of them in the release gate | 16531d3, `.ci/run` |
 
 ## Known issues
 
@@ -89,6 +89,7 @@ Every figure names the commit and the run it comes from. Runs of the top-level c
 - The I/O timing budgets use the figures of a small routed probe. The bridge's and the receive inputs' I/O cell figures are assumed, because nextpnr gives the IOLOGIC, DELAYG and IDDRX1F no delay.
 - The time base's upper bits of `C_core` rely on both clock domains leaving por within 2^18 cycles of each other. A PPS pulse closer than about 135 transmit cycles to the previous one restarts the time base's bit-serial pulse arithmetic.
 - The top-level time base bench checks some expected values that the specification does not give (a stamp bound of 100 ns against the reference, the rate tolerances and the lock time), and several of its long-run checks were not seen to fail, among them the stamp bound from the retake on, which allows the phase of the rewrite, because the long run takes over three hours (11,415 s on ce94c86).
+- `make -j3 test` took 22 minutes in the CI run of 16531d3, against the aim of 20, on a machine where one top-level bench runs at about 111 us of simulated time per second; `.ci/run` stops it at 90 minutes.
 - Unsigned traffic is falsely accepted at a small rate, worked out in the specification. It is a limit of a 12-byte signature and is not fixed.
 - The bus-driven reset case drives the register bus from the testbench, because the host cannot time an access to the first cycle after a reset from the pins.
 - `tb/selftest.py` reports two of its planted faults (an injected frame and a false carrier that never come) as missed, with the testbench of 89e5ea3 and with the one of 302de9c, both run on 89e5ea3's RTL. Under `+stop_on_error` the run stops at an earlier error (`the switch still holds frames`) than the message the self-test looks for, so the fault is caught but not by the named check. The self-test does not run in CI.
